@@ -1,0 +1,522 @@
+Bellowsfish-ICE interface
+=========================
+
+Bellowsfish-ICE is one slice of the DPU write path. It takes the data of
+NVMe-oF write commands as out-of-order RDMA read responses, puts each
+command's bytes back in order, encrypts them with XTS-AES-256 and writes the
+ciphertext to memory over AXI4. This note defines what is seen at the ports
+and registers of the level ``bellowsfish``. It is the reference for the
+testbench.
+
+Byte order is little-endian everywhere. Byte ``i`` of a bus is bits
+``[8i+7:8i]``. Byte ``i`` of ``rsp_data`` in the beat of line ``k`` is byte
+``32k+i`` of the command's data. AES and XTS byte arrays follow FIPS 197 and
+IEEE Std 1619 (byte 0 first).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``core_clk``
+     - in
+     - 941 ps, main domain
+   * - ``hclk``
+     - in
+     - 3,764 ps, 1:4 of ``core_clk``, rising edges aligned with every fourth ``core_clk`` edge
+   * - ``noc_clk``
+     - in
+     - 833 ps, asynchronous to both
+   * - ``scan_clk``
+     - in
+     - 10 ns, shift mode only
+   * - ``core_rst_n``
+     - in
+     - reset of the ``core_clk`` domain, active low, asynchronous
+   * - ``hclk_rst_n``
+     - in
+     - reset of the ``hclk`` domain, active low, asynchronous
+   * - ``noc_rst_n``
+     - in
+     - reset of the ``noc_clk`` domain and of the AXI port, active low, asynchronous
+   * - ``test_mode``
+     - in
+     - 1 in scan modes: root clock muxes select ``scan_clk`` and internal resets are held inactive
+   * - ``scan_en``
+     - in
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in[9:0]``
+     - in
+     - chain inputs (chains 0 to 7 ``core_clk``, 8 ``hclk``, 9 ``noc_clk``)
+   * - ``scan_out[9:0]``
+     - out
+     - chain outputs, driven low until the chains are stitched in the layout
+
+Every clock runs while its reset is asserted. Each reset is taken through a
+synchroniser of two flops in its own domain for both edges, so assertion and
+release reach the logic on a clock edge. The minimum asserted length of each
+reset is 16 cycles of its own clock. During reset and for the cycles that
+the synchroniser adds, the ports of that domain accept nothing.
+
+North: response ingress (``core_clk``)
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``rsp_valid``
+     - in
+     - a beat is present this cycle (this slice only)
+   * - ``rsp_hdr[47:0]``
+     - in
+     - beat header, broadcast
+   * - ``rsp_data[255:0]``
+     - in
+     - beat data, one 32-byte line of a command, broadcast
+   * - ``rsp_credit``
+     - out
+     - one-cycle pulse, returns one beat credit
+
+.. list-table:: Beat header
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[5:0]``
+     - command tag
+   * - ``[13:6]``
+     - line index within the command (0 to 255)
+   * - ``[14]``
+     - poison
+   * - ``[46:15]``
+     - bit ``15+i`` is the even parity of data byte ``i`` (the XOR of its eight bits)
+   * - ``[47]``
+     - header parity: XOR of ``rsp_hdr[46:0]``
+
+There is no ready. The transport engine sends a beat only while it holds a
+credit, and the slice has two credits. The engine holds none while the
+slice's core domain is in reset. After ``core_rst_n`` is released the slice
+sends two ``rsp_credit`` pulses, and then one pulse for every beat that it
+has taken, whatever happens to the beat. The credit of a beat leaves at most
+5 cycles after its ``rsp_valid`` cycle (``rsp_valid`` in cycle 0,
+``rsp_credit`` high in cycle 5 at the latest), also for two beats in
+consecutive cycles, when the gather holds no conflicting staging bank.
+
+A beat is dropped, counted and its credit returned when:
+
+- its header parity is wrong (counted in ``HEADER_PARITY``, and the slice
+  enters the fatal state, below),
+- its tag is not admitted (``DROP_TAG``),
+- its line is at or beyond the command's line count (``DROP_WINDOW``),
+- its line is already present (``DROP_DUPLICATE``).
+
+A beat with a data parity error or poison is written as usual, counted
+(``DATA_PARITY``, ``POISON``) and marks its command, which completes with
+status ``DATA_ERROR``.
+
+Interface rules for the transport engine:
+
+- Beats of a tag are sent only after the cycle of that tag's descriptor
+  handshake. A beat in the cycle right after the handshake is taken for the
+  admitted command.
+- A tag's next descriptor is presented only when the engine can send no
+  further beat of the tag's previous command, duplicates included. The
+  header has no generation field, so the slice can't tell a late duplicate
+  from a line of the new command.
+- Responses to reads issued before a reset of the slice's core domain are
+  discarded by the engine.
+
+West: descriptors and completions (``core_clk``)
+------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``desc_valid``
+     - in
+     - descriptor present
+   * - ``desc_ready``
+     - out
+     - from a flop
+   * - ``desc_data[127:0]``
+     - in
+     - descriptor
+   * - ``cpl_valid``
+     - out
+     - completion present, from a flop
+   * - ``cpl_ready``
+     - in
+     - completion taken
+   * - ``cpl_data[31:0]``
+     - out
+     - completion, from flops
+
+.. list-table:: Descriptor
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[5:0]``
+     - tag
+   * - ``[7:6]``
+     - LBA format: 0 = 512, 1 = 520, 2 = 4,096, 3 = 4,104 bytes a sector
+   * - ``[10:8]``
+     - key slot
+   * - ``[15:11]``
+     - reserved, 0
+   * - ``[29:16]``
+     - byte length, a whole number of sectors, at most 8,192
+   * - ``[31:30]``
+     - reserved, 0
+   * - ``[79:32]``
+     - starting LBA (the data unit number of the first sector)
+   * - ``[127:80]``
+     - AXI byte address of the first ciphertext byte, 16-byte aligned
+
+.. list-table:: Completion
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[5:0]``
+     - tag
+   * - ``[7:6]``
+     - 0
+   * - ``[11:8]``
+     - status
+   * - ``[15:12]``
+     - 0
+   * - ``[29:16]``
+     - byte length of the command, 0 for a rejected descriptor
+   * - ``[31:30]``
+     - 0
+
+.. list-table:: Completion status
+   :header-rows: 1
+
+   * - code
+     - name
+     - meaning
+   * - 0
+     - ``OK``
+     - every ciphertext byte written with an OKAY response
+   * - 1
+     - ``DATA_ERROR``
+     - a beat of the command had a data parity error or poison
+   * - 2
+     - ``WRITE_ERROR``
+     - an AXI write of the command had a SLVERR or DECERR response
+   * - 3
+     - ``ABORTED``
+     - ``noc_rst_n`` was asserted while the command was in flight
+   * - 8
+     - ``REJECT_FORMAT``
+     - length zero, over 8,192 or not a whole number of sectors, address not 16-byte aligned, or a reserved bit set
+   * - 9
+     - ``REJECT_TAG``
+     - the tag is in flight
+   * - 10
+     - ``REJECT_KEY``
+     - the key slot has no data key or no tweak key loaded
+
+Where several errors apply, the highest code among 1 to 3 is reported.
+
+``desc_ready`` is high when the slice can admit any descriptor: the
+descriptor holding register is empty, at least 256 staging lines are free,
+the tweak request queue has room, no key load is waiting for its slot to
+drain, ``CONTROL.ADMIT`` is 1, the slice is not in the fatal state and the
+core domain is out of reset. A descriptor taken by the handshake is either
+admitted or rejected. A rejected descriptor gets a completion with its tag
+and a ``REJECT_*`` status, and its beats are dropped as unknown tags.
+
+A command is admitted at the handshake. Its window of
+``ceil(length / 32)`` lines is allocated at the head of the staging ring of
+1,024 lines. Its completion is presented once all its lines have arrived,
+all its ciphertext has been written and every AXI write of it has had its B
+response. The tag is free again when the completion has been taken.
+Windows are freed in admission order.
+
+Completions are presented one at a time in the order in which commands
+finish. ``cpl_valid`` stays high and ``cpl_data`` stays stable until
+``cpl_ready``.
+
+South: AXI4 write master (``noc_clk``)
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``axi_awvalid``, ``axi_awready``
+     - out, in
+     - address handshake
+   * - ``axi_awaddr[47:0]``
+     - out
+     - byte address of the first beat
+   * - ``axi_awlen[7:0]``
+     - out
+     - beats less one (0 to 3)
+   * - ``axi_wvalid``, ``axi_wready``
+     - out, in
+     - write data handshake
+   * - ``axi_wdata[255:0]``
+     - out
+     - write data
+   * - ``axi_wstrb[31:0]``
+     - out
+     - byte strobes
+   * - ``axi_wlast``
+     - out
+     - last beat of a burst
+   * - ``axi_bvalid``, ``axi_bready``
+     - in, out
+     - write response handshake
+   * - ``axi_bresp[1:0]``
+     - in
+     - write response
+
+Signals that the port leaves out take their AXI4 defaults (AMBA AXI and
+ACE Protocol Specification, section on default signal values): one ID,
+INCR bursts and a size of the full 32-byte bus. ``axi_awaddr`` is 32-byte
+aligned. The master writes only bytes of the command's buffer
+``[address, address + length)``, each exactly once, with ``axi_wstrb``
+marking them. A burst holds only one command's bytes and never crosses a
+4 KB boundary. AW may lead W. Responses come back in order.
+
+Each 16-byte ciphertext block (8 bytes for the last block of a 520 or
+4,104-byte sector) is written at its own address. Blocks reach the AXI port
+in the order in which the round units finish them, not in address order.
+
+``noc_rst_n`` is the reset of the AXI port itself, shared with the NoC, so
+the NoC drops outstanding transactions with it and no B response follows.
+While ``core_rst_n`` alone is asserted the master finishes every burst whose
+AW was accepted, sending the remaining beats with zero strobes, takes every
+outstanding B response and issues no new AW.
+
+East: AHB-Lite registers and key port (``hclk``)
+------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``ahb_hsel``
+     - in
+     - slave select
+   * - ``ahb_haddr[11:0]``
+     - in
+     - byte address
+   * - ``ahb_htrans[1:0]``
+     - in
+     - transfer type (NONSEQ and SEQ start a transfer)
+   * - ``ahb_hwrite``
+     - in
+     - write
+   * - ``ahb_hsize[2:0]``
+     - in
+     - size, only 2 (32 bits) is accepted
+   * - ``ahb_hwdata[31:0]``
+     - in
+     - write data
+   * - ``ahb_hready``
+     - in
+     - previous transfer done
+   * - ``ahb_hreadyout``
+     - out
+     - from a flop
+   * - ``ahb_hrdata[31:0]``
+     - out
+     - from flops
+   * - ``ahb_hresp``
+     - out
+     - from a flop, ERROR with the two-cycle response of AHB-Lite
+   * - ``key_valid``, ``key_ready``
+     - in, out
+     - key word handshake, ``key_ready`` from a flop
+   * - ``key_data[63:0]``
+     - in
+     - key word
+   * - ``key_slot[2:0]``
+     - in
+     - key slot
+   * - ``key_select``
+     - in
+     - 0 = data key, 1 = tweak key
+   * - ``key_word[1:0]``
+     - in
+     - word index, bytes ``8w`` to ``8w+7`` of the 256-bit key
+
+A transfer with ``ahb_hsize`` other than 2 gets an ERROR response. Other
+transfers get OKAY with no wait state. Reads of unlisted addresses return 0
+and writes to them are ignored.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - ``[31:16]`` 0x4246, ``[15:8]`` number of round units, ``[7:0]`` version 1
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - ``[0]`` ADMIT (reset 1), ``[1]`` CLEAR_COUNTERS (write 1, reads 0)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - ``[0]`` FATAL, ``[1]`` KEY_BUSY, ``[2]`` EGRESS_RESET, ``[14:8]`` commands in flight
+   * - 0x00C
+     - ``KEY_STATE``
+     - RO
+     - ``[7:0]`` data key loaded, ``[15:8]`` tweak key loaded, ``[23:16]`` slot has commands in flight
+   * - 0x020
+     - ``DROP_TAG``
+     - RO
+     - ``[15:0]`` beats of a tag not admitted
+   * - 0x024
+     - ``DROP_WINDOW``
+     - RO
+     - ``[15:0]`` beats beyond the command's window
+   * - 0x028
+     - ``DROP_DUPLICATE``
+     - RO
+     - ``[15:0]`` beats of a line already present
+   * - 0x02C
+     - ``DATA_PARITY``
+     - RO
+     - ``[15:0]`` beats with a data parity error
+   * - 0x030
+     - ``POISON``
+     - RO
+     - ``[15:0]`` poisoned beats
+   * - 0x034
+     - ``HEADER_PARITY``
+     - RO
+     - ``[15:0]`` beats with a header parity error
+   * - 0x038
+     - ``WRITE_ERRORS``
+     - RO
+     - ``[15:0]`` B responses other than OKAY
+   * - 0x03C
+     - ``DESC_REJECTS``
+     - RO
+     - ``[15:0]`` rejected descriptors
+   * - 0x040
+     - ``KEY_ERRORS``
+     - RO
+     - ``[15:0]`` key words out of sequence
+   * - 0x044
+     - ``COMPLETIONS``
+     - RO
+     - ``[15:0]`` completions taken, modulo 65,536
+
+Counters saturate at 0xFFFF and are cleared by ``core_rst_n`` and by
+``CONTROL.CLEAR_COUNTERS``. Counters and status are kept in ``core_clk``
+and copied into ``hclk`` flops every ``hclk`` cycle, so a read returns a
+value at most two ``hclk`` cycles old. Every core event is counted exactly
+once. No register reads key material, and there is no read path to the key
+registers or key-schedule memories.
+
+Key port. A 256-bit key is four words, ``key_word`` 0 to 3 in order, all
+with the same ``key_slot`` and ``key_select``. Word 0 always starts a new
+key. A word out of sequence is discarded with the key so far, and counted
+in ``KEY_ERRORS``. After word 3 the key is expanded and written into the
+slot, and ``key_ready`` stays low until that has finished. A slot is
+written only when none of its commands is in flight. Until then no
+descriptor is admitted (``desc_ready`` low), so the slot drains. A slot
+becomes usable when both its keys are loaded. ``key_ready`` is low while
+the core domain is in reset.
+
+What is seen when requests meet
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two beats of one line of one tag, in any cycles
+     - the first is written, the second is dropped as a duplicate
+   * - beats of the same tag in consecutive cycles
+     - both are written and both credits leave within 5 cycles
+   * - a beat and a gather read on the same staging bank
+     - the gather wins, the beat's write waits, its credit may leave later than 5 cycles
+   * - a beat in the cycle after its descriptor handshake
+     - taken for the new command
+   * - a bitmap row updated twice within its read-modify-write latency
+     - updates are serial, the second reads the first's result, both bits are set
+   * - residue or context row written back and read again by two command switches in a row
+     - the read sees the written-back value (one-entry buffer with forwarding)
+   * - a descriptor with a tag in flight
+     - completion ``REJECT_TAG``, the command in flight is unchanged
+   * - a late duplicate of an old command's line after the tag is admitted again
+     - taken as the new command's line (excluded by the engine rule above)
+   * - a key load for a slot with commands in flight
+     - waits until they have completed, ``desc_ready`` is low meanwhile
+   * - key words for different slots interleaved
+     - the key is discarded and counted in ``KEY_ERRORS``
+   * - ``axi_awready`` or ``axi_wready`` held low
+     - results wait in the egress FIFO, then the round units are not issued new blocks, beats still arrive and credits still return
+   * - ``cpl_ready`` held low
+     - completions wait, tags stay in flight, ``desc_ready`` falls once staging space runs out
+   * - two completions ready in one cycle
+     - presented one after the other, order free
+   * - a descriptor in the first cycle after ``core_rst_n`` ends
+     - not taken, ``desc_ready`` is low until the two credits have left
+   * - a beat in the first cycle after ``core_rst_n`` ends
+     - the engine holds no credit, so this can't happen, a beat sent anyway is dropped and counted
+   * - an AHB transfer in the first cycle after ``hclk_rst_n`` ends
+     - completed with OKAY, a write takes effect
+   * - a key word in the first cycle after ``hclk_rst_n`` ends
+     - taken only once ``key_ready`` is high
+
+Resets of one domain
+--------------------
+
+``core_rst_n`` alone
+   Every command in flight is dropped without a completion. Key slots read
+   as empty, counters are cleared, the beat buffer and bitmap state are
+   cleared. ``desc_ready``, ``rsp_credit``, ``cpl_valid`` and ``key_ready``
+   are low. The egress FIFO is emptied by the handshake below. The AXI
+   master finishes the bursts whose AW was accepted with zero strobes.
+
+``hclk_rst_n`` alone
+   Registers return to their reset values, a half-written key is discarded
+   and the AHB and key ports accept nothing. Loaded keys and commands in
+   flight are kept.
+
+``noc_rst_n`` alone
+   The AXI port and the read side of the egress FIFO are reset and the FIFO
+   is emptied by the handshake below. Every command in flight completes
+   with status ``ABORTED``, but only after all its lines have arrived and
+   none of its blocks is left in the round units, so no window is freed
+   under arriving beats.
+
+All together
+   As ``core_rst_n`` alone, and the AXI port is reset.
+
+Egress FIFO clear. Either ``core_rst_n`` or ``noc_rst_n`` starts a clear of
+the FIFO. The write side stops writing and keeps its pointer. The read side
+stops reading at a burst boundary and acknowledges. Only then is the write
+pointer cleared, then the read side clears its own pointer and resumes once
+it sees the write pointer at 0, and only then does the write side accept
+results again. Neither side reads or writes a stale entry, whichever
+reset comes first or however the synchronisers align.
