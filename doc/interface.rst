@@ -237,7 +237,9 @@ the tweak request queue has room, no key load is waiting for its slot to
 drain, ``CONTROL.ADMIT`` is 1, the slice is not in the fatal state and the
 core domain is out of reset. A descriptor taken by the handshake is either
 admitted or rejected. A rejected descriptor gets a completion with its tag
-and a ``REJECT_*`` status, and its beats are dropped as unknown tags.
+and a ``REJECT_*`` status, and its beats are dropped as unknown tags. When
+the tag belongs to a command in flight (``REJECT_TAG``), beats with that
+tag are taken as that command's beats, so the engine must send none.
 
 A command is admitted at the handshake. Its window of
 ``ceil(length / 32)`` lines is allocated at the head of the staging ring of

@@ -1,0 +1,169 @@
+Bellowsfish-ICE integration notes
+=================================
+
+Bellowsfish-ICE is one slice of the DPU's NVMe-oF write path, and the chip
+carries twelve of them side by side. Each slice gathers a command's
+out-of-order RDMA read responses, encrypts them with XTS-AES-256 and
+writes the ciphertext over AXI4. The ports, registers and the outcome of
+colliding requests are specified in Bellowsfish-ICE interface. These notes
+say what the chip must provide to the slice and which rules the blocks
+around it must keep.
+
+Response bus
+------------
+
+The transport engine broadcasts ``rsp_data`` and ``rsp_hdr`` to all twelve
+slices, and each slice has its own ``rsp_valid`` and ``rsp_credit``. One
+256-bit bus at 1.0625 GHz carries 256 x 1.0625 = 272 Gb/s of data.
+
+A busy slice with three round units finishes 3 blocks of 16 bytes per 14
+cycles, which is 29.1 Gb/s including its tweak encryptions. Its plaintext
+rate is 28.3 Gb/s with 512-byte sectors and 29.0 Gb/s with 4,096-byte
+sectors, so twelve busy slices consume 339 to 348 Gb/s.
+
+With every slice busy, each gets 272 / 12 = 22.7 Gb/s. That is 1/6 of a
+line a cycle, or 2.33 plaintext blocks per 14 cycles. With the tweak
+encryption of each 512-byte sector added, the round units then run about
+2.4 blocks per 14 cycles, 80% of their rate. The bus can keep about nine
+slices busy at full rate (272 / 28.3 = 9.6). A command's last line may be
+partly filled, which lowers the share a little further.
+
+The slice meets its own rate and cannot remove this limit. It is for the
+chip's owners to decide, for example with a second bus or fewer slices on
+each bus.
+
+Pins and timing
+---------------
+
+- The north pin order (``rsp_*``, ``core_clk``) and the south pin order
+  (``axi_*``, ``noc_clk``) are delivered with the layout. Every slice has
+  the same order, so the broadcast can run straight across the row.
+- Signal pins are on M5 on the north and south edges and on M4 on the
+  east and west edges. Supply pins are M8 and M9 straps.
+- The ``desc_*`` and ``cpl_*`` ports, the resets and the test ports are on
+  the west edge, and ``ahb_*``, ``key_*`` and ``hclk`` on the east edge.
+
+Every budget below is the time outside the slice, counted from the clock
+at the slice's pin. Each port is assumed to be driven by a
+``BUFx4_ASAP7_75t_R`` and to carry 5 fF.
+
+==================  ============  ===========================  ===========================
+ports               clock         input delay                  output delay
+==================  ============  ===========================  ===========================
+``rsp_*``           ``core_clk``  612 ps max, 280 ps min       612 ps (``rsp_credit``)
+``desc_*, cpl_*``   ``core_clk``  425 ps max, 0 min            425 ps
+``axi_*``           ``noc_clk``   335 ps max, 0 min            335 ps
+``ahb_*, key_*``    ``hclk``      1,880 ps max, 0 min          1,880 ps
+==================  ============  ===========================  ===========================
+
+The broadcast has no flops between the engine and the slices, so the
+chip's route must deliver the data between 280 ps and 612 ps after the
+clock edge at every slice's pins.
+
+Clocks
+------
+
+==============  ========  ==========================================================
+clock           period    what the slice expects
+==============  ========  ==========================================================
+``core_clk``    941 ps    from the chip clock generator
+``hclk``        3,764 ps  from the same generator, rising edges aligned with every
+                          fourth ``core_clk`` rising edge at the slice's pins
+``noc_clk``     833 ps    from the NoC clock generator, asynchronous to both
+``scan_clk``    10 ns     from the tester, used in shift mode only
+==============  ========  ==========================================================
+
+- Register paths between ``core_clk`` and ``hclk`` are timed at 941 ps
+  in both directions, with the two trees inside the slice balanced to each
+  other. The constraints take the two clocks as aligned at the pins. Any
+  skew between them there comes straight off those paths, and the chip
+  must keep it within the clocks' setup uncertainty of 3% of the period.
+- Every clock runs while its reset is asserted.
+- In shift mode ``test_mode`` and ``scan_en`` are 1, and a root mux in each
+  domain selects ``scan_clk``. The slice has ten chains (``scan_in[9:0]``,
+  ``scan_out[9:0]``): 0 to 7 in ``core_clk``, 8 in ``hclk`` and 9 in
+  ``noc_clk``.
+
+Resets
+------
+
+- ``core_rst_n``, ``hclk_rst_n`` and ``noc_rst_n`` are active low. They can
+  be asserted and released at any time, because the slice synchronises
+  both edges in the reset's own domain.
+- Each must stay asserted for at least 16 cycles of its own clock, with the
+  clock running: 15.1 ns for ``core_rst_n``, 60.2 ns for ``hclk_rst_n``
+  and 13.3 ns for ``noc_rst_n``. A shorter pulse can be missed.
+- At power-up all three are asserted together.
+- No port accepts a transfer while the logic behind it is in reset, nor
+  in the synchroniser cycles after the release.
+- ``core_rst_n`` alone drops every command in flight without a completion,
+  and the host must issue those commands again. Key slots read as empty,
+  so keys must be loaded again. Bursts already accepted by the NoC are
+  finished with zero strobes.
+- ``noc_rst_n`` is the reset of the AXI port itself. It must also reset
+  the NoC's side of this port, so both sides drop the outstanding
+  transactions (AMBA AXI and ACE Protocol Specification, section Reset).
+  Commands in flight complete with ``ABORTED``.
+- ``hclk_rst_n`` alone resets the registers and discards a half-written
+  key. Loaded keys and commands in flight are kept.
+- While ``test_mode`` is 1 the resets have no effect inside the slice.
+
+Transport engine
+----------------
+
+- The engine holds two credits for each slice and sends a beat only while
+  it holds one. It holds none while the slice's core domain is in reset,
+  and the slice grants both with two ``rsp_credit`` pulses once it runs.
+- A credit returns at most 5 cycles after its beat when the slice's gather
+  holds no conflicting staging bank. If the engine sends again in the
+  cycle after it samples a credit, each slice can take at least 1/3 beat a
+  cycle.
+- Beats of a tag are sent only after the cycle of that tag's descriptor
+  handshake.
+- A tag's next descriptor is presented only when the engine can send no
+  further beat of the tag's previous command, duplicates included. The
+  header has no generation field, so a late duplicate would be taken as a
+  line of the new command.
+- Responses to reads issued before a reset of the slice's core domain are
+  discarded by the engine.
+- Completions come in the order in which commands finish. A rejected
+  descriptor gets a completion with ``REJECT_FORMAT``, ``REJECT_TAG`` or
+  ``REJECT_KEY`` and a byte count of 0.
+
+NoC
+---
+
+- The slice is an AXI4 write master with one ID, INCR bursts of 1 to 4
+  beats of 32 bytes, and no burst that crosses a 4 KB boundary. It issues
+  no reads.
+- Ciphertext blocks are written in the order in which the round units
+  finish them, not in address order, each at its own address with byte
+  strobes. Beats with every strobe low occur when ``core_rst_n`` is
+  asserted while bursts are in progress.
+- B responses must return in order, as AXI requires for one ID. A SLVERR
+  or DECERR response makes the command complete with ``WRITE_ERROR``.
+
+Power
+-----
+
+The slice keeps its static IR drop within 3% on each rail, measured from
+its M8 and M9 supply pins. The drop of the chip's grid down to those pins
+adds to it and must be budgeted at chip level. The sign-off assumes 48 mW
+for the slice's macros. The cells' power comes from the activity of the
+workload run, which has not been run yet.
+
+What the slice does not check
+-----------------------------
+
+- That the engine holds a credit for each beat. A beat beyond the credits
+  is dropped and counted only in the first cycle after ``core_rst_n``, and
+  its effect at other times is not specified.
+- That a tag's next descriptor waits for the last beat of its previous
+  command, and that responses from before a core reset are discarded.
+- That a command's AXI address range is allowed, or that it does not
+  overlap another command's range.
+- The LBA values, which are taken as given.
+- The key material. The slice does not compare the data key with the
+  tweak key of a slot.
+- The data beyond the byte parity in the header.
+- The frequency and alignment of the clocks, and the length of a reset.

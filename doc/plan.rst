@@ -1,0 +1,726 @@
+Bellowsfish-ICE design specification
+====================================
+
+Bellowsfish-ICE is one slice of the storage DPU's write path. It takes the
+data of NVMe-oF write commands as RDMA read responses that arrive out of
+order, puts each command's bytes back in order, encrypts them with
+XTS-AES-256 (IEEE Std 1619) and writes the ciphertext to memory over AXI4.
+Twelve slices sit side by side on the chip. We harden the slice flat in
+ASAP7 as one level, ``bellowsfish``, at 1.0625 GHz, with 18 SRAM macros and
+about 50,000 placed cells (estimate).
+
+Port and register behaviour is specified in Bellowsfish-ICE interface, and
+the signals between the RTL groups in Bellowsfish-ICE unit boundaries.
+Neither is repeated here.
+
+Data flow
+---------
+
+::
+
+   rsp_* -> ingress -> staging, bitmap -> gather -> tweak sequencer, dispatcher
+         -> round units -> egress FIFO -> AXI master -> axi_*
+
+In normal operation a command goes through these steps:
+
+- The descriptor is taken into a holding register and admitted. The command
+  gets its entry in the command table, a window of ``ceil(length / 32)``
+  lines at the head of the staging ring, a cleared bitmap row and a request
+  for the tweak of its first sector.
+- The transport engine sends the command's lines as 256-bit beats in any
+  order. The ingress writes each beat into its line of the window, sets the
+  line's bit in the command's bitmap row and returns the credit.
+- The gather picks a command whose next line is present, reads its lines
+  in order and cuts them into 16-byte blocks along the sector boundaries.
+  When it leaves a command in mid-line, the leftover bytes go to the
+  command's residue row.
+- The tweak sequencer gives each block its tweak. Within a sector this is
+  alpha times the previous block's tweak, and at a sector start it is the
+  sector's tweak from the context row.
+- The dispatcher queues the blocks, whitens each with its tweak and round
+  key 0 and issues it into a free slot of a round unit. Tweak encryptions
+  take slots from the same schedule.
+- Each round unit runs the remaining 14 rounds on two interleaved blocks
+  and applies the output tweak in the last round.
+- The egress writes each result into the two-clock FIFO, and the AXI master
+  writes it at its own address with byte strobes. The command completes
+  when every line has arrived, every block is written and every B response
+  is back.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+A round unit has a two-stage round and holds two blocks, so a block takes
+14 x 2 = 28 cycles and the unit finishes one block every 14 cycles. With
+``N_ROUND_UNITS`` = N (planned 3, accepted 2 to 4) the slice finishes N
+blocks per 14 cycles, tweak encryptions included. At N = 3 this is
+3/14 x 16 bytes x 1.0625 GHz = 3.64 GB/s, or 29.1 Gb/s. The workload run
+of the testbench measures it, and the goal is 3.0 blocks per 14 cycles or
+more.
+
+Every sector costs one tweak encryption, and a 520 or 4,104-byte sector
+costs one more slot for its tail, so the plaintext rate depends on the
+format.
+
+=============  ====================  =====================
+sector bytes   slots a sector        plaintext at N = 3
+=============  ====================  =====================
+512            32 + 1 = 33           28.3 Gb/s
+520            33 + 1 = 34           27.9 Gb/s
+4,096          256 + 1 = 257         29.0 Gb/s
+4,104          257 + 1 = 258         29.0 Gb/s
+=============  ====================  =====================
+
+The gather and the tweak sequencer can each deliver a block a cycle, which
+is 4.7 times what three round units take, so the dispatcher can fill every
+slot.
+
+Ingress and credits
+~~~~~~~~~~~~~~~~~~~
+
+- Each beat costs a read and a write of the bitmap macro, which has no
+  write mask. The gather may take one bitmap cycle between two ingress
+  updates, so the bitmap takes at most 2 beats in 5 cycles (0.4 beat a
+  cycle).
+- The slice has two credits, and a credit leaves at most 5 cycles after its
+  beat. If the engine sends again in the cycle after it samples a credit,
+  a credit's round trip is at most 6 cycles, and two credits carry at least
+  1/3 beat a cycle (90.7 Gb/s).
+- Three round units consume 3/14 x 16 / 32 = 0.107 line a cycle. The
+  worst-case ingress rate is therefore 3.1 times the consumption.
+- More credits could raise the rate at most to the bitmap's 0.4 beat a
+  cycle. With four, the last of four beats of different tags in
+  consecutive cycles misses the 5-cycle bound (Bellowsfish-ICE design
+  review, R2).
+
+Key schedule
+~~~~~~~~~~~~
+
+- AES-256 uses 15 round keys a block. The dispatcher applies round key 0
+  at issue from its own flops (8 slots x 2 keys x 128 bits = 2,048 flops),
+  and each unit reads keys 1 to 14 from its macro, one a cycle. Two
+  interleaved blocks read 28 keys in their 28 cycles, which is every cycle
+  of the macro.
+- The macro is addressed by slot, key and round, and 8 x 2 x 14 = 224 of
+  its 256 words are used.
+- A key load needs write cycles that the reads never leave free. The
+  dispatcher therefore issues nothing for two 28-cycle periods, the first to
+  let the blocks in flight finish and the second for the writes. A load
+  costs 56 cycles of issue, or 12 block slots at N = 3.
+
+Memories
+~~~~~~~~
+
+============  ==========================  ==================================  ================================
+memory        macros                      organisation                        capacity
+============  ==========================  ==================================  ================================
+staging       8 x ``fakeram_256x128``     4 banks of 2 macros side by side,   1,024 lines x 32 bytes = 32 KB
+                                          bank = ring line [1:0]
+bitmap        1 x ``fakeram7_64x256``     row = tag, bit = line of command    64 commands x 256 lines
+residue       1 x ``fakeram7_64x256``     row = tag: leftover bytes and the   64 x 256 bits
+                                          command's descriptor fields
+context       1 x ``fakeram7_64x256``     row = tag: current tweak, next      64 x (128 + 128) bits
+                                          sector's tweak
+key schedule  N x ``fakeram_256x128``     one per round unit                  224 of 256 words used
+egress FIFO   4 x ``fakeregfile_128x64``  4 x 64 bits side by side, write     128 entries x 256 bits
+                                          ``core_clk``, read ``noc_clk``
+============  ==========================  ==================================  ================================
+
+- A window is at most 8,192 / 32 = 256 lines, and ``desc_ready`` needs 256
+  free lines, so every admitted window fits. The ring holds four full-size
+  windows, it never overflows and a beat never waits for space.
+- An egress FIFO entry holds one result (block, address, tag and flags,
+  about 180 of its 256 bits). At full rate 128 entries take
+  128 / (3/14) = 597 core cycles (about 560 ns) to fill while the AXI port
+  is stalled. Flow control needs far less, because at most 2N blocks are
+  in the round units.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The macro sizes are those of the kit's LEF views.
+
+==========================  ==================  ============  ===========  ==================
+cell                        size (um)           area (um2)    count N = 3  total (um2)
+==========================  ==================  ============  ===========  ==================
+``fakeram_256x128``         16.720 x 84.000     1,404.48      11           15,449.3
+``fakeram7_64x256``         33.250 x 46.800     1,556.10      3            4,668.3
+``fakeregfile_128x64``      8.360 x 33.600      280.90        4            1,123.6
+all macros                                                    18           21,241.2
+==========================  ==================  ============  ===========  ==================
+
+At N = 2 the block has 17 macros (19,836.7 um2), and at N = 4 it has 19
+(22,645.6 um2).
+
+The core is a rectangle 1.2 times as wide as it is tall, at 54% starting
+utilization with the macros included::
+
+   A_core = (A_macros + A_cells) / 0.54
+   H      = sqrt(A_core / 1.2), rounded up to whole rows of 0.270 um
+   W      = 1.2 x H, rounded up to whole sites of 0.054 um
+
+With the estimated standard-cell area of 9,000 um2, A_core =
+30,241 / 0.54 = 56,002 um2 and H = 216.0 um, which gives 801 rows. The
+core is then 259.52 x 216.27 um (4,806 sites by 801 rows, 56,127 um2).
+Macros take 37.8% of it, and the cells fill about 26% of the rest before
+halos and channels. The outline is recomputed from the standard-cell area
+of the first synthesis and frozen at RTL freeze.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the clock at the block pin. The setup uncertainty is
+3% of the period of the capturing clock.
+
+==================  ============  ========  ===========  ==================  ================================
+ports               clock         period    uncertainty  outside the block   inside the block
+==================  ============  ========  ===========  ==================  ================================
+``rsp_*`` in        ``core_clk``  941 ps    28 ps        612 max, 280 min    301 ps, plus the port flop's
+                                                                             clock arrival
+``rsp_credit``      ``core_clk``  941 ps    28 ps        612                 301 ps
+``desc_*, cpl_*``   ``core_clk``  941 ps    28 ps        425                 488 ps
+``axi_*``           ``noc_clk``   833 ps    25 ps        335                 473 ps
+``ahb_*, key_*``    ``hclk``      3,764 ps  113 ps       1,880               1,771 ps
+==================  ============  ========  ===========  ==================  ================================
+
+- Credit output. 941 - 28 - 612 = 301 ps hold the register's clock arrival,
+  its clock-to-output (about 90 ps for ``SDFHx1`` at SS) and the output
+  buffer and wire (about 50 ps). Both are estimates from the library. The
+  credit register's clock must therefore arrive within 161 ps of the edge
+  at the pin. The registers that feed it may be at most 80 ps later (the
+  skew limit), which puts them at 241 ps. We budget the whole ``core_clk``
+  tree at about 240 ps latest insertion at SS, root mux included, which is
+  110 ps inside the 350 ps limit.
+- Response inputs. The ``rsp_*`` inputs have 941 - 28 - 612 = 301 ps inside
+  the block, plus the port flop's clock arrival, for the input wire and
+  setup. The port flops stand at the pins with no logic in front of them.
+  On the early branch (about 160 ps) they also keep 280 - 160 - 10 = 110 ps
+  against the minimum input delay for their hold time.
+- Descriptor ready. A ``desc_ready`` computed from ``desc_data`` would have
+  941 - 28 - 425 - 425 = 63 ps inside the block, so it comes from a flop
+  (see Descriptor below).
+- Every output comes from a flop. Inputs other than ``rsp_*`` may pass a
+  little logic before their first flop, within the budgets above.
+
+Clocks and resets
+-----------------
+
+=============  ========  ========================  ===========================================
+clock          period    source                    relation
+=============  ========  ========================  ===========================================
+``core_clk``   941 ps    chip clock generator      main domain
+``hclk``       3,764 ps  chip clock generator      1:4 of ``core_clk``, edges aligned, paths
+                                                   timed both ways, no synchronisers
+``noc_clk``    833 ps    NoC clock generator       asynchronous to both
+``scan_clk``   10 ns     tester                    shift mode only
+=============  ========  ========================  ===========================================
+
+The ``core_clk`` and ``hclk`` sides meet through a phase enable. An
+``hclk`` toggle is edge-detected in ``core_clk`` and gives ``hclk_tick`` in
+the first core cycle after each ``hclk`` edge. Core logic takes each
+``hclk`` strobe in that cycle only, and holds each of its own events until
+an ``hclk`` edge has taken it. The only asynchronous crossings are the
+egress FIFO pointers, the FIFO clear handshake and the acknowledgements,
+all through ``sync_bits`` (two flops).
+
+Reset synchronisers
+~~~~~~~~~~~~~~~~~~~
+
+Each reset pin (``core_rst_n``, ``hclk_rst_n``, ``noc_rst_n``) drives the
+data input of a ``reset_sync`` of two flops clocked by its own domain. The
+pin does not reach any clear pin, so assertion and release both pass
+through the data path, reach the logic on a clock edge and are timed as
+ordinary register paths. All other logic uses synchronous reset, which the
+``SDFH`` scan flops need because they have no reset pin. An asynchronous
+clear would let an asserted reset reach synchronous-reset registers in
+mid-cycle and corrupt a kept key word crossing from ``hclk``
+(Bellowsfish-ICE design review, S3). The path from the pin to the first
+flop is excluded from timing, because it is an asynchronous input into a
+synchroniser. When ``test_mode`` is 1 the synchronised resets are held
+inactive.
+
+Because assertion is sampled, a pulse shorter than a clock period can be
+missed, and every reset has a minimum length.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Every reset must stay asserted for at least 16 cycles of its own domain's
+clock, with the clock running. The length covers what a reset must reach
+while it is held:
+
+- its own synchroniser, 3 cycles (two edges, and one more when the
+  assertion misses the setup window of the first),
+- for ``core_rst_n``, the ``hclk`` logic that must see the core in reset
+  (``key_ready`` and the register copies), up to 4 core cycles later at the
+  next ``hclk`` edge, and the ``noc_clk`` side of the FIFO clear through a
+  two-flop synchroniser, within 3 ``noc_clk`` cycles, which is less than 3
+  core cycles,
+- for ``noc_rst_n``, the core side of the FIFO clear through a two-flop
+  synchroniser, 3 core cycles, which is 3.4 ``noc_clk`` cycles,
+- for ``hclk_rst_n``, the core side, which reads ``hclk`` registers on the
+  next core edge.
+
+The longest of these is 7 cycles of the reset's own clock. 16 cycles
+leaves more than a factor of two for a synchroniser that resolves late,
+and one number for all three keeps the rule simple for the chip's reset
+controller. The egress FIFO clear and the AXI master's drain run to their
+end on their own, however short the reset, and the dispatcher issues no
+data block until the clear has finished.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+What the ports show is specified in Bellowsfish-ICE interface, section
+Resets of one domain. Inside the block we keep these rules:
+
+- ``noc_rst_n`` is the reset of the AXI port itself and is shared with the
+  NoC (AMBA AXI and ACE Protocol Specification, section Reset). It clears
+  the AXI master's counts of W beats still owed and of B responses
+  outstanding, and the NoC drops the same transactions, so both sides
+  agree that nothing is outstanding. A reset of our side alone would stop
+  a burst in mid-way and hang the NoC port.
+- ``core_rst_n`` does not touch the ``noc_clk`` domain, where the AXI
+  master and its counts are. With ``core_rst_n`` alone the master finishes
+  every burst whose AW was accepted, sending the remaining W beats with
+  zero strobes, and takes every outstanding B response. It issues no new
+  AW until the FIFO clear has finished, and B responses of bursts issued
+  before the clear give no acknowledgement to the core.
+- ``hclk_rst_n`` alone resets the registers and the key port's assembly
+  of a half-written key. Loaded keys and commands in flight are kept.
+- A command aborted by ``noc_rst_n`` completes with ``ABORTED`` only after
+  its last line has arrived and none of its blocks is left in the round
+  units, so no window is freed under arriving beats.
+
+Egress FIFO clear. Either ``core_rst_n`` or ``noc_rst_n`` starts it, and it
+runs in this order:
+
+#. The write side stops writing and keeps its pointer.
+#. The read side stops reading at a burst boundary and acknowledges.
+#. The write pointer is cleared.
+#. The read side sees the write pointer at 0, clears its own pointer and
+   resumes.
+#. The write side sees the read pointer at 0 and accepts results again
+   (``egress_accepting`` returns to 1).
+
+No stale entry is read, whichever reset comes first and however the
+synchronisers align. Clearing the write pointer first would let it reach
+``noc_clk`` ahead of the reset request and replay an old write
+(Bellowsfish-ICE design review, S5).
+
+Modes and DFT
+-------------
+
+=========  ===============  =============  =====================================
+mode       ``test_mode``    ``scan_en``    clocks
+=========  ===============  =============  =====================================
+func       0                0              ``core_clk``, ``hclk``, ``noc_clk``
+shift      1                1              ``scan_clk`` on every tree, 10 ns
+=========  ===============  =============  =====================================
+
+- The design has full scan. After synthesis our own script swaps every
+  flop except the reset synchronisers for an ``SDFH`` flop, and after
+  placement it stitches the chains in placement order. ``scan_out`` is
+  driven low until then.
+- Chains 0 to 7 are ``core_clk`` flops, chain 8 ``hclk`` and chain 9
+  ``noc_clk``. No chain crosses a domain, so none needs a lockup latch.
+  With about 10,000 core flops (estimate) a core chain is about 1,250
+  flops long, and one shift load takes about 12.5 us.
+- Each domain has a ``clock_mux`` at its root that selects ``scan_clk``
+  when ``test_mode`` is 1.
+- Clock gates are ``ICG`` cells inside ``clock_gate``, with their test
+  enable on ``scan_en``. The wrapper ORs the domain's synchronised reset
+  into the enable, so a synchronous reset reaches gated registers.
+- The six reset synchroniser flops are the only non-scan flops.
+- Shift mode is timed for setup and hold at SS and FF. The functional
+  paths between domains are not selected while ``scan_en`` is 1.
+
+Units
+-----
+
+Ingress
+~~~~~~~
+
+The ingress takes beats from the ``rsp_*`` port flops into a two-entry beat
+buffer, one entry per credit. It checks the header parity, looks up the
+tag and line window, writes the line into staging and updates the bitmap
+row with a read-modify-write. Its memory is the bitmap.
+
+- A beat whose header parity is wrong, whose tag is not admitted, whose
+  line lies outside the window or is already present is dropped and
+  counted. Every beat that leaves the buffer returns its credit.
+- The credit is sent only after the beat's bitmap write, or its drop
+  decision, and leaves from a flop at most 5 cycles after ``rsp_valid``
+  when the gather holds no conflicting bank. This also holds for two beats
+  of different tags in consecutive cycles.
+- The bitmap update pipeline forwards a row to a second update of the same
+  row within its latency. The gather may take one bitmap cycle between two
+  ingress updates, and it snoops ingress updates to the row that it holds.
+- An admission must be visible to the tag check of a beat that was on the
+  pins in the cycle after the descriptor handshake.
+- After ``core_rst_n`` the ingress sends two credit pulses once it runs.
+
+Staging
+~~~~~~~
+
+Four banks of two ``fakeram_256x128`` side by side, 1,024 lines in all.
+Line k of a command lands at ring line ``(window start + k) mod 1024``,
+whose bits [1:0] select the bank. A bank has one port, and the gather wins
+a conflict with an ingress write, which waits.
+
+Descriptor
+~~~~~~~~~~
+
+The descriptor unit owns admission, the ring, the command table and the
+completions. It has no memory macro.
+
+- ``desc_ready`` comes from a flop. It is high only when any descriptor can
+  be admitted (the conditions are listed in Bellowsfish-ICE interface,
+  section West). A descriptor taken by the handshake goes into the holding
+  register and is then either admitted or rejected with a
+  completion (``REJECT_FORMAT``, ``REJECT_TAG`` or ``REJECT_KEY``).
+- A window of ``ceil(length / 32)`` lines is allocated at the ring head, the
+  bitmap row of the tag is cleared and the first sector's tweak is
+  requested. Windows are freed in admission order once their commands have
+  completed.
+- A tag is free again once its completion has been taken, all its lines
+  have arrived or been abandoned and none of its AXI writes is outstanding.
+  Slots with commands in flight are counted for the key loader.
+- The header has no generation field, so a tag's next descriptor must come
+  only when the transport engine can send no further beat of the tag's
+  previous command, duplicates included. The slice cannot tell a late
+  duplicate from a line of the new command.
+
+Gather
+~~~~~~
+
+The gather picks a command whose next line is present and, at a sector
+start, whose ``tweak_ready`` bit is set. It reads the lines in order,
+registers the bank mux output, rotates bytes into 16-byte blocks in the
+next stage and frames the sectors. Its memory is the residue row of each
+command, which holds the leftover bytes and the descriptor fields that the
+gather needs. A one-entry write-back buffer with forwarding serves the
+command being left, so two command switches in a row never need two
+accesses in one cycle.
+
+Ciphertext stealing follows these rules:
+
+- The last full block of a 520 or 4,104-byte sector is released only when
+  the line that holds its 8-byte tail is present.
+- The two blocks go out back to back, marked ``blk_steal`` and
+  ``blk_tail``, with no command switch between them.
+- The dispatcher has one stealing hold, and the gather sends no such pair
+  while ``steal_busy`` is 1.
+
+Without the pairing rule, many commands with their last full block present
+and their tail missing would each need a held result (Bellowsfish-ICE
+design review, S4).
+
+Tweak sequencer
+~~~~~~~~~~~~~~~
+
+The context row of each command holds its current tweak and the tweak of
+its next sector. The tweak step is one register stage, command switch
+included. The next tweak is either alpha times the current one (a shift and
+one XOR level) or a context word read in the cycle before, at a command
+switch or a sector start. The first sector's tweak encryption is requested
+at admission and each next sector's when a sector starts, so it is one
+sector ahead. A ready bit per command is set when the result is written and
+cleared when the gather starts the sector. The context write-back uses a
+one-entry buffer with forwarding, as the residue does.
+
+Dispatcher
+~~~~~~~~~~
+
+The dispatcher queues blocks and issues them into the 2N slots of the
+round units, which are spread over the 28-cycle period. It issues tweak
+encryptions first, then a stolen block, then the queue.
+
+- Each data block is XORed with its tweak and with round key 0 of its slot
+  and key before the issue register.
+- A data block is issued only while ``egress_space`` is larger than the
+  number of results issued and not yet taken, and never while
+  ``egress_accepting`` is 0.
+- The stealing hold keeps the tail and its tweak until the result of the
+  last full block (CC) is back. The tail padded with the last 8 bytes of CC
+  is then issued ahead of the queue, and the first 8 bytes of CC go out as
+  the sector's last 8 bytes.
+- For a key load the dispatcher leaves every unit's slots empty for two
+  28-cycle periods.
+
+Round unit
+~~~~~~~~~~
+
+Stage A holds the S-boxes and ShiftRows, and stage B holds MixColumns (or,
+in round 14, the output tweak XOR) and AddRoundKey. Two blocks alternate
+between the stages, and a block passes 14 times. The unit reads its key
+macro one cycle ahead of stage B, at most 14 times a block, and a write
+to the macro happens only when the unit is empty.
+
+Key loader
+~~~~~~~~~~
+
+The ``key_`` port registers and the key assembly are in ``hclk``, the
+expansion in ``core_clk``. After word 3 the loader waits until the slot has
+no command in flight (``key_load_waiting`` holds ``desc_ready`` low), then
+writes round key 0 to the dispatcher and keys 1 to 14 to every unit.
+``key_ready`` stays low until the writes have finished and while the core
+domain is in reset.
+
+Egress
+~~~~~~
+
+The write side takes each result in ``core_clk`` into one FIFO entry and
+discards results of aborted tags. The read side in ``noc_clk`` builds AXI
+bursts of at most 4 beats and 4 results that hold one command's bytes and
+cross no 4 KB boundary. A 16-byte result at an address of 24 modulo 32
+spans two beats. The FIFO pointers cross in Gray code. B responses return to the core as
+acknowledgements (``ack_count`` results, ``ack_error``).
+
+Registers
+~~~~~~~~~
+
+The AHB-Lite slave and all ``ahb_*`` and ``key_*`` outputs are ``hclk``
+flops. Counters and status are kept in ``core_clk`` and copied into
+``hclk`` flops every ``hclk`` cycle, and each single-cycle core event is
+counted exactly once.
+
+Floorplan
+---------
+
+::
+
+                 north: rsp_* across the middle, rsp_credit and core_clk near the centre
+  +-----------------------------------------------------------------------------+
+  | ingress band: port flops, beat buffer, bitmap update                        |
+  | [S0|S1]    [S2|S3]        [bitmap]        [S4|S5]    [S6|S7]                |
+  |  desc, cpl    gather, aligner  [residue]   tweak      [context]   ahb, key   |
+  | [K0] RU0          dispatcher, RU1 [K1]              RU2 [K2]  key expansion |
+  |               egress write side   [F0|F1][F2|F3]   AXI master               |
+  +-----------------------------------------------------------------------------+
+                 south: axi_*, noc_clk
+   west: desc_*, cpl_*, resets, test ports               east: ahb_*, key_*, hclk
+
+- The ingress band runs along the north edge, under the ``rsp_*`` pins.
+- The staging macros stand in mirrored pairs (MY and R0) whose pin edges
+  face a shared channel of about 10 um. A pair is 43.4 um wide, and four
+  pairs and the bitmap take 207 um of the 259.5 um width. Writes come down
+  from the ingress band and reads leave downward to the gather on M5 to M7.
+- The residue macro sits below the bitmap and the context macro beside the
+  tweak sequencer, between the staging row and the round units.
+- Each round unit sits beside its own key macro, and the dispatcher sits in
+  the middle of the round-unit row. A column of ingress band, staging row
+  and key macro is about 180 um of the 216.3 um height, so the residue,
+  context and FIFO macros stand in columns without a key macro.
+- The egress FIFO is at the south edge, so its ``noc_clk`` side stays small
+  and close to the ``axi_*`` pins.
+- Macros keep R0 or MY, so every pin edge (all pins on one vertical edge,
+  M4) faces a channel or logic. Halos follow the kit's defaults (2 um).
+
+=======  ============================================================  ======
+side     pins                                                          count
+=======  ============================================================  ======
+north    ``rsp_valid``, ``rsp_hdr``, ``rsp_data``, ``rsp_credit``,      307
+         ``core_clk``
+west     ``desc_*``, ``cpl_*``, the three resets, ``test_mode``,        190
+         ``scan_en``, ``scan_clk``, ``scan_in``, ``scan_out``
+south    ``axi_*``, ``noc_clk``                                        354
+east     ``ahb_*``, ``key_*``, ``hclk``                                159
+=======  ============================================================  ======
+
+Signal pins use M5 on the north and south edges and M4 on the east and
+west edges. The power grid has M1 and M2 rails, M5 and M6 straps that also
+run over every macro and reach its M4 supply pins, and M8 and M9 straps
+that form the block's supply pins. Signals are routed on M1 to M7. The
+macros draw 14 x 3 + 4 x 1.5 = 48 mW by the sign-off assumption, and the
+static IR drop must stay within 3% on each rail.
+
+Clock plan
+----------
+
+==============  ====================================  ===================================
+tree            sinks (estimate)                      placement
+==============  ====================================  ===================================
+``core_clk``    about 10,000 flops, 18 macro clock    root mux at the north centre
+                pins (staging, key, bitmap, residue,
+                context, FIFO write)
+``hclk``        a few hundred flops                   root mux at the east edge,
+                                                      balanced to ``core_clk``
+``noc_clk``     several hundred flops, 4 FIFO read    root mux at the south edge
+                clock pins
+==============  ====================================  ===================================
+
+- Each domain has one tree, with insertion delay within 350 ps and skew
+  within 80 ps. We budget ``core_clk`` at about 240 ps at SS, root mux
+  included (see Port budgets).
+- The ``rsp_credit`` register and the ``rsp_*`` input flops take an early
+  tap at the north pins. They are listed in the sign-off configuration as
+  registers clocked apart for pin timing, with that reason. Credit slack
+  and port skew are read right after the tree is built.
+- Macro clock pins are sinks of the register tree, so a macro read is
+  launched like a register.
+- ``hclk`` is balanced to ``core_clk`` because every register path between
+  them is timed at 941 ps in both directions.
+- Clock gates sit at the bank level, close to the tree, and their latency
+  is part of the balanced tree.
+
+Timing plan at the slow corner
+------------------------------
+
+At SS (0.63 V, 100 C) the period is 941 ps less 28 ps of uncertainty, with
+5% OCV, and 10% on the macros, which have typical views only. About 840 ps
+remain for clock-to-output, logic and wire after setup and derate
+(estimate), or 12 to 18 gate levels. A macro read gives data about 240 ps
+after the clock edge and its inputs need about 50 ps of setup. These long
+paths are fixed in the RTL:
+
+======================  ==========================================================
+path                    stage boundaries
+======================  ==========================================================
+response ports          pins straight into port flops, credit from a flop
+bitmap update           read data, set bit and forwarding mux into the macro's
+                        write port, in one cycle after the read
+staging read            macro read, bank mux and wire to the gather into a
+                        register, with the byte rotator in the next stage
+gather pick             64-way pick of a ready command in its own stage
+admission               holding register, checks and decision register, with
+                        ``desc_ready`` from a flop
+tweak step              one XOR level and one mux into the tweak register
+whitening               queue head, tweak and round key 0 into the issue register
+issue to round unit     issue register, wire, input mux and S-boxes into stage A
+round stage B           MixColumns or output tweak XOR, then AddRoundKey with the
+                        key read a cycle ahead
+results                 stage B register to the egress write side and the
+                        stealing hold
+``core_clk``/``hclk``   flop to flop, 941 ps both ways, 828 ps where ``hclk``
+                        captures with its 113 ps uncertainty
+egress read             FIFO read into the W data flops, outputs from flops
+======================  ==========================================================
+
+- Issue to round unit is expected to be the tightest path, because the S-boxes take most
+  of a cycle after a wire of up to about 100 um from the middle of the
+  round-unit row. If the first placed timing fails here, the issue
+  register is copied per unit and each copy is placed beside its unit.
+- The FIFO pointers cross through ``sync_bits`` under a datapath-only
+  maximum delay of one ``noc_clk`` period, so the bits of one Gray pointer
+  arrive within a period of each other.
+- The synchronised ``core_reset`` fans out to every register with a reset
+  and is timed in one cycle.
+- Hold is closed at SS and FF with 10 ps of uncertainty, and hold buffers
+  must stay under 10% of the standard-cell area (about 900 um2 at the
+  estimate). The 258 input bits of the west, south and east ports have a
+  minimum input delay of 0 and need delay up to their register's clock
+  arrival. Hold-buffer area is reported by cause (cross-domain, macro,
+  scan, port).
+
+Verification plan
+-----------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model computes XTS-AES-256 with ciphertext stealing for a
+whole command from its descriptor, its plaintext and the two keys. Its own
+tests check it against the FIPS 197 examples and the IEEE Std 1619
+vectors. The testbench takes its expected AXI writes from it.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+``make model`` runs two Murphi models with Rumur, outside CI. They are run
+before the ingress, bitmap and gather RTL is written. Each model must
+finish within five minutes, or it is cut down and what it leaves out is
+stated here.
+
+- ``model/messages.m`` covers descriptors, out-of-order and duplicate
+  beats, credits, completions and a core reset, with 2 tags, 2 lines a
+  command and 2 credits. A message that a state does not expect is an
+  error. It checks line ownership, in-order release, the credit count and
+  deadlock.
+- ``model/pipelines.m`` covers the bitmap, residue and context update
+  pipelines cycle by cycle, with the forwarding, the gather's snoop and
+  bitmap cycle and the write-back buffers, and only the stalls and
+  bypasses stated here. It checks that no bitmap bit is lost, that the
+  gather reads only present lines in order, that every read sees the last
+  write and that nothing deadlocks.
+
+Neither model has been run yet. Their findings and the choices made in
+writing them will be added to this section, and each counterexample will
+become a testbench case.
+
+Testbench
+~~~~~~~~~
+
+The self-checking testbench is written from this specification and the
+interface, by a different author than the RTL's. It has a transport-engine
+model, a NoC model and an AHB master, and starts every run from random
+register values.
+
+====================  ===============================================================
+run                   contents
+====================  ===============================================================
+``workload``          sustained traffic in all four formats, out-of-order beats, all
+                      slots busy, prints ``FIGURE blocks_per_14_cycles`` over a whole
+                      number of 14-cycle periods and writes the activity for power
+``out_of_order``      beats shuffled across tags, back-to-back beats of different
+                      tags, beats in the cycle after admission, short sectors back to
+                      back, command switches in a row, tails withheld
+``errors``            unknown tag, line outside the window, duplicate, header and
+                      data parity, poison, each reject code, SLVERR and DECERR, fatal
+                      state until ``core_rst_n``
+``key_reload``        key loads during traffic on other slots, a load on a busy slot,
+                      words out of sequence and interleaved
+``backpressure``      ``axi_awready``, ``axi_wready`` and ``cpl_ready`` held low,
+                      late B responses, FIFO and staging full
+``reset_core``        ``core_rst_n`` alone in mid-traffic with AXI back-pressure, a
+                      key word during the reset, accesses in the first cycle after
+``reset_noc``         ``noc_rst_n`` alone in mid-traffic, with the NoC model reset
+                      on the same pin
+``reset_hclk``        ``hclk_rst_n`` alone, during a key load and AHB traffic
+``reset_all``         all resets together from random values, as at power-up
+``reset_crossing``    every reset alone and together at the minimum length, asserted
+                      in each cycle of a transfer between clocks (FIFO pointers, clear
+                      handshake, key words, phase enable)
+``registers``         register map, reset values, ``ahb_hsize`` errors, counters of
+                      single-cycle core events, ``CLEAR_COUNTERS``, saturation
+====================  ===============================================================
+
+Assertions are on in every run:
+
+- Credit latency. By cycle t + 5 the slice has returned at least as many
+  credits (beyond the first two) as beats were on the pins up to cycle t,
+  unless a bank conflict occurred in between.
+- Tweak step. The tweak register's next value is alpha times its value or
+  the context word read in the cycle before.
+- Key reads. A round unit reads its key macro at most 14 times a block.
+- Credit count. The transport model never holds more than two credits.
+- Tag reuse. The transport model presents a tag's descriptor only when it
+  can send no further beat of the tag's previous command.
+- AXI. Every ciphertext byte is written once, inside the command's buffer,
+  with the reference model's value.
+
+CI runs the testbench with mutants from the first landing whose testbench
+passes, and with coverage from RTL freeze on. A surviving mutant gets a
+better test. Our own scripts add a scan shift simulation through every
+chain and a four-state reset simulation (Icarus) in which no control output
+is unknown after reset.
+
+Figures and where they are measured
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No run has finished yet, so this table holds no result.
+
+==================================  ===============  ================================  ==========
+figure                              target           run                               result
+==================================  ===============  ================================  ==========
+blocks per 14 cycles                3.0 or more      ``test=workload``                 not run
+credit latency                      5 cycles         assertion, every run              not run
+``rsp_credit`` setup slack at SS    0 or more        placed timing, then post-tree     not run
+``core_clk`` insertion at SS        about 240 ps     post-tree run                     not run
+insertion, skew (every domain)      350 ps, 80 ps    post-tree run                     not run
+hold-buffer area                    under 10%        routed run, by cause              not run
+core utilization                    54%              first floorplan                   not run
+==================================  ===============  ================================  ==========
