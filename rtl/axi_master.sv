@@ -1,0 +1,534 @@
+// AXI4 write master that turns FIFO results into bursts of whole beats.
+module axi_master (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  // egress FIFO read side
+  output logic         read_enable,
+  output logic [6:0]   read_address,
+  input  logic [255:0] read_data,
+  input  logic [7:0]   written_pointer,
+  output logic [7:0]   read_pointer,
+  input  logic         read_run,
+  output logic         read_quiet,
+  input  logic         pointer_clear,
+  output logic         ack_push,
+  output logic [5:0]   ack_push_tag,
+  output logic [2:0]   ack_push_count,
+  output logic         ack_push_error,
+  input  logic         ack_room,
+
+  // AXI4 write channels
+  output logic         axi_awvalid,
+  input  logic         axi_awready,
+  output logic [47:0]  axi_awaddr,
+  output logic [7:0]   axi_awlen,
+  output logic         axi_wvalid,
+  input  logic         axi_wready,
+  output logic [255:0] axi_wdata,
+  output logic [31:0]  axi_wstrb,
+  output logic         axi_wlast,
+  input  logic         axi_bvalid,
+  output logic         axi_bready,
+  input  logic [1:0]   axi_bresp
+);
+
+  localparam logic [3:0] IDLE_LIMIT = 4'd15;
+  localparam int W_DEPTH = 4;
+  localparam int B_DEPTH = 8;
+
+  // Entry fields in the FIFO word
+  localparam int ADDR_LSB        = 128;
+  localparam int TAG_LSB         = 173;
+  localparam int HALF_BIT        = 179;
+  localparam int DATA_PARITY_LSB = 192;
+  localparam int META_PARITY_BIT = 208;
+
+  logic [7:0]   scan_pointer;
+  logic [7:0]   data_pointer;
+  logic         scan_read;
+  logic         data_read;
+  logic         scan_in_flight;
+  logic         data_in_flight;
+
+  // storage parity of the entry read
+  logic [15:0]  read_byte_error;
+  logic         read_data_error;
+  logic         read_meta_error;
+
+  // scanned entry
+  logic         held_valid;
+  logic [47:3]  held_addr;
+  logic [5:0]   held_tag;
+  logic         held_half;
+  logic         held_meta_error;
+  logic [47:3]  held_next;
+  logic [3:0]   held_last_word;
+  logic [1:0]   held_last_beat;
+  logic         held_crosses;
+  logic         held_release;
+
+  // burst being formed
+  logic         open_valid;
+  logic [5:0]   open_tag;
+  logic [47:5]  open_first_beat;
+  logic [1:0]   open_beats;           // beats less one
+  logic [47:3]  open_next;
+  logic [2:0]   open_entries;
+  logic [3:0]   idle_count;
+  logic         joinable;
+
+  // burst record handed to the channels
+  logic         push;
+  logic [5:0]   push_tag;
+  logic [47:5]  push_first_beat;
+  logic [1:0]   push_beats;
+  logic [2:0]   push_entries;
+  logic         push_split_last;
+  logic         push_skip;          // no AW or W, acknowledged with error
+  logic         push_room;
+
+  logic         aw_accept;
+  logic [2:0]   aw_ahead;
+
+  // W record queue
+  logic [12:0]  w_queue [W_DEPTH];
+  logic [1:0]   w_queue_head;
+  logic [1:0]   w_queue_tail;
+  logic [2:0]   w_queue_count;
+  logic         w_head_skip;
+
+  // B record queue
+  logic [8:0]   b_queue [B_DEPTH];
+  logic [2:0]   b_queue_head;
+  logic [2:0]   b_queue_tail;
+  logic [3:0]   b_queue_count;
+  logic [7:0]   b_skip;
+  logic [7:0]   b_marked;           // a result of the burst was not written
+  logic         b_head_skip;
+  logic         b_accept;
+  logic         b_retire;
+  logic         b_error;
+  logic         carried_error;
+
+  // burst being written
+  logic         w_start;
+  logic         w_active;
+  logic [2:0]   w_first_low;
+  logic [1:0]   w_beats;
+  logic [2:0]   w_entries_left;
+  logic         w_split_last;
+  logic [2:0]   w_b_index;
+  logic [1:0]   w_beat;
+
+  // entry being placed
+  logic         entry_valid;
+  logic [127:0] entry_data;
+  logic [7:3]   entry_addr_low;
+  logic         entry_half;
+  logic         entry_data_error;
+  logic         entry_meta_error;
+  logic         entry_bad;
+  logic         entry_piece;
+  logic [4:0]   piece_word;
+  logic [2:0]   piece_beat;
+  logic [1:0]   piece_lane;
+  logic [63:0]  piece_data;
+  logic         piece_skip;
+  logic         piece_merge;
+  logic         piece_next_beat;
+  logic         piece_done;
+  logic         entry_done;
+  logic         entry_clk;
+  logic         wdata_clk;
+  logic         beat_present;
+  logic         beat_last;
+  logic         zero_beat;
+  logic         w_accept;
+
+  // SCAN AND DATA READS
+  // The FIFO is read twice: the scan reads the header fields to form a burst
+  // before its AW leaves, the data pass reads the entries again for W.
+  assign data_read = read_run && w_active && w_entries_left != 3'd0 && !data_in_flight && !entry_valid;
+  assign scan_read = read_run && !data_read && !scan_in_flight && !held_valid && scan_pointer != written_pointer;
+
+  assign read_enable  = scan_read || data_read;
+  assign read_address = data_read ? data_pointer[6:0] : scan_pointer[6:0];
+  assign read_pointer = data_pointer;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scan_in_flight <= 1'b0;
+      data_in_flight <= 1'b0;
+    end else begin
+      scan_in_flight <= scan_read;
+      data_in_flight <= data_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pointer_clear)
+      scan_pointer <= 8'd0;
+    else if (scan_read)
+      scan_pointer <= scan_pointer + 8'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pointer_clear)
+      data_pointer <= 8'd0;
+    else if (entry_done && !(w_entries_left == 3'd1 && w_split_last))
+      data_pointer <= data_pointer + 8'd1;
+    else if (w_start && w_head_skip && read_run)
+      data_pointer <= data_pointer + 8'd1;
+  end
+
+  // STORAGE PARITY
+  // Checked straight off the macro and registered with the fields it covers.
+  always_comb begin
+    for (int i = 0; i < 16; i++)
+      read_byte_error[i] = ^{read_data[DATA_PARITY_LSB + i], read_data[8*i +: 8]};
+  end
+
+  assign read_data_error = |read_byte_error;
+  assign read_meta_error = ^{read_data[META_PARITY_BIT], read_data[HALF_BIT:ADDR_LSB]};
+
+  // SCANNED ENTRY
+  always_ff @(posedge clk) begin
+    if (reset || !read_run)
+      held_valid <= 1'b0;
+    else if (scan_in_flight)
+      held_valid <= 1'b1;
+    else if (held_release)
+      held_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_in_flight) begin
+      held_addr       <= read_data[ADDR_LSB +: 45];
+      held_tag        <= read_data[TAG_LSB +: 6];
+      held_half       <= read_data[HALF_BIT];
+      held_meta_error <= read_meta_error;
+    end
+  end
+
+  // A full result in the last word of a 4 KB page is split over two bursts
+  assign held_next      = held_addr + (held_half ? 45'd1 : 45'd2);
+  assign held_last_word  = held_addr[6:3] + {3'd0, !held_half};
+  assign held_last_beat = held_last_word[3:2];
+  assign held_crosses   = !held_half && held_addr[11:3] == 9'h1FF;
+
+  assign joinable = open_valid
+                 && held_tag == open_tag
+                 && held_addr == open_next
+                 && held_addr[11:3] != 9'd0
+                 && open_entries != 3'd4;
+
+  // BURST FORMING
+  // One action a cycle: close the open burst, extend it, or open a new one.
+  always_comb begin
+    push            = 1'b0;
+    push_tag        = open_tag;
+    push_first_beat = open_first_beat;
+    push_beats      = open_beats;
+    push_entries    = open_entries;
+    push_split_last = 1'b0;
+    push_skip       = 1'b0;
+    held_release    = 1'b0;
+
+    // An entry with bad metadata closes the open burst, then passes as a record of its own
+    if (read_run && held_valid) begin
+      if (held_meta_error && open_valid) begin
+        push = push_room;
+      end else if (held_meta_error) begin
+        push         = push_room;
+        push_tag     = held_tag;
+        push_beats   = 2'd0;
+        push_entries = 3'd1;
+        push_skip    = 1'b1;
+        held_release = push_room;
+      end else if (open_valid && !joinable) begin
+        push = push_room;
+      end else if (open_valid && held_crosses) begin
+        push            = push_room;
+        push_beats      = held_addr[6:5] - open_first_beat[6:5];
+        push_entries    = open_entries + 3'd1;
+        push_split_last = 1'b1;
+        held_release    = push_room;
+      end else if (open_valid) begin
+        held_release = 1'b1;
+      end else if (held_crosses) begin
+        push            = push_room;
+        push_tag        = held_tag;
+        push_first_beat = held_addr[47:5];
+        push_beats      = 2'd0;
+        push_entries    = 3'd1;
+        push_split_last = 1'b1;
+        held_release    = push_room;
+      end else begin
+        held_release = 1'b1;
+      end
+    end else if (read_run && open_valid && !scan_in_flight) begin
+      if (open_entries == 3'd4 || idle_count == IDLE_LIMIT)
+        push = push_room;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !read_run) begin
+      open_valid <= 1'b0;
+    end else if (held_release && !held_meta_error) begin
+      open_valid <= 1'b1;
+      open_tag   <= held_tag;
+      open_next  <= held_next;
+      if (held_crosses) begin
+        open_first_beat <= held_next[47:5];
+        open_beats      <= 2'd0;
+        open_entries    <= 3'd1;
+      end else if (open_valid) begin
+        open_beats   <= held_last_beat - open_first_beat[6:5];
+        open_entries <= open_entries + 3'd1;
+      end else begin
+        open_first_beat <= held_addr[47:5];
+        open_beats      <= held_last_beat - held_addr[6:5];
+        open_entries    <= 3'd1;
+      end
+    end else if (push) begin
+      open_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || held_valid || scan_in_flight || !open_valid)
+      idle_count <= 4'd0;
+    else if (idle_count != IDLE_LIMIT)
+      idle_count <= idle_count + 4'd1;
+  end
+
+  // AW CHANNEL
+  // A burst is committed when its AW is presented, so every queue entry it
+  // needs is reserved at that point.
+  assign push_room = !axi_awvalid && w_queue_count != 3'(W_DEPTH) && b_queue_count != 4'(B_DEPTH);
+  assign aw_accept = axi_awvalid && axi_awready;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      axi_awvalid <= 1'b0;
+    else if (push && !push_skip)
+      axi_awvalid <= 1'b1;
+    else if (aw_accept)
+      axi_awvalid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      axi_awaddr <= {push_first_beat, 5'd0};
+      axi_awlen  <= {6'd0, push_beats};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      aw_ahead <= 3'd0;
+    else
+      aw_ahead <= aw_ahead + {2'd0, aw_accept} - {2'd0, w_start && !w_head_skip};
+  end
+
+  // W AND B RECORD QUEUES
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      w_queue_head  <= 2'd0;
+      w_queue_tail  <= 2'd0;
+      w_queue_count <= 3'd0;
+    end else begin
+      if (push)
+        w_queue_tail <= w_queue_tail + 2'd1;
+      if (w_start)
+        w_queue_head <= w_queue_head + 2'd1;
+      w_queue_count <= w_queue_count + {2'd0, push} - {2'd0, w_start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push)
+      w_queue[w_queue_tail] <= {push_skip, b_queue_tail, push_first_beat[7:5], push_beats, push_entries, push_split_last};
+  end
+
+  assign w_head_skip = w_queue[w_queue_head][12];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      b_queue_head  <= 3'd0;
+      b_queue_tail  <= 3'd0;
+      b_queue_count <= 4'd0;
+    end else begin
+      if (push)
+        b_queue_tail <= b_queue_tail + 3'd1;
+      if (b_retire)
+        b_queue_head <= b_queue_head + 3'd1;
+      b_queue_count <= b_queue_count + {3'd0, push} - {3'd0, b_retire};
+    end
+  end
+
+  // Results completed by the burst: a split result counts in its second burst
+  always_ff @(posedge clk) begin
+    if (push)
+      b_queue[b_queue_tail] <= {push_tag, push_entries - {2'd0, push_split_last}};
+  end
+
+  // The W pass marks a burst whose result it could not write
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < B_DEPTH; i++) begin
+      if (push && b_queue_tail == 3'(i)) begin
+        b_skip[i]   <= push_skip;
+        b_marked[i] <= push_skip;
+      end else if (entry_done && entry_bad && w_b_index == 3'(i)) begin
+        b_marked[i] <= 1'b1;
+      end
+    end
+  end
+
+  // B CHANNEL
+  // A skipped record has no B response and retires when it reaches the head.
+  assign b_head_skip = b_skip[b_queue_head];
+  assign axi_bready  = b_queue_count != 4'd0 && ack_room && !b_head_skip;
+  assign b_accept    = axi_bvalid && axi_bready;
+  assign b_retire    = b_accept || (b_queue_count != 4'd0 && ack_room && b_head_skip);
+  assign b_error     = !b_head_skip && axi_bresp[1];
+
+  assign ack_push_tag   = b_queue[b_queue_head][8:3];
+  assign ack_push_count = b_queue[b_queue_head][2:0];
+  assign ack_push_error = b_error || b_marked[b_queue_head] || carried_error;
+  assign ack_push       = b_retire && ack_push_count != 3'd0;
+
+  // The first burst of a split result acknowledges nothing, its error goes on with the second
+  always_ff @(posedge clk) begin
+    if (reset || pointer_clear)
+      carried_error <= 1'b0;
+    else if (b_retire)
+      carried_error <= (ack_push_count == 3'd0) && ack_push_error;
+  end
+
+  // W BURST
+  // A skipped record only steps the data pointer over its entry
+  assign w_start = !w_active && w_queue_count != 3'd0 && (w_head_skip || aw_ahead != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      w_active <= 1'b0;
+    else if (w_start && !w_head_skip)
+      w_active <= 1'b1;
+    else if (beat_present && beat_last)
+      w_active <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_start) begin
+      {w_b_index, w_first_low, w_beats, w_entries_left, w_split_last} <= w_queue[w_queue_head][11:0];
+      w_beat <= 2'd0;
+    end else begin
+      if (entry_done)
+        w_entries_left <= w_entries_left - 3'd1;
+      if (beat_present)
+        w_beat <= w_beat + 2'd1;
+    end
+  end
+
+  // ENTRY PLACEMENT
+  clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (data_in_flight),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_data       <= read_data[127:0];
+    entry_addr_low   <= read_data[ADDR_LSB +: 5];
+    entry_half       <= read_data[HALF_BIT];
+    entry_data_error <= read_data_error;
+    entry_meta_error <= read_meta_error;
+  end
+
+  // A bad entry is passed over with its strobes low
+  assign entry_bad = entry_data_error || entry_meta_error;
+
+  always_ff @(posedge clk) begin
+    if (reset || !read_run)
+      entry_valid <= 1'b0;
+    else if (data_in_flight)
+      entry_valid <= 1'b1;
+    else if (entry_done)
+      entry_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_in_flight)
+      entry_piece <= 1'b0;
+    else if (piece_done)
+      entry_piece <= 1'b1;
+  end
+
+  // Each 8-byte piece lands in one lane of one beat of the burst. A piece
+  // before the first beat or after the last belongs to the neighbouring
+  // burst of a split result and is skipped.
+  assign piece_word      = entry_addr_low + {4'd0, entry_piece};
+  assign piece_beat      = piece_word[4:2] - w_first_low;
+  assign piece_lane      = piece_word[1:0];
+  assign piece_data      = entry_piece ? entry_data[127:64] : entry_data[63:0];
+  assign piece_skip      = piece_beat == 3'd7 || piece_beat > {1'b0, w_beats};
+  assign piece_merge     = entry_valid && read_run && !axi_wvalid && !entry_bad && !piece_skip && piece_beat[1:0] == w_beat;
+  assign piece_next_beat = entry_valid && read_run && !axi_wvalid && !entry_bad && !piece_skip && piece_beat[1:0] != w_beat;
+  assign piece_done      = entry_valid && read_run && !axi_wvalid && (entry_bad || piece_skip || piece_merge);
+  assign entry_done      = piece_done && (entry_piece || entry_half || entry_bad);
+
+  // BEAT OUTPUT
+  // During a clear the remaining beats of committed bursts go out with zero strobes.
+  assign zero_beat    = !read_run && w_active && !axi_wvalid;
+  assign beat_present = !axi_wvalid && w_active && (zero_beat || piece_next_beat || (w_entries_left == 3'd0 && !entry_valid));
+  assign beat_last    = w_beat == w_beats;
+  assign w_accept     = axi_wvalid && axi_wready;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      axi_wvalid <= 1'b0;
+    else if (beat_present)
+      axi_wvalid <= 1'b1;
+    else if (w_accept)
+      axi_wvalid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_present)
+      axi_wlast <= beat_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || w_accept || zero_beat) begin
+      axi_wstrb <= 32'd0;
+    end else if (piece_merge) begin
+      for (int lane = 0; lane < 4; lane++)
+        if (piece_lane == 2'(lane))
+          axi_wstrb[8*lane +: 8] <= 8'hFF;
+    end
+  end
+
+  clock_gate u_wdata_gate (
+    .clk       (clk),
+    .enable    (piece_merge),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    for (int lane = 0; lane < 4; lane++)
+      if (piece_lane == 2'(lane))
+        axi_wdata[64*lane +: 64] <= piece_data;
+  end
+
+  // QUIET
+  assign read_quiet = !axi_awvalid && !w_active && w_queue_count == 3'd0 && !axi_wvalid && b_queue_count == 4'd0;
+
+endmodule
