@@ -116,9 +116,11 @@ module ahb_registers #(
   end
 
   // ERROR takes two cycles, the first with HREADYOUT low
+  // HREADYOUT stays low until the synchronised reset has ended, so a transfer
+  // presented right after the pin is released waits instead of being lost.
   always_ff @(posedge hclk) begin
     if (hclk_reset) begin
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= 1'b0;
       ahb_hresp     <= 1'b0;
     end else begin
       ahb_hreadyout <= !(transfer && size_error);
