@@ -197,7 +197,29 @@ module round_unit #(
     assign result_info = lane_info[lane_a];
     assign busy = |lane_busy;
 
+    // KEY READ CHECK
+    // Assertion-only count of the key reads in each lane since its last issue. Reads after
+    // the result and before the next issue count against the block that left.
+    logic [1:0][4:0] check_key_reads;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            check_key_reads[0] <= 5'd0;
+            check_key_reads[1] <= 5'd0;
+        end else if (issue_valid) begin
+            check_key_reads[lane_a] <= 5'(key_read);
+        end else begin
+            check_key_reads[lane_a] <= check_key_reads[lane_a] + 5'(key_read);
+        end
+    end
+
     // CHECKS
+    key_reads_per_block : assert property (@(posedge clk)
+        reset || ((check_key_reads[0] <= 5'(LAST_ROUND)) && (check_key_reads[1] <= 5'(LAST_ROUND))));
+
+    key_read_rounds : assert property (@(posedge clk)
+        reset || !key_read || ((key_read_address[3:0] != 4'd0) && (key_read_address[3:0] <= LAST_ROUND)));
+
     no_entry_into_busy_lane : assert property (@(posedge clk)
         reset || !issue_valid || (!continuing && (issue_lane == lane_a)));
 

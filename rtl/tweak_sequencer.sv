@@ -406,7 +406,65 @@ module tweak_sequencer (
     assign sequencer_ready = !switch_deferred && (request_count <= 3'(REQUEST_DEPTH - 3));
     assign sequencer_idle = (request_count == 3'd0) && (requests_outstanding == 2'd0);
 
+    // TWEAK STEP CHECK
+    // Assertion-only copies of the switch flag and the context row, kept apart from the
+    // datapath, and alpha written per byte, so that a fault in the step shows as a mismatch.
+    function automatic logic [127:0] alpha_reference(input logic [127:0] tweak);
+        logic [127:0] product;
+        logic         carry;
+        carry = 1'b0;
+        for (int index = 0; index < 16; index++) begin
+            product[8 * index +: 8] = {tweak[8 * index +: 7], carry};
+            carry = tweak[8 * index + 7];
+        end
+        if (carry) begin
+            product[7:0] = product[7:0] ^ 8'h87;
+        end
+        return product;
+    endfunction
+
+    logic         check_after_switch;
+    logic [255:0] check_context;
+    logic [127:0] check_current;
+    logic [127:0] check_next;
+    logic [127:0] check_expected;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            check_after_switch <= 1'b0;
+        end else if (switch_read) begin
+            check_after_switch <= 1'b1;
+        end else if (blk_fire) begin
+            check_after_switch <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (context_fresh) begin
+            check_context <= memory_read_data;
+        end
+        if (merge_active) begin
+            check_context[255:128] <= result_head_data;
+        end
+    end
+
+    assign check_current = context_fresh ? memory_read_data[127:0] : check_context[127:0];
+    assign check_next = context_fresh ? memory_read_data[255:128] : check_context[255:128];
+
+    always_comb begin
+        if (blk_sector_first) begin
+            check_expected = check_next;
+        end else if (check_after_switch) begin
+            check_expected = check_current;
+        end else begin
+            check_expected = alpha_reference(tweak_register);
+        end
+    end
+
     // CHECKS
+    tweak_step_one_cycle : assert property (@(posedge clk)
+        reset || $past(reset) || !$past(blk_fire) || (tweak_register == $past(check_expected)));
+
     block_of_active_command : assert property (@(posedge clk)
         reset || !blk_fire || (active_valid && (blk_tag == active_tag)));
 
