@@ -357,8 +357,14 @@ row with a read-modify-write. Its memory is the bitmap.
   when the gather holds no conflicting bank. This also holds for two beats
   of different tags in consecutive cycles.
 - The bitmap update pipeline forwards a row to a second update of the same
-  row within its latency. The gather may take one bitmap cycle between two
-  ingress updates, and it snoops ingress updates to the row that it holds.
+  row within its latency. The gather snoops ingress updates to the row that
+  it holds.
+- The ingress has priority on the bitmap port, but a gather read that has
+  been refused in three cycles takes the next cycle in which a beat's read
+  would start, and that beat reads one cycle later. A write is never
+  delayed, so each update keeps its read and write in consecutive cycles.
+  Two such wins are at least four cycles apart, so a beat loses at most one
+  cycle to them and the 5-cycle credit bound holds without a bank conflict.
 - An admission must be visible to the tag check of a beat that was on the
   pins in the cycle after the descriptor handshake.
 - After ``core_rst_n`` the ingress sends two credit pulses once it runs.
@@ -405,6 +411,11 @@ command, which holds the leftover bytes and the descriptor fields that the
 gather needs. A one-entry write-back buffer with forwarding serves the
 command being left, so two command switches in a row never need two
 accesses in one cycle.
+
+At a switch the gather reads the new command's bitmap row. It gets the port
+in any cycle that the ingress leaves free, and otherwise at the first beat
+read after three refused cycles, so beats at the full credit rate cannot
+hold a switch back.
 
 Ciphertext stealing follows these rules:
 

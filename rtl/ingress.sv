@@ -143,22 +143,47 @@ module ingress (
 
   // BITMAP SCHEDULE
   logic head_valid;
-  logic head_written;
+  logic head_waiting;
+  logic port_waiting;
   logic head_reading;
   logic port_reading;
   logic write_active;
   logic write_blocked;
   logic write_done;
   logic ingress_busy;
+  logic gather_due;
 
   assign head_valid = entry_valid[head];
   assign write_active = head_valid & entry_read[head];
   assign write_blocked = stage_read_busy[entry_address[head][1:0]];
   assign write_done = write_active & !write_blocked;
-  assign head_reading = head_valid & !entry_read[head];
-  assign port_reading = port_accept & buffer_empty;
+  assign head_waiting = head_valid & !entry_read[head];
+  assign port_waiting = port_accept & buffer_empty;
+
+  // A gather request refused in three cycles takes the port from the next
+  // beat's read, which then waits a cycle. Wins are therefore at least four
+  // cycles apart, so a beat is delayed by at most one and keeps its 5-cycle
+  // credit bound. A write is never delayed, so a read-modify-write stays in
+  // two consecutive cycles.
+  assign gather_bitmap_grant = gather_bitmap_request & !write_done & (gather_due | !(head_waiting | port_waiting));
+  assign head_reading = head_waiting & !gather_bitmap_grant;
+  assign port_reading = port_waiting & !gather_bitmap_grant;
   assign ingress_busy = write_done | head_reading | port_reading;
-  assign gather_bitmap_grant = gather_bitmap_request & !ingress_busy;
+
+  // GATHER WAIT
+  logic [1:0] gather_wait;     // refused request cycles since the last grant
+
+  assign gather_due = gather_wait == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gather_wait <= 2'd0;
+    end else if (gather_bitmap_grant) begin
+      gather_wait <= 2'd0;
+    end else if (gather_bitmap_request & !gather_due) begin
+      gather_wait <= gather_wait + 2'd1;
+    end
+  end
 
   // Rows are not cleared at admission. A row read while its stale flag is
   // set counts as zero, and the first write of the row clears the flag.
@@ -351,6 +376,56 @@ module ingress (
   end
 
   assign credits_granted = initial_left == 2'd0;
+
+  // CREDIT LATENCY CHECK
+  // These flops feed only the assertion. They hold the age of the two oldest
+  // beats without a credit, counted from their rsp_valid cycle, and whether a
+  // staging bank conflict has stalled the beat write since they arrived.
+  // Synthesis removes the assertion, and these flops go with it.
+  logic            beat_credit;
+  logic            bank_conflict;
+  logic [1:0]      check_count;
+  logic [1:0][2:0] check_age;
+  logic [1:0]      check_excused;
+  logic [1:0]      check_kept;
+  logic [1:0][2:0] check_kept_age;
+  logic [1:0]      check_kept_excused;
+
+  assign beat_credit = rsp_credit & credits_granted;
+  assign bank_conflict = write_active & write_blocked;
+
+  always_comb begin
+    check_kept = 2'(check_count - ((beat_credit & (check_count != 2'd0)) ? 2'd1 : 2'd0));
+    check_kept_age[0] = beat_credit ? check_age[1] : check_age[0];
+    check_kept_age[1] = check_age[1];
+    check_kept_excused[0] = beat_credit ? check_excused[1] : check_excused[0];
+    check_kept_excused[1] = check_excused[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      check_count <= 2'd0;
+    end else if (port_valid & (check_kept != 2'd2)) begin
+      check_count <= check_kept + 2'd1;
+    end else begin
+      check_count <= check_kept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (port_valid & (check_kept == 2'(i))) begin
+        check_age[i] <= 3'd2;
+        check_excused[i] <= bank_conflict;
+      end else begin
+        check_age[i] <= check_kept_age[i] + ((check_kept_age[i] == 3'd7) ? 3'd0 : 3'd1);
+        check_excused[i] <= check_kept_excused[i] | bank_conflict;
+      end
+    end
+  end
+
+  credit_within_five_cycles : assert property (@(posedge clk)
+      reset || (check_count == 2'd0) || (check_age[0] < 3'd5) || beat_credit || check_excused[0]);
 
   // ARRIVAL AND EVENTS
   always_ff @(posedge clk) begin
