@@ -215,7 +215,7 @@ West: descriptors and completions (``core_clk``)
      - a beat of the command had a data parity error or poison
    * - 2
      - ``WRITE_ERROR``
-     - an AXI write of the command had a SLVERR or DECERR response
+     - an AXI write of the command had a SLVERR or DECERR response, or a result failed its egress FIFO parity check
    * - 3
      - ``ABORTED``
      - ``noc_rst_n`` was asserted while the command was in flight
@@ -300,6 +300,14 @@ marking them. A burst holds only one command's bytes and never crosses a
 Each 16-byte ciphertext block (8 bytes for the last block of a 520 or
 4,104-byte sector) is written at its own address. Blocks reach the AXI port
 in the order in which the round units finish them, not in address order.
+
+Every egress FIFO entry holds an even parity bit for each ciphertext byte
+and one over its address, tag and half flag, and a result that fails either
+check on a FIFO read writes no byte (zero strobes in a burst already formed
+from its metadata, otherwise no burst at all) and is acknowledged with an
+error under the tag read from the FIFO, so its command completes with
+``WRITE_ERROR``. When the failing bit is in the tag itself, that result is
+charged to another tag and its own command does not complete.
 
 ``noc_rst_n`` is the reset of the AXI port itself, shared with the NoC, so
 the NoC drops outstanding transactions with it and no B response follows.
@@ -416,7 +424,7 @@ and writes to them are ignored.
    * - 0x038
      - ``WRITE_ERRORS``
      - RO
-     - ``[15:0]`` B responses other than OKAY
+     - ``[15:0]`` results acknowledged with an error (B response other than OKAY, or FIFO parity)
    * - 0x03C
      - ``DESC_REJECTS``
      - RO
