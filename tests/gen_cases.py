@@ -21,10 +21,11 @@ SLOTS = 8
 ADDRESS_BITS = 48
 LBA_BITS = 48
 
-# Group numbers are the bench's run numbers.
+# Group numbers are the bench's run numbers. The last group, tags, is shared by the
+# out_of_order, reset_core and reset_noc runs.
 GROUPS = [
     "workload", "out_of_order", "errors", "key_reload", "backpressure", "reset_core",
-    "reset_noc", "reset_hclk", "reset_all", "reset_crossing", "registers",
+    "reset_noc", "reset_hclk", "reset_all", "reset_crossing", "registers", "tags",
 ]
 
 
@@ -209,6 +210,11 @@ def build(cases):
     # registers
     group = cases.begin_group("registers")
     cases.add_random(group, 10, 512, 1100, list(range(6)))
+
+    # tags: three passes over all 64 tags, windows of 16 to 33 lines that start at many ring offsets
+    group = cases.begin_group("tags")
+    for _ in range(3 * 64):
+        cases.add_command(group, cases.random.randrange(2), cases.random.randint(1, 2), cases.random.choice(all_slots))
 
 
 def write_hex(name, width_bits, values):
