@@ -5,18 +5,25 @@ The plan was reviewed against the requirements before any design work. The
 review worked concrete cases through normal operation, through limits,
 errors and mode changes, and through the budgets, and kept only faults
 that it could show with a failing case. Every fix below is part of
-Bellowsfish-ICE design specification. The status of a row becomes closed
-when the run that covers it passes. None has passed yet.
+Bellowsfish-ICE design specification.
 
-Bench runs are named as ``test=NAME``. The Murphi models are run by
-``make model``.
+Bench runs are named as ``test=NAME``. The status column gives the result
+of the bench stage of ``signoff run signoff/bellowsfish.toml --only
+lock,design,bench``, in which all 11 bench runs passed, and of ``make
+model``, in which both Murphi models passed. A row passes where the named
+run or model performs its failing case, and is partly covered where some of
+the case is not performed, as stated. The RTL assertions named below fired
+in no bench run. Of them, ``credit_within_five_cycles``,
+``tweak_step_one_cycle``, ``key_reads_per_block`` and ``key_read_rounds``
+were each seen to fire on a planted bug, and the others have not been tried
+that way.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 26 20 6
+   :widths: 4 28 7 22 16 23
 
    * - row
      - failing case
@@ -34,18 +41,26 @@ First review
        a unit reads only keys 1 to 14.
      - ``test=workload`` (blocks per 14 cycles), assertion that a unit reads
        its key macro at most 14 times a block
-     - open
+     - Passes. ``test=workload`` gives 3.001 blocks per 14 cycles, and
+       ``key_reads_per_block`` and ``key_read_rounds`` fired in none of the 11
+       bench runs.
    * - R2
      - The bitmap macro has no write mask, so a beat costs a read and a
        write. With four credits, beats of four tags in cycles 0 to 3 finish
        their updates in cycle 8 and the last credit is late. A credit that
        does not wait lets the update backlog grow and starves the gather.
      - serious
-     - Two credits, the credit after the bitmap write, and at most one
-       gather cycle between two ingress updates.
+     - Two credits, and the credit after the bitmap write. The gather's
+       share of the port is in S7.
      - ``model/pipelines.m``, credit-latency assertion in
        ``test=out_of_order`` and ``test=workload``
-     - open
+     - Partly. ``model/pipelines.m`` passes (2,534,942 states) with the 5-cycle
+       check, but it gives the ingress plain priority and has no bank
+       conflicts. The bench checks the bound at the ports only with the gather
+       idle (credit phases of ``test=workload`` and ``test=out_of_order``),
+       because it cannot force a gather read or a staging bank conflict in a
+       chosen cycle. ``credit_within_five_cycles`` covers the other cycles,
+       bank conflicts excepted, and fired in no bench run.
    * - R3
      - Under full load every key macro cycle is a read, so a key reload
        finds no write cycle. Reloading a slot with commands in flight mixes
@@ -55,7 +70,11 @@ First review
        zero with ``desc_ready`` low meanwhile, and the dispatcher empties
        every unit for two 28-cycle periods.
      - ``test=key_reload``
-     - open
+     - Passes. ``test=key_reload`` loads an idle slot during traffic on other
+       slots, loads a slot with commands in flight (descriptor refused and
+       ``key_ready`` low until they complete) and compares the ciphertext of
+       every command. ``no_key_write_under_read`` and
+       ``no_issue_during_reload`` fired in no bench run.
    * - R4
      - A sector can reach the tweak sequencer before its tweak encryption
        (about 35 cycles) has been written, and is then encrypted under a
@@ -65,7 +84,9 @@ First review
        starts no sector while the bit is clear.
      - ``test=out_of_order`` (beats in the cycle after admission, short
        sectors back to back)
-     - open
+     - Passes. ``test=out_of_order`` sends line 0 of ten single-sector commands
+       in the cycle after their handshake, checks that it left in that cycle
+       and compares their ciphertext.
    * - R5
      - Beats of a tag that is not admitted sit in the beat buffer and hold
        every credit, so the ring never frees and the slice deadlocks.
@@ -74,7 +95,9 @@ First review
        dropped and counted and their credits returned, and the engine sends
        a tag's beats only after its handshake.
      - ``model/messages.m``, ``test=errors`` (unknown tag)
-     - open
+     - Passes. ``model/messages.m`` sends beats of tags without a command.
+       ``test=errors`` sends stray beats of a rejected tag and of tags 56 to
+       63, checks ``DROP_TAG`` and sees every credit return.
    * - R6
      - With ``core_rst_n`` alone the write pointer returns to 0 while the
        read side still reads from 40, so 216 stale entries go out as AXI
@@ -86,7 +109,11 @@ First review
        ends.
      - ``test=reset_core`` (with AXI back-pressure), ``test=reset_noc``,
        ``test=reset_crossing``
-     - open
+     - Passes. ``test=reset_core`` resets the core in mid-traffic with AXI
+       back-pressure and reports a new AW in the reset, a stale byte after it
+       or a byte written twice. ``test=reset_noc`` and ``test=reset_crossing``
+       (each reset at 16 consecutive core cycles around a command's first AW)
+       pass as well.
    * - R7
      - The engine and the slice leave a core reset at different times, so a
        credit is lost or a stale credit pulse gives the engine more credits
@@ -98,7 +125,12 @@ First review
        issued before the reset.
      - credit count of the transport model in ``test=reset_core``,
        ``test=reset_all`` and ``test=reset_crossing``
-     - open
+     - Passes. In ``model/messages.m`` the engine drops its credits at the pin
+       while the slice enters reset later. The transport model counts credits
+       in ``test=reset_core``, ``test=reset_all`` and ``test=reset_crossing``
+       (never more than two, exactly two after each release, no pulse later
+       than 4 cycles into a reset). The bench resets at a random cycle of
+       the traffic, not on purpose in the last cycles before the assertion.
    * - R8
      - A beat with a header parity error, an unknown tag or a line outside
        its window is never written, so its credit never returns and the
@@ -108,7 +140,9 @@ First review
        are checked before the write, and a header parity error is a fatal
        status until core reset.
      - ``test=errors``
-     - open
+     - Passes. ``test=errors`` sends a header parity error (fatal, descriptors
+       refused until ``core_rst_n``), stray tags, beats outside the window and
+       duplicates, and checks every counter and credit.
    * - R9
      - A clock gate whose enable comes from logic in reset stays closed, and
        gated registers (beat buffer valid bits) keep stale values through
@@ -118,7 +152,9 @@ First review
        enable.
      - four-state reset simulation, ``test=reset_all`` and
        ``test=reset_crossing`` from random register values
-     - open
+     - Partly. ``test=reset_all`` and ``test=reset_crossing`` pass with resets
+       in mid-traffic. The bench source sets no random register values itself,
+       and the four-state reset simulation was not among these runs.
    * - R10
      - The credit output leaves 941 - 28 - 612 = 301 ps for clock arrival,
        clock-to-output (about 90 ps) and the output buffer (about 50 ps).
@@ -128,7 +164,8 @@ First review
      - ``core_clk`` budgeted at about 240 ps, the credit register on an
        early tap at its pin, listed as clocked apart for pin timing.
      - placed timing of ``rsp_credit`` now, the post-tree run later
-     - open
+     - Open. Placed timing of ``rsp_credit`` to be recorded, post-tree run in
+       the next stage.
    * - R11
      - A ``core_clk`` register driving ``ahb_hrdata`` has 941 ps to the next
        ``hclk`` edge against an 1,880 ps output budget. A one-cycle core
@@ -141,7 +178,11 @@ First review
      - ``test=registers`` (counters of single-cycle events),
        ``test=key_reload`` (each key word taken once), sign-off timing of
        the ``hclk`` paths
-     - open
+     - Partly. ``test=registers`` counts single-cycle core events exactly
+       (stray beats and rejections at random ``hclk`` phases, over 512
+       rejections, key words out of sequence in every ``hclk`` cycle), and
+       ``test=key_reload`` sees each key word taken once. Sign-off timing of
+       the ``hclk`` paths has not run.
    * - R12
      - One broadcast bus of 272 Gb/s feeds twelve slices that consume about
        340 Gb/s, so with every slice busy each gets about 2.4 blocks per 14
@@ -150,7 +191,7 @@ First review
      - None inside the slice, which meets its own rate. The shortfall is
        stated for the chip's owners.
      - Bellowsfish-ICE integration notes, section Response bus
-     - open
+     - Stated in the integration notes.
    * - R13
      - Two command switches in a row need a context write-back and a
        context read in one cycle.
@@ -158,21 +199,30 @@ First review
      - A one-entry write-back buffer with forwarding, for the residue
        memory as well.
      - ``model/pipelines.m``, ``test=out_of_order`` (switches in a row)
-     - open
+     - Partly. ``model/pipelines.m`` passes with the write-back buffers and
+       their forwarding. The bench cannot force two switches in consecutive
+       cycles from the ports, so switches in a row occur only at random in the
+       mixed traffic and tag rounds of ``test=out_of_order``, where the
+       ciphertext is compared.
    * - R14
      - With ``noc_rst_n`` alone an error completion frees the tag and window
        while the command's beats still arrive.
      - minor
      - The ``ABORTED`` completion waits for the command's last line.
      - ``test=reset_noc``
-     - open
+     - Passes. ``test=reset_noc`` withholds the last line of two commands
+       through ``noc_rst_n``, sees them still in flight 400 cycles later and
+       completes them after the line. Its tag pass resets with every tag parked
+       at a missing line.
    * - R15
      - With ``core_rst_n`` alone the ``hclk`` key port still accepts words
        for a key loader in reset.
      - minor
      - ``key_ready`` is low while the core domain is in reset.
-     - ``test=reset_core`` (key word during the reset)
-     - open
+     - ``test=key_reload`` (key word during a core reset)
+     - Passes. ``test=key_reload`` holds a key word through a core reset and
+       sees it taken only after the release. ``key_ready`` is checked low
+       during every core reset of the bench.
 
 Later findings
 --------------
@@ -181,7 +231,7 @@ These were raised against the plan after the first review.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 26 20 6
+   :widths: 4 28 7 22 16 23
 
    * - row
      - failing case
@@ -198,7 +248,11 @@ These were raised against the plan after the first review.
        both sides drop the outstanding transactions. ``core_rst_n`` alone
        leaves the ``noc_clk`` domain and its counts alone.
      - ``test=reset_noc``, ``test=reset_crossing``
-     - open
+     - Passes. ``test=reset_noc`` resets the NoC model on the same pin in
+       mid-traffic with AXI back-pressure, and the model reports AW or W
+       valid during the reset. ``test=reset_crossing`` asserts ``noc_rst_n``
+       at 16 consecutive cycles around a first AW. ``test=reset_core``
+       covers ``core_rst_n`` alone.
    * - S2
      - A late duplicate beat of an old command is taken as a line of the
        next command with the same tag, because the header has no generation
@@ -206,8 +260,10 @@ These were raised against the plan after the first review.
      - serious
      - The engine presents a tag's next descriptor only when it can send no
        further beat of the previous command, duplicates included.
-     - tag-reuse assertion of the transport model, ``model/messages.m``
-     - open
+     - ``model/messages.m``, tag choice of the bench's transport model
+     - Partly. ``model/messages.m`` passes with the engine rule. The bench
+       keeps the rule when it picks a tag but has no assertion for it, and no
+       case holds a duplicate in the beat buffer at the tag's next handshake.
    * - S3
      - An asynchronously asserted reset reaches synchronous-reset registers
        through the synchroniser's clear in mid-cycle and can corrupt a kept
@@ -218,7 +274,11 @@ These were raised against the plan after the first review.
        length of 16 cycles.
      - ``test=reset_hclk``, ``test=reset_crossing``, structure of
        ``reset_sync``
-     - open
+     - Partly. ``reset_sync`` samples the pin as data in both flops.
+       ``test=reset_hclk`` resets ``hclk`` twice during a half-written key and
+       AHB traffic while commands on loaded keys go on. No run asserts a reset
+       in the cycle in which a key word crosses into ``core_clk``, and
+       ``test=reset_crossing`` covers only ``core_rst_n`` and ``noc_rst_n``.
    * - S4
      - Many commands can have their last full block present and their tail
        missing, and a stealing result then has nowhere to wait.
@@ -227,7 +287,10 @@ These were raised against the plan after the first review.
        present, sends the two back to back, and sends no such pair while
        the dispatcher's one stealing hold is busy.
      - ``test=out_of_order`` (tails withheld)
-     - open
+     - Partly. The tag rounds of ``test=out_of_order`` withhold one random line
+       of each parked command, and shuffled traffic leaves tails missing at
+       random, with the ciphertext compared. No case withholds the tails of
+       many 520 or 4,104-byte commands at once.
    * - S5
      - After a core reset the cleared write pointer can reach ``noc_clk``
        before the reset request, and the egress FIFO replays an old write.
@@ -236,7 +299,10 @@ These were raised against the plan after the first review.
        write pointer is cleared, and the write side accepts again only after
        the read side has cleared.
      - ``test=reset_crossing``, ``test=reset_core``
-     - open
+     - Passes. ``test=reset_crossing`` asserts ``core_rst_n`` at 16 consecutive
+       core cycles around a command's first AW, and the bench reports a stale
+       byte after the release or a byte written twice. ``test=reset_core`` does
+       the same in mid-traffic.
    * - S6
      - A ``desc_ready`` computed from the descriptor has 941 - 28 - 425 - 425
        = 63 ps inside the block.
@@ -245,4 +311,23 @@ These were raised against the plan after the first review.
        register and admitted or rejected with a completion
        (``REJECT_TAG``, ``REJECT_KEY``, ``REJECT_FORMAT``).
      - ``test=errors``
-     - open
+     - Partly. ``desc_ready`` is a flop in the RTL, and ``test=errors`` passes
+       with each reject code. The port timing is read at sign-off, which has
+       not run.
+   * - S7
+     - An engine that sends on a credit in the next cycle, as the bench's
+       transport model does, gets each credit back in 4 cycles, and the
+       bitmap port then carries a read or a write in every cycle. With plain
+       ingress priority the gather's bitmap read for a command switch waits
+       for as long as beats keep coming, and the round units run short of
+       blocks. Found while writing the pipeline model, whose liveness check
+       cannot show it.
+     - serious
+     - A gather request refused in 3 cycles since its last grant wins the
+       next cycle in which a beat's read would start. A write is never
+       delayed, and the worst credit stays at 5 cycles.
+     - ``test=workload`` on 8 seeds, ``credit_within_five_cycles``
+     - Passes. ``test=workload`` on seed 8 gives 2.889 blocks per 14
+       cycles before the fix and 3.012 after. A copy of
+       ``model/pipelines.m`` with the win passes but is not part of ``make
+       model``.

@@ -126,6 +126,16 @@ Transport engine
   line of the new command.
 - Responses to reads issued before a reset of the slice's core domain are
   discarded by the engine.
+- A credit counts in the cycle in which ``rsp_credit`` is high. While
+  ``core_rst_n`` is asserted the engine ignores ``rsp_credit`` and holds
+  ``desc_valid`` and ``cpl_ready`` low.
+- A stray beat of a tag is dropped and counted only if the engine waits for
+  its credit before it presents a descriptor of that tag.
+- ``REJECT_TAG`` is decided when a descriptor leaves the slice's holding
+  register. A descriptor presented before the completion of the tag's
+  previous command has been taken is admitted if that completion is taken
+  before the decision, and rejected otherwise. The engine must accept
+  either outcome.
 - Completions come in the order in which commands finish. A rejected
   descriptor gets a completion with ``REJECT_FORMAT``, ``REJECT_TAG`` or
   ``REJECT_KEY`` and a byte count of 0.

@@ -101,13 +101,15 @@ North: response ingress (``core_clk``)
      - header parity: XOR of ``rsp_hdr[46:0]``
 
 There is no ready. The transport engine sends a beat only while it holds a
-credit, and the slice has two credits. The engine holds none while the
-slice's core domain is in reset. After ``core_rst_n`` is released the slice
-sends two ``rsp_credit`` pulses, and then one pulse for every beat that it
-has taken, whatever happens to the beat. The credit of a beat leaves at most
-5 cycles after its ``rsp_valid`` cycle (``rsp_valid`` in cycle 0,
-``rsp_credit`` high in cycle 5 at the latest), also for two beats in
-consecutive cycles, when the gather holds no conflicting staging bank.
+credit, and the slice has two credits. A credit counts in the cycle in which
+``rsp_credit`` is high, and the engine can send on it from the next cycle.
+The engine holds none while the slice's core domain is in reset. After
+``core_rst_n`` is released the slice sends two ``rsp_credit`` pulses, and
+then one pulse for every beat that it has taken, whatever happens to the
+beat. The credit of a beat leaves at most 5 cycles after its ``rsp_valid``
+cycle (``rsp_valid`` in cycle 0, ``rsp_credit`` high in cycle 5 at the
+latest), also for two beats in consecutive cycles, when the gather holds no
+conflicting staging bank.
 
 A beat is dropped, counted and its credit returned when:
 
@@ -126,12 +128,21 @@ Interface rules for the transport engine:
 - Beats of a tag are sent only after the cycle of that tag's descriptor
   handshake. A beat in the cycle right after the handshake is taken for the
   admitted command.
+- A stray beat of a tag (sent while the engine has no command on it) is
+  dropped and counted in ``DROP_TAG`` only if the engine presents no
+  descriptor of that tag until the beat's credit has returned. Otherwise
+  the beat can be taken as a line of the new command, because the header
+  carries no command number.
 - A tag's next descriptor is presented only when the engine can send no
   further beat of the tag's previous command, duplicates included. The
   header has no generation field, so the slice can't tell a late duplicate
   from a line of the new command.
 - Responses to reads issued before a reset of the slice's core domain are
   discarded by the engine.
+- While ``core_rst_n`` is asserted the engine ignores ``rsp_credit`` and
+  holds ``desc_valid`` and ``cpl_ready`` low. The slice's logic enters reset
+  a few cycles after the pin, and a credit or handshake of those cycles
+  would otherwise outlive the reset. The minimum reset length covers this.
 
 West: descriptors and completions (``core_clk``)
 ------------------------------------------------
@@ -229,24 +240,33 @@ West: descriptors and completions (``core_clk``)
      - ``REJECT_KEY``
      - the key slot has no data key or no tweak key loaded
 
-Where several errors apply, the highest code among 1 to 3 is reported.
+Where several errors apply, the highest code among 1 to 3 is reported, and
+among the rejections the lowest code.
 
 ``desc_ready`` is high when the slice can admit any descriptor: the
 descriptor holding register is empty, at least 256 staging lines are free,
 the tweak request queue has room, no key load is waiting for its slot to
 drain, ``CONTROL.ADMIT`` is 1, the slice is not in the fatal state and the
-core domain is out of reset. A descriptor taken by the handshake is either
-admitted or rejected. A rejected descriptor gets a completion with its tag
-and a ``REJECT_*`` status, and its beats are dropped as unknown tags. When
-the tag belongs to a command in flight (``REJECT_TAG``), beats with that
-tag are taken as that command's beats, so the engine must send none.
+core domain is out of reset. It is low in the cycle after every handshake.
 
-A command is admitted at the handshake. Its window of
-``ceil(length / 32)`` lines is allocated at the head of the staging ring of
-1,024 lines. Its completion is presented once all its lines have arrived,
-all its ciphertext has been written and every AXI write of it has had its B
-response. The tag is free again when the completion has been taken.
-Windows are freed in admission order.
+A descriptor taken by the handshake waits in a holding register. It is
+admitted in the next cycle unless it is rejected, so a beat in the cycle
+after the handshake already finds its command. A rejection waits until the
+completion output is free. A rejected descriptor gets a completion with its
+tag and a ``REJECT_*`` status, and its beats are dropped as unknown tags.
+
+``REJECT_TAG`` is decided when the descriptor leaves the holding register,
+against the commands in flight in that cycle. If the completion of the
+tag's previous command is taken between the handshake and that cycle, the
+tag is free and the descriptor is admitted. The engine must accept either
+outcome. While the tag belongs to a command in flight, beats with that tag
+are taken as that command's beats, so the engine must send none.
+
+An admitted command's window of ``ceil(length / 32)`` lines is allocated at
+the head of the staging ring of 1,024 lines. Its completion is presented
+once all its lines have arrived, all its ciphertext has been written and
+every AXI write of it has had its B response. The tag is free again when the
+completion has been taken. Windows are freed in admission order.
 
 Completions are presented one at a time in the order in which commands
 finish. ``cpl_valid`` stays high and ``cpl_data`` stays stable until
@@ -294,12 +314,29 @@ ACE Protocol Specification, section on default signal values): one ID,
 INCR bursts and a size of the full 32-byte bus. ``axi_awaddr`` is 32-byte
 aligned. The master writes only bytes of the command's buffer
 ``[address, address + length)``, each exactly once, with ``axi_wstrb``
-marking them. A burst holds only one command's bytes and never crosses a
-4 KB boundary. AW may lead W. Responses come back in order.
+marking them. AW may lead W. Responses come back in order.
 
 Each 16-byte ciphertext block (8 bytes for the last block of a 520 or
 4,104-byte sector) is written at its own address. Blocks reach the AXI port
 in the order in which the round units finish them, not in address order.
+
+Results are taken from the egress FIFO in that order and formed into
+bursts, one at a time. A result joins the open burst when:
+
+- it belongs to the same command,
+- it starts at the byte after the burst's last byte,
+- the burst holds fewer than 4 results,
+- the burst does not end at a 4 KB boundary.
+
+Otherwise the open burst is issued and the result opens the next one. An
+open burst is also issued when it holds 4 results, or after 15 ``noc_clk``
+cycles in which no further result was read from the FIFO. A 16-byte result
+whose first 8 bytes end a 4 KB page is split. Its first half closes the open
+burst (or forms a one-beat burst when it cannot join), and its second half
+opens the next burst, which counts the result. A result that fails its
+metadata parity closes the open burst. A burst waits to be issued while the
+previous AW has not been accepted, while 4 issued bursts have not started
+their W beats or while 8 have no B response yet.
 
 Every egress FIFO entry holds an even parity bit for each ciphertext byte
 and one over its address, tag and half flag, and a result that fails either
@@ -477,6 +514,10 @@ What is seen when requests meet
      - the read sees the written-back value (one-entry buffer with forwarding)
    * - a descriptor with a tag in flight
      - completion ``REJECT_TAG``, the command in flight is unchanged
+   * - a descriptor of a tag whose command has finished but whose completion is not yet taken
+     - admitted if the completion is taken before the decision, otherwise ``REJECT_TAG``
+   * - a stray beat of a tag, then a descriptor of that tag before the beat's credit
+     - dropped in ``DROP_TAG``, or taken as a line of the new command
    * - a late duplicate of an old command's line after the tag is admitted again
      - taken as the new command's line (excluded by the engine rule above)
    * - a key load for a slot with commands in flight

@@ -81,20 +81,36 @@ slot.
 Ingress and credits
 ~~~~~~~~~~~~~~~~~~~
 
-- Each beat costs a read and a write of the bitmap macro, which has no
-  write mask. The gather may take one bitmap cycle between two ingress
-  updates, so the bitmap takes at most 2 beats in 5 cycles (0.4 beat a
-  cycle).
-- The slice has two credits, and a credit leaves at most 5 cycles after its
-  beat. If the engine sends again in the cycle after it samples a credit,
-  a credit's round trip is at most 6 cycles, and two credits carry at least
-  1/3 beat a cycle (90.7 Gb/s).
-- Three round units consume 3/14 x 16 / 32 = 0.107 line a cycle. The
-  worst-case ingress rate is therefore 3.1 times the consumption.
-- More credits could raise the rate at most to the bitmap's 0.4 beat a
-  cycle. With four, the last of four beats of different tags in
-  consecutive cycles misses the 5-cycle bound (Bellowsfish-ICE design
-  review, R2).
+Each beat costs a read and a write of the bitmap macro, which has no write
+mask, in two consecutive cycles of its one port. A lone beat is read in the
+cycle after its ``rsp_valid`` cycle and written in the next, and its credit
+is high 3 cycles after ``rsp_valid``. The second of two back-to-back beats
+reads after the first one's write, so its credit is high 4 cycles after its
+own ``rsp_valid``. The gather shares the port by the rule in Ingress below.
+It delays a beat's read by at most one cycle, so the worst credit is 5
+cycles when no bank conflict intervenes.
+
+The rate depends on how fast the transport engine reuses a credit. We
+assume that it sends on a credit in the cycle after the one in which
+``rsp_credit`` is high, as the testbench's transport model does.
+
+- Without gather reads, a credit goes round in 4 cycles, two credits carry
+  0.5 beat a cycle and the bitmap port is busy in every cycle.
+- With a gather request pending all the time, the port repeats read,
+  write, read, write and one gather cycle. The ingress then takes 2 beats
+  in 5 cycles (0.4 beat a cycle, 108.8 Gb/s) and the gather gets one cycle
+  in five.
+- The 5-cycle bound alone guarantees a round trip of at most 6 cycles, so
+  two credits carry at least 1/3 beat a cycle (90.7 Gb/s) whatever the
+  gather does. An engine that needs r cycles from a credit to the next
+  beat gets at least 2 / (5 + r) beat a cycle.
+- Three round units consume 3/14 x 16 / 32 = 0.107 line a cycle, so the
+  guaranteed rate is 3.1 times the consumption.
+
+More credits would not help. Two port cycles a beat cap the ingress at 0.5
+beat a cycle, and with four credits the last of four beats of different
+tags in consecutive cycles misses the 5-cycle bound (Bellowsfish-ICE design
+review, R2).
 
 Key schedule
 ~~~~~~~~~~~~
@@ -356,17 +372,24 @@ row with a read-modify-write. Its memory is the bitmap.
   decision, and leaves from a flop at most 5 cycles after ``rsp_valid``
   when the gather holds no conflicting bank. This also holds for two beats
   of different tags in consecutive cycles.
-- The bitmap update pipeline forwards a row to a second update of the same
-  row within its latency. The gather snoops ingress updates to the row that
-  it holds.
+- Only the head of the beat buffer uses the bitmap port, and its read and
+  write take two consecutive cycles. The next update's read therefore
+  returns the previous write, and the bitmap needs no forwarding.
+- Rows are not cleared at admission. The admission sets the tag's stale
+  flag, a read of a row whose flag is set returns zero to the ingress and
+  to the gather, and the first ingress write of the row clears the flag.
 - The ingress has priority on the bitmap port, but a gather read that has
   been refused in three cycles takes the next cycle in which a beat's read
   would start, and that beat reads one cycle later. A write is never
   delayed, so each update keeps its read and write in consecutive cycles.
   Two such wins are at least four cycles apart, so a beat loses at most one
   cycle to them and the 5-cycle credit bound holds without a bank conflict.
-- An admission must be visible to the tag check of a beat that was on the
-  pins in the cycle after the descriptor handshake.
+- Beats and admissions are processed in arrival order. A beat's tag and
+  window are looked up in the cycle after its ``rsp_valid`` cycle, and an
+  admission is written into the tag table in the cycle after its
+  handshake. A beat on the pins in the cycle after the handshake therefore
+  sees the admission, and a beat of the handshake cycle or earlier does
+  not.
 - After ``core_rst_n`` the ingress sends two credit pulses once it runs.
 
 Staging
@@ -389,9 +412,9 @@ completions. It has no memory macro.
   register and is then either admitted or rejected with a
   completion (``REJECT_FORMAT``, ``REJECT_TAG`` or ``REJECT_KEY``).
 - A window of ``ceil(length / 32)`` lines is allocated at the ring head, the
-  bitmap row of the tag is cleared and the first sector's tweak is
-  requested. Windows are freed in admission order once their commands have
-  completed.
+  tag's bitmap row is marked stale (see Ingress) and the first sector's
+  tweak is requested. Windows are freed in admission order once their
+  commands have completed.
 - A tag is free again once its completion has been taken, all its lines
   have arrived or been abandoned and none of its AXI writes is outstanding.
   Slots with commands in flight are counted for the key loader.
@@ -408,14 +431,21 @@ start, whose ``tweak_ready`` bit is set. It reads the lines in order,
 registers the bank mux output, rotates bytes into 16-byte blocks in the
 next stage and frames the sectors. Its memory is the residue row of each
 command, which holds the leftover bytes and the descriptor fields that the
-gather needs. A one-entry write-back buffer with forwarding serves the
-command being left, so two command switches in a row never need two
-accesses in one cycle.
+gather needs.
 
-At a switch the gather reads the new command's bitmap row. It gets the port
-in any cycle that the ingress leaves free, and otherwise at the first beat
-read after three refused cycles, so beats at the full credit rate cannot
-hold a switch back.
+At a switch the new command's residue row is read at once, or taken from
+the one-entry write-back buffer when the buffer holds that tag. The row
+being left goes into the buffer, which is written back in a later cycle in
+which the port has no admission write and no switch read. A switch to
+another tag waits while the buffer is still full or an admission row is
+being written, so the buffer is always empty when the next row arrives.
+
+At a switch the gather also reads the new command's bitmap row. It gets the
+port in any cycle that the ingress leaves free, and otherwise at the first
+beat read after three refused cycles, so beats at the full credit rate
+cannot hold a switch back. From the switch on, every ingress write of that
+tag is ORed into the row that the gather holds, so a line written after the
+read is not lost.
 
 Ciphertext stealing follows these rules:
 
@@ -440,8 +470,13 @@ one XOR level) or a context word read in the cycle before, at a command
 switch or a sector start. The first sector's tweak encryption is requested
 at admission and each next sector's when a sector starts, so it is one
 sector ahead. A ready bit per command is set when the result is written and
-cleared when the gather starts the sector. The context write-back uses a
-one-entry buffer with forwarding, as the residue does.
+cleared when the gather starts the sector.
+
+The context unit keeps a one-entry write-back buffer as the residue does,
+and the port goes to the buffer first. A switch that meets a full buffer
+reads one cycle later and holds ``blk_ready`` low for that cycle, so the
+buffer is empty whenever a switch captures the row being left. A tweak result for the tag in the buffer is
+merged into the buffer.
 
 Dispatcher
 ~~~~~~~~~~
@@ -658,9 +693,12 @@ stated here.
   gather reads only present lines in order, that every read sees the last
   write and that nothing deadlocks.
 
-Neither model has been run yet. Their findings and the choices made in
-writing them will be added to this section, and each counterexample will
-become a testbench case.
+Both models pass at the sizes given in Protocol models, which also lists
+what they leave out. The rules that they need are stated in Bellowsfish-ICE
+interface (ports) and in the unit sections above. The pipeline model in
+``make model`` gives the ingress plain priority on the bitmap port. The
+gather's win after three refused cycles passed in a copy of the model that
+is not part of ``make model``.
 
 Testbench
 ~~~~~~~~~
@@ -708,10 +746,12 @@ Assertions are on in every run:
   the context word read in the cycle before.
 - Key reads. A round unit reads its key macro at most 14 times a block.
 - Credit count. The transport model never holds more than two credits.
-- Tag reuse. The transport model presents a tag's descriptor only when it
-  can send no further beat of the tag's previous command.
 - AXI. Every ciphertext byte is written once, inside the command's buffer,
   with the reference model's value.
+
+The transport model keeps the tag-reuse rule by its choice of tags (no
+queued beat of the tag and its previous command completed), without an
+assertion of its own.
 
 CI runs the testbench with mutants from the first landing whose testbench
 passes, and with coverage from RTL freeze on. A surviving mutant gets a
@@ -722,13 +762,19 @@ is unknown after reset.
 Figures and where they are measured
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No run has finished yet, so this table holds no result.
+The bench figures come from ``signoff run signoff/bellowsfish.toml --only
+lock,design,bench``, in which all 11 bench runs passed. The 7 mutants that
+survived still need better tests. The layout figures wait for their runs.
 
 ==================================  ===============  ================================  ==========
 figure                              target           run                               result
 ==================================  ===============  ================================  ==========
-blocks per 14 cycles                3.0 or more      ``test=workload``                 not run
-credit latency                      5 cycles         assertion, every run              not run
+blocks per 14 cycles                3.0 or more      ``test=workload``                 3.001
+credit latency                      5 cycles         ``credit_within_five_cycles``,    not fired
+                                                     all 11 bench runs
+bench line and branch coverage      none set         bench stage of ``signoff run``    98.7%, 98.6%
+mutants caught                      none set         bench stage of ``signoff run``    26 of 30,
+                                                                                       17 of 20
 ``rsp_credit`` setup slack at SS    0 or more        placed timing, then post-tree     not run
 ``core_clk`` insertion at SS        about 240 ps     post-tree run                     not run
 insertion, skew (every domain)      350 ps, 80 ps    post-tree run                     not run
