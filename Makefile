@@ -1,0 +1,65 @@
+NUM_CORES ?= 8
+
+# The platform sets DONT_USE_CELLS after the design's config.mk is read, so
+# the list goes on the command line. DFFHQx4 and DFFLQx4 have no scan twin.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=build NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*"
+
+LOGS = build/logs/asap7/bellowsfish/base
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-fault
+
+# FLOW
+# A constraint that matches nothing is only a warning in OpenSTA, so the
+# synthesis target fails on it where the SDC is first read.
+synth:
+	$(ORFS) synth
+	! grep -E "STA-[0-9]+\] ([a-z ]+ '[^']*' not found|no valid objects)" $(LOGS)/1_synth.log
+	$(ORFS) run RUN_SCRIPT=flow/scan_replace.tcl RUN_LOG_NAME_STEM=1_4_scan_replace
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+# CHECKS
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# The check must fail on a database with a macro turned R180, a pin on the
+# wrong side and a signal wire on M8, and name all three.
+check-floorplan-fault:
+	$(ORFS) run RUN_SCRIPT=scripts/plant_floorplan_fault.tcl RUN_LOG_NAME_STEM=plant_floorplan_fault
+	! CHECK_ODB=build/check_fault/3_place.odb $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault
+	grep -q "FAIL macros" $(LOGS)/check_floorplan_fault.log
+	grep -q "FAIL pins" $(LOGS)/check_floorplan_fault.log
+	grep -q "FAIL routing_layers" $(LOGS)/check_floorplan_fault.log
+
+# MODELS
+# Outside CI: rumur from the Debian package.
+.PHONY: model model-check bench mutants coverage early ci
+
+model:
+	command -v rumur > /dev/null || apt-get install -y -qq rumur
+	bash model/check_models.sh
+
+model-check:
+	python3 model/test_xts.py
+
+# SIGN-OFF OF FUNCTION
+bench:
+	signoff run signoff/bellowsfish.toml --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run signoff/bellowsfish.toml --only mutants --out build/signoff/mutants
+
+coverage:
+	signoff run signoff/bellowsfish.toml --only coverage --out build/signoff/coverage
+
+early: place
+	signoff run signoff/bellowsfish.toml --early build/results/asap7/bellowsfish/base/3_place.odb --out build/signoff/early
+
+# CI
+ci: model-check bench coverage mutants early check-floorplan check-floorplan-fault

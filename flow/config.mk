@@ -1,0 +1,64 @@
+export PLATFORM    = asap7
+export DESIGN_NAME = bellowsfish
+
+export VERILOG_FILES       = $(sort $(wildcard rtl/*.sv))
+export SYNTH_HDL_FRONTEND  = slang
+export SDC_FILE            = constraints/func.sdc
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+# Synthesis maps at the slow corner. Repair sees both corners, and the macros
+# have a typical view only, so it stands in for both.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# The first Vt named gives the flops and clock buffers. The stock adder map
+# (FAx1, HAxp5) and ABC inside synth give slow logic at this size.
+# DONT_USE_CELLS is passed on make's command line (Makefile), because the
+# platform sets it after this file is read.
+export ASAP7_USE_VT       = LVT RVT SLVT
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA           = 0
+
+# FLOORPLAN
+# Core from the synthesised netlist before the scan swap: 14,503 um2 of
+# cells and 21,241 um2 of macros at 54% starting utilisation give
+# 66,192 um2, so 281.88 x 234.90 um (5,220 sites by 870 rows, width
+# 1.2 x height). The die adds 4 rows above and below and 24 sites left and
+# right, which keeps the 1.2 aspect.
+export CORE_AREA = 1.296 1.08 283.176 235.98
+export DIE_AREA  = 0 0 284.472 237.06
+
+export UTILISATION_BAND       = 54 70
+export POST_FLOORPLAN_TCL     = flow/floorplan.tcl
+export SCAN_EXCLUDE_INSTANCES = u_*_reset_sync.*
+export MACRO_PLACEMENT_TCL    = flow/macros.tcl
+export MACRO_ROWS_HALO_X      = 2.16
+export MACRO_ROWS_HALO_Y      = 2.16
+export PDN_TCL                = flow/pdn.tcl
+export POST_PDN_TCL           = flow/check_supply.tcl
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL        = flow/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = flow/place_report.tcl
+export SKIP_REPORT_METRICS    = 1
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

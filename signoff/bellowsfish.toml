@@ -1,0 +1,86 @@
+include = "signoff/bellowsfish.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "hclk"]]
+
+[vars]
+stage = "6_final"
+
+[files]
+synth = "build/results/asap7/bellowsfish/base/1_2_yosys.v"
+odb = "build/results/asap7/bellowsfish/base/$stage.odb"
+gds = "build/results/asap7/bellowsfish/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hclk_rst_n", "noc_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by a two-flop synchroniser in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hclk_rst_n", "noc_rst_n"]
+modes = ["shift"]
+reason = "the same synchronisers, clocked by scan_clk through the root clock muxes, with their outputs held inactive by test_mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.write_gray*", "u_egress.read_gray*"]
+reason = "Gray-coded write and read pointers of the egress FIFO between core_clk and noc_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.ack_write_gray*", "u_egress.ack_read_gray*"]
+reason = "Gray-coded pointers of the write acknowledgement FIFO between noc_clk and core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.core_state*", "u_egress.noc_state*", "u_egress.clear_needed*"]
+reason = "request, acknowledge and reset-seen levels of the egress FIFO clear handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress.ack_entry*"]
+reason = "acknowledgement FIFO words, read in core_clk only behind the synchronised write pointer"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops before placement, and the chains are stitched after global placement"
+
+# PORT TIMING
+# In shift mode the tester drives and samples every port half a scan period
+# from the mean arrival of scan_clk.
+[[timing.port]]
+name = ["rsp_*", "desc_*", "cpl_*", "axi_*", "ahb_*", "key_*", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.offset]]
+name = ["u_front.u_ingress.rsp_credit*"]
+reason = "the credit register drives rsp_credit against a 612 ps output budget at the pin, so it sits at the pin on an early tap of the core_clk tree"
