@@ -1,3 +1,5 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 NUM_CORES ?= 8
 
 # The platform sets DONT_USE_CELLS after the design's config.mk is read, so
