@@ -41,7 +41,7 @@ check-floorplan-fault:
 
 # MODELS
 # Outside CI: rumur from the Debian package.
-.PHONY: model model-check bench mutants coverage early ci
+.PHONY: model model-check bench mutants coverage early ci picture
 
 model:
 	command -v rumur > /dev/null || apt-get install -y -qq rumur
@@ -65,3 +65,9 @@ early: place
 
 # CI
 ci: model-check bench coverage mutants early check-floorplan check-floorplan-fault
+
+# LAYOUT PICTURE
+# rsvg-convert comes from the Debian package librsvg2-bin.
+picture:
+	PICTURE_ODB=build/results/asap7/bellowsfish/base/3_place.odb PICTURE_SVG=build/place.svg openroad -no_init -exit scripts/layout_picture.tcl
+	rsvg-convert -w 560 build/place.svg -o build/place.png

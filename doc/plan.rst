@@ -6,8 +6,9 @@ data of NVMe-oF write commands as RDMA read responses that arrive out of
 order, puts each command's bytes back in order, encrypts them with
 XTS-AES-256 (IEEE Std 1619) and writes the ciphertext to memory over AXI4.
 Twelve slices sit side by side on the chip. We harden the slice flat in
-ASAP7 as one level, ``bellowsfish``, at 1.0625 GHz, with 18 SRAM macros and
-about 50,000 placed cells (estimate).
+ASAP7 as one level, ``bellowsfish``, at 1.0625 GHz, with 18 SRAM macros.
+The requirements estimated about 50,000 placed cells. The first synthesis
+gave about 110,000, and the sizing below says why.
 
 Port and register behaviour is specified in Bellowsfish-ICE interface, and
 the signals between the RTL groups in Bellowsfish-ICE unit boundaries.
@@ -37,8 +38,8 @@ In normal operation a command goes through these steps:
 - The tweak sequencer gives each block its tweak. Within a sector this is
   alpha times the previous block's tweak, and at a sector start it is the
   sector's tweak from the context row.
-- The dispatcher queues the blocks, whitens each with its tweak and round
-  key 0 and issues it into a free slot of a round unit. Tweak encryptions
+- The dispatcher whitens each block with its tweak and round key 0 as it
+  enters the queue, and issues it into a free slot of a round unit. Tweak encryptions
   take slots from the same schedule.
 - Each round unit runs the remaining 14 rounds on two interleaved blocks
   and applies the output tweak in the last round.
@@ -184,6 +185,27 @@ core is then 259.52 x 216.27 um (4,806 sites by 801 rows, 56,127 um2).
 Macros take 37.8% of it, and the cells fill about 26% of the rest before
 halos and channels. The outline is recomputed from the standard-cell area
 of the first synthesis and frozen at RTL freeze.
+
+The first synthesis at N = 3 (flow run place-1) gave 14,503 um2 of cells
+before the scan swap, so A_core = (21,241 + 14,503) / 0.54 = 66,192 um2,
+H = 234.90 um (870 rows) and W = 281.88 um (5,220 sites). These figures
+stand in the flow configuration and are used from then on.
+
+Cell count and the number of round units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis mapped to 109,917 cells with 19,349 flops, more than
+twice the estimate of 50,000. Most of it does not depend on N. The per-tag
+state of the descriptor, ingress and gather (64 tags of window, counts,
+flags and next-line bits, kept in flops because every tag is looked up or
+updated in one cycle) and the 256-bit beat and line paths make about
+47,000 cells, and the round-key-0 flops and the queues of the dispatcher
+about 9,000 (unit-level syntheses, estimates). One round unit is about
+4,400 cells. N = 2 would therefore give about 105,000 cells, still twice the estimate, and only 2 blocks per
+14 cycles against the goal of 3.0. We keep N = 3, the planned value, which
+meets the throughput goal (3.001 in test=workload) and stays inside the
+planned size of the locked limits (100,000 cells, synthesis up to 1.5
+times that).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -486,7 +508,13 @@ round units, which are spread over the 28-cycle period. It issues tweak
 encryptions first, then a stolen block, then the queue.
 
 - Each data block is XORed with its tweak and with round key 0 of its slot
-  and key before the issue register.
+  and key as it enters the queue. The stealing hold keeps the tail's tweak
+  already XORed with round key 0, and a tweak request is whitened a cycle
+  ahead into a staging register. A key slot is reloaded only once none of
+  its commands is in flight, so no queued block sees its key change.
+- Each round unit has its own issue register (valid, whitened data, slot
+  and key), loaded by the dispatcher's decision, so stage A starts from a
+  local flop through one 2:1 mux into the S-boxes.
 - A data block is issued only while ``egress_space`` is larger than the
   number of results issued and not yet taken, and never while
   ``egress_accepting`` is 0.
@@ -635,8 +663,8 @@ gather pick             64-way pick of a ready command in its own stage
 admission               holding register, checks and decision register, with
                         ``desc_ready`` from a flop
 tweak step              one XOR level and one mux into the tweak register
-whitening               queue head, tweak and round key 0 into the issue register
-issue to round unit     issue register, wire, input mux and S-boxes into stage A
+whitening               arrival register, tweak and round key 0 into the queue
+issue to round unit     unit's own issue register, input mux and S-boxes into stage A
 round stage B           MixColumns or output tweak XOR, then AddRoundKey with the
                         key read a cycle ahead
 results                 stage B register to the egress write side and the

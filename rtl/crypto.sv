@@ -150,12 +150,12 @@ module crypto #(
     );
 
     // DISPATCHER
-    logic [N_ROUND_UNITS-1:0] issue_valid;
+    logic [N_ROUND_UNITS-1:0] issue_load;
+    logic [127:0]             issue_load_data;
+    logic [2:0]               issue_load_slot;
+    logic                     issue_load_select;
     logic                     issue_lane;
-    logic [127:0]             issue_data;
     logic [127:0]             issue_tweak;
-    logic [2:0]               issue_slot;
-    logic                     issue_select;
     logic [INFO_WIDTH-1:0]    issue_info;
     logic [N_ROUND_UNITS-1:0] unit_result_valid;
     logic [127:0]             unit_result_data [N_ROUND_UNITS];
@@ -193,12 +193,12 @@ module crypto #(
         .whitening_key_write_data (whitening_key_write_data),
         .reload_request           (reload_request),
         .reload_grant             (reload_grant),
-        .issue_valid              (issue_valid),
+        .issue_load               (issue_load),
+        .issue_load_data          (issue_load_data),
+        .issue_load_slot          (issue_load_slot),
+        .issue_load_select        (issue_load_select),
         .issue_lane               (issue_lane),
-        .issue_data               (issue_data),
         .issue_tweak              (issue_tweak),
-        .issue_slot               (issue_slot),
-        .issue_select             (issue_select),
         .issue_info               (issue_info),
         .unit_result_valid        (unit_result_valid),
         .unit_result_data         (unit_result_data),
@@ -222,12 +222,12 @@ module crypto #(
             .clk              (core_clk),
             .reset            (core_reset),
             .scan_en          (scan_en),
-            .issue_valid      (issue_valid[unit]),
+            .issue_load       (issue_load[unit]),
+            .issue_load_data  (issue_load_data),
+            .issue_load_slot  (issue_load_slot),
+            .issue_load_select(issue_load_select),
             .issue_lane       (issue_lane),
-            .issue_data       (issue_data),
             .issue_tweak      (issue_tweak),
-            .issue_slot       (issue_slot),
-            .issue_select     (issue_select),
             .issue_info       (issue_info),
             .key_write_valid  (key_write_valid),
             .key_write_address(key_write_address),

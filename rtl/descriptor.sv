@@ -87,6 +87,11 @@ module descriptor (
   logic [63:0][5:0]  queue_index;
   logic [63:0]       candidate;
 
+  // ADMISSION REGISTER
+  logic [63:0]  admit_select;    // one-hot tag of admit_valid
+  logic [8:0]   admit_lines;
+  logic [9:0]   admit_results;
+
   // HOLDING REGISTER
   logic         hold_valid;
   logic [127:0] hold_data;
@@ -180,6 +185,8 @@ module descriptor (
   logic [3:0] reject_status;
   logic       admit_now;
   logic       reject_now;
+  logic       pick_valid;      // registered completion pick
+  logic [5:0] pick_tag;
   logic [8:0] hold_lines;
 
   assign format_bad = (|hold_data[15:11]) | (|hold_data[31:30]) | (hold_length == 14'd0) | (hold_length > 14'd8192) | (|hold_address[3:0]) | !whole_sectors;
@@ -191,7 +198,7 @@ module descriptor (
   assign reject_status = format_bad ? STATUS_REJECT_FORMAT : (tag_bad ? STATUS_REJECT_TAG : STATUS_REJECT_KEY);
 
   assign admit_now = hold_valid & !reject;
-  assign reject_now = hold_valid & reject & !cpl_valid;
+  assign reject_now = hold_valid & reject & !cpl_valid & !pick_valid;
   assign hold_done = admit_now | reject_now;
   assign hold_lines = 9'((15'(hold_length) + 15'd31) >> 5);
 
@@ -217,10 +224,10 @@ module descriptor (
       queue_tail <= 6'd0;
       queue_count <= 7'd0;
     end else begin
-      lines_used <= lines_used + (admit_now ? 11'(hold_lines) : 11'd0) - 11'(freed_lines);
-      queue_count <= queue_count + (admit_now ? 7'd1 : 7'd0) - (window_free ? 7'd1 : 7'd0);
-      if (admit_now) begin
-        ring_head <= ring_head + 10'(hold_lines);
+      lines_used <= lines_used + (admit_valid ? 11'(admit_lines) : 11'd0) - 11'(freed_lines);
+      queue_count <= queue_count + (admit_valid ? 7'd1 : 7'd0) - (window_free ? 7'd1 : 7'd0);
+      if (admit_valid) begin
+        ring_head <= ring_head + 10'(admit_lines);
         queue_tail <= queue_tail + 6'd1;
       end
       if (window_free) begin
@@ -233,23 +240,43 @@ module descriptor (
   logic       cpl_is_reject;
   logic       cpl_taken;
   logic [5:0] cpl_tag;
-  logic       pick_valid;
-  logic [5:0] pick_tag;
   logic       pick_load;
 
   assign cpl_taken = cpl_valid & cpl_ready;
   assign cpl_tag = cpl_data[5:0];
-  assign pick_load = !cpl_valid & !reject_now & pick_valid;
+  assign pick_load = !cpl_valid & pick_valid;
+
+  // PICK
+  // The pick is registered, and a completion waiting in it goes ahead of a
+  // rejection. A tag is masked once issued, because its candidate bit
+  // clears a cycle later.
+  logic [63:0] pick_ready;
+  logic        next_pick_valid;
+  logic [5:0]  next_pick_tag;
+
+  assign pick_ready = candidate & ~issued;
 
   always_comb begin
-    pick_valid = 1'b0;
-    pick_tag = 6'd0;
+    next_pick_valid = 1'b0;
+    next_pick_tag = 6'd0;
     for (int t = 63; t >= 0; t--) begin
-      if (candidate[t]) begin
-        pick_valid = 1'b1;
-        pick_tag = 6'(t);
+      if (pick_ready[t]) begin
+        next_pick_valid = 1'b1;
+        next_pick_tag = 6'(t);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= next_pick_valid & !pick_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_tag <= next_pick_tag;
   end
 
   logic [3:0] pick_status;
@@ -285,9 +312,13 @@ module descriptor (
   // per-tag count is updated through one shared subtractor.
   logic [8:0] arrival_lines_left;
   logic [9:0] ack_results_left;
+  logic       arrival_lines_zero;
+  logic       ack_results_zero;
 
   assign arrival_lines_left = lines_left[arrival_tag] - 9'd1;
   assign ack_results_left = results_left[ack_tag] - 10'(ack_count);
+  assign arrival_lines_zero = lines_left[arrival_tag] == 9'd1;
+  assign ack_results_zero = results_left[ack_tag] == 10'(ack_count);
 
   // PER-TAG UPDATE
   for (genvar t = 0; t < 64; t++) begin : g_tag
@@ -297,7 +328,7 @@ module descriptor (
     logic ack_this;
     logic abort_this;
 
-    assign admit_this = admit_now & (hold_tag == 6'(t));
+    assign admit_this = admit_select[t];
     assign release_this = release_now & (cpl_tag == 6'(t));
     assign arrival_this = arrival_valid & (arrival_tag == 6'(t));
     assign ack_this = ack_valid & (ack_tag == 6'(t));
@@ -338,32 +369,32 @@ module descriptor (
 
     always_ff @(posedge clk) begin
       if (admit_this) begin
-        tag_slot[t] <= hold_slot;
-        tag_length[t] <= hold_length;
+        tag_slot[t] <= admit_slot;
+        tag_length[t] <= admit_length;
         queue_index[t] <= queue_tail;
       end
     end
 
     always_ff @(posedge clk) begin
       if (admit_this) begin
-        lines_left[t] <= hold_lines;
+        lines_left[t] <= admit_lines;
         lines_zero[t] <= 1'b0;
         data_error[t] <= 1'b0;
       end else if (arrival_this) begin
         lines_left[t] <= arrival_lines_left;
-        lines_zero[t] <= arrival_lines_left == 9'd0;
+        lines_zero[t] <= arrival_lines_zero;
         data_error[t] <= data_error[t] | arrival_error;
       end
     end
 
     always_ff @(posedge clk) begin
       if (admit_this) begin
-        results_left[t] <= expected_results;
+        results_left[t] <= admit_results;
         results_zero[t] <= 1'b0;
         write_error[t] <= 1'b0;
       end else if (ack_this) begin
         results_left[t] <= ack_results_left;
-        results_zero[t] <= ack_results_left == 10'd0;
+        results_zero[t] <= ack_results_zero;
         write_error[t] <= write_error[t] | ack_error;
       end
     end
@@ -409,8 +440,8 @@ module descriptor (
 
   // ADMISSION ORDER QUEUE
   always_ff @(posedge clk) begin
-    if (admit_now) begin
-      queue_lines[queue_tail] <= hold_lines;
+    if (admit_valid) begin
+      queue_lines[queue_tail] <= admit_lines;
     end
   end
 
@@ -418,7 +449,7 @@ module descriptor (
     if (reset) begin
       queue_done <= 64'd0;
     end else begin
-      if (admit_now) begin
+      if (admit_valid) begin
         queue_done[queue_tail] <= 1'b0;
       end
       if (release_now) begin
@@ -428,10 +459,12 @@ module descriptor (
   end
 
   // INGRESS TABLE
-  assign table_write = admit_now;
-  assign table_tag = hold_tag;
+  // The table is written from the admission register, a cycle after the
+  // decision, and the ingress forwards this pending entry to its lookup.
+  assign table_write = admit_valid;
+  assign table_tag = admit_tag;
   assign table_window_start = ring_head;
-  assign table_line_count = hold_lines;
+  assign table_line_count = admit_lines;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -447,7 +480,7 @@ module descriptor (
     end
   end
 
-  // ADMISSION EVENT
+  // ADMISSION REGISTER
   always_ff @(posedge clk) begin
     if (reset) begin
       admit_valid <= 1'b0;
@@ -458,9 +491,11 @@ module descriptor (
 
   logic admit_clk;
 
+  // The fields are taken whenever a descriptor is held, which keeps the
+  // admission decision off the gate enable. They are read only with admit_valid.
   clock_gate u_admit_gate (
     .clk       (clk),
-    .enable    (admit_now),
+    .enable    (hold_valid),
     .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (admit_clk)
@@ -473,16 +508,32 @@ module descriptor (
     admit_length <= hold_length;
     admit_lba <= hold_lba;
     admit_address <= hold_address[47:3];
+    admit_lines <= hold_lines;
+    admit_results <= expected_results;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      admit_select <= 64'd0;
+    end else begin
+      for (int t = 0; t < 64; t++) begin
+        admit_select[t] <= admit_now & (hold_tag == 6'(t));
+      end
+    end
   end
 
   // DESCRIPTOR READY
-  // The holding register is empty in the cycle after an admission, so the
-  // free-line count seen here already includes every admitted window.
+  // The window of a pending admission is not yet in lines_used, so it is
+  // added here to keep the free-line check exact.
+  logic [10:0] lines_claimed;
+
+  assign lines_claimed = lines_used + (admit_valid ? 11'(admit_lines) : 11'd0);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       desc_ready <= 1'b0;
     end else begin
-      desc_ready <= credits_granted & !fatal & admit_enable & tweak_queue_room & !key_load_waiting & !hold_valid & !handshake & (lines_used <= 11'd768);
+      desc_ready <= credits_granted & !fatal & admit_enable & tweak_queue_room & !key_load_waiting & !hold_valid & !handshake & (lines_claimed <= 11'd768);
     end
   end
 
@@ -499,14 +550,14 @@ module descriptor (
     if (reset) begin
       commands_in_flight <= 7'd0;
     end else begin
-      commands_in_flight <= commands_in_flight + (admit_now ? 7'd1 : 7'd0) - (release_now ? 7'd1 : 7'd0);
+      commands_in_flight <= commands_in_flight + (admit_valid ? 7'd1 : 7'd0) - (release_now ? 7'd1 : 7'd0);
     end
   end
 
   // A descriptor counts for its slot from the cycle after its handshake.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      slot_in_flight[s] = hold_valid & (hold_slot == 3'(s));
+      slot_in_flight[s] = (hold_valid & (hold_slot == 3'(s))) | (admit_valid & (admit_slot == 3'(s)));
       for (int t = 0; t < 64; t++) begin
         if (in_flight[t] & !issued[t] & (tag_slot[t] == 3'(s))) begin
           slot_in_flight[s] = 1'b1;

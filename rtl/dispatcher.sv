@@ -38,12 +38,12 @@ module dispatcher #(
     output logic                  reload_grant,
 
     // round units
-    output logic [N_ROUND_UNITS-1:0] issue_valid,
+    output logic [N_ROUND_UNITS-1:0] issue_load,    // decision, taken by the unit's own issue register
+    output logic [127:0]             issue_load_data,
+    output logic [2:0]               issue_load_slot,
+    output logic                     issue_load_select,
     output logic                     issue_lane,
-    output logic [127:0]             issue_data,
     output logic [127:0]             issue_tweak,
-    output logic [2:0]               issue_slot,
-    output logic                     issue_select,
     output logic [INFO_WIDTH-1:0]    issue_info,
     input  logic [N_ROUND_UNITS-1:0] unit_result_valid,
     input  logic [127:0]             unit_result_data [N_ROUND_UNITS],
@@ -128,6 +128,7 @@ module dispatcher #(
     logic [44:0]  arrival_addr;
     logic         arrival_steal;
     logic         arrival_tail;
+    logic         arrival_clock;
     logic [2:0]   queue_count;
 
     assign blk_ready = sequencer_ready && ((queue_count + 3'(arrival_valid)) < 3'(QUEUE_DEPTH));
@@ -141,16 +142,55 @@ module dispatcher #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (blk_fire) begin
-            arrival_data <= blk_data;
-            arrival_tag <= blk_tag;
-            arrival_slot <= blk_slot;
-            arrival_addr <= blk_addr;
-            arrival_steal <= blk_steal;
-            arrival_tail <= blk_tail;
-        end
+    clock_gate u_arrival_gate (
+        .clk      (clk),
+        .enable   (blk_fire),
+        .reset    (reset),
+        .scan_en  (scan_en),
+        .gated_clk(arrival_clock)
+    );
+
+    always_ff @(posedge arrival_clock) begin
+        arrival_data <= blk_data;
+        arrival_tag <= blk_tag;
+        arrival_slot <= blk_slot;
+        arrival_addr <= blk_addr;
+        arrival_steal <= blk_steal;
+        arrival_tail <= blk_tail;
     end
+
+    // WHITENING KEYS
+    // Round key 0 of every slot and key, indexed by {slot, select}.
+    logic [127:0] whitening_key [16];
+
+    for (genvar index = 0; index < 16; index++) begin : g_whitening_key
+        logic         key_clock;
+        logic [127:0] key;
+
+        clock_gate u_key_gate (
+            .clk      (clk),
+            .enable   (whitening_key_write_valid && (whitening_key_write_index == 4'(index))),
+            .reset    (reset),
+            .scan_en  (scan_en),
+            .gated_clk(key_clock)
+        );
+
+        always_ff @(posedge key_clock) begin
+            key <= whitening_key_write_data;
+        end
+
+        assign whitening_key[index] = key;
+    end
+
+    // ARRIVAL WHITENING
+    // Data blocks are whitened with their tweak and round key 0 before they are queued,
+    // to keep the key select off the issue path. A slot is reloaded only once its
+    // commands have completed, so no queued block can see its key change.
+    logic [127:0] arrival_mask;
+    logic [127:0] arrival_whitened;
+
+    assign arrival_mask = block_tweak ^ whitening_key[{arrival_slot, 1'b0}];
+    assign arrival_whitened = arrival_data ^ arrival_mask;
 
     // BLOCK QUEUE
     logic         queue_push;
@@ -184,7 +224,7 @@ module dispatcher #(
         );
 
         always_ff @(posedge entry_clock) begin
-            data <= arrival_data;
+            data <= arrival_whitened;
             tweak <= block_tweak;
             tag <= arrival_tag;
             slot <= arrival_slot;
@@ -223,6 +263,7 @@ module dispatcher #(
     logic         hold_tail_valid;
     logic [63:0]  hold_tail_data;
     logic [127:0] hold_tweak;
+    logic [127:0] hold_mask;      // tweak and round key 0
     logic [5:0]   hold_tag;
     logic [2:0]   hold_slot;
     logic         hold_cc_valid;
@@ -247,6 +288,7 @@ module dispatcher #(
     always_ff @(posedge hold_tail_clock) begin
         hold_tail_data <= arrival_data[63:0];
         hold_tweak <= block_tweak;
+        hold_mask <= arrival_mask;
         hold_tag <= arrival_tag;
         hold_slot <= arrival_slot;
     end
@@ -295,29 +337,6 @@ module dispatcher #(
         end
     end
 
-    // WHITENING KEYS
-    // Round key 0 of every slot and key, indexed by {slot, select}.
-    logic [127:0] whitening_key [16];
-
-    for (genvar index = 0; index < 16; index++) begin : g_whitening_key
-        logic         key_clock;
-        logic [127:0] key;
-
-        clock_gate u_key_gate (
-            .clk      (clk),
-            .enable   (whitening_key_write_valid && (whitening_key_write_index == 4'(index))),
-            .reset    (reset),
-            .scan_en  (scan_en),
-            .gated_clk(key_clock)
-        );
-
-        always_ff @(posedge key_clock) begin
-            key <= whitening_key_write_data;
-        end
-
-        assign whitening_key[index] = key;
-    end
-
     // EGRESS CREDIT
     // A result is counted until the cycle after it leaves, to cover the write side's
     // update of egress_space.
@@ -338,13 +357,45 @@ module dispatcher #(
         end
     end
 
+    // TWEAK REQUEST STAGE
+    // The head request is whitened one cycle ahead. The copy is used only if the head was
+    // valid and not taken in the cycle it was made, which keeps the request queue's read
+    // mux and the key select off the issue path.
+    logic         request_staged;
+    logic [127:0] request_whitened;
+    logic [5:0]   request_staged_tag;
+    logic [2:0]   request_staged_slot;
+    logic         request_clock;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            request_staged <= 1'b0;
+        end else begin
+            request_staged <= request_valid && !request_take;
+        end
+    end
+
+    clock_gate u_request_gate (
+        .clk      (clk),
+        .enable   (request_valid),
+        .reset    (reset),
+        .scan_en  (scan_en),
+        .gated_clk(request_clock)
+    );
+
+    always_ff @(posedge request_clock) begin
+        request_whitened <= {80'd0, request_lba} ^ whitening_key[{request_slot, 1'b1}];
+        request_staged_tag <= request_tag;
+        request_staged_slot <= request_slot;
+    end
+
     // ISSUE DECISION
-    // Decided one cycle ahead of the entry. Tweak encryptions go first, then the stolen
-    // block, then the queue. Nothing is issued once a key reload is requested.
+    // Decided one cycle ahead of the entry. Staged tweak encryptions go first, then the
+    // stolen block, then the queue. Nothing is issued once a key reload is requested.
     logic         tweak_issue;
     logic         queue_issue;
     logic         issue_open;
-    logic         issue_load;
+    logic         issue_decided;
     logic [127:0] candidate_data;
     logic [127:0] candidate_tweak;
     logic [2:0]   candidate_slot;
@@ -352,24 +403,24 @@ module dispatcher #(
     logic [INFO_WIDTH-1:0] candidate_info;
 
     assign issue_open = entry_open && !reload_request;
-    assign tweak_issue = issue_open && request_valid;
-    assign stolen_issue = issue_open && !request_valid && hold_tail_valid && hold_cc_valid && egress_credit;
-    assign queue_issue = issue_open && !request_valid && !(hold_tail_valid && hold_cc_valid)
+    assign tweak_issue = issue_open && request_staged;
+    assign stolen_issue = issue_open && !request_staged && hold_tail_valid && hold_cc_valid && egress_credit;
+    assign queue_issue = issue_open && !request_staged && !(hold_tail_valid && hold_cc_valid)
         && (queue_count != 3'd0) && egress_credit;
-    assign issue_load = tweak_issue || stolen_issue || queue_issue;
+    assign issue_decided = tweak_issue || stolen_issue || queue_issue;
     assign issue_counts_result = stolen_issue || queue_issue;
     assign request_take = tweak_issue;
     assign queue_pop = queue_issue;
 
     always_comb begin
-        if (request_valid) begin
-            candidate_data = {80'd0, request_lba};
+        if (request_staged) begin
+            candidate_data = request_whitened;
             candidate_tweak = 128'd0;
-            candidate_slot = request_slot;
+            candidate_slot = request_staged_slot;
             candidate_select = 1'b1;
-            candidate_info = pack_info(KIND_TWEAK, request_tag, 45'd0);
+            candidate_info = pack_info(KIND_TWEAK, request_staged_tag, 45'd0);
         end else if (hold_tail_valid && hold_cc_valid) begin
-            candidate_data = {hold_cc_high, hold_tail_data};
+            candidate_data = {hold_cc_high, hold_tail_data} ^ hold_mask;
             candidate_tweak = hold_tweak;
             candidate_slot = hold_slot;
             candidate_select = 1'b0;
@@ -385,42 +436,37 @@ module dispatcher #(
     end
 
     // ISSUE REGISTER
+    // Data, slot and select go to each unit's own issue register. The shared register
+    // keeps only what the lanes take in the cycle after.
     logic issue_pending;
-    logic [N_ROUND_UNITS-1:0] issue_unit;
     logic issue_clock;
+
+    assign issue_load = issue_decided ? entry_unit : '0;
+    assign issue_load_data = candidate_data;
+    assign issue_load_slot = candidate_slot;
+    assign issue_load_select = candidate_select;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             issue_pending <= 1'b0;
         end else begin
-            issue_pending <= issue_load;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (issue_load) begin
-            issue_unit <= entry_unit;
-            issue_lane <= entry_lane;
+            issue_pending <= issue_decided;
         end
     end
 
     clock_gate u_issue_gate (
         .clk      (clk),
-        .enable   (issue_load),
+        .enable   (issue_decided),
         .reset    (reset),
         .scan_en  (scan_en),
         .gated_clk(issue_clock)
     );
 
     always_ff @(posedge issue_clock) begin
-        issue_data <= candidate_data ^ candidate_tweak ^ whitening_key[{candidate_slot, candidate_select}];
+        issue_lane <= entry_lane;
         issue_tweak <= candidate_tweak;
-        issue_slot <= candidate_slot;
-        issue_select <= candidate_select;
         issue_info <= candidate_info;
     end
-
-    assign issue_valid = issue_pending ? issue_unit : '0;
 
     // RESULTS
     // Entries sit on distinct cycles of the period, so at most one unit finishes a block
@@ -455,15 +501,23 @@ module dispatcher #(
 
     // The result of a stolen-from block (CC) leaves as the tail's 8-byte result at the
     // tail's address, 16 bytes after its own.
-    always_ff @(posedge clk) begin
-        if (result_any) begin
-            res_data <= result_data;
-            res_addr <= (result_kind == KIND_STEAL) ? result_addr + 45'd2 : result_addr;
-            res_tag <= result_tag;
-            res_half <= result_kind == KIND_STEAL;
-            tweak_result_tag <= result_tag;
-            tweak_result_data <= result_data;
-        end
+    logic result_clock;
+
+    clock_gate u_result_gate (
+        .clk      (clk),
+        .enable   (result_any),
+        .reset    (reset),
+        .scan_en  (scan_en),
+        .gated_clk(result_clock)
+    );
+
+    always_ff @(posedge result_clock) begin
+        res_data <= result_data;
+        res_addr <= (result_kind == KIND_STEAL) ? result_addr + 45'd2 : result_addr;
+        res_tag <= result_tag;
+        res_half <= result_kind == KIND_STEAL;
+        tweak_result_tag <= result_tag;
+        tweak_result_data <= result_data;
     end
 
     // KEY RELOAD
@@ -488,6 +542,9 @@ module dispatcher #(
     // CHECKS
     one_result_per_cycle : assert property (@(posedge clk)
         reset || ((unit_result_valid & (unit_result_valid - 1'b1)) == '0));
+
+    staged_request_at_head : assert property (@(posedge clk)
+        reset || !request_staged || request_valid);
 
     no_issue_during_reload : assert property (@(posedge clk)
         reset || !reload_grant || !issue_pending);

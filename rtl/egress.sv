@@ -77,6 +77,7 @@ module egress (
   logic [7:0]   read_gray;
   logic [7:0]   read_gray_seen;
   logic [7:0]   read_pointer_seen;
+  logic [7:0]   read_pointer_core;
   logic [7:0]   entries_used;
 
   logic         result_keep;
@@ -194,7 +195,11 @@ module egress (
     end
   end
 
-  assign clear_request = (core_state == CORE_REQUEST);
+  // Request and acknowledge cross from flops, so the synchroniser never sees
+  // a glitch of the state decode.
+  always_ff @(posedge core_clk) begin
+    clear_request <= (core_state == CORE_REQUEST);
+  end
 
   // Both pointers at zero and the noc side running again
   assign release_done = (core_state == CORE_RELEASE) && !acknowledge_seen && !needed_seen && read_gray_seen == 8'd0 && ack_write_gray_seen == 4'd0;
@@ -215,8 +220,11 @@ module egress (
       noc_abort <= noc_started && release_done;
   end
 
+  // core_reset is left out of egress_accepting to keep the reset tree off the
+  // dispatcher's issue path. A result or issue in the first reset cycle is cleared by
+  // the same reset, and core_state leaves CORE_RUN in the next cycle.
   assign egress_reset = (core_state != CORE_RUN);
-  assign egress_accepting = (core_state == CORE_RUN) && !core_reset;
+  assign egress_accepting = (core_state == CORE_RUN);
 
   // RESULT STAGE
   assign result_keep = res_valid && egress_accepting && !(drop_tag_valid && drop_tag[res_tag]);
@@ -269,14 +277,22 @@ module egress (
   end
 
   // FREE SPACE
+  // Built from registered terms only. A result is counted from res_valid, before the
+  // drop lookup, and the read pointer is seen one cycle late. Both only make the space
+  // smaller for a cycle, so the dispatcher's credit stays safe.
   assign read_pointer_seen = from_gray8(read_gray_seen);
-  assign entries_used = write_pointer_next - read_pointer_seen;
+
+  always_ff @(posedge core_clk) begin
+    read_pointer_core <= read_pointer_seen;
+  end
+
+  assign entries_used = write_pointer_next - read_pointer_core;
 
   always_ff @(posedge core_clk) begin
     if (core_reset || core_state != CORE_RUN)
       egress_space <= 8'd0;
     else
-      egress_space <= 8'd128 - entries_used - {7'd0, result_valid_next};
+      egress_space <= 8'd128 - entries_used - {7'd0, res_valid};
   end
 
   // FIFO MACROS
@@ -325,7 +341,12 @@ module egress (
     end
   end
 
-  assign clear_acknowledge = (noc_state == NOC_ACK) || (noc_state == NOC_WAIT);
+  always_ff @(posedge noc_clk) begin
+    if (noc_reset)
+      clear_acknowledge <= 1'b0;
+    else
+      clear_acknowledge <= (noc_state == NOC_ACK) || (noc_state == NOC_WAIT);
+  end
   assign read_run = (noc_state == NOC_RUN);
   assign pointer_clear = (noc_state == NOC_WAIT) && !request_seen && write_gray_seen == 8'd0 && ack_read_gray_seen == 4'd0;
   assign written_pointer = from_gray8(write_gray_seen);

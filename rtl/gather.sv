@@ -81,6 +81,8 @@ module gather (
   logic [9:0]        current_window;
   logic [1:0]        current_last_qwords;
   logic [7:0]        block_index;
+  logic              block_first;     // block_index is 0
+  logic              block_last;      // block_index is last_block
   logic [47:0]       current_lba;
   logic [47:3]       current_address;
   logic [1:0]        current_format;
@@ -130,26 +132,31 @@ module gather (
   logic        out_free;
   logic        emit;
   logic [1:0]  consume;
+  logic [1:0]  step;
+  logic        last_step;
   logic [10:0] sector_qwords;
   logic        command_end;
 
   assign last_block = current_format[1] ? 8'd255 : 8'd31;
-  assign at_steal = current_format[0] & (block_index == last_block) & !tail_next;
-  assign sector_first = (block_index == 8'd0) & !tail_next;
+  assign at_steal = current_format[0] & block_last & !tail_next;
+  assign sector_first = block_first & !tail_next;
   assign need = tail_next ? 3'd1 : (at_steal ? 3'd3 : 3'd2);
   assign have = buffer_count >= 4'(need);
   assign tweak_ok = !sector_first | current_tweak_ready;
   assign steal_ok = !at_steal | !steal_busy;
   assign out_free = !out_valid | taken;
   assign emit = current_valid & state_valid & (announced | switch_valid) & out_free & have & tweak_ok & steal_ok;
-  assign consume = emit ? (tail_next ? 2'd1 : 2'd2) : 2'd0;
+  assign step = tail_next ? 2'd1 : 2'd2;
+  assign consume = emit ? step : 2'd0;
+  assign last_step = qwords_left == 11'(step);
   assign sector_qwords = {current_format[1], 2'b00, !current_format[1], 6'd0} + {10'd0, current_format[0]};
-  assign command_end = emit & (qwords_left == 11'(consume));
+  assign command_end = emit & last_step;
 
   // LINE READ DECISION
   logic       lines_remaining;
   logic       present;
-  logic [4:0] projected;
+  logic [4:0] projected_hold;
+  logic [4:0] projected_step;
   logic       room;
   logic       issue_stream;
   logic [9:0] stream_address;
@@ -157,8 +164,9 @@ module gather (
 
   assign lines_remaining = current_line < current_line_count;
   assign present = row[current_line[7:0]];
-  assign projected = 5'(buffer_count) - 5'(consume) + {1'b0, in_flight, 2'b00};
-  assign room = projected <= 5'd8;
+  assign projected_hold = 5'(buffer_count) + {1'b0, in_flight, 2'b00};
+  assign projected_step = projected_hold - 5'(step);
+  assign room = emit ? (projected_step <= 5'd8) : (projected_hold <= 5'd8);
   assign issue_stream = current_valid & state_valid & lines_remaining & present & room;
   assign stream_address = current_window + 10'(current_line);
   assign stream_count = ((current_line == current_line_count - 9'd1) & (current_last_qwords != 2'd0)) ? {1'b0, current_last_qwords} : 3'd4;
@@ -166,8 +174,12 @@ module gather (
   // SWITCH DECISION
   // A command is parked only when it has no line in flight, its next line
   // is known to be absent and its buffer cannot make the next block, so at
-  // most two qwords of residue are saved.
+  // most two qwords of residue are saved. The line lookup is registered to
+  // keep it off the switch fanout, and a line that lands in that cycle is
+  // kept in next_present when the command is parked.
   logic       stuck;
+  logic       stuck_seen;
+  logic       idle_state;
   logic       pick_ok;
   logic       forward;
   logic       port_ok;
@@ -178,7 +190,17 @@ module gather (
   logic [8:0] pick_line_count;
   logic [2:0] pick_count;
 
-  assign stuck = current_valid & state_valid & !have & (in_flight == 2'd0) & row_loaded & lines_remaining & !present;
+  assign idle_state = current_valid & state_valid & !have & (in_flight == 2'd0) & row_loaded & lines_remaining;
+  assign stuck = idle_state & stuck_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stuck_seen <= 1'b0;
+    end else begin
+      stuck_seen <= idle_state & !present & !switch_now;
+    end
+  end
+
   assign pick_ok = pick_valid & !(current_valid & (pick_tag == current_tag));
   assign forward = writeback_valid & (writeback_tag == pick_tag);
   assign port_ok = forward | (!admit_valid & !writeback_valid);
@@ -196,7 +218,7 @@ module gather (
     if (reset) begin
       current_tweak_ready <= 1'b0;
     end else begin
-      current_tweak_ready <= tweak_ready[switch_now ? pick_tag : current_tag];
+      current_tweak_ready <= switch_now ? tweak_ready[pick_tag] : tweak_ready[current_tag];
     end
   end
 
@@ -275,30 +297,40 @@ module gather (
 
   // ALIGNER
   // The stream is cut in 8-byte words, since every sector and tail boundary
-  // of the four formats falls on a multiple of 8 bytes.
+  // of the four formats falls on a multiple of 8 bytes. Both outcomes, with
+  // and without a block taken, are formed from flops, and emit only picks
+  // one of them at the end.
+  logic [11:0][63:0] hold_buffer;
+  logic [11:0][63:0] step_buffer;
   logic [11:0][63:0] next_buffer;
-  logic [3:0]        remaining;
+  logic [3:0]        step_remaining;
+  logic [3:0]        arriving;
   logic [3:0]        next_count;
 
-  assign remaining = buffer_count - 4'(consume);
-  assign next_count = remaining + (line_valid ? 4'(line_count) : 4'd0);
+  assign step_remaining = buffer_count - 4'(step);
+  assign arriving = line_valid ? 4'(line_count) : 4'd0;
+  assign next_count = emit ? (step_remaining + arriving) : (buffer_count + arriving);
 
   always_comb begin
     for (int i = 0; i < 12; i++) begin
-      if (consume == 2'd2) begin
-        next_buffer[i] = (i < 10) ? buffer[(i + 2) % 12] : buffer[i];
-      end else if (consume == 2'd1) begin
-        next_buffer[i] = (i < 11) ? buffer[(i + 1) % 12] : buffer[i];
+      hold_buffer[i] = buffer[i];
+      if (tail_next) begin
+        step_buffer[i] = (i < 11) ? buffer[(i + 1) % 12] : buffer[i];
       end else begin
-        next_buffer[i] = buffer[i];
+        step_buffer[i] = (i < 10) ? buffer[(i + 2) % 12] : buffer[i];
       end
       for (int j = 0; j < 4; j++) begin
-        if (line_valid & (4'(i) == remaining + 4'(j))) begin
-          next_buffer[i] = line_data[64*j +: 64];
+        if (line_valid & (4'(i) == buffer_count + 4'(j))) begin
+          hold_buffer[i] = line_data[64*j +: 64];
+        end
+        if (line_valid & (4'(i) == step_remaining + 4'(j))) begin
+          step_buffer[i] = line_data[64*j +: 64];
         end
       end
     end
   end
+
+  assign next_buffer = emit ? step_buffer : hold_buffer;
 
   logic buffer_clk;
 
@@ -382,23 +414,32 @@ module gather (
   always_ff @(posedge state_clk) begin
     if (load_now) begin
       block_index <= load_row[BLOCK_LSB +: 8];
+      block_first <= load_row[BLOCK_LSB +: 8] == 8'd0;
+      block_last <= load_row[BLOCK_LSB +: 8] == (load_row[FORMAT_LSB + 1] ? 8'd255 : 8'd31);
       current_lba <= load_row[LBA_LSB +: 48];
       current_address <= load_row[ADDRESS_LSB +: 45];
       current_format <= load_row[FORMAT_LSB +: 2];
       current_slot <= load_row[SLOT_LSB +: 3];
       qwords_left <= load_row[QWORDS_LSB +: 11];
     end else begin
-      qwords_left <= qwords_left - 11'(consume);
-      current_address <= current_address + 45'(consume);
+      // The gate opens only for load_now or emit, so here a block is taken.
+      qwords_left <= qwords_left - 11'(step);
+      current_address <= current_address + 45'(step);
       if (tail_next) begin
         block_index <= 8'd0;
+        block_first <= 1'b1;
+        block_last <= 1'b0;
         current_lba <= current_lba + 48'd1;
       end else if (!at_steal) begin
-        if (block_index == last_block) begin
+        if (block_last) begin
           block_index <= 8'd0;
+          block_first <= 1'b1;
+          block_last <= 1'b0;
           current_lba <= current_lba + 48'd1;
         end else begin
           block_index <= block_index + 8'd1;
+          block_first <= 1'b0;
+          block_last <= block_index == last_block - 8'd1;
         end
       end
     end
@@ -533,7 +574,7 @@ module gather (
         if (admit_this) begin
           next_present[t] <= 1'b0;
         end else if (save_this) begin
-          next_present[t] <= arrival_this & (arrival_line == current_line[7:0]);
+          next_present[t] <= present | (arrival_this & (arrival_line == current_line[7:0]));
         end else if (arrival_this & arrival_next) begin
           next_present[t] <= 1'b1;
         end
@@ -547,7 +588,7 @@ module gather (
         last_qwords[t] <= admit_length[4:3];
       end else if (save_this) begin
         next_line[t] <= current_line;
-        sector_start[t] <= (block_index == 8'd0) & !tail_next;
+        sector_start[t] <= sector_first;
       end
     end
   end
@@ -566,7 +607,11 @@ module gather (
     end
   end
 
-  assign upper = eligible & ~((64'd2 << last_pick) - 64'd1);
+  always_comb begin
+    for (int t = 0; t < 64; t++) begin
+      upper[t] = eligible[t] & (6'(t) > last_pick);
+    end
+  end
 
   always_comb begin
     next_pick_valid = 1'b0;

@@ -105,6 +105,11 @@ module ingress (
   logic       line_ok;
   logic       port_accept;
   logic [9:0] port_address;
+  logic       pending_hit;
+  logic       table_line_ok;
+  logic       pending_line_ok;
+  logic [9:0] table_address;
+  logic [9:0] pending_address;
 
   assign port_tag = port_hdr[5:0];
   assign port_line = port_hdr[13:6];
@@ -120,10 +125,18 @@ module ingress (
     end
   end
 
-  assign tag_ok = admitted[port_tag];
-  assign line_ok = {1'b0, port_line} < line_count[port_tag];
+  // Pending table write forwarded, so a beat in the cycle after the
+  // descriptor handshake already finds its command.
+  assign pending_hit = table_write & (table_tag == port_tag);
+  assign table_line_ok = {1'b0, port_line} < line_count[port_tag];
+  assign pending_line_ok = {1'b0, port_line} < table_line_count;
+  assign table_address = window_start[port_tag] + 10'(port_line);
+  assign pending_address = table_window_start + 10'(port_line);
+
+  assign tag_ok = admitted[port_tag] | pending_hit;
+  assign line_ok = pending_hit ? pending_line_ok : table_line_ok;
   assign port_accept = port_valid & header_ok & tag_ok & line_ok;
-  assign port_address = window_start[port_tag] + 10'(port_line);
+  assign port_address = pending_hit ? pending_address : table_address;
 
   // BEAT BUFFER
   // Two entries in arrival order. Only the head uses the bitmap macro, so a
@@ -158,8 +171,11 @@ module ingress (
   assign write_blocked = stage_read_busy[entry_address[head][1:0]];
   assign write_done = write_active & !write_blocked;
   assign head_waiting = head_valid & !entry_read[head];
-  assign port_waiting = port_accept & buffer_empty;
+  assign port_waiting = port_valid & buffer_empty;
 
+  // The port beat reads its bitmap row before its checks are known, which
+  // keeps the header checks off the macro address and the gather grant. A
+  // dropped beat discards the row.
   // A gather request refused in three cycles takes the port from the next
   // beat's read, which then waits a cycle. Wins are therefore at least four
   // cycles apart, so a beat is delayed by at most one and keeps its 5-cycle
@@ -234,7 +250,7 @@ module ingress (
 
   always_ff @(posedge clk) begin
     if (head_reading | port_reading) begin
-      read_stale <= row_stale[read_tag];
+      read_stale <= row_stale[read_tag] | (table_write & (table_tag == read_tag));
     end
     if (gather_bitmap_grant) begin
       gather_stale <= row_stale[gather_bitmap_tag];
@@ -306,8 +322,8 @@ module ingress (
         entry_read[head] <= 1'b0;
         head <= !head;
       end
-      if (port_accept) begin
-        entry_valid[port_slot] <= 1'b1;
+      if (port_valid) begin
+        entry_valid[port_slot] <= port_accept;
         entry_read[port_slot] <= port_reading;
       end
     end
@@ -318,7 +334,7 @@ module ingress (
 
     clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (port_accept & (port_slot == 1'(i))),
+      .enable    (port_valid & (port_slot == 1'(i))),
       .reset     (reset),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
@@ -351,13 +367,21 @@ module ingress (
   // CREDIT RETURN
   // Two beats can finish in one cycle (a write and a port drop), so credits
   // that cannot leave at once are owed and sent in the following cycles.
+  // A drop is counted from a register, a cycle after the port stage.
   logic       port_drop;
   logic [1:0] finished;
   logic [1:0] owed;
   logic [1:0] initial_left;
   logic [2:0] due;
 
-  assign port_drop = port_valid & !port_accept;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_drop <= 1'b0;
+    end else begin
+      port_drop <= port_valid & !port_accept;
+    end
+  end
+
   assign finished = {1'b0, port_drop} + {1'b0, write_done};
   assign due = {1'b0, owed} + {1'b0, finished};
 

@@ -217,9 +217,15 @@ module key_loader (
     end
 
     // LOAD SEQUENCE
-    // A descriptor for the slot can still be admitted in the cycle where key_load_waiting
-    // rises, so slot_in_flight is trusted only after a few cycles.
+    // slot_in_flight is registered here because it is a wide decode in the front. A
+    // descriptor can still be taken in the first PENDING cycle, its bit rises in the
+    // second and reaches slot_busy in the third, so slot_busy is read from the fourth.
     logic [1:0] drain_guard;
+    logic [7:0] slot_busy;
+
+    always_ff @(posedge core_clk) begin
+        slot_busy <= slot_in_flight;
+    end
 
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
@@ -232,7 +238,7 @@ module key_loader (
                     end
                 end
                 PENDING: begin
-                    if ((drain_guard == 2'd3) && !slot_in_flight[held_slot]) begin
+                    if ((drain_guard == 2'd3) && !slot_busy[held_slot]) begin
                         load_state <= REQUEST;
                     end
                 end

@@ -6,12 +6,12 @@ module round_unit #(
     input  logic                  reset,
     input  logic                  scan_en,
 
-    input  logic                  issue_valid,
+    input  logic                  issue_load,
+    input  logic [127:0]          issue_load_data,     // already whitened with tweak and round key 0
+    input  logic [2:0]            issue_load_slot,
+    input  logic                  issue_load_select,
     input  logic                  issue_lane,
-    input  logic [127:0]          issue_data,     // already whitened with tweak and round key 0
     input  logic [127:0]          issue_tweak,
-    input  logic [2:0]            issue_slot,
-    input  logic                  issue_select,
     input  logic [INFO_WIDTH-1:0] issue_info,
 
     input  logic                  key_write_valid,
@@ -59,6 +59,37 @@ module round_unit #(
         end
         return mixed;
     endfunction
+
+    // ISSUE REGISTER
+    // Loaded in the cycle of the dispatcher's decision, so that stage A starts from a
+    // local flop.
+    logic         issue_valid;
+    logic [127:0] issue_data;
+    logic [2:0]   issue_slot;
+    logic         issue_select;
+    logic         issue_clock;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            issue_valid <= 1'b0;
+        end else begin
+            issue_valid <= issue_load;
+        end
+    end
+
+    clock_gate u_issue_gate (
+        .clk      (clk),
+        .enable   (issue_load),
+        .reset    (reset),
+        .scan_en  (scan_en),
+        .gated_clk(issue_clock)
+    );
+
+    always_ff @(posedge issue_clock) begin
+        issue_data <= issue_load_data;
+        issue_slot <= issue_load_slot;
+        issue_select <= issue_load_select;
+    end
 
     // LANE STATE
     // The lane at the stage A input alternates every cycle, so a lane's block is in

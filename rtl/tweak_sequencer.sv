@@ -215,23 +215,21 @@ module tweak_sequencer (
     end
 
     // WRITE-BACK BUFFER
-    // The old command is captured in the cycle of the switch read, including a block or a
-    // result of it in that cycle. Its next-block tweak is stepped by alpha on the way out.
+    // The old command is decided in the cycle of the switch read, including a block or a
+    // result of it in that cycle, and written in the next cycle. Its row is then still in
+    // tweak_register and context_register, so the write data is taken from those flops
+    // and not from the memory read data and the tweak step. Its next-block tweak is
+    // stepped by alpha on the way out.
     logic         dirty;
     logic         dirty_following;
     logic         from_context_following;
-    logic [127:0] tweak_following;
     logic         write_back_capture;
     logic [5:0]   write_back_tag;
-    logic [127:0] write_back_current;
     logic         write_back_alpha;
-    logic [127:0] write_back_next;
     logic         merge_write_back;
-    logic         write_back_clock;
 
     assign dirty_following = dirty || blk_fire || merge_active;
     assign from_context_following = tweak_from_context && !blk_fire;
-    assign tweak_following = blk_fire ? tweak_next : tweak_register;
     assign write_back_capture = switch_read && active_valid && dirty_following;
 
     always_ff @(posedge clk) begin
@@ -244,19 +242,11 @@ module tweak_sequencer (
         end
     end
 
-    clock_gate u_write_back_gate (
-        .clk      (clk),
-        .enable   (write_back_capture),
-        .reset    (reset),
-        .scan_en  (scan_en),
-        .gated_clk(write_back_clock)
-    );
-
-    always_ff @(posedge write_back_clock) begin
-        write_back_tag <= active_tag;
-        write_back_current <= from_context_following ? context_current : tweak_following;
-        write_back_alpha <= !from_context_following;
-        write_back_next <= next_following;
+    always_ff @(posedge clk) begin
+        if (write_back_capture) begin
+            write_back_tag <= active_tag;
+            write_back_alpha <= !from_context_following;
+        end
     end
 
     assign merge_write_back = result_head_valid && !merge_active && write_back_valid
@@ -311,8 +301,8 @@ module tweak_sequencer (
         if (write_back_valid) begin
             memory_write = 1'b1;
             memory_address = write_back_tag;
-            memory_write_data[127:0] = write_back_alpha ? multiply_alpha(write_back_current) : write_back_current;
-            memory_write_data[255:128] = merge_write_back ? result_head_data : write_back_next;
+            memory_write_data[127:0] = write_back_alpha ? multiply_alpha(tweak_register) : context_register[127:0];
+            memory_write_data[255:128] = merge_write_back ? result_head_data : context_register[255:128];
         end else if (switch_read) begin
             memory_address = switch_request_tag;
         end else if (update_write) begin
@@ -366,18 +356,39 @@ module tweak_sequencer (
     assign sector_request = blk_fire && blk_sector_first && blk_more_sectors;
     assign sector_pointer = request_write_pointer + 2'(admit_valid);
 
-    always_ff @(posedge clk) begin
-        for (int entry = 0; entry < REQUEST_DEPTH; entry++) begin
-            if (admit_valid && (request_write_pointer == 2'(entry))) begin
-                request_tag_store[entry] <= admit_tag;
-                request_slot_store[entry] <= admit_slot;
-                request_lba_store[entry] <= admit_lba;
-            end else if (sector_request && (sector_pointer == 2'(entry))) begin
-                request_tag_store[entry] <= blk_tag;
-                request_slot_store[entry] <= blk_slot;
-                request_lba_store[entry] <= blk_lba + 48'd1;
+    // Gated per entry to keep blk_fire's fanout small.
+    for (genvar entry = 0; entry < REQUEST_DEPTH; entry++) begin : g_request
+        logic        admit_here;
+        logic        entry_clock;
+        logic [5:0]  tag;
+        logic [2:0]  slot;
+        logic [47:0] lba;
+
+        assign admit_here = admit_valid && (request_write_pointer == 2'(entry));
+
+        clock_gate u_entry_gate (
+            .clk      (clk),
+            .enable   (admit_here || (sector_request && (sector_pointer == 2'(entry)))),
+            .reset    (reset),
+            .scan_en  (scan_en),
+            .gated_clk(entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            if (admit_here) begin
+                tag <= admit_tag;
+                slot <= admit_slot;
+                lba <= admit_lba;
+            end else begin
+                tag <= blk_tag;
+                slot <= blk_slot;
+                lba <= blk_lba + 48'd1;
             end
         end
+
+        assign request_tag_store[entry] = tag;
+        assign request_slot_store[entry] = slot;
+        assign request_lba_store[entry] = lba;
     end
 
     always_ff @(posedge clk) begin

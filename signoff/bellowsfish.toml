@@ -57,7 +57,7 @@ reason = "Gray-coded pointers of the write acknowledgement FIFO between noc_clk 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_egress.core_state*", "u_egress.noc_state*", "u_egress.clear_needed*"]
+from = ["u_egress.clear_request", "u_egress.clear_acknowledge", "u_egress.clear_needed"]
 reason = "request, acknowledge and reset-seen levels of the egress FIFO clear handshake"
 
 [[crossing]]
