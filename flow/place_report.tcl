@@ -16,4 +16,6 @@ report_checks -corner slow -path_delay max -group_path_count 40 -endpoint_path_c
   -fields {slew cap fanout} -digits 1 > $report_dir/3_place_setup.rpt
 report_checks -corner slow -path_delay max -format end -group_path_count 1000 -digits 1 \
   > $report_dir/3_place_setup_ends.rpt
+report_checks -corner slow -path_delay max -to [get_ports rsp_credit] -digits 1 \
+  > $report_dir/3_place_rsp_credit.rpt
 report_design_area

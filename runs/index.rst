@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is one run of the flow on this block. Timing is setup at the slow
+corner with the sign-off derates (5% on cells and nets, 10% on the macros)
+and 3% uncertainty; before the clock tree the clocks are ideal. Hold is not
+judged before the tree. Overflow is the routability estimate of global
+placement until a global route exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL, flow
+     - stage reached
+     - WNS core_clk / hclk / noc_clk (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2), utilisation
+   * - `place-1 <place-1.rst>`_
+     - 396d813, b29e9e6
+     - detailed placement
+     - -133.9 / -53.3 / +1.4
+     - -394.9
+     - not judged
+     - weighted congestion 1.16
+     - not run
+     - 16,793, 57.4%
