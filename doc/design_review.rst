@@ -164,8 +164,10 @@ First review
      - ``core_clk`` budgeted at about 240 ps, the credit register on an
        early tap at its pin, listed as clocked apart for pin timing.
      - placed timing of ``rsp_credit`` now, the post-tree run later
-     - Open. Placed timing of ``rsp_credit`` to be recorded, post-tree run in
-       the next stage.
+     - Open. Placed with ideal clocks (run place-2) the credit path has
+       71.5 ps of slack, arriving at 229 ps against 301 ps, so the credit
+       flop's clock may arrive at most about 70 ps after the pin. The
+       post-tree run is the next stage.
    * - R11
      - A ``core_clk`` register driving ``ahb_hrdata`` has 941 ps to the next
        ``hclk`` edge against an 1,880 ps output budget. A one-cycle core
@@ -181,8 +183,9 @@ First review
      - Partly. ``test=registers`` counts single-cycle core events exactly
        (stray beats and rejections at random ``hclk`` phases, over 512
        rejections, key words out of sequence in every ``hclk`` cycle), and
-       ``test=key_reload`` sees each key word taken once. Sign-off timing of
-       the ``hclk`` paths has not run.
+       ``test=key_reload`` sees each key word taken once. At placement with
+       ideal clocks (run place-2) the worst ``hclk`` path has +22.9 ps.
+       Sign-off timing of the ``hclk`` paths has not run.
    * - R12
      - One broadcast bus of 272 Gb/s feeds twelve slices that consume about
        340 Gb/s, so with every slice busy each gets about 2.4 blocks per 14

@@ -28,3 +28,12 @@ placement until a global route exists.
      - weighted congestion 1.16
      - not run
      - 16,793, 57.4%
+   * - `place-2 <place-2.rst>`_
+     - 2e76df9, b29e9e6
+     - detailed placement
+     - -20.0 / +22.9 / +27.5
+     - -0.04
+     - not judged
+     - weighted congestion 1.13
+     - not run
+     - 16,695, 58%
