@@ -49,7 +49,7 @@ commands is held in flops (see the sizing section of the specification).
 The design is not signed off. The RTL, testbench, models, constraints and
 the flow through placement are in place; clock trees, routing, GDS and the
 whole sign-off run are the next stage. Open items stand in
-`signoff/pending` and `tb/pending`, and the run records are in `runs/`.
+`signoff/pending`, and the run records are in `runs/`.
 
 ## Layout of the repository
 
