@@ -160,7 +160,8 @@ The slice keeps its static IR drop within 3% on each rail, measured from
 its M8 and M9 supply pins. The drop of the chip's grid down to those pins
 adds to it and must be budgeted at chip level. The sign-off assumes 48 mW
 for the slice's macros. The cells' power comes from the activity of the
-workload run, which has not been run yet.
+workload run on the final netlist, which has not been run yet (the RTL
+workload passes, but power needs the routed netlist).
 
 What the slice does not check
 -----------------------------

@@ -733,8 +733,9 @@ Testbench
 
 The self-checking testbench is written from this specification and the
 interface, by a different author than the RTL's. It has a transport-engine
-model, a NoC model and an AHB master, and starts every run from random
-register values.
+model, a NoC model and an AHB master. The RTL starts each run from the
+simulator's initial values, and random start states are left to the
+gate-level runs of the sign-off.
 
 ====================  ===============================================================
 run                   contents
@@ -744,7 +745,8 @@ run                   contents
                       number of 14-cycle periods and writes the activity for power
 ``out_of_order``      beats shuffled across tags, back-to-back beats of different
                       tags, beats in the cycle after admission, short sectors back to
-                      back, command switches in a row, tails withheld
+                      back, switches between parked commands, tails withheld at
+                      random (switches in consecutive cycles can't be forced)
 ``errors``            unknown tag, line outside the window, duplicate, header and
                       data parity, poison, each reject code, SLVERR and DECERR, fatal
                       state until ``core_rst_n``
@@ -757,12 +759,15 @@ run                   contents
 ``reset_noc``         ``noc_rst_n`` alone in mid-traffic, with the NoC model reset
                       on the same pin
 ``reset_hclk``        ``hclk_rst_n`` alone, during a key load and AHB traffic
-``reset_all``         all resets together from random values, as at power-up
-``reset_crossing``    every reset alone and together at the minimum length, asserted
-                      in each cycle of a transfer between clocks (FIFO pointers, clear
-                      handshake, key words, phase enable)
+``reset_all``         all resets together at the minimum length after random traffic
+                      of random length, as at power-up
+``reset_crossing``    ``core_rst_n`` and ``noc_rst_n`` at the minimum length, asserted
+                      at each offset of a window of egress FIFO traffic (FIFO
+                      pointers, clear handshake); ``hclk_rst_n`` is not swept
 ``registers``         register map, reset values, ``ahb_hsize`` errors, counters of
-                      single-cycle core events, ``CLEAR_COUNTERS``, saturation
+                      single-cycle core events, ``CLEAR_COUNTERS``, floods of 512
+                      rejects and 8,192 key errors (saturation at 0xFFFF is not
+                      reached)
 ====================  ===============================================================
 
 Assertions are on in every run:
