@@ -742,7 +742,7 @@ run                   contents
 ====================  ===============================================================
 ``workload``          sustained traffic in all four formats, out-of-order beats, all
                       slots busy, prints ``FIGURE blocks_per_14_cycles`` over a whole
-                      number of 14-cycle periods and writes the activity for power
+                      number of 14-cycle periods and gives the activity for power
 ``out_of_order``      beats shuffled across tags, back-to-back beats of different
                       tags, beats in the cycle after admission, short sectors back to
                       back, switches between parked commands, tails withheld at
