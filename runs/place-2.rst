@@ -89,3 +89,8 @@ failed. `make check-floorplan` passed all seven checks (outline,
 utilisation, macros, pins, scan flops, scan chains not yet stitched,
 routing layers). Clock tree, routing, hold, DRC and the whole
 sign-off run are not part of this run.
+
+A second run from a clean clone of commit 73f3985 (the CI script, 8
+threads) gave the same worst slack (-19.97 ps) and TNS (-42.5 ps), so the
+flow repeats at a fixed thread count. That CI run took 41 minutes and
+passed.
