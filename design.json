@@ -45,7 +45,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -91,7 +91,8 @@
       "+test=reset_hclk",
       "+test=reset_all",
       "+test=reset_crossing",
-      "+test=registers"
+      "+test=registers",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -26,7 +26,15 @@ LBA_BITS = 48
 GROUPS = [
     "workload", "out_of_order", "errors", "key_reload", "backpressure", "reset_core",
     "reset_noc", "reset_hclk", "reset_all", "reset_crossing", "registers", "tags",
+    "backlog", "hclk_sweep", "model_cases", "helpers", "test_mode",
 ]
+
+PAGE_BYTES = 4096
+HCLK_OFFSETS = 24
+SWITCHING_COMMANDS = 12
+TAG_REUSE_COMMANDS = 24
+BACKGROUND_COMMANDS = 4
+HELPERS = 12
 
 
 class Cases:
@@ -80,12 +88,23 @@ class Cases:
 
     # COMMANDS
 
-    def add_command(self, group, fmt, sectors, slot, generation=0):
+    def pick_page_address(self, length, page_offset):
+        while True:
+            page = self.random.randrange(1, 1 << (ADDRESS_BITS - 12))
+            address = (page << 12) + page_offset
+            if address + length < 1 << ADDRESS_BITS and not self.overlaps(address, length):
+                self.buffers.append((address, address + length))
+                return address
+
+    def add_command(self, group, fmt, sectors, slot, generation=0, page_offset=None):
         sector_bytes = SECTOR_BYTES[fmt]
         length = sector_bytes * sectors
         assert 0 < length <= MAX_BYTES
         lba = self.pick_lba(sectors)
-        address = self.pick_address(length)
+        if page_offset is None:
+            address = self.pick_address(length)
+        else:
+            address = self.pick_page_address(length, page_offset)
         data_key, tweak_key = self.keys[generation * SLOTS + slot]
 
         lines = (length + LINE_BYTES - 1) // LINE_BYTES
@@ -215,6 +234,46 @@ def build(cases):
     group = cases.begin_group("tags")
     for _ in range(3 * 64):
         cases.add_command(group, cases.random.randrange(2), cases.random.randint(1, 2), cases.random.choice(all_slots))
+
+    # backlog: rounds of at most 96 results held in the egress FIFO behind a stalled AW.
+    # The first buffer starts 48 bytes before a page end, and the third puts its result
+    # at byte 568 across a page end, so that the result is split.
+    group = cases.begin_group("backlog")
+    cases.add_command(group, 0, 2, 0, page_offset=PAGE_BYTES - 48)
+    cases.add_command(group, 0, 1, 0, page_offset=16 + 32 * cases.random.randrange(64))
+    cases.add_command(group, 1, 2, 0, page_offset=PAGE_BYTES - 576)
+    cases.add_command(group, 0, 3, 0, page_offset=32 * cases.random.randrange(64))
+
+    # hclk_sweep: for each offset a command in flight on slot 0, and the slot 1 check
+    # command under data key generation 0 and 1
+    group = cases.begin_group("hclk_sweep")
+    for _ in range(HCLK_OFFSETS):
+        cases.add_command(group, 0, 1, 0)
+        cases.add_command(group, 0, 1, 1, generation=0)
+        cases.add_command(group, 0, 1, 1, generation=1)
+
+    # model_cases: commands fed one line at a time, two commands that take duplicates,
+    # background commands for the tag reuses, then the commands that take the reused tag
+    group = cases.begin_group("model_cases")
+    for _ in range(SWITCHING_COMMANDS + 2):
+        cases.add_command(group, 0, 1, cases.random.choice(all_slots))
+    for _ in range(BACKGROUND_COMMANDS):
+        cases.add_command(group, 0, 2, cases.random.choice(all_slots))
+    for _ in range(TAG_REUSE_COMMANDS):
+        cases.add_command(group, 0, 1, cases.random.choice(all_slots))
+
+    # helpers: one command for each tag round, which parks the command the gather holds
+    group = cases.begin_group("helpers")
+    for _ in range(HELPERS):
+        cases.add_command(group, 0, 1, cases.random.choice(all_slots))
+
+    # test_mode: two commands parked through the scan-mode resets, then two drained
+    # through the AXI port on scan_clk
+    group = cases.begin_group("test_mode")
+    cases.add_command(group, 0, 1, 0)
+    cases.add_command(group, 1, 1, 1)
+    cases.add_command(group, 0, 2, 0)
+    cases.add_command(group, 1, 1, 1)
 
 
 def write_hex(name, width_bits, values):
