@@ -9,7 +9,7 @@ Bellowsfish-ICE design specification.
 
 Bench runs are named as ``test=NAME``. The status column gives the result
 of the bench stage of ``signoff run signoff/bellowsfish.toml --only
-lock,design,bench``, in which all 11 bench runs passed, and of ``make
+lock,design,bench``, in which all 12 bench runs passed, and of ``make
 model``, in which both Murphi models passed. A row passes where the named
 run or model performs its failing case, and is partly covered where some of
 the case is not performed, as stated. The RTL assertions named below fired
@@ -56,11 +56,16 @@ First review
        ``test=out_of_order`` and ``test=workload``
      - Partly. ``model/pipelines.m`` passes (2,534,942 states) with the 5-cycle
        check, but it gives the ingress plain priority and has no bank
-       conflicts. The bench checks the bound at the ports only with the gather
-       idle (credit phases of ``test=workload`` and ``test=out_of_order``),
-       because it cannot force a gather read or a staging bank conflict in a
-       chosen cycle. ``credit_within_five_cycles`` covers the other cycles,
-       bank conflicts excepted, and fired in no bench run.
+       conflicts. ``test=model_cases`` feeds twelve commands one line at a
+       time, so that the gather parks and switches at nearly every line, and
+       sends pairs of duplicates of two tags back to back in between. Their
+       lines are in a staging bank that holds no line left for the gather to
+       read, and all 144 of their credits left within 5 cycles (worst 4). The
+       bench cannot make the gather switch in every cycle or force a bank
+       conflict in a chosen cycle. The credit phases of ``test=workload`` and
+       ``test=out_of_order`` check the bound with the gather idle.
+       ``credit_within_five_cycles`` covers the other cycles, bank conflicts
+       excepted, and fired in no bench run.
    * - R3
      - Under full load every key macro cycle is a read, so a key reload
        finds no write cycle. Reloading a slot with commands in flight mixes
@@ -183,9 +188,12 @@ First review
      - Partly. ``test=registers`` counts single-cycle core events exactly
        (stray beats and rejections at random ``hclk`` phases, over 512
        rejections, key words out of sequence in every ``hclk`` cycle), and
-       ``test=key_reload`` sees each key word taken once. At placement with
-       ideal clocks (run place-2) the worst ``hclk`` path has +22.9 ps.
-       Sign-off timing of the ``hclk`` paths has not run.
+       ``test=key_reload`` sees each key word taken once. ``test=registers``
+       also sends 65,541 stray beats, reads ``DROP_TAG`` as 0xFFFD, 0xFFFF
+       and 0xFFFF after 65,533, 65,535 and 65,541 of them, and reads 0 after
+       ``CLEAR_COUNTERS``. The other counters are not taken to saturation.
+       At placement with ideal clocks (run place-2) the worst ``hclk`` path
+       has +22.9 ps. Sign-off timing of the ``hclk`` paths has not run.
    * - R12
      - One broadcast bus of 272 Gb/s feeds twelve slices that consume about
        340 Gb/s, so with every slice busy each gets about 2.4 blocks per 14
@@ -264,9 +272,20 @@ These were raised against the plan after the first review.
      - The engine presents a tag's next descriptor only when it can send no
        further beat of the previous command, duplicates included.
      - ``model/messages.m``, tag choice of the bench's transport model
-     - Partly. ``model/messages.m`` passes with the engine rule. The bench
-       keeps the rule when it picks a tag but has no assertion for it, and no
-       case holds a duplicate in the beat buffer at the tag's next handshake.
+     - Passes. ``model/messages.m`` passes with the engine rule.
+       ``test=model_cases`` sends a duplicate of line 0 of a completed
+       command as the second of two beats, among lines that keep the gather
+       switching, presents the tag's next descriptor 1 to 3 cycles later and
+       takes the old completion in the handshake cycle. Before the ingress
+       fix the 16th attempt failed: the duplicate's staging write waited a
+       cycle for a gather read of its bank, landed after the admission and
+       wrote the old command's full bitmap row into the new row, so the new
+       command never completed. The ingress now marks a beat whose tag is
+       admitted again after its lookup, and such a beat is dropped as a
+       duplicate without clearing the new row's stale flag. All 23 attempts
+       pass. The same beat reading the bitmap in or after the admission
+       cycle is not forced by the bench. The bench keeps the engine rule
+       when it picks a tag but has no assertion for it.
    * - S3
      - An asynchronously asserted reset reaches synchronous-reset registers
        through the synchroniser's clear in mid-cycle and can corrupt a kept
@@ -277,11 +296,15 @@ These were raised against the plan after the first review.
        length of 16 cycles.
      - ``test=reset_hclk``, ``test=reset_crossing``, structure of
        ``reset_sync``
-     - Partly. ``reset_sync`` samples the pin as data in both flops.
+     - Passes. ``reset_sync`` samples the pin as data in both flops.
        ``test=reset_hclk`` resets ``hclk`` twice during a half-written key and
-       AHB traffic while commands on loaded keys go on. No run asserts a reset
-       in the cycle in which a key word crosses into ``core_clk``, and
-       ``test=reset_crossing`` covers only ``core_rst_n`` and ``noc_rst_n``.
+       AHB traffic while commands on loaded keys go on. ``test=reset_crossing``
+       asserts ``hclk_rst_n`` for 16 ``hclk`` cycles in each of the 24 core
+       cycles from 16 before to 7 after the ``hclk`` edge that takes word 3 of
+       a data key, with a command in flight through each reset. Before the
+       key loader fix a word taken in the reset's first ``hclk`` cycle was
+       lost (pin falling 9 to 12 core cycles before that edge). Such a word is
+       now passed on, so the key is complete in 20 offsets and discarded in 4.
    * - S4
      - Many commands can have their last full block present and their tail
        missing, and a stealing result then has nowhere to wait.
@@ -291,9 +314,11 @@ These were raised against the plan after the first review.
        the dispatcher's one stealing hold is busy.
      - ``test=out_of_order`` (tails withheld)
      - Partly. The tag rounds of ``test=out_of_order`` withhold one random line
-       of each parked command, and shuffled traffic leaves tails missing at
-       random, with the ciphertext compared. No case withholds the tails of
-       many 520 or 4,104-byte commands at once.
+       of each command in its last sector, past the sector's first block, and
+       a helper command then makes the gather park the command that it held.
+       Shuffled traffic leaves tails missing at random, with the ciphertext
+       compared. No case withholds the tails of many 520 or 4,104-byte
+       commands at once.
    * - S5
      - After a core reset the cleared write pointer can reach ``noc_clk``
        before the reset request, and the egress FIFO replays an old write.

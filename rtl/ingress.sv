@@ -143,6 +143,7 @@ module ingress (
   // second beat of the same row always reads after the first one's write.
   logic [1:0]        entry_valid;
   logic [1:0]        entry_read;      // bitmap read done, write pending
+  logic [1:0]        entry_old;       // tag admitted again since the lookup
   logic [1:0][5:0]   entry_tag;
   logic [1:0][7:0]   entry_line;
   logic [1:0][9:0]   entry_address;
@@ -244,13 +245,18 @@ module ingress (
     retry_duplicate <= duplicate;
   end
 
+  // A beat looked up before its tag was admitted again is a line of the old
+  // command, whose lines have all arrived. It reads the row as stored, so it
+  // is dropped as a duplicate, and it leaves the new command's stale flag set.
   logic [5:0] read_tag;
+  logic       read_old;
 
-  assign read_tag = head_reading ? entry_tag[head] : port_tag;
+  assign read_tag = head_waiting ? entry_tag[head] : port_tag;
+  assign read_old = head_waiting & (entry_old[head] | (table_write & (table_tag == entry_tag[head])));
 
   always_ff @(posedge clk) begin
     if (head_reading | port_reading) begin
-      read_stale <= row_stale[read_tag] | (table_write & (table_tag == read_tag));
+      read_stale <= !read_old & (row_stale[read_tag] | (table_write & (table_tag == read_tag)));
     end
     if (gather_bitmap_grant) begin
       gather_stale <= row_stale[gather_bitmap_tag];
@@ -261,7 +267,7 @@ module ingress (
     if (reset) begin
       row_stale <= 64'd0;
     end else begin
-      if (write_done) begin
+      if (write_done & !entry_old[head]) begin
         row_stale[entry_tag[head]] <= 1'b0;
       end
       if (table_write) begin
@@ -312,8 +318,14 @@ module ingress (
     if (reset) begin
       entry_valid <= 2'b00;
       entry_read <= 2'b00;
+      entry_old <= 2'b00;
       head <= 1'b0;
     end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (table_write & (table_tag == entry_tag[i])) begin
+          entry_old[i] <= 1'b1;
+        end
+      end
       if (head_reading) begin
         entry_read[head] <= 1'b1;
       end
@@ -325,6 +337,7 @@ module ingress (
       if (port_valid) begin
         entry_valid[port_slot] <= port_accept;
         entry_read[port_slot] <= port_reading;
+        entry_old[port_slot] <= 1'b0;
       end
     end
   end

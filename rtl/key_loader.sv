@@ -57,12 +57,16 @@ module key_loader (
     // only rises in the next core cycle.
     always_ff @(posedge hclk) begin
         if (hclk_reset) begin
-            word_valid <= 1'b0;
             key_ready <= 1'b0;
         end else begin
-            word_valid <= word_accept;
             key_ready <= !core_reset && !key_busy && !(word_accept && (key_word == 2'd3));
         end
+    end
+
+    // word_valid is cleared through key_ready, not by hclk_reset. key_ready is still
+    // high in the first cycle of the reset, and a word taken on that edge is passed on.
+    always_ff @(posedge hclk) begin
+        word_valid <= word_accept;
     end
 
     always_ff @(posedge hclk) begin
@@ -93,11 +97,12 @@ module key_loader (
     assign word_store = word_take && ((word_index == 2'd0) || word_in_sequence);
     assign word_error = word_take && (word_index != 2'd0) && !word_in_sequence;
 
-    // A reset of the hclk domain alone discards the key so far, seen at the next hclk_tick.
+    // A reset of the hclk domain alone discards the key so far. The discard waits for
+    // key_ready to fall, so that it also covers a word taken in the reset's first cycle.
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
             assembling <= 1'b0;
-        end else if (hclk_tick && hclk_reset) begin
+        end else if (hclk_tick && hclk_reset && !key_ready) begin
             assembling <= 1'b0;
         end else if (word_take) begin
             assembling <= word_store && (word_index != 2'd3);
