@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 NUM_CORES ?= 8
+ROUTE_CORES ?= 10
 
 # The platform sets DONT_USE_CELLS after the design's config.mk is read, so
 # the list goes on the command line. DFFHQx4 and DFFLQx4 have no scan twin.
@@ -10,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 LOGS = build/logs/asap7/bellowsfish/base
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-fault
+.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-fault
 
 # FLOW
 # A constraint that matches nothing is only a warning in OpenSTA, so the
@@ -25,6 +26,17 @@ floorplan: synth
 
 place: floorplan
 	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+# Routing takes most of the run, so it gets more threads. Each count is
+# fixed, because the router's result depends on it.
+route: cts
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
+
+final: route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
 # CHECKS
 check-floorplan:
@@ -71,3 +83,15 @@ ci: model-check bench coverage mutants early check-floorplan check-floorplan-fau
 picture:
 	PICTURE_ODB=build/results/asap7/bellowsfish/base/3_place.odb PICTURE_SVG=build/place.svg openroad -no_init -exit scripts/layout_picture.tcl
 	rsvg-convert -w 560 build/place.svg -o build/place.png
+
+# SIGN-OFF
+# From a clean checkout this rebuilds the flow to GDS, which takes hours.
+# Every check runs even after a failure, and the target fails at the end if
+# any of them failed.
+.PHONY: signoff own-checks
+
+signoff: final
+	status=0; \
+	signoff run signoff/bellowsfish.toml --out build/signoff/full || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status

@@ -62,3 +62,22 @@ export SKIP_REPORT_METRICS    = 1
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# Scan stitching and the held clock pins come before the builder, the macro
+# and credit taps, hclk balancing and timing repair after it. The flow's own
+# repair is skipped so that repair sees the finished tree.
+export PRE_CTS_TCL            = flow/cts_prepare.tcl
+export POST_CTS_TCL           = flow/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# SLVT buffers keep the insertion down. The clock gates, one for every 24
+# registers after cloning, are clustered ten to a buffer, which took a level
+# off their branch of the tree (runs/cts-1.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+                  -macro_clustering_size 10 -macro_clustering_max_diameter 40
+export HOLD_SLACK_MARGIN      = 5
+export SETUP_SLACK_MARGIN     = 0
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl

@@ -84,3 +84,7 @@ output_ns = [0.0, 5.0]
 [[timing.offset]]
 name = ["u_front.u_ingress.rsp_credit*"]
 reason = "the credit register drives rsp_credit against a 612 ps output budget at the pin, so it sits at the pin on an early tap of the core_clk tree"
+
+[[timing.offset]]
+name = ["u_front.u_descriptor.desc_ready*", "u_front.u_descriptor.cpl_valid*", "u_front.u_descriptor.cpl_data*"]
+reason = "the west outputs leave 488 ps from the clock edge at the pin to their 425 ps budget, so their registers take the core_clk tree at a level 100 ps before its mean arrival"

@@ -1,0 +1,232 @@
+set block [ord::get_db_block]
+set report_dir $::env(REPORTS_DIR)
+
+proc location {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Leaf nets of a tree: outputs of the builder's buffers that reach register
+# clock pins, found from the root net without passing a clock gate
+proc clock_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(SDF|DFF)} [$master getName]]} {
+        incr registers
+      } elseif {[regexp {^BUF} [$master getName]]} {
+        # The builder's dummy loads drive nothing
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
+      }
+    }
+    if {$registers} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+# Every net of a tree below a root, through the builder's buffers
+proc clock_nets {root} {
+  set nets {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} continue
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend pending $output }
+    }
+  }
+  return [lrange $nets 1 end]
+}
+
+proc mean_clock_arrival {clock} {
+  sta::find_timing_cmd 1
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} continue
+    set sum [expr {$sum + [$path arrival]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no register clock pins with an arrival on $clock"
+  }
+  return [expr {$sum / $count * 1e12}]
+}
+
+# ROOT DRIVERS
+# Each root mux, now at its pin, drives a strong buffer beside it instead of
+# the wire to the tree's first buffers. insert_buffer appends a number to
+# the names it is given, so the trunk is found from the root net.
+proc add_buffer {name input_net output_name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $output_name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+foreach domain {core hclk noc} {
+  lassign $::clock_root_location($domain) x y
+  set root [$block findNet ${domain}_root]
+  set loads [lmap iterm [$root getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  set trunk [add_buffer ${domain}_root_driver $root ${domain}_trunk $x $y]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $trunk
+  }
+}
+global_connect
+
+# MACRO CLOCK PINS ON REGISTER LEAVES
+# Each macro clock pin joins the nearest leaf of its own tree, one macro to a
+# leaf, so that the macros are clocked with the registers around them.
+set used {}
+foreach held $::held_clock_pins {
+  lassign $held kind inst_name pin net_name
+  if {$kind ne "macro"} continue
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  lassign [location $iterm] x y
+  set best ""
+  set best_distance 0
+  foreach leaf [clock_leaves [$block findNet $net_name]] {
+    if {[$leaf getName] in $used} continue
+    lassign [location [[$leaf getFirstOutput] getInst]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of $net_name for $inst_name/$pin"
+  }
+  $iterm connect $best
+  lappend used [$best getName]
+  utl::info FLW 911 "$inst_name/$pin on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver."
+}
+
+# EARLY TAP FOR THE CREDIT REGISTER
+# rsp_credit has 301 ps from the clock pin to the output budget, so its
+# register takes the root net at the clock mux instead of a leaf.
+foreach held $::held_clock_pins {
+  lassign $held kind inst_name pin net_name
+  if {$kind ne "credit"} continue
+  [[$block findInst $inst_name] findITerm $pin] connect [$block findNet $net_name]
+  utl::info FLW 912 "$inst_name/$pin on the root net $net_name."
+}
+
+source [file dirname [info script]]/repair.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# WEST OUTPUT REGISTERS ON AN EARLIER LEVEL
+# The west outputs leave 488 ps from the pin's clock edge to their budget.
+# A register at the mean arrival, far from its pin, misses that, and one on
+# the root loses the whole difference on its own input. Each is hung on the
+# nearest net of the register tree whose driver sees the clock 100 ps before
+# the mean.
+set core_mean [mean_clock_arrival core_clk]
+set target [expr {$core_mean - 100}]
+set candidates {}
+foreach net [clock_nets [$block findNet core_trunk]] {
+  set driver [$net getFirstOutput]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins "[[$driver getInst] getName]/Y"] vertices] 0] rise max]
+  if {$path eq "NULL"} continue
+  set arrival [expr {[$path arrival] * 1e12}]
+  if {abs($arrival - $target) > 25} continue
+  lappend candidates [concat [location [$driver getInst]] [list $net $arrival]]
+}
+if {[llength $candidates] == 0} {
+  error "no net of the core_clk tree within 25 ps of [format %.1f $target] ps"
+}
+foreach held $::held_clock_pins {
+  lassign $held kind inst_name pin net_name
+  if {$kind ne "west"} continue
+  set inst [$block findInst $inst_name]
+  lassign [location $inst] x y
+  set best {}
+  foreach candidate $candidates {
+    set distance [expr {abs([lindex $candidate 0] - $x) + abs([lindex $candidate 1] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance {*}$candidate]
+    }
+  }
+  [$inst findITerm CLK] connect [lindex $best 3]
+  utl::info FLW 915 "$inst_name/CLK on [[lindex $best 3] getName] ([format %.1f [lindex $best 4]] ps), [format %.1f [ord::dbu_to_microns [lindex $best 0]]] um away."
+}
+estimate_parasitics -placement
+
+report_clock_latency -clocks {core_clk hclk noc_clk} > $report_dir/4_cts_latency_tree.rpt
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
+# HCLK BALANCED TO CORE_CLK
+# The 1:4 paths are timed both ways, so the hclk tree is delayed at its root
+# until its mean arrival is within 10 ps of core_clk's.
+set core_mean [mean_clock_arrival core_clk]
+set hclk_mean [mean_clock_arrival hclk]
+utl::info FLW 913 "Mean clock arrival at SS before balancing: core_clk [format %.1f $core_mean] ps, hclk [format %.1f $hclk_mean] ps."
+lassign $::clock_root_location(hclk) root_x root_y
+set added 0
+proc delay_hclk_root {index x y} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets hclk_trunk] \
+    -buffer_name hclk_balance_$index -net_name hclk_balance_net_$index \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# One buffer gives the step, the rest go in at once
+if {$hclk_mean < $core_mean - 10} {
+  delay_hclk_root $added $root_x $root_y
+  incr added
+  estimate_parasitics -placement
+  set step [expr {[mean_clock_arrival hclk] - $hclk_mean}]
+  if {$step < 1.0} {
+    error "a balancing buffer on hclk moved its mean arrival by [format %.1f $step] ps"
+  }
+  set hclk_mean [expr {$hclk_mean + $step}]
+  set count [expr {int(($core_mean - $hclk_mean) / $step + 0.5)}]
+  for {set index 0} {$index < $count} {incr index} {
+    delay_hclk_root $added $root_x $root_y
+    incr added
+  }
+  estimate_parasitics -placement
+  set hclk_mean [mean_clock_arrival hclk]
+}
+utl::info FLW 914 "hclk root delayed by $added buffers, mean arrival [format %.1f $hclk_mean] ps."
+
+# TIMING REPAIR AFTER THE TREE
+# Setup and hold at the slow and fast corners together. Detailed placement
+# then legalises the new cells.
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# TREE AND TIMING REPORTS
+set channel [open $report_dir/4_cts_clocks.rpt w]
+foreach clock {core_clk hclk noc_clk} {
+  puts $channel "$clock mean arrival at SS [format %.1f [mean_clock_arrival $clock]] ps"
+}
+close $channel
+report_clock_latency -clocks {core_clk hclk noc_clk} > $report_dir/4_cts_latency.rpt
+report_checks -corner slow -path_delay max -to [get_ports rsp_credit] -digits 1 > $report_dir/4_cts_rsp_credit.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > $report_dir/4_cts_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $report_dir/4_cts_hold.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,112 @@
+# SCAN CHAINS
+source [file dirname [info script]]/scan_stitch.tcl
+
+source [file dirname [info script]]/gate_clone.tcl
+
+# CLOCK WIRE MODEL
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
+# to M7, so the builder sizes it with M5's resistance instead.
+set_wire_rc -clock -layer M5
+
+# PINS KEPT OFF THE TREE BUILDER
+# The builder would put the 18 macro clock pins on a tree of their own,
+# balanced apart from the registers. They are taken off here and hung on
+# register leaves afterwards. The credit register is taken off as well,
+# because it needs a tap ahead of the tree (flow/cts_finish.tcl).
+set block [ord::get_db_block]
+set ::held_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "BLOCK"} continue
+  # The LEF marks them as signal pins, so they go by name
+  foreach pin {clk wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "[$inst getName]/$pin has no clock net"
+    }
+    lappend ::held_clock_pins [list macro [$inst getName] $pin [$net getName]]
+    $iterm disconnect
+  }
+}
+
+set credit [get_cells -filter "ref_name=~SDF*" u_front.u_ingress.rsp_credit*]
+if {[llength $credit] != 1} {
+  error "expected one credit register, found [llength $credit]"
+}
+set credit_inst [$block findInst [get_full_name $credit]]
+set credit_clock [$credit_inst findITerm CLK]
+lappend ::held_clock_pins [list credit [$credit_inst getName] CLK [[$credit_clock getNet] getName]]
+$credit_clock disconnect
+
+# The register behind an output port, past buffers and inverters, or none
+# for a constant output
+proc driving_register {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "$port has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} { return $inst }
+    if {[regexp {^TIE} $master]} { return "" }
+    if {![regexp {^(BUF|INV)} $master]} {
+      error "$port is driven through [$inst getName] ($master), not from a register"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# The west outputs have 488 ps from the pin's clock edge to their budget,
+# which a register at the tree's mean arrival (about 450 ps) cannot meet.
+# Their registers are taken off as well and share one early tap.
+set west_registers {}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![regexp {^(desc_ready|cpl_valid|cpl_data\[\d+\])$} $port]} continue
+  set register [driving_register $port]
+  if {$register ne "" && $register ni $west_registers} { lappend west_registers $register }
+}
+foreach register $west_registers {
+  set clock_pin [$register findITerm CLK]
+  lappend ::held_clock_pins [list west [$register getName] CLK [[$clock_pin getNet] getName]]
+  $clock_pin disconnect
+}
+
+utl::info FLW 910 "Clock pins held off the tree builder: [llength $::held_clock_pins]."
+
+# CLOCK ROOTS AT THE PINS
+# The placer puts each root clock mux at the centre of its loads, so the
+# port's driver and the mux each drove a long wire (158 ps before the tree
+# on core_clk). The mux moves to its clock pin in SLVT, and after the tree
+# it drives a strong buffer beside it that takes the trunk to the tree
+# (flow/cts_finish.tcl).
+set core [$block getCoreArea]
+set inset [ord::microns_to_dbu 3]
+foreach {domain port} {core core_clk hclk hclk noc noc_clk} {
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  foreach inst [$block getInsts] {
+    if {![string match "u_${domain}_clock_mux.*" [$inst getName]]} continue
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set master [[$inst getMaster] getName]
+    if {[regsub {_R$} $master {_SL} fast_master]} {
+      $inst swapMaster [[ord::get_db] findMaster $fast_master]
+    }
+  }
+  set ::clock_root_location($domain) [list $x $y]
+
+  # The credit register sits at its pin, beside the core_clk root
+  if {$domain eq "core"} {
+    set credit_box [[$block findBTerm rsp_credit] getBBox]
+    set credit_x [expr {([$credit_box xMin] + [$credit_box xMax]) / 2}]
+    $credit_inst setLocation $credit_x [expr {$y - $inset / 2}]
+    $credit_inst setPlacementStatus FIRM
+  }
+}
+detailed_placement
