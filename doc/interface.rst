@@ -59,8 +59,10 @@ Clocks and resets
 Every clock runs while its reset is asserted. Each reset is taken through a
 synchroniser of two flops in its own domain for both edges, so assertion and
 release reach the logic on a clock edge. The minimum asserted length of each
-reset is 16 cycles of its own clock. During reset and for the cycles that
-the synchroniser adds, the ports of that domain accept nothing.
+reset is 16 cycles of its own clock. During reset the ports of that domain
+accept nothing. Because every ready comes from a flop, a ready can still be
+high in the first cycle after the synchronised reset rises, and a transfer
+taken in that cycle is completed as usual.
 
 North: response ingress (``core_clk``)
 --------------------------------------
@@ -520,6 +522,8 @@ What is seen when requests meet
      - dropped in ``DROP_TAG``, or taken as a line of the new command
    * - a late duplicate of an old command's line after the tag is admitted again
      - taken as the new command's line (excluded by the engine rule above)
+   * - a duplicate of an old command's line, taken before the tag is admitted again and written after
+     - dropped as a duplicate, the new command's row is not touched
    * - a key load for a slot with commands in flight
      - waits until they have completed, ``desc_ready`` is low meanwhile
    * - key words for different slots interleaved
@@ -551,8 +555,9 @@ Resets of one domain
 
 ``hclk_rst_n`` alone
    Registers return to their reset values, a half-written key is discarded
-   and the AHB and key ports accept nothing. Loaded keys and commands in
-   flight are kept.
+   and the AHB and key ports accept nothing. A key word taken in the first
+   cycle of the reset is passed on, so a key whose last word is taken there
+   is loaded. Loaded keys and commands in flight are kept.
 
 ``noc_rst_n`` alone
    The AXI port and the read side of the egress FIFO are reset and the FIFO

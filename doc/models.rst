@@ -220,7 +220,10 @@ specifications must state:
 - From the cycle in which its read data returns, the gather applies every
   ingress bitmap write to the row that it holds.
 - A read of a row whose stale flag is set returns zero, whether by the
-  ingress or the gather. The ingress write clears the flag.
+  ingress or the gather. The ingress write clears the flag. The RTL adds
+  one case that the model leaves out, because it takes admission only with
+  no beat of the tag in the pipeline: a beat looked up before its tag is
+  admitted again reads the stored row and clears nothing.
 - At a switch the new row is read at once and a modified row being left goes
   into the write-back buffer, which is written in the next cycle without a
   read. A read of the row that the buffer holds takes the buffer's value. A
@@ -248,6 +251,12 @@ stop sending.
 
 Testbench tests from the counterexamples
 ----------------------------------------
+
+``duplicate_at_tag_reuse`` and ``credit_latency_gather_switches`` run in
+``test=model_cases``. The bench cannot hold a bank conflict or switch the
+gather in a chosen cycle, so the first sweeps the duplicate's timing over 23
+attempts and the second keeps the gather switching at nearly every line
+instead of in every cycle.
 
 .. list-table::
    :header-rows: 1

@@ -400,6 +400,9 @@ row with a read-modify-write. Its memory is the bitmap.
 - Rows are not cleared at admission. The admission sets the tag's stale
   flag, a read of a row whose flag is set returns zero to the ingress and
   to the gather, and the first ingress write of the row clears the flag.
+  A beat in the buffer whose tag is admitted again after its lookup belongs
+  to the old command. It reads the row as stored, is dropped as a
+  duplicate and leaves the flag set.
 - The ingress has priority on the bitmap port, but a gather read that has
   been refused in three cycles takes the next cycle in which a beat's read
   would start, and that beat reads one cycle later. A write is never
