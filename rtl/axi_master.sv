@@ -500,7 +500,9 @@ module axi_master (
   end
 
   always_ff @(posedge clk) begin
-    if (beat_present)
+    if (reset)
+      axi_wlast <= 1'b0;
+    else if (beat_present)
       axi_wlast <= beat_last;
   end
 
