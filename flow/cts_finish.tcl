@@ -210,8 +210,11 @@ if {$hclk_mean < $core_mean - 10} {
 utl::info FLW 914 "hclk root delayed by $added buffers, mean arrival [format %.1f $hclk_mean] ps."
 
 # TIMING REPAIR AFTER THE TREE
-# Setup and hold at the slow and fast corners together. Detailed placement
-# then legalises the new cells.
+# The clock gate clones left each enable net with up to 32 loads spread over
+# its registers, so slew and capacitance are repaired first. Setup and hold
+# follow at the slow and fast corners together, and detailed placement then
+# legalises the new cells.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -107,6 +107,16 @@ foreach {domain port} {core core_clk hclk hclk noc noc_clk} {
     set credit_x [expr {([$credit_box xMin] + [$credit_box xMax]) / 2}]
     $credit_inst setLocation $credit_x [expr {$y - $inset / 2}]
     $credit_inst setPlacementStatus FIRM
+
+    # The inverter and buffers between the register and the pin follow it
+    set net [[$block findBTerm rsp_credit] getNet]
+    while {1} {
+      set inst [[$net getFirstOutput] getInst]
+      if {$inst eq $credit_inst} break
+      $inst setLocation $credit_x [expr {$y - $inset}]
+      $inst setPlacementStatus PLACED
+      set net [[$inst findITerm A] getNet]
+    }
   }
 }
 detailed_placement
