@@ -84,6 +84,46 @@ picture:
 	PICTURE_ODB=build/results/asap7/bellowsfish/base/3_place.odb PICTURE_SVG=build/place.svg openroad -no_init -exit scripts/layout_picture.tcl
 	rsvg-convert -w 560 build/place.svg -o build/place.png
 
+# SCAN AND RESET SIMULATIONS
+# Outside CI. The scan netlist is written from the stitched database, and
+# SCAN_STITCH=1 stitches a placed one first.
+SCAN_ODB       ?= build/results/asap7/bellowsfish/base/6_final.odb
+SCAN_STITCH    ?= 0
+XCHECK_NETLIST ?= build/results/asap7/bellowsfish/base/1_2_yosys.v
+DFT_RUN = $(ORFS) NUM_CORES=4 LOG_DIR=$(abspath build/dft) run
+
+.PHONY: scan-netlist scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault
+
+scan-netlist:
+	$(DFT_RUN) RUN_SCRIPT=scripts/scan_netlist.tcl RUN_LOG_NAME_STEM=scan_netlist SCAN_ODB=$(SCAN_ODB) SCAN_STITCH=$(SCAN_STITCH) SCAN_NETLIST=build/dft/scan.v
+
+scan-shift: scan-netlist
+	sh scripts/scan_shift.sh build/dft/scan.v build/dft/scan_shift
+
+# The shift must fail on chain 3 alone for each fault of scan_fault.tcl. The
+# chain walk finds the first two as well, but not the third.
+define scan_fault
+	$(DFT_RUN) RUN_SCRIPT=scripts/scan_fault.tcl RUN_LOG_NAME_STEM=scan_fault_$(1) SCAN_FAULT=$(1) SCAN_NETLIST=build/dft/scan.v SCAN_FAULT_NETLIST=build/dft/scan_fault_$(1).v
+	! sh scripts/scan_shift.sh build/dft/scan_fault_$(1).v build/dft/scan_shift_fault_$(1)
+	grep -q "^$(2) chain structure" build/dft/scan_shift_fault_$(1)/scan_chains.log
+	grep -q "^FAIL chain 3: " build/dft/scan_shift_fault_$(1)/shift.log
+	test $$(grep -c "^PASS chain [0-9]" build/dft/scan_shift_fault_$(1)/shift.log) -eq 9
+endef
+
+scan-shift-fault: scan-netlist
+	$(call scan_fault,si,FAIL)
+	$(call scan_fault,clock,FAIL)
+	$(call scan_fault,enable,PASS)
+
+reset-xcheck:
+	sh scripts/reset_xcheck.sh $(XCHECK_NETLIST) build/dft/reset_xcheck
+
+# With core_rst_n never asserted the core outputs must stay unknown
+reset-xcheck-fault:
+	! sh scripts/reset_xcheck.sh $(XCHECK_NETLIST) build/dft/reset_xcheck_fault +no_reset=core
+	grep -q "^FAIL desc_ready" build/dft/reset_xcheck_fault/sim.log
+	grep -q "^FAIL rsp_credit" build/dft/reset_xcheck_fault/sim.log
+
 # SIGN-OFF
 # From a clean checkout this rebuilds the flow to GDS, which takes hours.
 # Every check runs even after a failure, and the target fails at the end if

@@ -53,11 +53,19 @@ set_output_delay -clock hclk -max 1880 [get_ports {ahb_hreadyout ahb_hrdata[*] a
 set_output_delay -clock hclk -min 0 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp key_ready}]
 
 # SCAN PORTS
+# The chains are stitched per domain (0 to 7 core_clk, 8 hclk, 9 noc_clk),
+# and the ports get their domain's budget.
+set_input_delay -clock core_clk 425 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock hclk 1880 [get_ports scan_in[8]]
+set_input_delay -clock noc_clk 335 [get_ports scan_in[9]]
+set_output_delay -clock core_clk 425 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock hclk 1880 [get_ports scan_out[8]]
+set_output_delay -clock noc_clk 335 [get_ports scan_out[9]]
 # scan_in reaches only SI pins and scan_out carries the last flop of each
-# chain. The tester uses them in shift mode only (shift.sdc), and the system
-# leaves them unused in this mode, so they are not timed here.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# chain, wherever placement put it. The tester uses them in shift mode only,
+# so in this mode they keep their hold checks but no setup.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # RESETS
 # Each raw reset is sampled as data by the first stage of its synchroniser.
