@@ -86,6 +86,7 @@ utl::info FLW 910 "Clock pins held off the tree builder: [llength $::held_clock_
 # (flow/cts_finish.tcl).
 set core [$block getCoreArea]
 set inset [ord::microns_to_dbu 3]
+set pinned {}
 foreach {domain port} {core core_clk hclk hclk noc noc_clk} {
   set box [[$block findBTerm $port] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
@@ -93,7 +94,7 @@ foreach {domain port} {core core_clk hclk hclk noc noc_clk} {
   foreach inst [$block getInsts] {
     if {![string match "u_${domain}_clock_mux.*" [$inst getName]]} continue
     $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
+    lappend pinned $inst
     set master [[$inst getMaster] getName]
     if {[regsub {_R$} $master {_SL} fast_master]} {
       $inst swapMaster [[ord::get_db] findMaster $fast_master]
@@ -106,7 +107,7 @@ foreach {domain port} {core core_clk hclk hclk noc noc_clk} {
     set credit_box [[$block findBTerm rsp_credit] getBBox]
     set credit_x [expr {([$credit_box xMin] + [$credit_box xMax]) / 2}]
     $credit_inst setLocation $credit_x [expr {$y - $inset / 2}]
-    $credit_inst setPlacementStatus FIRM
+    lappend pinned $credit_inst
 
     # The inverter and buffers between the register and the pin follow it
     set net [[$block findBTerm rsp_credit] getNet]
@@ -120,3 +121,9 @@ foreach {domain port} {core core_clk hclk hclk noc noc_clk} {
   }
 }
 detailed_placement
+
+# A mux that was only PLACED did not stay at its pin through the tree builder
+# (runs/cts-1.rst), so the muxes and the credit register are fixed once legal.
+foreach inst $pinned {
+  $inst setPlacementStatus FIRM
+}
