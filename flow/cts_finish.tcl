@@ -216,6 +216,11 @@ utl::info FLW 914 "hclk root delayed by $added buffers, mean arrival [format %.1
 # legalises the new cells.
 repair_design_helper
 repair_timing_helper
+
+# In a trial the hold pass stopped (RSZ-0064) with 216 ps left on the
+# desc_data inputs, whose setup slack was 589 ps, so a second pass goes on
+# from there.
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
