@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 NUM_CORES ?= 8
-ROUTE_CORES ?= 10
+ROUTE_CORES ?= 14
 
 # The platform sets DONT_USE_CELLS after the design's config.mk is read, so
 # the list goes on the command line. DFFHQx4 and DFFLQx4 have no scan twin.

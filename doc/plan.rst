@@ -619,30 +619,46 @@ Clock plan
 ----------
 
 ==============  ====================================  ===================================
-tree            sinks (estimate)                      placement
+tree            sinks (place-2 database)              root
 ==============  ====================================  ===================================
-``core_clk``    about 10,000 flops, 18 macro clock    root mux at the north centre
+``core_clk``    18,468 registers, 18 macro clock      mux at the clock pin, north centre
                 pins (staging, key, bitmap, residue,
                 context, FIFO write)
-``hclk``        a few hundred flops                   root mux at the east edge,
-                                                      balanced to ``core_clk``
-``noc_clk``     several hundred flops, 4 FIFO read    root mux at the south edge
-                clock pins
+``hclk``        310 registers                         mux at the clock pin, east edge,
+                                                      delayed to ``core_clk``
+``noc_clk``     932 registers, 4 FIFO read clock      mux at the clock pin, south edge
+                pins
 ==============  ====================================  ===================================
 
 - Each domain has one tree, with insertion delay within 350 ps and skew
-  within 80 ps. We budget ``core_clk`` at about 240 ps at SS, root mux
-  included (see Port budgets).
-- The ``rsp_credit`` register and the ``rsp_*`` input flops take an early
-  tap at the north pins. They are listed in the sign-off configuration as
-  registers clocked apart for pin timing, with that reason. Credit slack
-  and port skew are read right after the tree is built.
-- Macro clock pins are sinks of the register tree, so a macro read is
-  launched like a register.
+  within 80 ps. We budgeted ``core_clk`` at about 240 ps at SS, root mux
+  included (see Port budgets). The tree as built is described below, and
+  its trials are in runs/cts-1.rst.
 - ``hclk`` is balanced to ``core_clk`` because every register path between
   them is timed at 941 ps in both directions.
-- Clock gates sit at the bank level, close to the tree, and their latency
-  is part of the balanced tree.
+
+The tree stage is our own around the flow's tree builder:
+
+- Before the builder, ``flow/cts_prepare.tcl`` stitches the scan chains,
+  clones every clock gate for each 24 registers by location
+  (``flow/gate_clone.tcl``), fixes each root clock mux at its clock pin in
+  SLVT, and takes the 23 macro clock pins and the port registers below off
+  the clock nets.
+- The builder uses SLVT buffers and a clock wire model of M5, and clusters
+  the gate clones ten to a buffer.
+- After it, ``flow/cts_finish.tcl`` puts a strong buffer beside each root
+  mux, hangs each macro clock pin on the nearest leaf of its own register
+  tree, puts the ``rsp_credit`` register at its pin on the root net, hangs
+  the west output registers (``desc_ready``, ``cpl_valid``, ``cpl_data``)
+  on the nearest tree net that sees the clock 100 ps before the mean, and
+  delays the ``hclk`` root by a chain of buffers until its mean arrival is
+  within about 20 ps of ``core_clk``'s.
+- The ``rsp_credit`` and west output registers are listed in the sign-off
+  configuration as registers clocked apart for pin timing, with that
+  reason.
+- Timing repair then sees the finished tree and the functional constraints
+  with ``scan_en`` free (``flow/repair.sdc``), so that each QN to SI step of
+  the chains gets hold repair on the trees that shift mode uses.
 
 Timing plan at the slow corner
 ------------------------------

@@ -79,5 +79,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 
+# GLOBAL ROUTE
+# The flow's repair after global routing took over 20 minutes in a trial on
+# the place-2 database and is left out of the first full pass. Global
+# routing itself had no overflow there.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # FINISH
 export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl
