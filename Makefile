@@ -124,6 +124,41 @@ reset-xcheck-fault:
 	grep -q "^FAIL desc_ready" build/dft/reset_xcheck_fault/sim.log
 	grep -q "^FAIL rsp_credit" build/dft/reset_xcheck_fault/sim.log
 
+# OWN CHECKS OF THE TARGETS THAT SIGNOFF DOES NOT MEASURE
+# Each reads CHECK_ODB, by default the final database.
+.PHONY: clock-report clock-report-shift hold-buffers vt-share
+
+clock-report:
+	$(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=own_clock_report CLOCK_MODE=func
+
+clock-report-shift:
+	$(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=own_clock_report_shift CLOCK_MODE=shift
+
+hold-buffers:
+	$(ORFS) run RUN_SCRIPT=scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=own_hold_buffers
+
+vt-share:
+	$(ORFS) run RUN_SCRIPT=scripts/vt_share.tcl RUN_LOG_NAME_STEM=own_vt_share
+
+# Each check must fail on a copy of the database with a planted fault: a
+# big leaf driven weakly from the far corner, hold buffers over 10% of the
+# cell area, and every RVT cell swapped to SLVT.
+.PHONY: clock-report-fault hold-buffers-fault vt-share-fault
+
+clock-report-fault:
+	$(ORFS) run RUN_SCRIPT=scripts/plant_clock_fault.tcl RUN_LOG_NAME_STEM=own_plant_clock_fault
+	! $(ORFS) CHECK_ODB=build/own_checks/clock_fault.odb CHECK_REPORT=$(abspath build/own_checks/clock_report_fault.rpt) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=own_clock_report_fault CLOCK_MODE=func
+
+hold-buffers-fault:
+	$(ORFS) run RUN_SCRIPT=scripts/plant_hold_fault.tcl RUN_LOG_NAME_STEM=own_plant_hold_fault
+	! $(ORFS) CHECK_ODB=build/own_checks/hold_fault.odb CHECK_REPORT=$(abspath build/own_checks/hold_buffers_fault.rpt) run RUN_SCRIPT=scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=own_hold_buffers_fault
+
+vt-share-fault:
+	$(ORFS) run RUN_SCRIPT=scripts/plant_vt_fault.tcl RUN_LOG_NAME_STEM=own_plant_vt_fault
+	! $(ORFS) CHECK_ODB=build/own_checks/vt_fault.odb CHECK_REPORT=$(abspath build/own_checks/vt_share_fault.rpt) run RUN_SCRIPT=scripts/vt_share.tcl RUN_LOG_NAME_STEM=own_vt_share_fault
+
+own-checks: check-floorplan clock-report clock-report-shift hold-buffers vt-share scan-shift reset-xcheck
+
 # SIGN-OFF
 # From a clean checkout this rebuilds the flow to GDS, which takes hours.
 # Every check runs even after a failure, and the target fails at the end if

@@ -1,0 +1,259 @@
+set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/6_final.odb"}]
+set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
+set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$::env(REPORTS_DIR)/clock_report_$mode.rpt"}]
+set clocks [dict get {func {core_clk hclk noc_clk} shift {scan_clk}} $mode]
+set insertion_limit 350.0
+set skew_limit 80.0
+
+set failures 0
+proc verdict {pass name text} {
+  puts "[expr {$pass ? "PASS" : "FAIL"}] $name: $text"
+  if {!$pass} { incr ::failures }
+}
+
+foreach input [list $database constraints/$mode.sdc signoff/bellowsfish.toml] {
+  if {![file exists $input]} {
+    puts "FAIL inputs: $input is missing"
+    exit 1
+  }
+}
+
+# OFFSET REGISTERS
+# The registers clocked apart for pin timing are the sign-off configuration's
+set channel [open signoff/bellowsfish.toml]
+set offset_patterns {}
+foreach {entry names} [regexp -all -inline {\[\[timing\.offset\]\]\s*name\s*=\s*\[([^\]]*)\]} [read $channel]] {
+  lappend offset_patterns {*}[regexp -all -inline {[^\s,\"]+} $names]
+}
+close $channel
+if {![llength $offset_patterns]} {
+  puts "FAIL inputs: no \[\[timing.offset\]\] names parsed from signoff/bellowsfish.toml"
+  exit 1
+}
+
+# DESIGN AND CONSTRAINTS
+set corners $::env(CORNERS)
+define_corners {*}$corners
+foreach corner $corners {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $database
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+# OpenSTA passes no edge through an ICG whose SE is held at 1, so scan_en is
+# left free in shift mode. The tree's arrivals do not depend on it.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+puts "Checking $database in $mode mode at [join $corners {, }]"
+
+# PARASITICS
+# A SPEF beside the database is read for each corner, else the placement is
+# estimated with the clock wires on M5, as the tree was built.
+set stem [file rootname $database]
+set spef_files {}
+foreach corner $corners {
+  foreach candidate [list ${stem}_$corner.spef $stem.spef] {
+    if {[file exists $candidate]} {
+      dict set spef_files $corner $candidate
+      break
+    }
+  }
+}
+if {[dict size $spef_files] == [llength $corners]} {
+  dict for {corner spef} $spef_files {
+    read_spef -name $corner -corner $corner $spef
+    puts "  parasitics at $corner from $spef"
+  }
+  set parasitics "SPEF"
+
+  # A clock net missing from the SPEF would be timed without its wire. The
+  # dummy loads of the tree drive no pin and have no net to annotate.
+  foreach corner $corners {
+    sta::redirect_string_begin
+    report_parasitic_annotation -name $corner -report_unannotated
+    set annotation [split [sta::redirect_string_end] \n]
+    if {![regexp {Found (\d+) unannotated drivers} [lindex $annotation 0] -> unannotated]} {
+      puts "FAIL parasitics: no annotation count at $corner"
+      exit 1
+    }
+    set missing {}
+    foreach name [lrange $annotation 1 end] {
+      set pin [get_pins -quiet [string trim $name]]
+      if {![llength $pin] || ![sta::is_clock $pin]} continue
+      if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]]} {
+        lappend missing [string trim $name]
+      }
+    }
+    verdict [expr {![llength $missing]}] clock_parasitics_$corner \
+      "$unannotated driver(s) without parasitics, [llength $missing] of them on loaded clock nets[expr {[llength $missing] ? ", first [lindex $missing 0]" : ""}]"
+  }
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "  parasitics estimated from placement: no SPEF beside the database"
+  set parasitics "estimated from placement"
+}
+# The path iterator below reads stored arrivals, so timing is updated first
+sta::worst_slack_cmd max
+
+# SINKS
+# Register clock pins and the macros' clock pins, all rising-edge. Clock
+# gates are no sinks. A write clock pin with only setup and hold checks is
+# no register clock pin to the timer, so the macros' pins are added by name.
+set macro_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] eq "BLOCK"} { lappend macro_masters [$master getName] }
+  }
+}
+set macro_pins {}
+foreach master $macro_masters {
+  set cells [get_cells -quiet -filter "ref_name == $master" *]
+  if {![llength $cells]} continue
+  foreach pin [get_pins -of_objects $cells] {
+    if {[regexp {/(clk|wclk|rclk)$} [get_full_name $pin]]} { lappend macro_pins $pin }
+  }
+}
+set macro_names [lmap pin $macro_pins { get_full_name $pin }]
+
+# Late arrival of the rising clock edge at a sink, in ps, for each corner
+proc rising_arrivals {pin clock} {
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \^max (\S+) \^ \(clock prop\)} [$path tag] -> corner path_clock]} continue
+    if {$path_clock ne $clock} continue
+    dict set found $corner [expr {[$path arrival] * 1e12}]
+  }
+  $paths finish
+  return $found
+}
+
+set channel [open $report_file w]
+puts $channel "Database $database, $mode mode, parasitics $parasitics"
+puts $channel "Arrivals are late arrivals of the rising edge with the constraints' derates, in ps."
+puts $channel "Skew is the latest less the earliest, with the offset registers apart."
+puts $channel [format "%-9s %-6s %7s %6s %8s %8s %8s %7s" clock corner sinks macros earliest mean latest skew]
+set means {}
+set clocked_macros {}
+set matched_patterns {}
+foreach clock $clocks {
+  set sinks {}
+  set offsets {}
+  set macro_count 0
+  set unparsed {}
+  set candidates {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_full_name $pin] ni $macro_names} { lappend candidates $pin }
+  }
+  foreach pin $macro_pins {
+    if {[dict size [rising_arrivals $pin $clock]]} { lappend candidates $pin }
+  }
+  foreach pin $candidates {
+    set name [get_full_name $pin]
+    set master [get_property [$pin instance] ref_name]
+    if {$name in $macro_names} {
+      incr macro_count
+    } elseif {![regexp {^(SDFH|DFFH)} $master]} {
+      lappend unparsed "$name ($master)"
+      continue
+    }
+    set arrivals [rising_arrivals $pin $clock]
+    if {[dict size $arrivals] != [llength $corners]} {
+      lappend unparsed "$name (no arrival at every corner)"
+      continue
+    }
+    if {$name in $macro_names} { dict set clocked_macros $name 1 }
+    set offset 0
+    foreach pattern $offset_patterns {
+      if {[string match $pattern [get_full_name [$pin instance]]]} {
+        set offset 1
+        dict set matched_patterns $pattern 1
+      }
+    }
+    if {$offset} {
+      lappend offsets $name $arrivals
+    } else {
+      lappend sinks $name $arrivals
+    }
+  }
+  if {[llength $unparsed]} {
+    verdict 0 ${clock}_sinks "[llength $unparsed] clock pin(s) without a rule or an arrival, first [lindex $unparsed 0]"
+  }
+  if {![llength $sinks]} {
+    verdict 0 ${clock}_sinks "no register reached"
+    continue
+  }
+
+  foreach corner $corners {
+    set earliest ""
+    set latest ""
+    set sum 0.0
+    foreach {name arrivals} $sinks {
+      set time [dict get $arrivals $corner]
+      set sum [expr {$sum + $time}]
+      if {$earliest eq "" || $time < [lindex $earliest 1]} { set earliest [list $name $time] }
+      if {$latest eq "" || $time > [lindex $latest 1]} { set latest [list $name $time] }
+    }
+    set count [expr {[llength $sinks] / 2}]
+    set mean [expr {$sum / $count}]
+    dict set means $clock $corner $mean
+    set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
+    set insertion [lindex $latest 1]
+    foreach {name arrivals} $offsets {
+      set insertion [expr {max($insertion, [dict get $arrivals $corner])}]
+    }
+    puts $channel [format "%-9s %-6s %7d %6d %8.1f %8.1f %8.1f %7.1f" $clock $corner $count $macro_count \
+      [lindex $earliest 1] $mean [lindex $latest 1] $skew]
+    puts $channel "          earliest [lindex $earliest 0], latest [lindex $latest 0]"
+    verdict [expr {$insertion <= $insertion_limit}] ${clock}_insertion_$corner \
+      [format "%.1f ps (mean %.1f), limit %.0f ps" $insertion $mean $insertion_limit]
+    verdict [expr {$skew <= $skew_limit}] ${clock}_skew_$corner \
+      [format "%.1f ps over %d sinks (%.1f to %.1f ps), limit %.0f ps" $skew $count [lindex $earliest 1] [lindex $latest 1] $skew_limit]
+    set offset_times {}
+    foreach {name arrivals} $offsets {
+      lappend offset_times [dict get $arrivals $corner]
+      puts $channel [format "          offset register %s: %.1f ps, %.1f ps ahead of the mean" \
+        $name [dict get $arrivals $corner] [expr {$mean - [dict get $arrivals $corner]}]]
+    }
+    if {[llength $offset_times]} {
+      puts [format "  %d offset register(s) at %s from %.1f to %.1f ps, not in the skew" [llength $offset_times] $corner \
+        [tcl::mathfunc::min {*}$offset_times] [tcl::mathfunc::max {*}$offset_times]]
+    }
+  }
+}
+
+# MACRO CLOCK PINS
+set missing [lmap name $macro_names { expr {[dict exists $clocked_macros $name] ? [continue] : $name} }]
+verdict [expr {[llength $macro_pins] && ![llength $missing]}] macro_clock_pins \
+  "[expr {[llength $macro_pins] - [llength $missing]}] of [llength $macro_pins] with an arrival[expr {[llength $missing] ? ", first without [lindex $missing 0]" : ""}]"
+
+# OFFSET NAMES
+set unmatched [lmap pattern $offset_patterns { expr {[dict exists $matched_patterns $pattern] ? [continue] : $pattern} }]
+verdict [expr {![llength $unmatched]}] offset_registers \
+  "[llength $offset_patterns] name(s) from the sign-off configuration[expr {[llength $unmatched] ? ", [join $unmatched {, }] match no register" : ""}]"
+
+# CORE_CLK AGAINST HCLK
+# The 1:4 paths are timed both ways, so the two trees' means are shown. The
+# specification sets no limit on this figure.
+if {[dict exists $means core_clk] && [dict exists $means hclk]} {
+  foreach corner $corners {
+    set line [format "core_clk mean minus hclk mean at %s: %.1f ps" $corner \
+      [expr {[dict get $means core_clk $corner] - [dict get $means hclk $corner]}]]
+    puts "INFO $line"
+    puts $channel $line
+  }
+}
+close $channel
+puts "  report in $report_file"
+
+if {$failures} {
+  puts "clock_report: $failures check(s) failed"
+  exit 1
+}
+puts "clock_report: all checks passed"
