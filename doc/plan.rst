@@ -191,6 +191,13 @@ before the scan swap, so A_core = (21,241 + 14,503) / 0.54 = 66,192 um2,
 H = 234.90 um (870 rows) and W = 281.88 um (5,220 sites). These figures
 stand in the flow configuration and are used from then on.
 
+The RTL is frozen at commit 3744695. Its synthesis (run full-1) gives
+35,774 um2 with the macros, 54.03% of the core of 281.88 x 234.90 um
+(66,213.6 um2), so the outline stays. The die adds four rows above and
+below and 24 sites left and right, 284.472 x 237.06 um (67,436.9 um2).
+Both are fixed from here on, and a later RTL change needs a reason from a
+report, a review or a failing test, recorded in runs/.
+
 Cell count and the number of round units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -815,21 +822,24 @@ Figures and where they are measured
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bench figures come from ``signoff run signoff/bellowsfish.toml --only
-lock,design,bench``, in which all 11 bench runs passed. The 7 mutants that
-survived still need better tests. The layout figures wait for their runs.
+lock,design,bench``, in which all 12 bench runs passed. The three
+surviving mutants are listed in the README. The layout figures come from
+run full-1, read after the clock tree with placement parasitics.
 
-==================================  ===============  ================================  ==========
+==================================  ===============  ================================  ====================
 figure                              target           run                               result
-==================================  ===============  ================================  ==========
+==================================  ===============  ================================  ====================
 blocks per 14 cycles                3.0 or more      ``test=workload``                 3.001
 credit latency                      5 cycles         ``credit_within_five_cycles``,    not fired
-                                                     all 11 bench runs
-bench line and branch coverage      none set         bench stage of ``signoff run``    98.7%, 98.6%
-mutants caught                      none set         bench stage of ``signoff run``    26 of 30,
-                                                                                       17 of 20
-``rsp_credit`` setup slack at SS    0 or more        placed timing, then post-tree     not run
-``core_clk`` insertion at SS        about 240 ps     post-tree run                     not run
-insertion, skew (every domain)      350 ps, 80 ps    post-tree run                     not run
-hold-buffer area                    under 10%        routed run, by cause              not run
-core utilization                    54%              first floorplan                   not run
-==================================  ===============  ================================  ==========
+                                                     all 12 bench runs
+bench line and branch coverage      90%              coverage stage of ``signoff run`` 98.9%, 98.7%
+mutants caught                      26 of 30,        mutants stage of ``signoff run``  29 of 30,
+                                    14 of 20                                           18 of 20
+``rsp_credit`` setup slack at SS    0 or more        full-1, after the tree            +35.1 ps
+``core_clk`` insertion at SS        about 240 ps     full-1, after the tree            371 ps mean,
+                                                                                       413.5 ps latest
+insertion, skew (every domain)      350 ps, 80 ps    full-1, ``make clock-report``     ``core_clk`` misses
+                                                                                       both at SS
+hold-buffer area                    under 10%        full-1, ``make hold-buffers``     6.77%
+core utilization                    54%              full-1, synthesis                 54.03%
+==================================  ===============  ================================  ====================

@@ -37,3 +37,21 @@ placement until a global route exists.
      - weighted congestion 1.13
      - not run
      - 16,695, 58%
+   * - `cts-1 <cts-1.rst>`_
+     - 2e76df9, 903db05
+     - clock tree trials on the place-2 database
+     - -19.7 after tree, repair and the second hold pass
+     - not read
+     - +5.0 after the second hold pass
+     - not routed
+     - not run
+     - not read
+   * - `full-1 <full-1.rst>`_
+     - 3744695, 89aede8 to f8391ec
+     - global route; detailed route killed at 47.5 GB
+     - -117.8 after the tree (placement parasitics)
+     - -1.74
+     - +0.4
+     - 0
+     - not run
+     - 19,185 (cells after the tree), 58% at placement

@@ -1,0 +1,98 @@
+full-1: first full pass from a clean checkout
+=============================================
+
+``make signoff`` ran in a clean clone of commit 89aede8 (RTL 3744695, the
+frozen RTL), with the later flow commits up to f8391ec pulled in before
+each stage started: the second hold pass and the legal FIRM cells before
+the tree stage, and the skipped repair after global routing before the
+routing stage. Synthesis, floorplan and placement ran on 8 threads,
+global routing on 10. The run stopped in detailed routing.
+
+.. image:: full-1.png
+
+The placed cells of the clock tree database, coloured by unit.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placement
+     - after the tree and repair
+   * - core_clk WNS at SS (ps)
+     - -106.3 (ideal clocks)
+     - -117.8 (``desc_data`` to ``hold_data``)
+   * - TNS at SS (ns)
+     - -15.4
+     - -1.74
+   * - failing setup endpoints
+     - 418
+     - not counted
+   * - hold WNS (ps)
+     - not judged
+     - +0.4
+   * - core_clk mean, latest arrival at SS (ps)
+     - ideal
+     - 371.2, 413.5 (skew 91.9)
+   * - hclk, noc_clk mean at SS (ps)
+     - ideal
+     - 343.9, 245.4
+   * - rsp_credit slack at SS (ps)
+     - not read
+     - +35.1
+   * - hold buffers
+     - none
+     - 17,815, 1,298.9 um2, 6.77% of cell area
+   * - SLVT share of cells
+     - not read
+     - 8.32% of 140,603
+   * - global route overflow
+     - weighted congestion not read
+     - 0, no antenna violation
+
+Figures after the tree are read on ``4_1_cts.odb`` with placement
+parasitics, by the tree stage's own reports and by ``make clock-report``,
+``make hold-buffers`` and ``make vt-share``. Hold repair took two passes:
+the first stopped with RSZ-0064 at -242 ps on the ``desc_data`` inputs
+after 2,829 buffers, and the second met hold with 3,322 more. Those input
+chains then cost setup at SS, because the clock of their registers
+arrives 371 ps after the pin and the minimum input delay is 0.
+
+Global routing took 12 minutes with no overflow on any layer (26% of the
+M2 to M7 resources used). The stage's own repair was skipped for this
+pass.
+
+Detailed routing
+----------------
+
+.. code-block:: text
+
+   [ERROR DRT-0255] Maze Route cannot find path of net
+     u_crypto.g_round_unit\[2\].u_round_unit.round_key\[28\] in worker of
+     routeBox ( 263340 7980 ) ...
+   Command terminated by signal 9
+   Elapsed time: 12:03.30  Peak memory: 47564136KB
+
+The router reported DRT-0255 on 95 nets in its first iteration, every one
+a read-data net of an SRAM (staging banks, key memories, residue), and
+its memory then grew to the machine's 47 GB. The pins of
+``fakeram_256x128`` are 24 nm squares on M4 at the macro's edge, 288 nm
+apart. At the failing key memory pin the macro grid's VSS strap on M5
+starts at the pin's edge (x = 266.136 um) and a VDD strap 0.19 um further,
+so a via up from the pin has no room and the pin can only leave on M4.
+The cause is not settled. The next steps are a pin access report of one
+macro, and straps of the macro grid kept clear of the pin edge.
+
+A second detailed route from the same global route, on 8 threads with a
+42 GB limit, was started after this record was written (see the run
+table).
+
+Not run
+-------
+
+Fill, GDS, the final report, the whole ``signoff run`` in ``func`` and
+``shift``, IR drop, DRC and LVS, and the routed timing. The scan shift
+simulation and the four-state reset simulation ran on this run's tree
+database and synthesised netlist.

@@ -16,40 +16,73 @@ The placed block (run place-2): cell registers coloured by unit, macros grey wit
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 3.0 blocks per 14 cycles | 3.001 | `make bench`, test=workload, 2e76df9 |
-| bench runs | all pass | 11 of 11 | `make bench`, 2e76df9 |
-| line and branch coverage | 90% | 98.9% and 98.7% | `make coverage`, 2e76df9 |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | `make mutants`, 2e76df9 |
+| throughput | 3.0 blocks per 14 cycles | 3.001 | `make bench`, test=workload, 3744695 |
+| bench runs | all pass | 12 of 12 | `make bench`, 3744695 |
+| line and branch coverage | 90% | 98.9% and 98.7% | `make coverage`, 3744695 |
+| mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90%); survivors listed below | `make mutants`, 3744695 |
 | protocol models | no error, under 5 minutes | pass (2.5 million states each, under 1 minute) | `make model` |
-| cells | about 50,000 (estimate) | 116,351 after synthesis, 117,092 placed | place-2 |
-| core outline | 1.2 x wide as tall, 54% at start | 281.88 x 234.90 um, 53.98% | place-2 |
-| setup at SS, placed, ideal clocks | trial bound: core_clk no worse than -47 ps, hclk and noc_clk met | core_clk -20.0 ps, hclk +22.9 ps, noc_clk +27.5 ps | place-2 |
-| setup and hold at SS and FF, both modes, routed | met | not run | |
-| insertion delay and skew | 350 ps and 80 ps | not run | |
-| hold buffers | under 10% of cell area | not run | |
-| SLVT share | at most 25% of cells | 4.6% placed | place-2 |
+| cells | about 50,000 (estimate) | 116,351 after synthesis (place-2), 140,603 after the clock tree | place-2, full-1 |
+| core outline | 1.2 x wide as tall, 54% at start | 281.88 x 234.90 um, 54.03% from the frozen netlist; die 284.472 x 237.06 um (67,436.9 um2) | full-1 |
+| setup at SS after the tree, placement parasitics | met | -117.8 ps (desc_data inputs behind hold buffers), TNS -1.74 ns | full-1 |
+| hold at SS and FF after the tree, placement parasitics | met | +0.4 ps | full-1 |
+| setup and hold at SS and FF, both modes, routed | met | not run: detailed routing failed | full-1 |
+| insertion delay | 350 ps | core_clk 413.5 ps latest (371 mean) at SS, 294 ps at FF; hclk 363 ps at SS; noc_clk 276 ps | full-1, `make clock-report` |
+| skew | 80 ps | core_clk 91.9 ps at SS, 74.6 ps at FF; hclk 24 ps; noc_clk 47 ps | full-1, `make clock-report` |
+| rsp_credit at SS after the tree | met | +35.1 ps | full-1 |
+| hold buffers | under 10% of cell area | 6.77% (scan 559, port 446, macro 281, cross-domain 3, same domain 10 um2) | full-1, `make hold-buffers` |
+| SLVT share | at most 25% of cells | 8.32% | full-1, `make vt-share` |
 | static IR drop | 3% per rail | not run | |
+| four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, frozen netlist |
+
+Figures of run full-1 are read on the clock tree database with placement
+parasitics, before routing. They are estimates until the routed database
+and the extracted parasitics exist.
+
+## RTL freeze
+
+The RTL is frozen at commit 3744695. The outline is fixed from the frozen
+netlist: its 14,533 um2 of cells and 21,241 um2 of macros fill 54.03% of
+the core of 281.88 x 234.90 um (66,213.6 um2), and the die is
+284.472 x 237.06 um (67,436.9 um2). A later RTL change needs a reason from
+a report, a review or a failing test, recorded in `runs/`.
 
 ## Closed and open
 
 Closed: the specification and interface, the reference model and both
 protocol models, the RTL of every unit at full size (`N_ROUND_UNITS` = 3),
-the testbench with its eleven runs, mutants and coverage in CI, the
-constraints of both modes, and the flow through placement inside the trial
-timing bound.
+the testbench with its twelve runs, mutants and coverage in CI, the
+constraints of both modes, the flow through placement, scan stitching, the
+clock tree stage with its own design (runs/cts-1.rst), timing repair after
+the tree, global routing (no overflow, no antenna violation), the own
+checks of insertion and skew, hold buffers by cause, SLVT share, the scan
+shift through every chain and the four-state reset simulation, each seen to
+fail on a planted fault, and RTL freeze.
 
-Open: scan stitching (the script exists, it is not in the flow yet), the
-clock trees, routing, GDS, hold repair and the whole `signoff run` in both
-modes at every corner; the own scripts for insertion delay and skew, hold
-buffers by cause, SLVT share, clock-pin slew, scan shift and the four-state
-reset simulation; RTL freeze. The placed netlist has 117,092 cells, more
-than twice the estimate of 50,000, because the per-tag state of the 64
-commands is held in flops (see the sizing section of the specification).
+Open:
 
-The design is not signed off. The RTL, testbench, models, constraints and
-the flow through placement are in place; clock trees, routing, GDS and the
-whole sign-off run are the next stage. Open items stand in
-`signoff/pending`, and the run records are in `runs/`.
+- Detailed routing of the release run failed (runs/full-1.rst). The router
+  could not reach the read-data pins of the SRAM macros (DRT-0255 on 95
+  nets) and was stopped at 47.5 GB of memory. GDS, the whole
+  `signoff run` in both modes, IR drop and the routed timing have
+  therefore not run.
+- `core_clk` insertion (413.5 ps) and skew (91.9 ps) at SS are over their
+  limits. The tree builder's nine levels for the ungated registers and the
+  delay that balances the gated branches set them (runs/cts-1.rst).
+- Setup after the tree misses by 117.8 ps on the `desc_data` inputs, whose
+  hold buffers (for a 371 ps clock arrival against a minimum input delay
+  of 0) overshoot at SS.
+- Three mutants survive: a clock inverted at one clock gate (no
+  zero-delay simulation can see it), a reset value of the gather's
+  `active` flag (equivalent by reasoning) and an inverted `sector_start`
+  bit that only delays tag 40. A bench case for a duplicate whose bitmap
+  read comes in or after its tag's admission cycle is missing.
+- The placed netlist has far more cells than the estimate of 50,000,
+  because the per-tag state of the 64 commands is held in flops (see the
+  sizing section of the specification).
+
+The design is not signed off. Open items stand in `signoff/pending`, and
+the run records are in `runs/`. `bellowsfish` is flat and the only level,
+so its flat timing is the level's own timing.
 
 ## Layout of the repository
 
@@ -62,7 +95,7 @@ whole sign-off run are the next stage. Open items stand in
 | `model/` | XTS-AES reference model and the two Murphi protocol models |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts configuration and hook scripts |
-| `scripts/` | own checks (floorplan and scan) and the layout picture |
+| `scripts/` | own checks (floorplan, clock tree, hold buffers, Vt share, scan shift, reset) and the layout picture |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, unit boundaries, models, review, integration notes |
 | `runs/` | run table and records |
@@ -71,7 +104,7 @@ whole sign-off run are the next stage. Open items stand in
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its slang front
-end, OpenROAD, Verilator and Python 3. `make model` needs rumur (Debian
+end, OpenROAD, Verilator, Icarus Verilog and Python 3. `make model` needs rumur (Debian
 package `rumur`, installed by the target), and `make picture` needs
 `rsvg-convert` (Debian package `librsvg2-bin`).
 
@@ -88,6 +121,13 @@ nothing, an illegal macro or an unconnected supply), `signoff run --early`
 on the placed database, and the floorplan and scan check with its planted
 fault. It took 44 minutes in a clean clone on 8 threads, most of it placement.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make model`,
-`make bench`, `make coverage`, `make mutants`, `make early`,
-`make check-floorplan`, `make picture`.
+`make signoff` rebuilds the flow to GDS from a clean checkout (hours),
+then runs `signoff run signoff/bellowsfish.toml` and the own checks
+(`make own-checks`), and fails where any of them fails. Each own check
+has a `-fault` twin that must fail on a planted fault.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make final`, `make model`, `make bench`, `make coverage`,
+`make mutants`, `make early`, `make check-floorplan`, `make clock-report`,
+`make hold-buffers`, `make vt-share`, `make scan-shift`,
+`make reset-xcheck`, `make picture`.
