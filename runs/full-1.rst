@@ -85,9 +85,13 @@ so a via up from the pin has no room and the pin can only leave on M4.
 The cause is not settled. The next steps are a pin access report of one
 macro, and straps of the macro grid kept clear of the pin edge.
 
-A second detailed route from the same global route, on 8 threads with a
-42 GB limit, was started after this record was written (see the run
-table).
+A second detailed route from the same global route, on 8 threads with
+the address space held to 42 GB, failed the same way: 81 DRT-0255 errors
+in the first iteration, now also on read data of the egress register
+files and on nets beside the macros, each worker searching a box of the
+whole die (926 x 1,100 x 10), then ``Error: out of memory`` after 17
+minutes. The pin access step reported no pin without an access point, so
+the pins are reached but the paths out of them are not.
 
 Not run
 -------
