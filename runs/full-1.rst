@@ -82,8 +82,13 @@ its memory then grew to the machine's 47 GB. The pins of
 apart. At the failing key memory pin the macro grid's VSS strap on M5
 starts at the pin's edge (x = 266.136 um) and a VDD strap 0.19 um further,
 so a via up from the pin has no room and the pin can only leave on M4.
-The cause is not settled. The next steps are a pin access report of one
-macro, and straps of the macro grid kept clear of the pin edge.
+At the failing pin of the egress register file of column 1 (rdata_out[19],
+x = 34.128 um) a VDD strap on M5 lies right over the pin and a VSS strap
+ends 72 nm to its left. The core grid's M5 straps (5.4 um pitch) run over
+the macros and land wherever the macro's pin column happens to fall. The
+cause is likely there but not proven. Next: place each macro so that its
+pin edge falls between two M5 straps, or cut the straps along the pin
+edges, and route again.
 
 A second detailed route from the same global route, on 8 threads with
 the address space held to 42 GB, failed the same way: 81 DRT-0255 errors
