@@ -169,10 +169,11 @@ First review
      - ``core_clk`` budgeted at about 240 ps, the credit register on an
        early tap at its pin, listed as clocked apart for pin timing.
      - placed timing of ``rsp_credit`` now, the post-tree run later
-     - Open. Placed with ideal clocks (run place-2) the credit path has
-       71.5 ps of slack, arriving at 229 ps against 301 ps, so the credit
-       flop's clock may arrive at most about 70 ps after the pin. The
-       post-tree run is the next stage.
+     - Partly. Placed with ideal clocks (run place-2) the credit path had
+       71.5 ps of slack. The tree stage puts the credit register at its pin
+       on the root net, and after the tree (run full-1, placement
+       parasitics) its clock arrives at 30 ps and the path has +35.1 ps at
+       SS. The routed figure has not been read, because routing failed.
    * - R11
      - A ``core_clk`` register driving ``ahb_hrdata`` has 941 ps to the next
        ``hclk`` edge against an 1,880 ps output budget. A one-cycle core
@@ -193,7 +194,11 @@ First review
        and 0xFFFF after 65,533, 65,535 and 65,541 of them, and reads 0 after
        ``CLEAR_COUNTERS``. The other counters are not taken to saturation.
        At placement with ideal clocks (run place-2) the worst ``hclk`` path
-       has +22.9 ps. Sign-off timing of the ``hclk`` paths has not run.
+       had +22.9 ps. After the tree, with ``hclk`` delayed to within 28 ps
+       of ``core_clk``'s mean (run full-1, placement parasitics), the worst
+       ``hclk`` path (``admit_valid`` to ``status_slots_busy``) has -5.9 ps
+       of setup and the worst hold +4.9 ps. Sign-off timing of the ``hclk``
+       paths has not run.
    * - R12
      - One broadcast bus of 272 Gb/s feeds twelve slices that consume about
        340 Gb/s, so with every slice busy each gets about 2.4 blocks per 14
