@@ -102,6 +102,9 @@ Not run
 -------
 
 Fill, GDS, the final report, the whole ``signoff run`` in ``func`` and
-``shift``, IR drop, DRC and LVS, and the routed timing. The scan shift
-simulation and the four-state reset simulation ran on this run's tree
-database and synthesised netlist.
+``shift``, IR drop, DRC and LVS, and the routed timing.
+
+The scan shift simulation passed on this run's tree database (10 chains,
+19,732 flops, 9,248 bits through each), and the four-state reset
+simulation passed on its synthesised netlist (11 control outputs known
+after reset).

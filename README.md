@@ -33,6 +33,7 @@ The placed block (run place-2): cell registers coloured by unit, macros grey wit
 | SLVT share | at most 25% of cells | 8.32% | full-1, `make vt-share` |
 | static IR drop | 3% per rail | not run | |
 | four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, frozen netlist |
+| scan shift through every chain | every chain shifts | pass, 10 chains, 19,732 flops | `make scan-shift`, full-1 tree database |
 
 Figures of run full-1 are read on the clock tree database with placement
 parasitics, before routing. They are estimates until the routed database
