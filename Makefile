@@ -148,14 +148,19 @@ vt-share:
 clock-report-fault:
 	$(ORFS) run RUN_SCRIPT=scripts/plant_clock_fault.tcl RUN_LOG_NAME_STEM=own_plant_clock_fault
 	! $(ORFS) CHECK_ODB=build/own_checks/clock_fault.odb CHECK_REPORT=$(abspath build/own_checks/clock_report_fault.rpt) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=own_clock_report_fault CLOCK_MODE=func
+	grep -q "FAIL core_clk_skew_slow" $(LOGS)/own_clock_report_fault.log
+	grep -q "FAIL core_clk_skew_fast" $(LOGS)/own_clock_report_fault.log
 
 hold-buffers-fault:
 	$(ORFS) run RUN_SCRIPT=scripts/plant_hold_fault.tcl RUN_LOG_NAME_STEM=own_plant_hold_fault
 	! $(ORFS) CHECK_ODB=build/own_checks/hold_fault.odb CHECK_REPORT=$(abspath build/own_checks/hold_buffers_fault.rpt) run RUN_SCRIPT=scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=own_hold_buffers_fault
+	grep -q "FAIL hold_buffer_area" $(LOGS)/own_hold_buffers_fault.log
+	grep -q "FAIL hold_buffer_causes" $(LOGS)/own_hold_buffers_fault.log
 
 vt-share-fault:
 	$(ORFS) run RUN_SCRIPT=scripts/plant_vt_fault.tcl RUN_LOG_NAME_STEM=own_plant_vt_fault
 	! $(ORFS) CHECK_ODB=build/own_checks/vt_fault.odb CHECK_REPORT=$(abspath build/own_checks/vt_share_fault.rpt) run RUN_SCRIPT=scripts/vt_share.tcl RUN_LOG_NAME_STEM=own_vt_share_fault
+	grep -q "FAIL slvt_share" $(LOGS)/own_vt_share_fault.log
 
 own-checks: check-floorplan clock-report clock-report-shift hold-buffers vt-share scan-shift reset-xcheck
 

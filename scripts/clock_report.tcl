@@ -22,12 +22,29 @@ foreach input [list $database constraints/$mode.sdc signoff/bellowsfish.toml] {
 # The registers clocked apart for pin timing are the sign-off configuration's
 set channel [open signoff/bellowsfish.toml]
 set offset_patterns {}
-foreach {entry names} [regexp -all -inline {\[\[timing\.offset\]\]\s*name\s*=\s*\[([^\]]*)\]} [read $channel]] {
-  lappend offset_patterns {*}[regexp -all -inline {[^\s,\"]+} $names]
+set blocks 0
+set named 0
+set in_offset 0
+set value ""
+foreach line [split [read $channel] \n] {
+  if {$value ne ""} {
+    append value $line
+  } elseif {[regexp {^\s*\[} $line]} {
+    set in_offset [regexp {^\s*\[\[timing\.offset\]\]} $line]
+    incr blocks $in_offset
+    continue
+  } elseif {$in_offset && [regexp {^\s*name\s*=\s*(.*)$} $line -> value]} {
+    incr named
+  }
+  # A list of names may run over several lines
+  if {$value ne "" && ![regexp {^\s*\[} $value] || [regexp {\]\s*(#.*)?$} $value]} {
+    foreach {quoted name} [regexp -all -inline {"([^"]*)"} $value] { lappend offset_patterns $name }
+    set value ""
+  }
 }
 close $channel
-if {![llength $offset_patterns]} {
-  puts "FAIL inputs: no \[\[timing.offset\]\] names parsed from signoff/bellowsfish.toml"
+if {!$blocks || $named != $blocks} {
+  puts "FAIL inputs: $blocks \[\[timing.offset\]\] entries in signoff/bellowsfish.toml, $named with a name parsed"
   exit 1
 }
 
@@ -64,32 +81,36 @@ foreach corner $corners {
 }
 if {[dict size $spef_files] == [llength $corners]} {
   dict for {corner spef} $spef_files {
-    read_spef -name $corner -corner $corner $spef
+    read_spef -corner $corner $spef
     puts "  parasitics at $corner from $spef"
   }
   set parasitics "SPEF"
 
   # A clock net missing from the SPEF would be timed without its wire. The
-  # dummy loads of the tree drive no pin and have no net to annotate.
-  foreach corner $corners {
-    sta::redirect_string_begin
-    report_parasitic_annotation -name $corner -report_unannotated
-    set annotation [split [sta::redirect_string_end] \n]
-    if {![regexp {Found (\d+) unannotated drivers} [lindex $annotation 0] -> unannotated]} {
-      puts "FAIL parasitics: no annotation count at $corner"
-      exit 1
-    }
-    set missing {}
-    foreach name [lrange $annotation 1 end] {
-      set pin [get_pins -quiet [string trim $name]]
-      if {![llength $pin] || ![sta::is_clock $pin]} continue
-      if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]]} {
-        lappend missing [string trim $name]
-      }
-    }
-    verdict [expr {![llength $missing]}] clock_parasitics_$corner \
-      "$unannotated driver(s) without parasitics, [llength $missing] of them on loaded clock nets[expr {[llength $missing] ? ", first [lindex $missing 0]" : ""}]"
+  # timer reports the annotation of the first corner's SPEF only, which the
+  # flow's single SPEF shares with the others. The dummy loads of the tree
+  # drive no pin and have no net to annotate.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [split [sta::redirect_string_end] \n]
+  if {![regexp {Found (\d+) unannotated drivers} [lindex $annotation 0] -> unannotated]} {
+    puts "FAIL parasitics: no annotation count from the timer"
+    exit 1
   }
+  set missing {}
+  foreach name [lrange $annotation 1 end] {
+    set pin [get_pins -quiet [string trim $name]]
+    if {![llength $pin] || ![sta::is_clock $pin]} continue
+    set net [$pin net]
+    if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend missing [string trim $name]
+    }
+  }
+  if {[llength [lsort -unique [dict values $spef_files]]] > 1} {
+    puts "  annotation checked for [lindex $corners 0] only: the corners have SPEF files of their own"
+  }
+  verdict [expr {![llength $missing]}] clock_parasitics \
+    "$unannotated driver(s) without parasitics, [llength $missing] of them on loaded clock nets[expr {[llength $missing] ? ", first [lindex $missing 0]" : ""}]"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5

@@ -58,7 +58,8 @@ if {[dict size $spef_files] == [llength $corners]} {
 
 # HOLD BUFFERS AND CELL AREA
 # repair_timing names the buffers of its hold repair holdN at the top level.
-# Fillers, decaps and taps stay out of the standard-cell area.
+# Its RSZ-0032 line can count fewer than the cells it leaves, so they are
+# counted here by name. Fillers, decaps and taps stay out of the cell area.
 set block [ord::get_db_block]
 set macro_masters {}
 set hold_buffers [dict create]
