@@ -27,7 +27,7 @@ The placed block (run place-2): cell registers coloured by unit, macros grey wit
 | hold at SS and FF after the tree, placement parasitics | met | +0.4 ps | full-1 |
 | setup and hold at SS and FF, both modes, routed | met | not run: detailed routing failed | full-1 |
 | insertion delay | 350 ps | core_clk 413.5 ps latest (371 mean) at SS, 294 ps at FF; hclk 363 ps at SS; noc_clk 276 ps | full-1, `make clock-report` |
-| skew | 80 ps | core_clk 91.9 ps at SS, 74.6 ps at FF; hclk 24 ps; noc_clk 47 ps | full-1, `make clock-report` |
+| skew | 80 ps | core_clk 91.9 ps at SS, 74.6 ps at FF; hclk 24 ps; noc_clk 47 ps; scan_clk 314 ps in shift mode | full-1, `make clock-report` |
 | rsp_credit at SS after the tree | met | +35.1 ps | full-1 |
 | hold buffers | under 10% of cell area | 6.77% (scan 559, port 446, macro 281, cross-domain 3, same domain 10 um2) | full-1, `make hold-buffers` |
 | SLVT share | at most 25% of cells | 8.32% | full-1, `make vt-share` |
@@ -69,6 +69,9 @@ Open:
 - `core_clk` insertion (413.5 ps) and skew (91.9 ps) at SS are over their
   limits. The tree builder's nine levels for the ungated registers and the
   delay that balances the gated branches set them (runs/cts-1.rst).
+- In shift mode `scan_clk` reaches the three root muxes unbuffered from
+  its west pin, and the three trees are not balanced on it: 801 ps of
+  insertion and 314 ps of skew at SS.
 - Setup after the tree misses by 117.8 ps on the `desc_data` inputs, whose
   hold buffers (for a 371 ps clock arrival against a minimum input delay
   of 0) overshoot at SS.
