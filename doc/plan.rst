@@ -789,11 +789,14 @@ run                   contents
                       of random length, as at power-up
 ``reset_crossing``    ``core_rst_n`` and ``noc_rst_n`` at the minimum length, asserted
                       at each offset of a window of egress FIFO traffic (FIFO
-                      pointers, clear handshake); ``hclk_rst_n`` is not swept
+                      pointers, clear handshake), and ``hclk_rst_n`` at each of 24
+                      core offsets around the ``hclk`` edge of a key word
 ``registers``         register map, reset values, ``ahb_hsize`` errors, counters of
                       single-cycle core events, ``CLEAR_COUNTERS``, floods of 512
-                      rejects and 8,192 key errors (saturation at 0xFFFF is not
-                      reached)
+                      rejects and 8,192 key errors, ``DROP_TAG`` taken to
+                      saturation at 0xFFFF
+``model_cases``       the two Murphi counterexamples ``duplicate_at_tag_reuse`` and
+                      ``credit_latency_gather_switches``
 ====================  ===============================================================
 
 Assertions are on in every run:
@@ -806,7 +809,8 @@ Assertions are on in every run:
 - Key reads. A round unit reads its key macro at most 14 times a block.
 - Credit count. The transport model never holds more than two credits.
 - AXI. Every ciphertext byte is written once, inside the command's buffer,
-  with the reference model's value.
+  with the reference model's value. A burst holds at most four results and
+  joins the next result wherever the burst rule allows.
 
 The transport model keeps the tag-reuse rule by its choice of tags (no
 queued beat of the tag and its previous command completed), without an
