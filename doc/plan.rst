@@ -809,8 +809,9 @@ Assertions are on in every run:
 - Key reads. A round unit reads its key macro at most 14 times a block.
 - Credit count. The transport model never holds more than two credits.
 - AXI. Every ciphertext byte is written once, inside the command's buffer,
-  with the reference model's value. A burst holds at most four results and
-  joins the next result wherever the burst rule allows.
+  with the reference model's value. A burst holds at most four results, and
+  in ``test=backpressure`` each burst joins the next result wherever the
+  burst rule allows.
 
 The transport model keeps the tag-reuse rule by its choice of tags (no
 queued beat of the tag and its previous command completed), without an
