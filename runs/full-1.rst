@@ -82,13 +82,31 @@ its memory then grew to the machine's 47 GB. The pins of
 apart. At the failing key memory pin the macro grid's VSS strap on M5
 starts at the pin's edge (x = 266.136 um) and a VDD strap 0.19 um further,
 so a via up from the pin has no room and the pin can only leave on M4.
-At the failing pin of the egress register file of column 1 (rdata_out[19],
-x = 34.128 um) a VDD strap on M5 lies right over the pin and a VSS strap
-ends 72 nm to its left. The core grid's M5 straps (5.4 um pitch) run over
-the macros and land wherever the macro's pin column happens to fall. The
-cause is likely there but not proven. Next: place each macro so that its
-pin edge falls between two M5 straps, or cut the straps along the pin
-edges, and route again.
+The cause is the macros' height on the die. The platform's M4 tracks lie
+at y = 0.012 + 0.048 k um from the die origin, and the SRAM pins sit
+0.060 + 0.288 k um above the macro's origin. ``flow/macros.tcl`` snaps
+each macro to 2.16 um steps from the core origin, which is 1.08 um above
+the die's, so every pin centre falls exactly half a track pitch off the
+M4 tracks. Two experiments on the global route database, each a detailed
+route on 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change on ``5_1_grt.odb``
+     - DRT-0255 in the first iteration
+   * - none (the two runs of full-1)
+     - 95 and 81, then out of memory
+   * - M5 straps and their V4 vias cut within 0.6 um of every macro pin
+       edge (5,155 shapes)
+     - 48 by 10%, on the same macro pins
+   * - every macro moved up 24 nm, pins on the M4 tracks
+     - none at 10% and 20%, 5 GB of memory
+
+The fix for the next run is to snap the macros to the M4 track grid from
+the die origin in ``flow/macros.tcl``, and to add a check that every
+macro signal pin lies on an M4 track to ``scripts/check_floorplan.tcl``.
+Both change the floorplan, so the next run starts from placement.
 
 A second detailed route from the same global route, on 8 threads with
 the address space held to 42 GB, failed the same way: 81 DRT-0255 errors

@@ -61,11 +61,12 @@ fail on a planted fault, and RTL freeze.
 
 Open:
 
-- Detailed routing of the release run failed (runs/full-1.rst). The router
-  could not reach the read-data pins of the SRAM macros (DRT-0255 on 95
-  nets) and was stopped at 47.5 GB of memory. GDS, the whole
-  `signoff run` in both modes, IR drop and the routed timing have
-  therefore not run.
+- Detailed routing of the release run failed (runs/full-1.rst). The
+  SRAM pins sit half an M4 pitch off the track grid, because the macros
+  are snapped from the core origin, so the router could not leave them
+  (DRT-0255) and ran out of memory. A trial with the macros moved up
+  24 nm routed past 20% without an error. GDS, the whole `signoff run` in
+  both modes, IR drop and the routed timing have therefore not run.
 - `core_clk` insertion (413.5 ps) and skew (91.9 ps) at SS are over their
   limits. The tree builder's nine levels for the ungated registers and the
   delay that balances the gated branches set them (runs/cts-1.rst).
