@@ -42,12 +42,14 @@ final: route
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-# The check must fail on a database with a macro turned R180, a pin on the
-# wrong side and a signal wire on M8, and name all three.
+# The check must fail on a database with a macro turned R180, a macro off the
+# M4 tracks, a pin on the wrong side and a signal wire on M8, and name all
+# four.
 check-floorplan-fault:
 	$(ORFS) run RUN_SCRIPT=scripts/plant_floorplan_fault.tcl RUN_LOG_NAME_STEM=plant_floorplan_fault
 	! CHECK_ODB=build/check_fault/3_place.odb $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault
 	grep -q "FAIL macros" $(LOGS)/check_floorplan_fault.log
+	grep -q "FAIL macro_pins" $(LOGS)/check_floorplan_fault.log
 	grep -q "FAIL pins" $(LOGS)/check_floorplan_fault.log
 	grep -q "FAIL routing_layers" $(LOGS)/check_floorplan_fault.log
 

@@ -34,17 +34,22 @@ proc macro_height {master} {
   return [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getHeight]]
 }
 
-# Lower-left corner in core coordinates, snapped up to the site and M4 track
-# grid and kept inside the core
+# Lower-left corner in core coordinates, snapped up and kept inside the core.
+# x goes to the tap step from the core edge. y goes to 2.16 um steps from the
+# die origin, which is both a row boundary (the core starts 1.08 um up) and an
+# M4 track step: the SRAM pins lie 0.060 + 0.288k um up the macro, and the M4
+# tracks 0.012 + 0.048n um up the die, so a macro on this grid has every pin
+# centred on a track. Snapped from the core origin instead, every pin sat half
+# a pitch off its track and detailed routing could not reach it (run full-1).
 proc put {inst orient x y} {
   set core [[ord::get_db_block] getCoreArea]
   set master [$inst getMaster]
+  set core_x [ord::dbu_to_microns [$core xMin]]
+  set core_y [ord::dbu_to_microns [$core yMin]]
   set x_max [expr {[ord::dbu_to_microns [expr {[$core dx] - [$master getWidth]}]]}]
-  set y_max [expr {[ord::dbu_to_microns [expr {[$core dy] - [$master getHeight]}]]}]
-  set x [expr {min(ceil($x / 0.432 - 0.001), floor($x_max / 0.432)) * 0.432}]
-  set y [expr {min(ceil($y / 2.16 - 0.001), floor($y_max / 2.16)) * 2.16}]
-  set x [expr {[ord::dbu_to_microns [$core xMin]] + $x}]
-  set y [expr {[ord::dbu_to_microns [$core yMin]] + $y}]
+  set y_max [expr {[ord::dbu_to_microns [expr {[$core yMax] - [$master getHeight]}]]}]
+  set x [expr {$core_x + min(ceil($x / 0.432 - 0.001), floor($x_max / 0.432)) * 0.432}]
+  set y [expr {min(ceil(($core_y + $y) / 2.16 - 0.001), floor($y_max / 2.16)) * 2.16}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   return [ord::dbu_to_microns [expr {[[$inst getBBox] xMax] - [$core xMin]}]]

@@ -86,6 +86,57 @@ foreach inst [$block getInsts] {
 }
 verdict macros $problems
 
+# MACRO PINS
+# Every signal pin of a macro on its layer's preferred tracks, or detailed
+# routing cannot enter it (run full-1 failed so, with every pin half an M4
+# pitch off)
+set problems {}
+set pins 0
+foreach macro $macros {
+  set orient [$macro getOrient]
+  if {$orient ni {R0 MY}} {
+    lappend problems "[$macro getName] is $orient, so its pins are not checked"
+    continue
+  }
+  set place [$macro getBBox]
+  set off 0
+  foreach mterm [[$macro getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [$geometry getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} {
+          lappend problems "[$layer getName] has no track grid"
+          continue
+        }
+        incr pins
+        # R0 and MY leave y as drawn; MY mirrors x about the macro's middle
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          set centre [expr {[$place yMin] + ([$geometry yMin] + [$geometry yMax]) / 2}]
+          set tracks [$grid getGridY]
+        } elseif {$orient eq "R0"} {
+          set centre [expr {[$place xMin] + ([$geometry xMin] + [$geometry xMax]) / 2}]
+          set tracks [$grid getGridX]
+        } else {
+          set centre [expr {[$place xMax] - ([$geometry xMin] + [$geometry xMax]) / 2}]
+          set tracks [$grid getGridX]
+        }
+        if {$centre ni $tracks} { incr off }
+      }
+    }
+  }
+  if {$off} {
+    lappend problems "[$macro getName] has $off pin shape(s) off the tracks of their layer"
+  }
+}
+puts "  $pins macro signal pin shapes"
+if {$pins == 0} {
+  lappend problems "no macro signal pins found"
+}
+verdict macro_pins $problems
+
 # PINS
 # Each port on its side of the die, on M4 (west and east) or M5 (north and south)
 set sides {

@@ -12,6 +12,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The bitmap macro moved up half an M4 pitch, off the track grid
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + 24}]
+    $inst setPlacementStatus FIRM
+    puts "moved [$inst getName] up 24 nm"
+    break
+  }
+}
+
 # The credit output moved from the north edge to the south edge
 set die [$block getDieArea]
 place_pin -pin_name rsp_credit -layer M5 -location [list [ord::dbu_to_microns [$die xCenter]] 0.096] -pin_size {0.024 0.192}
