@@ -276,7 +276,8 @@ These were raised against the plan after the first review.
      - serious
      - The engine presents a tag's next descriptor only when it can send no
        further beat of the previous command, duplicates included.
-     - ``model/messages.m``, tag choice of the bench's transport model
+     - ``model/messages.m``, tag choice of the bench's transport model,
+       ``test=model_cases``
      - Passes. ``model/messages.m`` passes with the engine rule.
        ``test=model_cases`` sends a duplicate of line 0 of a completed
        command as the second of two beats, among lines that keep the gather
@@ -288,9 +289,24 @@ These were raised against the plan after the first review.
        command never completed. The ingress now marks a beat whose tag is
        admitted again after its lookup, and such a beat is dropped as a
        duplicate without clearing the new row's stale flag. All 23 attempts
-       pass. The same beat reading the bitmap in or after the admission
-       cycle is not forced by the bench. The bench keeps the engine rule
-       when it picks a tag but has no assertion for it.
+       pass. In a second case the beat ahead of the duplicate copies a line
+       that the gather is about to read, and the descriptor is presented in
+       the cycle after the duplicate. When the gather's read holds the first
+       beat's write for a cycle, the duplicate reads the bitmap in the
+       admission cycle and its credit leaves 5 cycles after it instead of 4.
+       This happened in 3 of 24 attempts. In every attempt the duplicate was
+       dropped and counted, its credit returned and the new command
+       completed with its own ciphertext. With the admission-cycle term of
+       the ingress check removed, the new command never completes and
+       ``DROP_DUPLICATE`` is one short. A read one or two cycles after the
+       admission cycle is not reached, and the bench passes with the part of
+       the check that serves those reads removed. Within the engine rule the
+       descriptor comes at the earliest in the cycle after the duplicate,
+       and the beat ahead loses at most one cycle. The gather never reads a
+       bank in two consecutive cycles, and it cannot win the bitmap port,
+       because that needs three refused cycles and two back-to-back beats on
+       returned credits leave a free cycle before them. The bench keeps the
+       engine rule when it picks a tag but has no assertion for it.
    * - S3
      - An asynchronously asserted reset reaches synchronous-reset registers
        through the synchroniser's clear in mid-cycle and can corrupt a kept

@@ -796,7 +796,8 @@ run                   contents
                       rejects and 8,192 key errors, ``DROP_TAG`` taken to
                       saturation at 0xFFFF
 ``model_cases``       the two Murphi counterexamples ``duplicate_at_tag_reuse`` and
-                      ``credit_latency_gather_switches``
+                      ``credit_latency_gather_switches``, and a late duplicate
+                      whose bitmap read falls in its tag's admission cycle
 ====================  ===============================================================
 
 Assertions are on in every run:

@@ -21,8 +21,8 @@ SLOTS = 8
 ADDRESS_BITS = 48
 LBA_BITS = 48
 
-# Group numbers are the bench's run numbers. The last group, tags, is shared by the
-# out_of_order, reset_core and reset_noc runs.
+# Group numbers are the bench's run numbers. The tags group is shared by the
+# out_of_order, reset_core, reset_noc and model_cases runs.
 GROUPS = [
     "workload", "out_of_order", "errors", "key_reload", "backpressure", "reset_core",
     "reset_noc", "reset_hclk", "reset_all", "reset_crossing", "registers", "tags",
