@@ -136,7 +136,8 @@ Interface rules for the transport engine:
   the beat can be taken as a line of the new command, because the header
   carries no command number.
 - A tag's next descriptor is presented only when the engine can send no
-  further beat of the tag's previous command, duplicates included. The
+  further beat of the tag's previous command, duplicates included, and at
+  the earliest in the cycle after that command's last beat on the pins. The
   header has no generation field, so the slice can't tell a late duplicate
   from a line of the new command.
 - Responses to reads issued before a reset of the slice's core domain are
