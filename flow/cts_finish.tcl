@@ -81,6 +81,40 @@ proc add_buffer {name input_net output_name x y} {
   return $output
 }
 
+# Clock buffers every 50 um along a path of axis-parallel steps
+proc chain_points {points} {
+  set step [ord::microns_to_dbu 50]
+  lassign [lindex $points 0] x y
+  set samples {}
+  set left $step
+  foreach point [lrange $points 1 end] {
+    lassign $point next_x next_y
+    while {abs($next_x - $x) + abs($next_y - $y) > $left} {
+      set dx [expr {$next_x > $x ? $left : ($next_x < $x ? -$left : 0)}]
+      set dy [expr {$next_y > $y ? $left : ($next_y < $y ? -$left : 0)}]
+      set x [expr {$x + $dx}]
+      set y [expr {$y + $dy}]
+      lappend samples [list $x $y]
+      set left $step
+    }
+    set left [expr {$left - abs($next_x - $x) - abs($next_y - $y)}]
+    set x $next_x
+    set y $next_y
+  }
+  lappend samples [list $x $y]
+  return $samples
+}
+
+proc buffer_chain {name input points} {
+  set net $input
+  set index 0
+  foreach point [chain_points $points] {
+    set net [add_buffer ${name}_$index $net ${name}_net_$index {*}$point]
+    incr index
+  }
+  return $net
+}
+
 foreach domain {core hclk noc} {
   lassign $::clock_root_location($domain) x y
   set root [$block findNet ${domain}_root]
@@ -135,7 +169,7 @@ source [file dirname [info script]]/repair.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# WEST OUTPUT REGISTERS ON AN EARLIER LEVEL
+# WEST PORT REGISTERS ON EARLIER LEVELS
 # The west outputs leave 488 ps from the pin's clock edge to their budget.
 # A register at the mean arrival, far from its pin, misses that, and one on
 # the root loses the whole difference on its own input. Each is hung on the
@@ -169,6 +203,35 @@ foreach held $::held_clock_pins {
   }
   [$inst findITerm CLK] connect [lindex $best 3]
   utl::info FLW 915 "$inst_name/CLK on [[lindex $best 3] getName] ([format %.1f [lindex $best 4]] ps), [format %.1f [ord::dbu_to_microns [lindex $best 0]]] um away."
+}
+
+# The west inputs have a minimum delay of 0, and each picosecond of hold
+# buffering at FF cost 3.3 at SS (BUFx2, run full-1). Hung on a tree net
+# 170 ps before the mean, their clock gates still saw the clock at 283 ps
+# through 80 to 140 um of wire, so they get a branch of their own from the
+# root driver instead.
+set gates {}
+set gate_x 0
+set gate_y 0
+foreach held $::held_clock_pins {
+  lassign $held kind inst_name pin net_name
+  if {$kind ne "west_input"} continue
+  set inst [$block findInst $inst_name]
+  lassign [location $inst] x y
+  lappend gates $inst
+  incr gate_x $x
+  incr gate_y $y
+}
+if {[llength $gates]} {
+  set gate_x [expr {$gate_x / [llength $gates]}]
+  set gate_y [expr {$gate_y / [llength $gates]}]
+  lassign [location [$block findInst core_root_driver]] root_x root_y
+  set west_branch [buffer_chain core_west [$block findNet core_trunk] [list [list $root_x $root_y] [list $gate_x $root_y] [list $gate_x $gate_y]]]
+  foreach inst $gates {
+    [$inst findITerm CLK] connect $west_branch
+  }
+  global_connect
+  utl::info FLW 923 "[llength $gates] west input clock gates or registers on [$west_branch getName]."
 }
 estimate_parasitics -placement
 
@@ -208,6 +271,92 @@ if {$hclk_mean < $core_mean - 10} {
   set hclk_mean [mean_clock_arrival hclk]
 }
 utl::info FLW 914 "hclk root delayed by $added buffers, mean arrival [format %.1f $hclk_mean] ps."
+
+# SCAN CLOCK
+# scan_clk runs from its west pin to the three root muxes, up to 330 um
+# away, and unbuffered it reached them 259 to 419 ps late (run full-1).
+# Shift mode times the D pins as well, so registers of all three domains
+# then share one clock. The net is buffered every 50 um, and each branch is
+# delayed at its mux until the domains' mean arrivals in shift match.
+set core [$block getCoreArea]
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_box [[$block findBTerm scan_clk] getBBox]
+set west_x [expr {[$core xMin] + [ord::microns_to_dbu 1]}]
+set pin_y [expr {([$scan_box yMin] + [$scan_box yMax]) / 2}]
+foreach domain {core hclk noc} {
+  set ::mux_pin($domain) [[$block findInst u_${domain}_clock_mux.u_clock_mux] findITerm B1]
+  lassign [location $::mux_pin($domain)] ::mux_x($domain) ::mux_y($domain)
+}
+set scan_root [add_buffer scan_root $scan_net scan_root_net $west_x $pin_y]
+set junction [buffer_chain scan_trunk $scan_root [list [list $west_x $pin_y] [list $west_x $::mux_y(hclk)]]]
+set ::branch(hclk) [buffer_chain scan_hclk $junction [list [list $west_x $::mux_y(hclk)] [list $::mux_x(hclk) $::mux_y(hclk)]]]
+set ::branch(core) [buffer_chain scan_core $junction [list [list $west_x $::mux_y(hclk)] [list $::mux_x(core) $::mux_y(hclk)] [list $::mux_x(core) $::mux_y(core)]]]
+set ::branch(noc) [buffer_chain scan_noc $scan_root [list [list $west_x $pin_y] [list $west_x $::mux_y(noc)] [list $::mux_x(noc) $::mux_y(noc)]]]
+foreach domain {core hclk noc} {
+  $::mux_pin($domain) disconnect
+  $::mux_pin($domain) connect $::branch($domain)
+}
+global_connect
+
+# Mean arrival of scan_clk at each domain's registers, with the constraints
+# turned to shift mode for the reading only
+foreach domain {core hclk noc} clock {core_clk hclk noc_clk} {
+  set ::domain_pins($domain) [all_registers -clock $clock -clock_pins]
+}
+proc shift_means {} {
+  unset_case_analysis [get_ports {test_mode scan_clk}]
+  set_case_analysis 1 [get_ports test_mode]
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_clk]
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+  set means {}
+  foreach domain {core hclk noc} {
+    set sum 0.0
+    set count 0
+    foreach pin $::domain_pins($domain) {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+      if {$path eq "NULL"} continue
+      set sum [expr {$sum + [$path arrival]}]
+      incr count
+    }
+    if {$count == 0} {
+      error "no register of the $domain domain sees scan_clk"
+    }
+    dict set means $domain [expr {$sum / $count * 1e12}]
+  }
+  delete_clock [get_clocks scan_clk]
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 0 [get_ports {test_mode scan_clk}]
+  estimate_parasitics -placement
+  return $means
+}
+
+proc delay_scan_branch {domain index} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$::branch($domain) getName]] \
+    -buffer_name scan_balance_${domain}_$index -net_name scan_balance_net_${domain}_$index \
+    -location [list [ord::dbu_to_microns $::mux_x($domain)] [ord::dbu_to_microns $::mux_y($domain)]]
+}
+
+set means [shift_means]
+utl::info FLW 920 "Mean scan_clk arrival in shift before balancing: [join [lmap {domain mean} $means {format "%s %.1f ps" $domain $mean}] {, }]."
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+foreach domain {core hclk noc} {
+  set behind [expr {$latest - [dict get $means $domain]}]
+  if {$behind < 10} continue
+  delay_scan_branch $domain 0
+  set step [expr {[dict get [shift_means] $domain] - [dict get $means $domain]}]
+  if {$step < 1.0} {
+    error "a balancing buffer on the $domain branch of scan_clk moved its mean arrival by [format %.1f $step] ps"
+  }
+  set count [expr {int(($behind - $step) / $step + 0.5)}]
+  for {set index 1} {$index <= $count} {incr index} {
+    delay_scan_branch $domain $index
+  }
+  utl::info FLW 921 "scan_clk branch of $domain delayed by [expr {$count + 1}] buffers."
+}
+set means [shift_means]
+utl::info FLW 922 "Mean scan_clk arrival in shift after balancing: [join [lmap {domain mean} $means {format "%s %.1f ps" $domain $mean}] {, }]."
 
 # TIMING REPAIR AFTER THE TREE
 # The clock gate clones left each enable net with up to 32 loads spread over

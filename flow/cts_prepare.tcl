@@ -76,6 +76,49 @@ foreach register $west_registers {
   $clock_pin disconnect
 }
 
+# The west inputs have a minimum input delay of 0. Registers at the mean
+# arrival needed about 300 ps of hold buffers on them at FF, which cost more
+# at SS than the 425 ps budget leaves (run full-1). The clock gates of the
+# registers that take them, or an ungated such register itself, join the
+# early tap of the outputs.
+proc input_registers {port} {
+  set registers {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+set input_taps {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(desc_valid|desc_data\[\d+\]|cpl_ready)$} [$bterm getName]]} continue
+  foreach register [input_registers [$bterm getName]] {
+    set tap [$register findITerm CLK]
+    set source [[[$tap getNet] getFirstOutput] getInst]
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      set tap [$source findITerm CLK]
+    }
+    if {$tap ni $input_taps} { lappend input_taps $tap }
+  }
+}
+foreach tap $input_taps {
+  lappend ::held_clock_pins [list west_input [[$tap getInst] getName] CLK [[$tap getNet] getName]]
+  $tap disconnect
+}
+utl::info FLW 917 "West input registers on the early tap: [llength $input_taps] clock gates or registers."
+
 utl::info FLW 910 "Clock pins held off the tree builder: [llength $::held_clock_pins]."
 
 # CLOCK ROOTS AT THE PINS

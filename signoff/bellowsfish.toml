@@ -88,3 +88,7 @@ reason = "the credit register drives rsp_credit against a 612 ps output budget a
 [[timing.offset]]
 name = ["u_front.u_descriptor.desc_ready*", "u_front.u_descriptor.cpl_valid*", "u_front.u_descriptor.cpl_data*"]
 reason = "the west outputs leave 488 ps from the clock edge at the pin to their 425 ps budget, so their registers take the core_clk tree at a level 100 ps before its mean arrival"
+
+[[timing.offset]]
+name = ["u_front.u_descriptor.hold_data*"]
+reason = "the descriptor register takes desc_data against a minimum input delay of 0, and each picosecond of hold buffering at FF costs about 3.3 at SS, so its clock gates take a branch of their own from the core_clk root driver, well ahead of the tree's mean arrival"
