@@ -660,9 +660,18 @@ The tree stage is our own around the flow's tree builder:
   on the nearest tree net that sees the clock 100 ps before the mean, and
   delays the ``hclk`` root by a chain of buffers until its mean arrival is
   within about 20 ps of ``core_clk``'s.
-- The ``rsp_credit`` and west output registers are listed in the sign-off
-  configuration as registers clocked apart for pin timing, with that
-  reason.
+- The clock gates of the descriptor register, which takes ``desc_data``,
+  get a chain of buffers of their own from the ``core_clk`` root driver.
+  The west inputs have a minimum delay of 0, and each picosecond of hold
+  buffering at FF costs about 3.3 at SS, so at the tree's mean arrival
+  their hold buffers broke setup.
+- ``scan_clk`` is buffered every 50 um from its west pin to the three root
+  muxes, and each branch is then delayed at its mux until the three
+  domains' mean arrivals in shift mode agree. Shift mode also times the D
+  pins, so registers of different domains meet on one clock there.
+- The ``rsp_credit``, west output and descriptor registers are listed in
+  the sign-off configuration as registers clocked apart for pin timing,
+  with that reason.
 - Timing repair then sees the finished tree and the functional constraints
   with ``scan_en`` free (``flow/repair.sdc``), so that each QN to SI step of
   the chains gets hold repair on the trees that shift mode uses.
