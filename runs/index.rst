@@ -55,3 +55,12 @@ placement until a global route exists.
      - 0
      - not run
      - 19,185 (cells after the tree), 58% at placement
+   * - `cts-2 <cts-2.rst>`_
+     - pre-freeze placement of the development build, 6af1729 to d9d110a
+     - tree trials and the tree stage with repair
+     - -5.9 after the tree and repair (dev-3)
+     - -0.013
+     - +2.9
+     - not routed
+     - not run
+     - not read
