@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 NUM_CORES ?= 8
-ROUTE_CORES ?= 14
+ROUTE_CORES ?= 8
 
 # The platform sets DONT_USE_CELLS after the design's config.mk is read, so
 # the list goes on the command line. DFFHQx4 and DFFLQx4 have no scan twin.
@@ -30,8 +30,9 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
-# Routing takes most of the run, so it gets more threads. Each count is
-# fixed, because the router's result depends on it.
+# Each thread count is fixed, because the router's result depends on it.
+# On 14 threads detailed routing reached 45 GB in its first iterations
+# (run full-2), so it runs on 8.
 route: cts
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
