@@ -64,3 +64,21 @@ placement until a global route exists.
      - not routed
      - not run
      - not read
+   * - `full-2 <full-2.rst>`_
+     - 3744695, f7feeac
+     - detailed route, not finished at the time of writing
+     - -77.8 after the tree (placement parasitics)
+     - -0.84
+     - +4.2
+     - 0
+     - 54,001 router violations after the first iteration, 10,462 after the second
+     - 19,132 (cells after the tree), 58% at placement
+   * - `full-3 <full-3.rst>`_
+     - 3744695, c1e033b
+     - global route
+     - -3.6 after the tree (placement parasitics); -135.4 with global route parasitics
+     - -0.006; -99.4 at global route
+     - +4.1; -63.6 at global route
+     - 0
+     - not run
+     - 19,132 (cells after the tree), 58% at placement

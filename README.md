@@ -21,22 +21,23 @@ The block after its clock tree stage (run full-2): registers coloured by unit, o
 | line and branch coverage | 90% | 98.9% and 98.7% | `make coverage`, 11f1d53 |
 | mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90%); survivors listed below | `make mutants`, 11f1d53 |
 | protocol models | no error, under 5 minutes | pass (2.5 million states each, under 1 minute) | `make model` |
-| cells | about 50,000 (estimate) | 116,351 after synthesis (place-2), 139,630 after the clock tree | place-2, full-2 |
+| cells | about 50,000 (estimate) | 116,351 after synthesis (place-2), 139,597 after the clock tree | place-2, full-3 |
 | core outline | 1.2 x wide as tall, 54% at start | 281.88 x 234.90 um, 54.03% from the frozen netlist; die 284.472 x 237.06 um (67,436.9 um2) | full-1 |
-| setup at SS after the tree, placement parasitics | met | -77.8 ps (desc_data inputs behind hold buffers), TNS -0.84 ns; -5.9 ps with the later west input branch (cts-2, older placement) | full-2, cts-2 |
-| hold at SS and FF after the tree, placement parasitics | met | +4.2 ps | full-2 |
+| setup at SS after the tree, placement parasitics | met | -3.6 ps (cpl_ready input), TNS -0.006 ns | full-3 |
+| hold at SS and FF after the tree, placement parasitics | met | +4.1 ps | full-3 |
+| setup and hold at global route (estimate) | met | setup -135.4 ps (staging read into the gather, round unit S-boxes), TNS -99.4 ns; hold -63.6 ps on scan shift steps; the flow's repair at this stage was skipped | full-3 |
 | setup and hold at SS and FF, both modes, routed | met | not run: detailed routing had not finished | full-2 |
-| insertion delay | 350 ps | core_clk 404.8 ps latest (362.4 mean) at SS, 280.7 ps at FF; hclk 362.8 ps at SS; noc_clk 285.6 ps; scan_clk 792.7 ps in shift mode | full-2, `make clock-report` |
-| skew | 80 ps | core_clk 97.9 ps at SS, 74.6 ps at FF; hclk 21.8 ps; noc_clk 59.6 ps; scan_clk 307.4 ps in shift mode | full-2, `make clock-report` |
-| rsp_credit at SS after the tree | met | +20.8 ps | full-2 |
-| hold buffers | under 10% of cell area | 6.28% (scan 505, port 411, macro 259, cross-domain 1, same domain 25 um2) | full-2, `make hold-buffers` |
-| SLVT share | at most 25% of cells | 8.03% | full-2, `make vt-share` |
+| insertion delay | 350 ps | core_clk 410.5 ps latest (367.8 mean) at SS, 283.5 ps at FF; hclk 363.8 ps at SS; noc_clk 285.8 ps; scan_clk 609.0 ps in shift mode at SS, 403.9 ps at FF | full-3, `make clock-report` |
+| skew | 80 ps | core_clk 73.0 ps at SS, 62.0 ps at FF; hclk 21.8 ps; noc_clk 59.6 ps; scan_clk 97.8 ps in shift mode at SS, 62.0 ps at FF | full-3, `make clock-report` |
+| rsp_credit at SS after the tree | met | +21.2 ps | full-3 |
+| hold buffers | under 10% of cell area | 6.26% (scan 531, port 343, macro 238, same domain 86, cross-domain 1 um2) | full-3, `make hold-buffers` |
+| SLVT share | at most 25% of cells | 8.00% | full-3, `make vt-share` |
 | static IR drop | 3% per rail | not run | |
 | four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, frozen netlist |
 | scan shift through every chain | every chain shifts | pass, 10 chains, 19,732 flops | `make scan-shift`, full-1 tree database |
 
-Figures of run full-2 are read on the clock tree database with placement
-parasitics, before routing. They are estimates until the routed database
+Figures of run full-3 are read on the clock tree database with placement
+parasitics, before routing, unless the row says otherwise. They are estimates until the routed database
 and the extracted parasitics exist.
 
 ## RTL freeze
@@ -52,9 +53,12 @@ a report, a review or a failing test, recorded in `runs/`.
 Closed: the specification and interface, the reference model and both
 protocol models, the RTL of every unit at full size (`N_ROUND_UNITS` = 3),
 the testbench with its twelve runs, mutants and coverage in CI, the
-constraints of both modes, the flow through placement, scan stitching, the
-clock tree stage with its own design (runs/cts-1.rst), timing repair after
-the tree, global routing (no overflow, no antenna violation), the own
+constraints of both modes, the flow through placement with every macro
+pin on its routing track, scan stitching, the clock tree stage with its
+own design (runs/cts-1.rst, runs/cts-2.rst: west input branch, buffered
+and balanced `scan_clk`), timing repair after the tree (setup within
+3.6 ps, hold met, with placement parasitics), global routing (no
+overflow, no antenna violation), the own
 checks of insertion and skew, hold buffers by cause, SLVT share, the scan
 shift through every chain and the four-state reset simulation, each seen to
 fail on a planted fault, and RTL freeze.
@@ -68,21 +72,17 @@ Open:
   finished when this state was recorded, so GDS, the whole `signoff run`
   in both modes, IR drop and the routed timing have not run. A machine of
   48 GB needs swap for it.
-- `core_clk` insertion (404.8 ps) and skew (97.9 ps) at SS are over their
-  limits. Three attempts missed the insertion limit: the builder's
-  settings (runs/cts-1.rst), its clustering and a tree of our own
-  (runs/cts-2.rst). Each level of buffer and wire costs 21 to 61 ps at SS
-  over this core.
-- In shift mode `scan_clk` reached the three root muxes unbuffered in
-  full-2 (792.7 ps of insertion, 307.4 ps of skew at SS). The flow now
-  buffers and balances it (runs/cts-2.rst); the means then agree within
-  13 ps, but the insertion stays near 580 ps.
-- Setup after the tree missed by 77.8 ps in full-2 on the `desc_data`
-  inputs, whose hold buffers (for a 362 ps clock arrival against a
-  minimum input delay of 0) cost 3.3 ps at SS for each ps at FF. The flow
-  now clocks the descriptor register from a branch of its own, which gave
-  -5.9 ps in a trial on an older placement (runs/cts-2.rst); no release
-  run has it yet.
+- `core_clk` insertion (410.5 ps latest at SS, full-3) is over its limit.
+  Three attempts missed it: the builder's settings (runs/cts-1.rst), its
+  clustering and a tree of our own (runs/cts-2.rst). Each level of
+  buffer and wire costs 21 to 61 ps at SS over this core. `hclk`, delayed
+  to match it, is at 363.8 ps.
+- In shift mode `scan_clk` is now buffered and balanced, but its
+  insertion is 609.0 ps at SS and its skew 97.8 ps (full-3).
+- Timing at global route is far from closed (full-3): setup -135.4 ps on
+  the staging read and the round units, TNS -99.4 ns, and hold -63.6 ps
+  on scan shift steps. The flow's repair after global routing was
+  skipped for the first passes and must run in the next one.
 - Three mutants survive: a clock inverted at one clock gate (no
   zero-delay simulation can see it), a reset value of the gather's
   `active` flag (equivalent by reasoning) and an inverted `sector_start`
