@@ -80,10 +80,11 @@ export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 
 # GLOBAL ROUTE
-# The flow's repair after global routing took over 20 minutes in a trial on
-# the place-2 database and is left out of the first full pass. Global
-# routing itself had no overflow there.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global route parasitics took setup from -3.6 ps after the tree to
+# -135.4 ps and hold to -63.6 ps (run full-3), so the flow repairs again
+# after global routing. A probe of that repair on full-3's database
+# brought setup to -15.9 ps and hold to +5.0 ps in 31 minutes.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl

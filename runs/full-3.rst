@@ -84,10 +84,41 @@ not part of the flow), the block is far from closed:
 
 The staging read into the gather and the round unit's S-box stage lose
 about 130 ps against the placement estimate, and the scan shift steps
-lose their hold margin. The flow skips its repair after global routing
-(``SKIP_INCREMENTAL_REPAIR``), which was set for the first full pass
-only. The next run must repair there, at both corners, before detailed
-routing.
+lose their hold margin. The flow skipped its repair after global routing
+(``SKIP_INCREMENTAL_REPAIR``), which had been set for the first full
+pass only.
+
+A second probe ran the flow's own repair commands on the same database
+with global route parasitics (``repair_design_helper``, then
+``repair_timing_helper`` at both corners, without the incremental
+reroute that the flow adds). It took 31 minutes on 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after the setup pass
+     - after the hold pass
+   * - setup WNS (ps)
+     - -135.4
+     - -15.9
+     - -15.9 (``axi_bready`` output, ``queue_done`` at -11.0)
+   * - TNS (ns)
+     - -99.4
+     - not read
+     - -0.078
+   * - hold WNS (ps)
+     - -63.6
+     - not read
+     - +5.0
+   * - cell area
+     - not read
+     - not read
+     - 41,110 um2, 62%
+
+The flow now runs its repair after global routing
+(``SKIP_INCREMENTAL_REPAIR = 0``).
 
 Not run
 -------
