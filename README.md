@@ -25,7 +25,7 @@ The block after its clock tree stage (run full-2): registers coloured by unit, o
 | core outline | 1.2 x wide as tall, 54% at start | 281.88 x 234.90 um, 54.03% from the frozen netlist; die 284.472 x 237.06 um (67,436.9 um2) | full-1 |
 | setup at SS after the tree, placement parasitics | met | -3.6 ps (cpl_ready input), TNS -0.006 ns | full-3 |
 | hold at SS and FF after the tree, placement parasitics | met | +4.1 ps | full-3 |
-| setup and hold at global route (estimate) | met | setup -135.4 ps (staging read into the gather, round unit S-boxes), TNS -99.4 ns; hold -63.6 ps on scan shift steps; the flow's repair at this stage was skipped | full-3 |
+| setup and hold at global route (estimate) | met | setup -135.4 ps (staging read into the gather, round unit S-boxes), TNS -99.4 ns; hold -63.6 ps on scan shift steps, with the flow's repair at this stage skipped; -15.9 ps and +5.0 ps after a probe of that repair | full-3 |
 | setup and hold at SS and FF, both modes, routed | met | not run: detailed routing had not finished | full-2 |
 | insertion delay | 350 ps | core_clk 410.5 ps latest (367.8 mean) at SS, 283.5 ps at FF; hclk 363.8 ps at SS; noc_clk 285.8 ps; scan_clk 609.0 ps in shift mode at SS, 403.9 ps at FF | full-3, `make clock-report` |
 | skew | 80 ps | core_clk 73.0 ps at SS, 62.0 ps at FF; hclk 21.8 ps; noc_clk 59.6 ps; scan_clk 97.8 ps in shift mode at SS, 62.0 ps at FF | full-3, `make clock-report` |
@@ -81,8 +81,9 @@ Open:
   insertion is 609.0 ps at SS and its skew 97.8 ps (full-3).
 - Timing at global route is far from closed (full-3): setup -135.4 ps on
   the staging read and the round units, TNS -99.4 ns, and hold -63.6 ps
-  on scan shift steps. The flow's repair after global routing was
-  skipped for the first passes and must run in the next one.
+  on scan shift steps. The flow's repair after global routing had been
+  skipped. A probe of that repair on the same database reached -15.9 ps
+  of setup (TNS -0.078 ns) and +5.0 ps of hold, and the flow now runs it.
 - Three mutants survive: a clock inverted at one clock gate (no
   zero-delay simulation can see it), a reset value of the gather's
   `active` flag (equivalent by reasoning) and an inverted `sector_start`
