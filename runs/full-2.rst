@@ -121,10 +121,31 @@ M7 carried 2% of the wire. A larger adjustment on M2 in the next run
 should move routes up and shorten detailed routing; we judge it at global
 route and by the first iteration's count.
 
-Each of the first three iterations took 45 to 60 minutes on 8 threads;
-the third had 8,622 violations left at 70%. At this pace detailed routing
-of this block takes several hours on 8 threads, and about half of that on
-14.
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - minutes on 8 threads
+   * - 0
+     - 54,001
+     - 45
+   * - 1
+     - 10,462
+     - 59
+   * - 2
+     - 8,078
+     - 51
+   * - 3
+     - 472
+     - 31
+
+The fifth iteration (4) had 377 violations left at 30% when this record
+was written, 3 hours 15 minutes after detailed routing was started again
+on 8 threads. Detailed routing of this block therefore takes about three
+and a half hours on 8 threads, and a run from a clean checkout through
+the whole ``signoff run`` about six. The run was still in detailed
+routing when the session's runs stopped.
 
 Not run
 -------

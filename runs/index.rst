@@ -66,12 +66,12 @@ placement until a global route exists.
      - not read
    * - `full-2 <full-2.rst>`_
      - 3744695, f7feeac
-     - detailed route, not finished at the time of writing
+     - detailed route, iteration 4 when the session's runs stopped
      - -77.8 after the tree (placement parasitics)
      - -0.84
      - +4.2
      - 0
-     - 54,001 router violations after the first iteration, 10,462 after the second
+     - router violations 54,001, 10,462, 8,078 and 472 after iterations 0 to 3
      - 19,132 (cells after the tree), 58% at placement
    * - `full-3 <full-3.rst>`_
      - 3744695, c1e033b

@@ -66,12 +66,12 @@ fail on a planted fault, and RTL freeze.
 Open:
 
 - Detailed routing of run full-2 (macros on the M4 track grid) runs
-  without DRT-0255, but it holds about 43 GB and takes about an hour an
-  iteration on 8 threads: 54,001 violations after the first iteration,
-  10,462 after the second, most on M2 (runs/full-2.rst). It had not
-  finished when this state was recorded, so GDS, the whole `signoff run`
-  in both modes, IR drop and the routed timing have not run. A machine of
-  48 GB needs swap for it.
+  without DRT-0255, but it holds about 43 GB and took 45 to 59 minutes an
+  iteration on 8 threads for the first three: 54,001 violations after the
+  first iteration, 10,462, 8,078 and then 472 after the fourth, most on
+  M2 (runs/full-2.rst). It had not finished when this state was
+  recorded, so GDS, the whole `signoff run` in both modes, IR drop and
+  the routed timing have not run. A machine of 48 GB needs swap for it.
 - `core_clk` insertion (410.5 ps latest at SS, full-3) is over its limit.
   Three attempts missed it: the builder's settings (runs/cts-1.rst), its
   clustering and a tree of our own (runs/cts-2.rst). Each level of
