@@ -124,5 +124,8 @@ Not run
 -------
 
 Detailed routing, fill, GDS, the final report, the whole ``signoff run``,
-IR drop, DRC and LVS, the scan shift simulation and the four-state reset
-simulation did not run on this run's databases.
+IR drop, DRC and LVS did not run. The scan shift simulation passed on the
+tree database (``make scan-shift`` with ``SCAN_ODB`` set to ``4_cts.odb``:
+10 chains, 19,732 flops, 9,248 bits through each), so the new ``scan_clk``
+buffers and balancing delays left every chain whole, and the four-state
+reset simulation passed on the synthesised netlist (11 outputs).

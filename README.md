@@ -33,8 +33,8 @@ The block after its clock tree stage (run full-2): registers coloured by unit, o
 | hold buffers | under 10% of cell area | 6.26% (scan 531, port 343, macro 238, same domain 86, cross-domain 1 um2) | full-3, `make hold-buffers` |
 | SLVT share | at most 25% of cells | 8.00% | full-3, `make vt-share` |
 | static IR drop | 3% per rail | not run | |
-| four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, frozen netlist |
-| scan shift through every chain | every chain shifts | pass, 10 chains, 19,732 flops | `make scan-shift`, full-1 tree database |
+| four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, full-3 netlist |
+| scan shift through every chain | every chain shifts | pass, 10 chains, 19,732 flops | `make scan-shift`, full-3 tree database |
 
 Figures of run full-3 are read on the clock tree database with placement
 parasitics, before routing, unless the row says otherwise. They are estimates until the routed database
