@@ -139,19 +139,30 @@ route and by the first iteration's count.
    * - 3
      - 472
      - 31
+   * - 4 to 7
+     - 38, 9, 8, 8
+     - about 12 in all
+   * - 8
+     - 0
+     - 5
 
-The fifth iteration (4) had 377 violations left at 30% when this record
-was written, 3 hours 15 minutes after detailed routing was started again
-on 8 threads. Detailed routing of this block therefore takes about three
-and a half hours on 8 threads, and a run from a clean checkout through
-the whole ``signoff run`` about six. The run was still in detailed
-routing when the session's runs stopped.
+.. code-block:: text
+
+   [INFO DRT-0195] Start 8th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 24:19:28, elapsed time = 03:17:11,
+     memory = 39211.71 (MB), peak = 44733.04 (MB)
+
+Detailed routing ended clean after nine iterations and 3 hours 17
+minutes on 8 threads, with a peak of 44.7 GB. A run from a clean checkout
+through the whole ``signoff run`` therefore takes about six hours. The
+flow's finishing stage (fill, GDS, final report) had started and the
+``signoff run`` had not when the session's runs stopped.
 
 Not run
 -------
 
-Detailed routing had not finished when this record was written. Fill,
-GDS, the final report, the whole ``signoff run`` in ``func`` and
+Fill, GDS, the final report, the whole ``signoff run`` in ``func`` and
 ``shift``, IR drop, DRC and LVS, the routed timing and the own checks on
 the final database have not run in full-2. The own checks of the tree
 stage (``make clock-report``, ``make clock-report-shift``,
