@@ -92,3 +92,34 @@ reason = "the west outputs leave 488 ps from the clock edge at the pin to their 
 [[timing.offset]]
 name = ["u_front.u_descriptor.hold_data*"]
 reason = "the descriptor register takes desc_data against a minimum input delay of 0, and each picosecond of hold buffering at FF costs about 3.3 at SS, so its clock gates take a branch of their own from the core_clk root driver, well ahead of the tree's mean arrival"
+
+# PORT BITS THAT THE SPECIFICATION FIXES
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[24]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "only the ID register has fields above bit 23, and its constant 0x4246 in bits 31 to 16 has these bits at 0"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "bursts start on a 32-byte line and hold at most 4 beats, so the low address bits are 0 and the length is 0 to 3"
+
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[6]", "cpl_data[7]", "cpl_data[10]", "cpl_data[12]", "cpl_data[13]", "cpl_data[14]", "cpl_data[15]", "cpl_data[30]", "cpl_data[31]"]
+reason = "reserved bits of the completion word are 0, and no status code sets bit 2 of the status field (codes 0 to 3 and 8 to 10)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "only 32-bit accesses are accepted, so the byte address bits select nothing, and NONSEQ and SEQ both start a transfer, which htrans[1] alone tells"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "CONTROL is the only writable register of the AHB map, and its fields are bits 1 and 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bresp[0]"]
+reason = "SLVERR and DECERR both count as a write error and OKAY is the only other response, so bresp[1] alone decides"
