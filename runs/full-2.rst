@@ -154,17 +154,54 @@ route and by the first iteration's count.
      memory = 39211.71 (MB), peak = 44733.04 (MB)
 
 Detailed routing ended clean after nine iterations and 3 hours 17
-minutes on 8 threads, with a peak of 44.7 GB. A run from a clean checkout
-through the whole ``signoff run`` therefore takes about six hours. The
-flow's finishing stage (fill, GDS, final report) had started and the
-``signoff run`` had not when the session's runs stopped.
+minutes on 8 threads, with a peak of 44.7 GB. The finishing stage (fill,
+final report, GDS) then took 9 minutes, and ``make signoff`` went on to
+``signoff run``.
+
+Sign-off, in part
+-----------------
+
+The session ended about 20 minutes into the whole ``signoff run``, so
+it gave no verdict. These groups had finished:
+
+.. code-block:: text
+
+   PASS  lock, size, placement, design, grid, bench, crossings, equiv,
+         coverage, mutants, lvs, parasitics, corners, macros
+   N/A   frozen, rebuilt, antenna
+   FAIL  structure    26 constant outputs, 34 unread inputs not listed
+   FAIL  electrical   slew/func/SS: 520 pins over; worst
+         u_hclk_clock_mux.u_clock_mux/B2 1.25 ns (at most 0.32);
+         capacitance: 1 pin, 24.01 fF (at most 23.04)
+   FAIL  slack        setup/func/SS -179.4 ps (2,549 endpoints),
+         tail_next to the gather buffer; output_setup/func/SS -24.9 ps
+         (axi_wdata[85]); hold/func -33.8 ps at SS, -61.1 ps at FF
+         (QN to SI shift steps); hold/shift -156.3 ps at SS
+         (clear_acknowledge into the core side's synchroniser);
+         output_hold/shift -93.3 ps at FF (rsp_credit)
+
+- The constant outputs and unread inputs are reserved or unused bits of
+  the AHB, AXI and completion interfaces. They are now listed under
+  ``[[allow]]`` with their reasons.
+- The slew misses start at the unbuffered ``scan_clk`` net, which cts-2
+  has since buffered (full-3).
+- Routed setup matches what the global route probe of full-3 showed before
+  repair; the flow now repairs after global routing.
+- Hold in shift mode fails on ``noc_clk`` to ``core_clk`` crossings,
+  which shift times on one clock. The domains were not balanced on
+  ``scan_clk`` in this run; cts-2's balancing brings their means within
+  17 ps (full-3), and the repair does not yet see shift mode.
+- The output hold misses in shift come from the tester budget of 0 ps
+  minimum against the mean ``scan_clk`` arrival.
+
+Gate-level simulation, routing, power, IR drop, DRC, clocks and the SDC
+checks had not finished.
 
 Not run
 -------
 
-Fill, GDS, the final report, the whole ``signoff run`` in ``func`` and
-``shift``, IR drop, DRC and LVS, the routed timing and the own checks on
-the final database have not run in full-2. The own checks of the tree
+The rest of the ``signoff run`` and the own checks on the final database
+have not run in full-2. The own checks of the tree
 stage (``make clock-report``, ``make clock-report-shift``,
 ``make hold-buffers`` and ``make vt-share`` on ``4_cts.odb``) ran; the
 scan shift simulation and the four-state reset simulation did not run on

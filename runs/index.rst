@@ -66,12 +66,12 @@ placement until a global route exists.
      - not read
    * - `full-2 <full-2.rst>`_
      - 3744695, f7feeac
-     - detailed route, clean after 9 iterations (3 h 17 min, 44.7 GB)
-     - -77.8 after the tree (placement parasitics)
-     - -0.84
-     - +4.2
+     - GDS; ``signoff run`` in part (no verdict)
+     - -77.8 after the tree (placement parasitics); routed -179.4 (signoff, func SS)
+     - -0.84; routed -118 (func SS)
+     - +4.2; routed -61.1 func FF, -156.3 shift SS
      - 0
-     - 0 router violations (54,001 after the first iteration)
+     - 0 router violations after 9 iterations; LVS pass; DRC not finished
      - 19,132 (cells after the tree), 58% at placement
    * - `full-3 <full-3.rst>`_
      - 3744695, c1e033b

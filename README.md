@@ -26,7 +26,7 @@ The block after its clock tree stage (run full-2): registers coloured by unit, o
 | setup at SS after the tree, placement parasitics | met | -3.6 ps (cpl_ready input), TNS -0.006 ns | full-3 |
 | hold at SS and FF after the tree, placement parasitics | met | +4.1 ps | full-3 |
 | setup and hold at global route (estimate) | met | setup -135.4 ps (staging read into the gather, round unit S-boxes), TNS -99.4 ns; hold -63.6 ps on scan shift steps, with the flow's repair at this stage skipped; -15.9 ps and +5.0 ps after a probe of that repair | full-3 |
-| setup and hold at SS and FF, both modes, routed | met | not run: detailed routing ended clean, the finishing stage and `signoff run` had not run | full-2 |
+| setup and hold at SS and FF, both modes, routed | met | setup -179.4 ps (func, SS); hold -61.1 ps (func, FF), -156.3 ps (shift, SS); from a `signoff run` that stopped before its verdict | full-2 |
 | insertion delay | 350 ps | core_clk 410.5 ps latest (367.8 mean) at SS, 283.5 ps at FF; hclk 363.8 ps at SS; noc_clk 285.8 ps; scan_clk 609.0 ps in shift mode at SS, 403.9 ps at FF | full-3, `make clock-report` |
 | skew | 80 ps | core_clk 73.0 ps at SS, 62.0 ps at FF; hclk 21.8 ps; noc_clk 59.6 ps; scan_clk 97.8 ps in shift mode at SS, 62.0 ps at FF | full-3, `make clock-report` |
 | rsp_credit at SS after the tree | met | +21.2 ps | full-3 |
@@ -65,12 +65,17 @@ fail on a planted fault, and RTL freeze.
 
 Open:
 
-- Detailed routing of run full-2 (macros on the M4 track grid) ended with
-  no violation after nine iterations, 3 hours 17 minutes on 8 threads and
-  a peak of 44.7 GB (runs/full-2.rst); a machine of 48 GB needs swap for
-  it. The finishing stage had not ended when this state was recorded, so
-  GDS, the whole `signoff run` in both modes, IR drop and the routed
-  timing have not run.
+- Run full-2 (macros on the M4 track grid) routed clean (nine router
+  iterations, 3 hours 17 minutes on 8 threads, 44.7 GB peak; a machine of
+  48 GB needs swap) and wrote its GDS, but the session ended about 20
+  minutes into its whole `signoff run`, which gave no verdict. Of the
+  groups that finished, LVS, equivalence, crossings, bench, coverage,
+  mutants, placement, grid and macros passed. Structure failed on
+  reserved port bits (now listed under `[[allow]]`), electrical on the
+  then unbuffered `scan_clk` (1.25 ns slew), and slack on routed setup
+  (-179.4 ps at SS), hold in func (-61.1 ps at FF, shift steps) and in
+  shift (-156.3 ps, `noc_clk` to `core_clk` synchroniser inputs; -93.3 ps
+  on output hold of `rsp_credit`) (runs/full-2.rst).
 - `core_clk` insertion (410.5 ps latest at SS, full-3) is over its limit.
   Three attempts missed it: the builder's settings (runs/cts-1.rst), its
   clustering and a tree of our own (runs/cts-2.rst). Each level of
