@@ -675,6 +675,29 @@ The tree stage is our own around the flow's tree builder:
 - Timing repair then sees the finished tree and the functional constraints
   with ``scan_en`` free (``flow/repair.sdc``), so that each QN to SI step of
   the chains gets hold repair on the trees that shift mode uses.
+- Repair also sees ``scan_clk`` beside the functional clocks, with
+  ``test_mode`` free (``flow/repair_shift.sdc``). In shift mode the
+  ``noc_clk`` to ``core_clk`` synchroniser inputs and the ``hclk`` to
+  ``core_clk`` paths are timed on one clock, and the ``noc_clk`` branch of
+  ``scan_clk`` has a chain of small buffers whose delay shrinks more from
+  SS to FF than the long ``core_clk`` branch, so these paths need hold
+  buffers that func mode never asks for. The two clock groups are
+  physically exclusive.
+- The global route stage repairs setup and hold again with global route
+  parasitics, with the same constraints.
+
+Routed timing ECO
+-----------------
+
+Global route parasitics read the worst path about 55 ps more optimistic
+than the extracted routed wires (run full-2, the gather's buffer select).
+So after detailed routing ``flow/route_eco.tcl`` extracts the routed
+parasitics with the kit's extraction rules and the platform's via
+resistances, and repairs setup by Vt swaps only. The kit's R, L and SL
+cells have the same footprint and pin shapes, so every route stays in
+place and no detailed route follows. A cell that changed size is put back.
+Hold misses after routing cannot be fixed this way, because a hold buffer
+needs a route.
 
 Timing plan at the slow corner
 ------------------------------

@@ -361,8 +361,11 @@ utl::info FLW 922 "Mean scan_clk arrival in shift after balancing: [join [lmap {
 # TIMING REPAIR AFTER THE TREE
 # The clock gate clones left each enable net with up to 32 loads spread over
 # its registers, so slew and capacitance are repaired first. Setup and hold
-# follow at the slow and fast corners together, and detailed placement then
-# legalises the new cells.
+# follow at the slow and fast corners together, in func and on the shift
+# paths between domains, and detailed placement then legalises the new
+# cells.
+source [file dirname [info script]]/repair_shift.sdc
+estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
 

@@ -9,7 +9,7 @@ proc verdict {pass name text} {
 }
 
 # The repair constraints are those the hold buffers were inserted against
-foreach input [list $database flow/repair.sdc] {
+foreach input [list $database flow/repair.sdc flow/repair_shift.sdc] {
   if {![file exists $input]} {
     puts "FAIL inputs: $input is missing"
     exit 1
@@ -102,6 +102,10 @@ proc path_causes {path_end} {
   set start [get_property $path_end startpoint]
   set end [get_property $path_end endpoint]
   if {[string match */SI [get_full_name $end]]} { lappend causes scan }
+  # A path on scan_clk is timed in shift mode only
+  foreach clock [list [get_property $path_end startpoint_clock] [get_property $path_end endpoint_clock]] {
+    if {$clock ni {"" NULL} && [get_name $clock] eq "scan_clk"} { lappend causes scan }
+  }
   foreach pin [list $start $end] {
     if {![$pin is_top_level_port] && [get_property [$pin instance] ref_name] in $macro_masters} { lappend causes macro }
   }
@@ -151,6 +155,23 @@ foreach name [dict keys $hold_buffers] {
 }
 puts "  $searched buffer(s) on no endpoint's worst hold path searched alone"
 
+# SHIFT PATHS
+# Repair also saw scan_clk on every tree (flow/repair_shift.sdc). A buffer
+# still on no path serves a path of shift mode alone, such as a
+# synchroniser input, which is timed there on one clock.
+read_sdc flow/repair_shift.sdc
+set_propagated_clock [all_clocks]
+set shift_only 0
+foreach name [dict keys $hold_buffers] {
+  if {[dict exists $on_path $name]} continue
+  foreach path_end [find_timing_paths -through [get_pins $name/Y] -path_delay min -group_path_count 4 -endpoint_path_count 1] {
+    add_causes $name [path_causes $path_end]
+    dict set on_path $name 1
+  }
+  if {[dict exists $on_path $name]} { incr shift_only }
+}
+puts "  $shift_only buffer(s) on paths of shift mode alone"
+
 # AREA BY CAUSE
 # A buffer that serves paths of several causes is counted once, under the
 # first of scan, macro, port, cross-domain and same domain.
@@ -180,7 +201,7 @@ dict for {name buffer} $hold_buffers {
 
 set hold_area [tcl::mathop::+ {*}[dict values $areas]]
 set channel [open $report_file w]
-puts $channel "Database $database, constraints flow/repair.sdc, parasitics $parasitics"
+puts $channel "Database $database, constraints flow/repair.sdc, then flow/repair_shift.sdc for the rest, parasitics $parasitics"
 puts $channel [format "Standard-cell area %.1f um2, limit %.0f%% of it for hold buffers" $cell_area $limit]
 puts $channel [format "%-14s %7s %10s %8s" cause buffers "area um2" "of cells"]
 foreach cause $order {
