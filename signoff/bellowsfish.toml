@@ -101,7 +101,7 @@ reason = "only the ID register has fields above bit 23, and its constant 0x4246 
 
 [[allow]]
 what = "constant_output"
-names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
 reason = "bursts start on a 32-byte line and hold at most 4 beats, so the low address bits are 0 and the length is 0 to 3"
 
 [[allow]]
