@@ -697,7 +697,9 @@ resistances, and repairs setup by Vt swaps only. The kit's R, L and SL
 cells have the same footprint and pin shapes, so every route stays in
 place and no detailed route follows. A cell that changed size is put back.
 Hold misses after routing cannot be fixed this way, because a hold buffer
-needs a route.
+needs a route. The stage is not yet in the flow: on full-2's routed
+database the repair deleted the wires of 8,231 nets whose cells it
+swapped, and LVS found them open (runs/eco-1.rst).
 
 Timing plan at the slow corner
 ------------------------------

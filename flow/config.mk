@@ -86,10 +86,5 @@ export SETUP_SLACK_MARGIN     = 0
 # brought setup to -15.9 ps and hold to +5.0 ps in 31 minutes.
 export SKIP_INCREMENTAL_REPAIR = 0
 
-# ROUTED ECO
-# Setup is repaired by Vt swaps on the extracted routed wires before the
-# fillers go in (doc/plan.rst, Routed timing ECO).
-export PRE_FILLCELL_TCL = flow/route_eco.tcl
-
 # FINISH
 export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl

@@ -49,7 +49,7 @@ proc clock_nets {root} {
   return [lrange $nets 1 end]
 }
 
-proc mean_clock_arrival {clock} {
+proc tree_mean_arrival {clock} {
   sta::find_timing_cmd 1
   set sum 0.0
   set count 0
@@ -175,7 +175,7 @@ estimate_parasitics -placement
 # the root loses the whole difference on its own input. Each is hung on the
 # nearest net of the register tree whose driver sees the clock 100 ps before
 # the mean.
-set core_mean [mean_clock_arrival core_clk]
+set core_mean [tree_mean_arrival core_clk]
 set target [expr {$core_mean - 100}]
 set candidates {}
 foreach net [clock_nets [$block findNet core_trunk]] {
@@ -241,8 +241,8 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 # HCLK BALANCED TO CORE_CLK
 # The 1:4 paths are timed both ways, so the hclk tree is delayed at its root
 # until its mean arrival is within 10 ps of core_clk's.
-set core_mean [mean_clock_arrival core_clk]
-set hclk_mean [mean_clock_arrival hclk]
+set core_mean [tree_mean_arrival core_clk]
+set hclk_mean [tree_mean_arrival hclk]
 utl::info FLW 913 "Mean clock arrival at SS before balancing: core_clk [format %.1f $core_mean] ps, hclk [format %.1f $hclk_mean] ps."
 lassign $::clock_root_location(hclk) root_x root_y
 set added 0
@@ -257,7 +257,7 @@ if {$hclk_mean < $core_mean - 10} {
   delay_hclk_root $added $root_x $root_y
   incr added
   estimate_parasitics -placement
-  set step [expr {[mean_clock_arrival hclk] - $hclk_mean}]
+  set step [expr {[tree_mean_arrival hclk] - $hclk_mean}]
   if {$step < 1.0} {
     error "a balancing buffer on hclk moved its mean arrival by [format %.1f $step] ps"
   }
@@ -268,7 +268,7 @@ if {$hclk_mean < $core_mean - 10} {
     incr added
   }
   estimate_parasitics -placement
-  set hclk_mean [mean_clock_arrival hclk]
+  set hclk_mean [tree_mean_arrival hclk]
 }
 utl::info FLW 914 "hclk root delayed by $added buffers, mean arrival [format %.1f $hclk_mean] ps."
 
@@ -378,9 +378,11 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # TREE AND TIMING REPORTS
+# scan_clk now reaches the same registers, so the means are taken per
+# clock by the sign-off helper, which repair_shift.sdc has sourced.
 set channel [open $report_dir/4_cts_clocks.rpt w]
-foreach clock {core_clk hclk noc_clk} {
-  puts $channel "$clock mean arrival at SS [format %.1f [mean_clock_arrival $clock]] ps"
+foreach clock {core_clk hclk noc_clk scan_clk} {
+  puts $channel "$clock mean arrival at SS [format %.1f [mean_clock_arrival $clock slow]] ps"
 }
 close $channel
 report_clock_latency -clocks {core_clk hclk noc_clk} > $report_dir/4_cts_latency.rpt

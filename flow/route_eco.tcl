@@ -25,20 +25,27 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digit
 # SETUP BY THRESHOLD VOLTAGE
 # The kit's R, L and SL cells share footprint and pin shapes, so a Vt swap
 # leaves every route in place, where a buffer or a larger cell would need
-# another detailed route. The swap marks the cell's nets for the global
-# router, which needs its incremental state for that, and nothing is
-# rerouted.
+# another detailed route.
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set masters {}
 set connections {}
+set routed {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
   foreach iterm [$inst getITerms] {
     dict set connections [$inst getName]/[[$iterm getMTerm] getName] [$iterm getNet]
   }
 }
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { lappend routed $net }
+}
+
+# The global router watches the loaded block. A swap crashes it outside its
+# incremental mode, and inside that mode it deletes the wires of the cell's
+# nets (8,185 nets lost theirs on full-2), so its watch is ended first.
 global_route -start_incremental
+global_route -end_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 0 -verbose
 
 # A pin swap would leave each route on the other pin, so the pins go back.
@@ -77,6 +84,14 @@ foreach inst [$block getInsts] {
   utl::warn FLW 932 "[$inst getName] restored to [$before getName] from [$after getName]."
 }
 utl::info FLW 933 "$swapped cells swapped to another Vt."
+
+set unrouted 0
+foreach net $routed {
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+if {$unrouted} {
+  error "the ECO left $unrouted routed nets without their wires"
+}
 
 utl::info FLW 931 "Routed timing after the ECO: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
 report_tns -digits 1
