@@ -31,9 +31,10 @@ cts: place
 	$(ORFS) cts
 
 # Each thread count is fixed, because the router's result depends on it.
-# Detailed routing of this block holds about 43 GB on 8 threads as on 14
-# (run full-2), so the memory does not decide the count, and routing gets
-# 14 threads. A machine of 48 GB needs swap for it.
+# Detailed routing of this block peaked at 44.7 GB on 8 threads (run
+# full-2) and at 47.8 GB on 14 (run full-4), where it took 2 hours 15
+# minutes instead of 3 hours 17. Routing gets 14 threads, and a machine of
+# 48 GB needs swap for it and can run nothing beside it.
 route: cts
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 

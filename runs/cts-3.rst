@@ -56,10 +56,13 @@ Results
 -------
 
 Development builds took full-3's placement (same RTL and flow up to
-placement) through the tree stage: dev5 with ``scan_clk`` in the repair,
-dev6 with the tester's port budgets added as well. The shift figures are
-read against the shift constraints with placement parasitics and the
-tree builder's clock wire model.
+placement) through the tree stage with ``scan_clk`` in the repair (dev5).
+The shift figures are read against the shift constraints with placement
+parasitics and the tree builder's clock wire model. A second build with
+the tester's port budgets in the repair as well (dev6) stopped at the
+stage's report, where the sign-off helper's ``mean_clock_arrival`` had
+replaced the stage's own (fixed since), and its rerun was stopped to give
+full-4's router the machine's memory, so it has no figures.
 
 .. list-table::
    :header-rows: 1

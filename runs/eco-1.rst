@@ -90,6 +90,36 @@ so a second detailed route, and they are repaired at global route
 instead. The SLVT share after the swaps is about 10% (14,674 of about
 150,000 instances, taps included).
 
-The stage took 18 minutes (extraction, repair, fillers) and 5.2 GB.
+Lost wires
+----------
 
-Still open: no whole run has used the stage yet.
+The stage's database then went through the flow's final step and a
+whole ``signoff run`` (configuration of commit 6d66f39). LVS failed:
+
+::
+
+  fail opens: 8231 of 141272 nets open: desc_data[99] (hold47997/A on M1
+  at 9.540 157.338 um does not reach port desc_data[99]), ...
+
+In the stage's database 8,294 signal nets had no wire, against 109 in the
+routed database before it. The resizer had deleted the wires of the nets
+around the cells that it swapped. Opening and closing the global
+router's incremental mode before the repair did not change that (the
+stage's new guard stopped it: 8,231 routed nets left without wires). The
+same 3,351 swaps, applied with ``swapMaster`` alone to the routed
+database, left every wire in place.
+
+So the repair now runs in a process of its own on the routed database
+(``flow/route_eco_repair.tcl``) and writes its Vt swaps of cells whose
+width did not change. The stage applies only those swaps to its own copy
+of the database, checks that no routed net lost its wires, and reports
+the timing on the extracted parasitics.
+
+This two-process stage then ran on full-2's routed database
+(``make do-5_3_fillcell`` with the hook, 3 threads). The repair process
+wrote 3,466 swaps. The stage stopped at the first of them, on
+``u_axi_master.axi_wdata[85]$_DFFE_PP_``, because the swap file held the
+database's escaped names unquoted and the reader dropped the
+backslashes. The file now writes each line as a Tcl list. The stage has
+not run again, and it stays out of the flow (``PRE_FILLCELL_TCL`` unset)
+until a run shows it with every wire kept and LVS passing.

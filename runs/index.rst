@@ -82,3 +82,30 @@ placement until a global route exists.
      - 0
      - not run
      - 19,132 (cells after the tree), 58% at placement
+   * - `full-4 <full-4.rst>`_
+     - 3744695, cec4002
+     - GDS; ``signoff run`` in part (no verdict)
+     - -3.6 after the tree; -16.0 after repair at global route; routed -53.8 (signoff, func SS)
+     - -0.006; -0.016 at global route; routed -6.8 (func SS)
+     - +4.1; +5.0 at global route; routed -18.0 func FF, -87.9 shift SS
+     - 0
+     - 0 router violations after 9 iterations; LVS pass; DRC not finished
+     - 19,132 (cells after the tree), 58% at placement
+   * - `cts-3 <cts-3.rst>`_
+     - full-3's placement, 8700b4f
+     - tree stage with shift paths in the repair (dev5)
+     - -4.3 after the tree and repair
+     - -0.010
+     - +1.8 in the flow; shift -100.9 (rsp_credit), -50.3 next
+     - not routed
+     - not run
+     - not read
+   * - `eco-1 <eco-1.rst>`_
+     - full-2's routed database, 8700b4f to this commit
+     - routed Vt-swap ECO probes
+     - -179.4 before, -18.5 after the swaps
+     - -118.06 before, -0.378 after
+     - -61.1, unchanged
+     - routed
+     - LVS of the first stage's database: 8,231 nets open
+     - not read

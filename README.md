@@ -8,9 +8,9 @@ encrypts them with XTS-AES-256 (IEEE Std 1619, with ciphertext stealing for
 to memory over AXI4. It is hardened flat in ASAP7 as the level
 `bellowsfish`, at 1.0625 GHz, with 18 SRAM macros.
 
-![placed layout](runs/full-2.png)
+![placed layout](runs/full-4.png)
 
-The block after its clock tree stage (run full-2): registers coloured by unit, other cells light grey, macros grey with their pin edge in black.
+The block after its clock tree stage (run full-4): registers coloured by unit, other cells light grey, macros grey with their pin edge in black.
 
 ## Targets and results
 
@@ -25,10 +25,10 @@ The block after its clock tree stage (run full-2): registers coloured by unit, o
 | core outline | 1.2 x wide as tall, 54% at start | 281.88 x 234.90 um, 54.03% from the frozen netlist; die 284.472 x 237.06 um (67,436.9 um2) | full-1 |
 | setup at SS after the tree, placement parasitics | met | -3.6 ps (cpl_ready input), TNS -0.006 ns | full-3 |
 | hold at SS and FF after the tree, placement parasitics | met | +4.1 ps | full-3 |
-| setup and hold at global route (estimate) | met | setup -135.4 ps (staging read into the gather, round unit S-boxes), TNS -99.4 ns; hold -63.6 ps on scan shift steps, with the flow's repair at this stage skipped; -15.9 ps and +5.0 ps after a probe of that repair | full-3 |
-| setup and hold at SS and FF, both modes, routed | met | setup -179.4 ps (func, SS); hold -61.1 ps (func, FF), -156.3 ps (shift, SS); from a `signoff run` that stopped before its verdict | full-2 |
-| insertion delay | 350 ps | core_clk 410.5 ps latest (367.8 mean) at SS, 283.5 ps at FF; hclk 363.8 ps at SS; noc_clk 285.8 ps; scan_clk 609.0 ps in shift mode at SS, 403.9 ps at FF | full-3, `make clock-report` |
-| skew | 80 ps | core_clk 73.0 ps at SS, 62.0 ps at FF; hclk 21.8 ps; noc_clk 59.6 ps; scan_clk 97.8 ps in shift mode at SS, 62.0 ps at FF | full-3, `make clock-report` |
+| setup and hold at global route (estimate) | met | setup -16.0 ps (one output), TNS -0.016 ns; hold +5.0 ps, after the flow's repair at this stage | full-4 |
+| setup and hold at SS and FF, both modes, routed | met | setup -53.8 ps (func, SS, 532 endpoints); hold -18.0 ps (func, FF), -87.9 ps (shift, SS, scan inputs), -107.4 ps output hold of `rsp_credit` (shift, FF); from a `signoff run` that had not finished | full-4 |
+| insertion delay | 350 ps | routed: core_clk 453.4 ps latest (371.5 mean) at SS, 327.2 ps at FF; hclk 345.4 ps; noc_clk 282.6 ps; scan_clk 627.3 ps in shift mode at SS, 449.0 ps at FF | full-4, `make clock-report` |
+| skew | 80 ps | routed: core_clk 131.3 ps at SS, 115.4 ps at FF; hclk 15.7 ps; noc_clk 44.4 ps; scan_clk 131.3 ps in shift at SS, 115.4 ps at FF | full-4, `make clock-report` |
 | rsp_credit at SS after the tree | met | +21.2 ps | full-3 |
 | hold buffers | under 10% of cell area | 6.26% (scan 531, port 343, macro 238, same domain 86, cross-domain 1 um2) | full-3, `make hold-buffers` |
 | SLVT share | at most 25% of cells | 8.00% | full-3, `make vt-share` |
@@ -65,29 +65,32 @@ fail on a planted fault, and RTL freeze.
 
 Open:
 
-- Run full-2 (macros on the M4 track grid) routed clean (nine router
-  iterations, 3 hours 17 minutes on 8 threads, 44.7 GB peak; a machine of
-  48 GB needs swap) and wrote its GDS, but the session ended about 20
-  minutes into its whole `signoff run`, which gave no verdict. Of the
-  groups that finished, LVS, equivalence, crossings, bench, coverage,
-  mutants, placement, grid and macros passed. Structure failed on
-  reserved port bits (now listed under `[[allow]]`), electrical on the
-  then unbuffered `scan_clk` (1.25 ns slew), and slack on routed setup
-  (-179.4 ps at SS), hold in func (-61.1 ps at FF, shift steps) and in
-  shift (-156.3 ps, `noc_clk` to `core_clk` synchroniser inputs; -93.3 ps
-  on output hold of `rsp_credit`) (runs/full-2.rst).
-- `core_clk` insertion (410.5 ps latest at SS, full-3) is over its limit.
-  Three attempts missed it: the builder's settings (runs/cts-1.rst), its
-  clustering and a tree of our own (runs/cts-2.rst). Each level of
-  buffer and wire costs 21 to 61 ps at SS over this core. `hclk`, delayed
-  to match it, is at 363.8 ps.
-- In shift mode `scan_clk` is now buffered and balanced, but its
-  insertion is 609.0 ps at SS and its skew 97.8 ps (full-3).
-- Timing at global route is far from closed (full-3): setup -135.4 ps on
-  the staging read and the round units, TNS -99.4 ns, and hold -63.6 ps
-  on scan shift steps. The flow's repair after global routing had been
-  skipped. A probe of that repair on the same database reached -15.9 ps
-  of setup (TNS -0.078 ns) and +5.0 ps of hold, and the flow now runs it.
+- Run full-4 (flow with repair at global route) routed clean in 2 hours
+  15 minutes on 14 threads and wrote its GDS, and its whole
+  `signoff run` had not finished when the session ended. LVS,
+  equivalence, crossings, bench, coverage, mutants, placement, grid and
+  parasitics passed. Slack failed: routed setup -53.8 ps at SS
+  (532 endpoints), func hold -18.0 ps at FF, shift hold -87.9 ps at the
+  scan inputs and -107.4 ps on `rsp_credit`'s output. Electrical failed
+  on the unbuffered `test_mode` wire into the `hclk` root mux (1.167 ns
+  slew) and on 9 scan ports with no port buffer. Gate simulation, DRC, IR
+  drop, power and the other late groups had not reported
+  (runs/full-4.rst).
+- Since that checkout, repair sees `scan_clk` beside the functional
+  clocks (runs/cts-3.rst), which cleared the synchroniser paths of shift
+  mode on full-3's tree, and the tester's port budgets, which no run has
+  finished with yet. No whole run has used either.
+- A routed ECO of Vt swaps took full-2's routed setup from -179.4 ps to
+  -18.5 ps, but the resizer deleted the wires of 8,231 nets. The stage
+  now applies the swaps in a process of its own and checks every wire; it
+  has not yet run through, and it is out of the flow (runs/eco-1.rst).
+- `core_clk` insertion (453.4 ps latest at SS, routed) is over its limit
+  after three attempts (runs/cts-1.rst, runs/cts-2.rst), and its routed
+  skew (131.3 ps at SS) is over too, against 73.0 ps with the tree
+  stage's wire model. `scan_clk` follows it in shift mode.
+- `rsp_credit` fails output hold in shift mode, because its register
+  sits on the root of the tree for its func budget. Gating the output
+  with `test_mode` in the RTL is the fix in view.
 - Three mutants survive: a clock inverted at one clock gate (no
   zero-delay simulation can see it), a reset value of the gather's
   `active` flag (equivalent by reasoning) and an inverted `sector_start`
