@@ -72,7 +72,7 @@ Sign-off
    * - group
      - verdict
      - what failed
-   * - lock, size, placement, design, grid, bench, crossings, coverage, equiv, LVS, mutants, parasitics, corners
+   * - lock, size, placement, design, grid, bench, crossings, coverage, equiv, LVS, mutants, parasitics, corners, macros
      - pass
      - (LVS 7 of 7 items, the GDS traced to the cells' pins; mutant survivors 9, 101 and 108 as before)
    * - structure
@@ -118,6 +118,24 @@ database with the final step's SPEF:
    * - scan_clk latest, skew in shift at FF (ps)
      - 403.9, 62.0
      - 449.0, 115.4
+   * - hold buffers, share of cell area
+     - 6.26%
+     - 8.07%, 1,578.6 um2 (scan 767.7, port 343.4, macro 307.5, same domain 131.0, cross-domain 29.0 um2)
+   * - SLVT share of cells
+     - 8.00%
+     - 8.40% of 145,135
+   * - scan shift through every chain
+     - pass
+     - pass, 10 chains, 19,732 flops, on the final netlist
+   * - four-state reset simulation
+     - pass
+     - pass, 11 outputs
+   * - floorplan check
+     - pass
+     - pass
+
+The macros group of the sign-off run passed as well (15 of 15 items)
+before landing.
 
 Diagnosis and next fixes
 ------------------------

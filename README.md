@@ -30,15 +30,16 @@ The block after its clock tree stage (run full-4): registers coloured by unit, o
 | insertion delay | 350 ps | routed: core_clk 453.4 ps latest (371.5 mean) at SS, 327.2 ps at FF; hclk 345.4 ps; noc_clk 282.6 ps; scan_clk 627.3 ps in shift mode at SS, 449.0 ps at FF | full-4, `make clock-report` |
 | skew | 80 ps | routed: core_clk 131.3 ps at SS, 115.4 ps at FF; hclk 15.7 ps; noc_clk 44.4 ps; scan_clk 131.3 ps in shift at SS, 115.4 ps at FF | full-4, `make clock-report` |
 | rsp_credit at SS after the tree | met | +21.2 ps | full-3 |
-| hold buffers | under 10% of cell area | 6.26% (scan 531, port 343, macro 238, same domain 86, cross-domain 1 um2) | full-3, `make hold-buffers` |
-| SLVT share | at most 25% of cells | 8.00% | full-3, `make vt-share` |
+| hold buffers | under 10% of cell area | 8.07% routed (scan 768, port 343, macro 308, same domain 131, cross-domain 29 um2) | full-4, `make hold-buffers` |
+| SLVT share | at most 25% of cells | 8.40% routed | full-4, `make vt-share` |
 | static IR drop | 3% per rail | not run | |
-| four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, full-3 netlist |
-| scan shift through every chain | every chain shifts | pass, 10 chains, 19,732 flops | `make scan-shift`, full-3 tree database |
+| four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, full-4 netlist |
+| scan shift through every chain | every chain shifts | pass, 10 chains, 19,732 flops | `make scan-shift`, full-4 final database |
 
 Figures of run full-3 are read on the clock tree database with placement
-parasitics, before routing, unless the row says otherwise. They are estimates until the routed database
-and the extracted parasitics exist.
+parasitics. Figures marked routed come from run full-4's final database
+with its extracted parasitics, the own checks and the part of its
+`signoff run` that reported before the session ended.
 
 ## RTL freeze
 
