@@ -72,7 +72,7 @@ Sign-off
    * - group
      - verdict
      - what failed
-   * - lock, size, placement, design, grid, bench, crossings, coverage, equiv, LVS, mutants, parasitics, corners, macros
+   * - lock, size, placement, design, grid, bench, crossings, coverage, equiv, LVS, mutants, parasitics, corners, macros, power
      - pass
      - (LVS 7 of 7 items, the GDS traced to the cells' pins; mutant survivors 9, 101 and 108 as before)
    * - structure
@@ -85,7 +85,15 @@ Sign-off
      - fail, 26 of 36 items pass
      - setup -53.8 ps func SS (532 endpoints, TNS -6.8 ns); hold func -12.5 ps SS, -18.0 ps FF (206 endpoints at FF); hold shift -87.9 ps SS on ``scan_in[9]`` to its chain's first flop (365 endpoints at FF); output hold shift -107.4 ps FF on ``rsp_credit``
 
-Gate simulation, routing, power, IR drop, DRC, clocks, SDC, constraints,
+The rtl group, which proves the final netlist against the RTL with
+``scan_en`` at 0, failed: 26 of 418 outputs, 3,572 of 19,762 registers
+and 176 of 2,908 macro inputs were not proved equal, while 310 RTL
+registers and 80 netlist registers found no partner. The synthesised
+netlist's equiv group passed, so the unproved points may come from
+register matching after the flow renamed or cloned registers; this has
+not been diagnosed.
+
+Gate simulation, routing, IR drop, DRC, clocks, SDC, constraints,
 exceptions, levels, goals, faults and record had not reported. The
 flow's own final report gave a worst static IR drop of 12.71% (80.1 mV)
 with its default currents, not the specified macro powers; sign-off's

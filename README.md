@@ -74,9 +74,11 @@ Open:
   (532 endpoints), func hold -18.0 ps at FF, shift hold -87.9 ps at the
   scan inputs and -107.4 ps on `rsp_credit`'s output. Electrical failed
   on the unbuffered `test_mode` wire into the `hclk` root mux (1.167 ns
-  slew) and on 9 scan ports with no port buffer. Gate simulation, DRC, IR
-  drop, power and the other late groups had not reported
-  (runs/full-4.rst).
+  slew) and on 9 scan ports with no port buffer. The proof of the final
+  netlist against the RTL left 3,572 registers unproved, with 390
+  registers unmatched on the two sides, not yet diagnosed. Power and
+  macros passed. Gate simulation, DRC, IR drop and the other late groups
+  had not reported (runs/full-4.rst).
 - Since that checkout, repair sees `scan_clk` beside the functional
   clocks (runs/cts-3.rst), which cleared the synchroniser paths of shift
   mode on full-3's tree, and the tester's port budgets, which no run has
