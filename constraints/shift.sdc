@@ -26,18 +26,21 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # PORTS
-# The tester drives and samples every port half a scan period from the mean
-# arrival of scan_clk at the registers. The functional ports' flops still
-# have timing checks on D, so they get the scan ports' budget.
+# The tester's timeplate puts every input change 5 ns after the scan_clk
+# edge and every output strobe 5 ns before the next one, both counted from
+# the mean arrival at the registers. No port then changes near an edge, so
+# the early credit register and the first flop of each chain have half a
+# period of hold margin. The functional ports' flops still have timing
+# checks on D, so they get the scan ports' budget.
 source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival scan_clk]
 
 set tester_inputs [get_ports {scan_in[*] rsp_valid rsp_hdr[*] rsp_data[*] desc_valid desc_data[*] cpl_ready axi_awready axi_wready axi_bvalid axi_bresp[*] ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready key_valid key_data[*] key_slot[*] key_select key_word[*]}]
 set tester_outputs [get_ports {scan_out[*] rsp_credit desc_ready cpl_valid cpl_data[*] axi_awvalid axi_awaddr[*] axi_awlen[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_bready ahb_hreadyout ahb_hrdata[*] ahb_hresp key_ready}]
 set_input_delay {*}$tester -max 5000 $tester_inputs
-set_input_delay {*}$tester -min 0 $tester_inputs
+set_input_delay {*}$tester -min 5000 $tester_inputs
 set_output_delay {*}$tester -max 5000 $tester_outputs
-set_output_delay {*}$tester -min 0 $tester_outputs
+set_output_delay {*}$tester -min 5000 $tester_outputs
 
 # RESETS
 # The synchronisers still sample the raw pins in this mode, and test_mode

@@ -83,6 +83,10 @@ clock           period    what the slice expects
   domain selects ``scan_clk``. The slice has ten chains (``scan_in[9:0]``,
   ``scan_out[9:0]``): 0 to 7 in ``core_clk``, 8 in ``hclk`` and 9 in
   ``noc_clk``.
+- The shift constraints assume a tester timeplate that changes every input
+  5 ns after a rising edge of ``scan_clk`` and strobes every output 5 ns
+  before the next one. A timeplate that moves an input change or a strobe
+  closer to the edge is not covered by the signed-off timing.
 
 Resets
 ------

@@ -25,6 +25,6 @@ set tester [at_mean_arrival scan_clk]
 set tester_inputs [get_ports {scan_in[*] rsp_valid rsp_hdr[*] rsp_data[*] desc_valid desc_data[*] cpl_ready axi_awready axi_wready axi_bvalid axi_bresp[*] ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready key_valid key_data[*] key_slot[*] key_select key_word[*]}]
 set tester_outputs [get_ports {scan_out[*] rsp_credit desc_ready cpl_valid cpl_data[*] axi_awvalid axi_awaddr[*] axi_awlen[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_bready ahb_hreadyout ahb_hrdata[*] ahb_hresp key_ready}]
 set_input_delay {*}$tester -max 5000 -add_delay $tester_inputs
-set_input_delay {*}$tester -min 0 -add_delay $tester_inputs
+set_input_delay {*}$tester -min 5000 -add_delay $tester_inputs
 set_output_delay {*}$tester -max 5000 -add_delay $tester_outputs
-set_output_delay {*}$tester -min 0 -add_delay $tester_outputs
+set_output_delay {*}$tester -min 5000 -add_delay $tester_outputs

@@ -78,8 +78,8 @@ reason = "scan flops replace the plain flops before placement, and the chains ar
 [[timing.port]]
 name = ["rsp_*", "desc_*", "cpl_*", "axi_*", "ahb_*", "key_*", "scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [5.0, 5.0]
+output_ns = [5.0, 5.0]
 
 [[timing.offset]]
 name = ["u_front.u_ingress.rsp_credit*"]
