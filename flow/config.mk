@@ -58,6 +58,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL        = flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = flow/place_report.tcl
 export SKIP_REPORT_METRICS    = 1
+# Routed slews reached 0.388 ns on the 0.32 ns limit (run full-4) on nets
+# that repair had passed with global route parasitics, so every slew
+# repair aims 25% below the limit.
+export SLEW_MARGIN            = 25
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
