@@ -63,6 +63,24 @@ foreach {domain count} {core 8 hclk 1 noc 1} {
   }
 }
 
+# PORT BUFFERS
+# The flow buffers the ports before the chains exist, when the scan ports
+# have no load and only a tie, so a scan port without a buffer gets one
+# here at its pin.
+proc port_buffer {name port input_net output_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master $name]
+  set core [$block getCoreArea]
+  set pin [$port getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+}
+
 # STITCHING
 # SI of the first flop takes scan_in[k], each next SI the QN before it, and
 # scan_out[k] (or its port buffer) takes the last QN in place of its tie.
@@ -76,9 +94,14 @@ foreach chain $chains {
   }
   set chain [concat [lrange $chain $last end] [lrange $chain 0 $last-1]]
 
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set input [$block findBTerm "scan_in\[$index\]"]
+  set net [$input getNet]
   foreach iterm [$net getITerms] {
     if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { set net [[[$iterm getInst] findITerm Y] getNet] }
+  }
+  if {$net eq [$input getNet]} {
+    set net [odb::dbNet_create $block scan_in_buffered_$index]
+    port_buffer scan_in_buffer_$index $input [$input getNet] $net
   }
   foreach inst $chain {
     set scan_input [$inst findITerm SI]
@@ -96,7 +119,9 @@ foreach chain $chains {
     $buffer_input connect $net
   } else {
     set tie_net [$output getNet]
-    $output connect $net
+    set buffered [odb::dbNet_create $block scan_out_buffered_$index]
+    $output connect $buffered
+    port_buffer scan_out_buffer_$index $output $net $buffered
   }
   set tie [$tie_net getFirstOutput]
   if {$tie eq "NULL" || ![string match TIELO* [[[$tie getInst] getMaster] getName]]} {
