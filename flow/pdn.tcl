@@ -25,6 +25,16 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
+# REGISTER FILE GRID
+# A register file is 8.4 um wide and draws 1.5 mW, and at the core's 5.4 um
+# pitch one M5 strap of each net crossed it. It was the worst static drop
+# of run full-4 (VDD 27.4 mV, 3.9%), so it gets M5 straps every 1.08 um.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -halo {2.16 2.16 2.16 2.16}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+
 # MACRO GRID
 # The core's M5 straps cross every macro's M4 supply stripes.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} \
