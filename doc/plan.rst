@@ -697,9 +697,13 @@ resistances, and repairs setup by Vt swaps only. The kit's R, L and SL
 cells have the same footprint and pin shapes, so every route stays in
 place and no detailed route follows. A cell that changed size is put back.
 Hold misses after routing cannot be fixed this way, because a hold buffer
-needs a route. The stage is not yet in the flow: on full-2's routed
-database the repair deleted the wires of 8,231 nets whose cells it
-swapped, and LVS found them open (runs/eco-1.rst).
+needs a route. The resizer deletes the wires of the nets around every
+cell that it swaps (8,231 nets opened on full-2, runs/eco-1.rst), so the
+repair runs in a process of its own and only its list of swaps is
+applied to the routed database, which then must have lost no wire. On
+full-4's routed database this took setup at SS from -53.8 ps
+(532 endpoints) to -10.3 ps (one endpoint) with 260 swaps, and LVS
+passed (runs/eco-2.rst). The stage runs before fill in every build.
 
 Timing plan at the slow corner
 ------------------------------

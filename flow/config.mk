@@ -90,5 +90,9 @@ export SETUP_SLACK_MARGIN     = 0
 # brought setup to -15.9 ps and hold to +5.0 ps in 31 minutes.
 export SKIP_INCREMENTAL_REPAIR = 0
 
+# ROUTED ECO
+# Vt swaps on the routed database before fill (runs/eco-2.rst)
+export PRE_FILLCELL_TCL = flow/route_eco.tcl
+
 # FINISH
 export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl
