@@ -63,8 +63,22 @@ Sign-off
 --------
 
 ``make signoff`` wrote the GDS at 18:47 and started the whole
-``signoff run``. These groups had reported when the session ended, about
-15 minutes later:
+``signoff run``, which the end of that session stopped. The whole run was
+then repeated twice on the same GDS and database, each to its verdict:
+
+- ``whole``: the configuration and pending list of commit cd39e8f (the
+  shift constraints of this checkout), 47 minutes.
+- ``whole2``: the configuration, pending list and constraints of commit
+  0858949, whose shift constraints follow a tester timeplate that changes
+  inputs and strobes outputs 5 ns from the ``scan_clk`` edge, with
+  ``--record`` (it wrote ``runs/signoff.csv``), 45 minutes.
+
+::
+
+  whole:  SIGNOFF FAIL bellowsfish (not signed off): 23 passed; failed: ir,
+          clocks, record; open: rtl, slack, electrical
+  whole2: SIGNOFF OPEN bellowsfish (not signed off): 23 passed; open: rtl,
+          ir, slack, clocks, electrical
 
 .. list-table::
    :header-rows: 1
@@ -72,35 +86,33 @@ Sign-off
    * - group
      - verdict
      - what failed
-   * - lock, size, placement, design, grid, bench, crossings, coverage, equiv, LVS, mutants, parasitics, corners, macros, power
+   * - lock, size, placement, structure, grid, design, bench, crossings, equiv, coverage, mutants, LVS, parasitics, corners, macros, power, DRC, exceptions, constrained, SDC, gate simulation, routing, goals
      - pass
-     - (LVS 7 of 7 items, the GDS traced to the cells' pins; mutant survivors 9, 101 and 108 as before)
-   * - structure
-     - fail
-     - ``axi_awaddr[4]`` constant and not under ``[[allow]]`` in this checkout (listed since)
+     - (LVS 7 of 7, the GDS traced to the cells' pins; DRC 3 of 3; gate simulation 24 of 24; throughput 3.001 blocks per 14 cycles; mutant survivors 9, 101 and 108 as before)
    * - electrical
-     - fail
-     - clock-path slew at SS 153 pins, worst 1.167 ns at the ``hclk`` root mux's select (``test_mode`` unbuffered from its west pin), limit 0.32 ns; 9 scan ports with no port buffer
+     - open
+     - slew over 0.32 ns on 153 pins at SS in both modes: ``test_mode`` into the root muxes (1.167 ns at the ``hclk`` mux select) and about 140 data pins at 0.33 to 0.39 ns; 9 scan ports with no port buffer
    * - slack
-     - fail, 26 of 36 items pass
-     - setup -53.8 ps func SS (532 endpoints, TNS -6.8 ns); hold func -12.5 ps SS, -18.0 ps FF (206 endpoints at FF); hold shift -87.9 ps SS on ``scan_in[9]`` to its chain's first flop (365 endpoints at FF); output hold shift -107.4 ps FF on ``rsp_credit``
+     - open
+     - setup -53.8 ps func SS (532 endpoints, TNS -6.8 ns); hold func -12.5 ps SS, -18.0 ps FF (206 endpoints at FF). Shift in ``whole``: hold -87.9 ps SS at ``scan_in[9]``, output hold -107.4 ps FF on ``rsp_credit``. Shift in ``whole2``: hold -55.0 ps SS and -35.1 ps FF from ``write_gray`` to the ``core_clk`` synchroniser (361 endpoints at FF), no output hold miss
+   * - IR drop
+     - fail in ``whole``, open in ``whole2``
+     - VDD 3.92% (27.4 mV) and VSS 4.27% (29.9 mV), at the egress register files, limit 3%
+   * - clocks
+     - fail in ``whole``, open in ``whole2``
+     - clock pin slew at TT: 149 of 19,738 pins over 60 ps in both modes, worst 139.6 ps at ``u_front.u_gather.blk_data[7]``
+   * - rtl
+     - open
+     - 26 of 418 outputs, 3,572 of 19,762 registers and 176 of 2,908 macro inputs not proved equal to the RTL, with 310 RTL and 80 netlist registers unmatched
+   * - record
+     - error in ``whole`` (no ``runs/signoff.csv``), written in ``whole2``
+     -
 
-The rtl group, which proves the final netlist against the RTL with
-``scan_en`` at 0, failed: 26 of 418 outputs, 3,572 of 19,762 registers
-and 176 of 2,908 macro inputs were not proved equal, while 310 RTL
-registers and 80 netlist registers found no partner. The synthesised
-netlist's equiv group passed, so the unproved points may come from
-register matching after the flow renamed or cloned registers; this has
-not been diagnosed.
+Both runs measured power at 167.6 mW on the bench's workload, cell area
+19,565.8 um2 and 1.18 m of wire.
 
-Gate simulation, routing, IR drop, DRC, clocks, SDC, constraints,
-exceptions, levels, goals, faults and record had not reported. The
-flow's own final report gave a worst static IR drop of 12.71% (80.1 mV)
-with its default currents, not the specified macro powers; sign-off's
-IR check had not reported.
-
-The own checks ran beside it (``make -k own-checks``) on the routed
-database with the final step's SPEF:
+The own checks ran beside the first, stopped run (``make -k own-checks``)
+on the routed database with the final step's SPEF:
 
 .. list-table::
    :header-rows: 1
@@ -142,22 +154,35 @@ database with the final step's SPEF:
      - pass
      - pass
 
-The macros group of the sign-off run passed as well (15 of 15 items)
-before landing.
-
 Diagnosis and next fixes
 ------------------------
 
 - Setup on routed wires is 38 ps worse than the global route estimate
-  (-53.8 against -16.0 ps). The routed Vt-swap ECO (eco-1) is meant for
-  exactly this and must first show that it keeps every wire.
+  (-53.8 against -16.0 ps). The routed Vt-swap ECO now takes it to
+  -10.3 ps on this database and is in the flow (runs/eco-2.rst).
+- Hold in shift: the scan input and ``rsp_credit`` misses came from
+  tester inputs that could change at the edge. The mid-period timeplate
+  of ``whole2`` removes them. The synchroniser paths that remain are
+  repaired at the tree stage since cts-3, which came after this checkout.
+- Slew: ``test_mode`` is repaired at the tree stage since cts-3, and
+  every slew repair now keeps a 25% margin, because the data pins over
+  the limit had passed repair with global route parasitics.
+- Port buffers: the scan ports get theirs when the chains are stitched
+  (runs/cts-4.rst).
+- IR drop: the two worst points are register files, 8.4 um wide, that
+  one M5 strap of each net crossed at the 5.4 um pitch. The register files
+  now have M5 straps every 1.08 um. The drop around them (12 to 17 mV
+  against about 5 mV elsewhere) is not explained yet, so this fix may not
+  be enough.
+- Clock pin slew: the pins over the limit sit on long leaves below the
+  cloned clock gates. Two changes to the tree did not help (cts-4).
 - The ``core_clk`` skew grew from 73 ps with the builder's M5 wire model
   to 131 ps with the routed clock wires, so the model is optimistic for
-  this tree's long branches. The tree stage should be judged with a
-  clock wire model calibrated on this run's extraction.
-- ``test_mode`` needs a buffer chain to the three root muxes, as
-  ``scan_clk`` has, and the scan ports need port buffers after stitching.
-- The shift hold misses at the scan inputs and the func hold misses on
-  QN to SI steps are what cts-3's repair constraints address; they came
-  after this run's checkout.
-- ``rsp_credit`` in shift needs the RTL change noted in cts-3.
+  this tree's long branches.
+- rtl: synthesis maps the event counters' array to a memory, merges its
+  words and names the bits of two counters after two others, merges
+  registers that hold the same value (such as ``tweak_result_data`` and
+  ``res_data``) and re-encodes state machines, so the proof pairs
+  registers that are not partners. The netlist's own equivalence with
+  the synthesised netlist passes. RTL that keeps these registers apart
+  and synthesis without FSM re-encoding are the fix in view.

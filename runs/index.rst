@@ -7,6 +7,10 @@ and 3% uncertainty; before the clock tree the clocks are ideal. Hold is not
 judged before the tree. Overflow is the routability estimate of global
 placement until a global route exists.
 
+``signoff.csv`` holds the main figures of the last whole sign-off run,
+written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
+``whole2``). The record check of the next whole run compares with it.
+
 .. list-table::
    :header-rows: 1
 
@@ -84,12 +88,12 @@ placement until a global route exists.
      - 19,132 (cells after the tree), 58% at placement
    * - `full-4 <full-4.rst>`_
      - 3744695, cec4002
-     - GDS; ``signoff run`` in part (no verdict)
+     - GDS; whole ``signoff run``: SIGNOFF OPEN with the constraints of 0858949
      - -3.6 after the tree; -16.0 after repair at global route; routed -53.8 (signoff, func SS)
      - -0.006; -0.016 at global route; routed -6.8 (func SS)
-     - +4.1; +5.0 at global route; routed -18.0 func FF, -87.9 shift SS
+     - +4.1; +5.0 at global route; routed -18.0 func FF, -55.0 shift SS (-87.9 with the older tester budgets)
      - 0
-     - 0 router violations after 9 iterations; LVS pass; DRC not finished
+     - 0 router violations after 9 iterations; LVS and DRC pass
      - 19,132 (cells after the tree), 58% at placement
    * - `cts-3 <cts-3.rst>`_
      - full-3's placement, 8700b4f
@@ -108,4 +112,22 @@ placement until a global route exists.
      - -61.1, unchanged
      - routed
      - LVS of the first stage's database: 8,231 nets open
+     - not read
+   * - `cts-4 <cts-4.rst>`_
+     - full-3's placement, ea4bb43
+     - tree stage with scan port buffers and the mid-period tester timeplate; clock pin slew trials
+     - -4.3 after the tree and repair
+     - -0.010
+     - +1.8 in the flow; shift +2.6 at SS and FF
+     - not routed
+     - not run
+     - not read
+   * - `eco-2 <eco-2.rst>`_
+     - full-4's routed database, b4c9a85
+     - routed Vt-swap ECO, fill, GDS
+     - -53.8 before, -10.3 after 260 swaps (signoff, func SS)
+     - -6.8 before, -0.010 after
+     - -18.0 func FF, unchanged
+     - routed
+     - LVS pass, equivalence pass
      - not read
