@@ -26,20 +26,23 @@ The block after its clock tree stage (run full-4): registers coloured by unit, o
 | setup at SS after the tree, placement parasitics | met | -3.6 ps (cpl_ready input), TNS -0.006 ns | full-3 |
 | hold at SS and FF after the tree, placement parasitics | met | +4.1 ps | full-3 |
 | setup and hold at global route (estimate) | met | setup -16.0 ps (one output), TNS -0.016 ns; hold +5.0 ps, after the flow's repair at this stage | full-4 |
-| setup and hold at SS and FF, both modes, routed | met | setup -53.8 ps (func, SS, 532 endpoints); hold -18.0 ps (func, FF), -87.9 ps (shift, SS, scan inputs), -107.4 ps output hold of `rsp_credit` (shift, FF); from a `signoff run` that had not finished | full-4 |
+| setup and hold at SS and FF, both modes, routed | met | setup -53.8 ps (func, SS, 532 endpoints), -10.3 ps (one endpoint) after the routed ECO; hold -18.0 ps (func, FF), -55.0 ps (shift, SS, synchroniser inputs) | full-4 whole `signoff run` with the constraints of 0858949; eco-2 |
 | insertion delay | 350 ps | routed: core_clk 453.4 ps latest (371.5 mean) at SS, 327.2 ps at FF; hclk 345.4 ps; noc_clk 282.6 ps; scan_clk 627.3 ps in shift mode at SS, 449.0 ps at FF | full-4, `make clock-report` |
 | skew | 80 ps | routed: core_clk 131.3 ps at SS, 115.4 ps at FF; hclk 15.7 ps; noc_clk 44.4 ps; scan_clk 131.3 ps in shift at SS, 115.4 ps at FF | full-4, `make clock-report` |
 | rsp_credit at SS after the tree | met | +21.2 ps | full-3 |
 | hold buffers | under 10% of cell area | 8.07% routed (scan 768, port 343, macro 308, same domain 131, cross-domain 29 um2) | full-4, `make hold-buffers` |
 | SLVT share | at most 25% of cells | 8.40% routed | full-4, `make vt-share` |
-| static IR drop | 3% per rail | not run | |
+| static IR drop | 3% per rail | VDD 3.92%, VSS 4.27%, at the egress register files | full-4 whole `signoff run` |
+| DRC and LVS | clean | pass (sign-off deck and trace) | full-4 whole `signoff run` |
 | four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, full-4 netlist |
 | scan shift through every chain | every chain shifts | pass, 10 chains, 19,732 flops | `make scan-shift`, full-4 final database |
 
 Figures of run full-3 are read on the clock tree database with placement
 parasitics. Figures marked routed come from run full-4's final database
-with its extracted parasitics, the own checks and the part of its
-`signoff run` that reported before the session ended.
+with its extracted parasitics and the own checks. Its whole
+`signoff run`, with the constraints of commit 0858949, ended in
+SIGNOFF OPEN: 23 groups pass, and rtl, IR drop, slack, clocks and
+electrical fail with every miss on the pending list.
 
 ## RTL freeze
 
@@ -66,34 +69,28 @@ fail on a planted fault, and RTL freeze.
 
 Open:
 
-- Run full-4 (flow with repair at global route) routed clean in 2 hours
-  15 minutes on 14 threads and wrote its GDS, and its whole
-  `signoff run` had not finished when the session ended. LVS,
-  equivalence, crossings, bench, coverage, mutants, placement, grid and
-  parasitics passed. Slack failed: routed setup -53.8 ps at SS
-  (532 endpoints), func hold -18.0 ps at FF, shift hold -87.9 ps at the
-  scan inputs and -107.4 ps on `rsp_credit`'s output. Electrical failed
-  on the unbuffered `test_mode` wire into the `hclk` root mux (1.167 ns
-  slew) and on 9 scan ports with no port buffer. The proof of the final
-  netlist against the RTL left 3,572 registers unproved, with 390
-  registers unmatched on the two sides, not yet diagnosed. Power and
-  macros passed. Gate simulation, DRC, IR drop and the other late groups
-  had not reported (runs/full-4.rst).
-- Since that checkout, repair sees `scan_clk` beside the functional
-  clocks (runs/cts-3.rst), which cleared the synchroniser paths of shift
-  mode on full-3's tree, and the tester's port budgets, which no run has
-  finished with yet. No whole run has used either.
-- A routed ECO of Vt swaps took full-2's routed setup from -179.4 ps to
-  -18.5 ps, but the resizer deleted the wires of 8,231 nets. The stage
-  now applies the swaps in a process of its own and checks every wire; it
-  has not yet run through, and it is out of the flow (runs/eco-1.rst).
+- Run full-4 routed clean and its whole `signoff run` gave SIGNOFF OPEN
+  (runs/full-4.rst). DRC, LVS, gate simulation, equivalence, crossings,
+  routing, power, the bench, coverage and mutants pass. Routed setup is
+  -53.8 ps at SS and hold -18.0 ps at FF in func; in shift the
+  `noc_clk` to `core_clk` synchroniser inputs miss hold by 55.0 ps.
+  Since that checkout the flow repairs the shift paths at the tree stage
+  (cts-3), buffers `test_mode` and the scan ports (cts-4), keeps a 25%
+  slew margin, and runs the routed Vt-swap ECO, which took full-4's setup
+  to -10.3 ps with LVS passing (eco-2). No full run has used these yet.
+- Static IR drop is 3.92% on VDD and 4.27% on VSS, at the egress register
+  files. They now get M5 straps every 1.08 um; the raised drop of the
+  area around them is not explained yet.
+- 149 clock pins are over the sign-off's 60 ps slew at TT, all on long
+  leaves below cloned clock gates. Two changes to the tree did not help
+  (cts-4).
+- The proof of the final netlist against the RTL pairs registers that
+  synthesis has merged, renamed or re-encoded, and leaves 3,572 of them
+  unproved. The netlist is proved equal to the synthesised one.
 - `core_clk` insertion (453.4 ps latest at SS, routed) is over its limit
   after three attempts (runs/cts-1.rst, runs/cts-2.rst), and its routed
   skew (131.3 ps at SS) is over too, against 73.0 ps with the tree
   stage's wire model. `scan_clk` follows it in shift mode.
-- `rsp_credit` fails output hold in shift mode, because its register
-  sits on the root of the tree for its func budget. Gating the output
-  with `test_mode` in the RTL is the fix in view.
 - Three mutants survive: a clock inverted at one clock gate (no
   zero-delay simulation can see it), a reset value of the gather's
   `active` flag (equivalent by reasoning) and an inverted `sector_start`
