@@ -45,7 +45,7 @@ Clock pin slew trials
 
 The clocks group of full-4's sign-off run found 149 of 19,738 clock
 pins over the 60 ps limit at TT, all below cloned clock gates, worst
-139.6 ps. Two changes were tried on the tree builder alone (no repair),
+139.6 ps. Three changes were tried on the tree builder alone (no repair),
 read at SS with placement parasitics:
 
 .. list-table::
@@ -76,9 +76,16 @@ read at SS with placement parasitics:
      - 39
      - 127.2
      - 73
+   * - flow as it is, ``set_max_transition -clock_path 60`` before the builder
+     - 164
+     - 61
+     - 89.4
+     - 88
 
-Neither cut the count of pins over the limit, and the clustering by shape
-made the worst pin worse, so neither went into the flow. The names of the
+None cut the count of pins over the limit, and the clustering by shape
+made the worst pin worse, so none went into the flow. The builder gave
+exactly the same tree (2,948 clock buffers) with the tighter clock-path
+slew limit, so it does not build to that limit. The names of the
 long leaves (``clknet_1_0`` and ``clknet_1_1`` below a clone) show a
 two-way split of the clone's net, and the diameter setting left them as
 they were, so the builder's sink clustering does not seem to act below

@@ -175,7 +175,7 @@ Diagnosis and next fixes
   against about 5 mV elsewhere) is not explained yet, so this fix may not
   be enough.
 - Clock pin slew: the pins over the limit sit on long leaves below the
-  cloned clock gates. Two changes to the tree did not help (cts-4).
+  cloned clock gates. Three changes to the tree did not help (cts-4).
 - The ``core_clk`` skew grew from 73 ps with the builder's M5 wire model
   to 131 ps with the routed clock wires, so the model is optimistic for
   this tree's long branches.

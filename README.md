@@ -82,7 +82,7 @@ Open:
   files. They now get M5 straps every 1.08 um; the raised drop of the
   area around them is not explained yet.
 - 149 clock pins are over the sign-off's 60 ps slew at TT, all on long
-  leaves below cloned clock gates. Two changes to the tree did not help
+  leaves below cloned clock gates. Three changes to the tree did not help
   (cts-4).
 - The proof of the final netlist against the RTL pairs registers that
   synthesis has merged, renamed or re-encoded, and leaves 3,572 of them
