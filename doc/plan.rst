@@ -196,7 +196,10 @@ The RTL is frozen at commit 3744695. Its synthesis (run full-1) gives
 (66,213.6 um2), so the outline stays. The die adds four rows above and
 below and 24 sites left and right, 284.472 x 237.06 um (67,436.9 um2).
 Both are fixed from here on, and a later RTL change needs a reason from a
-report, a review or a failing test, recorded in runs/.
+report, a review or a failing test, recorded in runs/. The one change
+since (runs/rtl-1.rst) removes registers that duplicate another's value
+and keeps state encodings through synthesis, for the proof of the netlist
+against the RTL, and changes no function.
 
 Cell count and the number of round units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

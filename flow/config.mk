@@ -26,10 +26,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The first Vt named gives the flops and clock buffers. The stock adder map
 # (FAx1, HAxp5) and ABC inside synth give slow logic at this size.
 # DONT_USE_CELLS is passed on make's command line (Makefile), because the
-# platform sets it after this file is read.
+# platform sets it after this file is read. The FSM pass is off, so that
+# state registers keep the RTL's encoding and the netlist can be proved
+# against the RTL register by register.
 export ASAP7_USE_VT       = LVT RVT SLVT
 export ADDER_MAP_FILE     =
-export SYNTH_ARGS         = -noabc
+export SYNTH_ARGS         = -noabc -nofsm
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA           = 0
 

@@ -92,6 +92,8 @@ module ahb_registers #(
   logic [15:0] copy_completions;
 
   logic [31:0] read_value;
+  logic [29:0] read_data;         // ahb_hrdata[29:0]
+  logic        read_data_31;      // ahb_hrdata[31]
   logic        admit_read_value;
 
   // ADDRESS PHASE
@@ -187,12 +189,19 @@ module ahb_registers #(
     endcase
   end
 
+  // Bits 30 and 25 are set by the ID alone and are always equal, so bit 30
+  // comes from the flop of bit 25.
   always_ff @(posedge hclk) begin
-    if (hclk_reset)
-      ahb_hrdata <= 32'd0;
-    else if (transfer && !ahb_hwrite && !size_error)
-      ahb_hrdata <= read_value;
+    if (hclk_reset) begin
+      read_data_31 <= 1'b0;
+      read_data    <= 30'd0;
+    end else if (transfer && !ahb_hwrite && !size_error) begin
+      read_data_31 <= read_value[31];
+      read_data    <= read_value[29:0];
+    end
   end
+
+  assign ahb_hrdata = {read_data_31, read_data[25], read_data};
 
   // CORE SIDE
   // Each hclk value is taken in the tick cycle only, so one write gives one pulse.

@@ -93,7 +93,7 @@ module axi_master (
   logic [2:0]   aw_ahead;
 
   // W record queue
-  logic [12:0]  w_queue [W_DEPTH];
+  logic [W_DEPTH-1:0][12:0] w_queue;    // packed, so synthesis infers no memory
   logic [1:0]   w_queue_head;
   logic [1:0]   w_queue_tail;
   logic [2:0]   w_queue_count;
@@ -144,6 +144,7 @@ module axi_master (
   logic         wdata_clk;
   logic         beat_present;
   logic         beat_last;
+  logic [3:0]   lane_strobe;        // the 8 byte strobes of a lane are always equal
   logic         zero_beat;
   logic         w_accept;
 
@@ -508,12 +509,17 @@ module axi_master (
 
   always_ff @(posedge clk) begin
     if (reset || w_accept || zero_beat) begin
-      axi_wstrb <= 32'd0;
+      lane_strobe <= 4'd0;
     end else if (piece_merge) begin
       for (int lane = 0; lane < 4; lane++)
         if (piece_lane == 2'(lane))
-          axi_wstrb[8*lane +: 8] <= 8'hFF;
+          lane_strobe[lane] <= 1'b1;
     end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++)
+      axi_wstrb[8*lane +: 8] = {8{lane_strobe[lane]}};
   end
 
   clock_gate u_wdata_gate (

@@ -339,7 +339,6 @@ module descriptor (
         in_flight[t] <= 1'b0;
         issued[t] <= 1'b0;
         aborted[t] <= 1'b0;
-        drop_tag[t] <= 1'b0;
         candidate[t] <= 1'b0;
       end else begin
         if (admit_this) begin
@@ -354,10 +353,8 @@ module descriptor (
         end
         if (admit_this) begin
           aborted[t] <= 1'b0;
-          drop_tag[t] <= 1'b0;
         end else if (abort_this) begin
           aborted[t] <= 1'b1;
-          drop_tag[t] <= 1'b1;
         end
         if (aborted[t]) begin
           candidate[t] <= in_flight[t] & !issued[t] & (abort_stage[t] == 2'd3) & !abort_this;
@@ -566,6 +563,7 @@ module descriptor (
     end
   end
 
+  assign drop_tag = aborted;
   assign drop_tag_valid = |drop_tag;
 
   // EVENTS

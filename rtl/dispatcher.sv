@@ -516,9 +516,10 @@ module dispatcher #(
         res_addr <= (result_kind == KIND_STEAL) ? result_addr + 45'd2 : result_addr;
         res_tag <= result_tag;
         res_half <= result_kind == KIND_STEAL;
-        tweak_result_tag <= result_tag;
-        tweak_result_data <= result_data;
     end
+
+    assign tweak_result_tag = res_tag;
+    assign tweak_result_data = res_data;
 
     // KEY RELOAD
     always_ff @(posedge clk) begin

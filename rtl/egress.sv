@@ -71,6 +71,7 @@ module egress (
   logic         needed_seen;
 
   logic [7:0]   write_pointer;
+  logic [6:0]   write_address;
   logic [7:0]   write_pointer_next;
   logic [7:0]   write_gray;
   logic [7:0]   write_gray_seen;
@@ -90,9 +91,11 @@ module egress (
   logic         fifo_write;
 
   logic [3:0]   ack_write_pointer;
+  logic [2:0]   ack_write_address;
   logic [3:0]   ack_write_gray;
   logic [3:0]   ack_write_gray_seen;
   logic [3:0]   ack_read_pointer;
+  logic [2:0]   ack_read_address;
   logic [3:0]   ack_read_gray;
   logic [3:0]   ack_read_gray_seen;
   logic [3:0]   ack_write_pointer_seen;
@@ -271,8 +274,11 @@ module egress (
       write_pointer_next = write_pointer + 8'd1;
   end
 
+  // The top bit of a pointer equals that of its Gray code, so one flop holds both
+  assign write_pointer = {write_gray[7], write_address};
+
   always_ff @(posedge core_clk) begin
-    write_pointer <= write_pointer_next;
+    write_address <= write_pointer_next[6:0];
     write_gray    <= to_gray8(write_pointer_next);
   end
 
@@ -359,12 +365,14 @@ module egress (
   assign ack_read_pointer_seen = from_gray4(ack_read_gray_seen);
   assign ack_room = !read_run || (ack_write_pointer - ack_read_pointer_seen) != 4'd8;
 
+  assign ack_write_pointer = {ack_write_gray[3], ack_write_address};
+
   always_ff @(posedge noc_clk) begin
     if (pointer_clear) begin
-      ack_write_pointer <= 4'd0;
+      ack_write_address <= 3'd0;
       ack_write_gray    <= 4'd0;
     end else if (ack_push && read_run && ack_room) begin
-      ack_write_pointer <= ack_write_pointer + 4'd1;
+      ack_write_address <= ack_write_address + 3'd1;
       ack_write_gray    <= to_gray4(ack_write_pointer + 4'd1);
     end
   end
@@ -377,12 +385,14 @@ module egress (
   assign ack_write_pointer_seen = from_gray4(ack_write_gray_seen);
   assign ack_available = (core_state == CORE_RUN) && (ack_read_pointer != ack_write_pointer_seen);
 
+  assign ack_read_pointer = {ack_read_gray[3], ack_read_address};
+
   always_ff @(posedge core_clk) begin
     if (core_state == CORE_REQUEST && acknowledge_seen) begin
-      ack_read_pointer <= 4'd0;
+      ack_read_address <= 3'd0;
       ack_read_gray    <= 4'd0;
     end else if (ack_available && !core_reset) begin
-      ack_read_pointer <= ack_read_pointer + 4'd1;
+      ack_read_address <= ack_read_address + 3'd1;
       ack_read_gray    <= to_gray4(ack_read_pointer + 4'd1);
     end
   end

@@ -29,8 +29,8 @@ module event_counters (
 
   localparam int EVENTS = 10;
 
-  logic [EVENTS-1:0] event_pulse;
-  logic [15:0]       counter [EVENTS];
+  logic [EVENTS-1:0]       event_pulse;
+  logic [EVENTS-1:0][15:0] counter;     // packed, so synthesis infers no memory
 
   assign event_pulse = {ev_completion, ev_key_error, ev_desc_reject, ev_write_error, ev_header_parity,
                         ev_poison, ev_data_parity, ev_drop_duplicate, ev_drop_window, ev_drop_tag};

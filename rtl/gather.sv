@@ -465,10 +465,9 @@ module gather (
     end
   end
 
+  assign bitmap_tag = current_tag;
+
   always_ff @(posedge clk) begin
-    if (switch_now) begin
-      bitmap_tag <= pick_tag;
-    end
     if (bitmap_grant) begin
       landing_tag <= bitmap_tag;
     end

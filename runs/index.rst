@@ -131,3 +131,12 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - routed
      - LVS pass, equivalence pass
      - not read
+   * - `rtl-1 <rtl-1.rst>`_
+     - RTL after freeze, this commit
+     - synthesis only; the rtl group on the synthesised netlist
+     - -47.6 before placement (ideal clocks, no wires), against -59.3
+     - -0.285, against -0.336
+     - not judged
+     - not placed
+     - not run
+     - not read

@@ -50,7 +50,11 @@ The RTL is frozen at commit 3744695. The outline is fixed from the frozen
 netlist: its 14,533 um2 of cells and 21,241 um2 of macros fill 54.03% of
 the core of 281.88 x 234.90 um (66,213.6 um2), and the die is
 284.472 x 237.06 um (67,436.9 um2). A later RTL change needs a reason from
-a report, a review or a failing test, recorded in `runs/`.
+a report, a review or a failing test, recorded in `runs/`. One such
+change followed: the proof of full-4's netlist against the RTL could not
+pair registers that synthesis had merged, renamed or re-encoded, so the
+RTL keeps one register for each value and synthesis keeps the RTL's state
+encoding (runs/rtl-1.rst). It changes no function and not the outline.
 
 ## Closed and open
 
@@ -84,9 +88,10 @@ Open:
 - 149 clock pins are over the sign-off's 60 ps slew at TT, all on long
   leaves below cloned clock gates. Three changes to the tree did not help
   (cts-4).
-- The proof of the final netlist against the RTL pairs registers that
-  synthesis has merged, renamed or re-encoded, and leaves 3,572 of them
-  unproved. The netlist is proved equal to the synthesised one.
+- The proof of full-4's netlist against the RTL paired registers that
+  synthesis had merged, renamed or re-encoded, and left 3,572 of them
+  unproved. After the RTL change of rtl-1 the same proof passes on the
+  synthesised netlist; no routed netlist has been built from it yet.
 - `core_clk` insertion (453.4 ps latest at SS, routed) is over its limit
   after three attempts (runs/cts-1.rst, runs/cts-2.rst), and its routed
   skew (131.3 ps at SS) is over too, against 73.0 ps with the tree
