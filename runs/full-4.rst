@@ -177,8 +177,18 @@ Diagnosis and next fixes
 - Clock pin slew: the pins over the limit sit on long leaves below the
   cloned clock gates. Three changes to the tree did not help (cts-4).
 - The ``core_clk`` skew grew from 73 ps with the builder's M5 wire model
-  to 131 ps with the routed clock wires, so the model is optimistic for
-  this tree's long branches.
+  to 131 ps with the routed clock wires. The earliest and latest sinks
+  both belong to the dispatcher's queue entry 3 (``address[34]`` at
+  322.1 ps, ``data[81]`` at 453.4 ps), behind two clones of its clock
+  gate. The late one hangs on ``clkbuf_leaf_36_core_root``, whose input
+  net ``clknet_3_5_0_core_root`` is a level-3 net of the clock gates'
+  tree with 12 leaf buffers: 260.8 um of routed wire (M5 158.4, M4 98.7,
+  M3 3.4 um), 47.9 fF, with two loads 40 to 60 um south of the others.
+  That wire and buffer took 139.9 ps at SS. Changing the builder's wire
+  model from M5 to M4, M3 or M2 moved the tree stage's mean arrival by 12
+  to 78 ps but not this spread, so the fix lies in the tree's shape (more
+  levels or smaller branches in the clock gates' tree), not in the
+  model.
 - rtl: synthesis maps the event counters' array to a memory, merges its
   words and names the bits of two counters after two others, merges
   registers that hold the same value (such as ``tweak_result_data`` and
