@@ -76,7 +76,11 @@ routed netlist.
 ``signoff run --only lock,design,bench`` passed (18 of 18 items,
 3.001 blocks per 14 cycles), coverage passed (lines 98.9%, branches
 98.7%), and mutants passed (96.7%, and 90.0% in control logic) with the
-same survivors 9, 101 and 108. Verilator lint gave no warning.
+same survivors 9, 101 and 108. Verilator lint gave no warning. With the
+new synthesised netlist in place of the final one, gate simulation passed
+(24 of 24 items), crossings passed (8 of 8), and structure failed only on
+the scan ports, which are tied and unread until the chains are stitched
+at the tree stage. Synthesis gave 115,860 cells.
 
 Timing before placement (ideal clocks, no wires) moved with the new
 netlist: the round unit's worst slack from +24.4 to +0.1 ps, the key
