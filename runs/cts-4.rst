@@ -90,3 +90,44 @@ long leaves (``clknet_1_0`` and ``clknet_1_1`` below a clone) show a
 two-way split of the clone's net, and the diameter setting left them as
 they were, so the builder's sink clustering does not seem to act below
 the clones. This item stays open.
+
+Clock gates' tree at global route
+---------------------------------
+
+The routed ``core_clk`` skew of full-4 (131.3 ps against 73.0 ps at the
+tree stage) comes from the upper nets of the tree that the builder puts
+above the clock gate clones (runs/full-4.rst). Two trees were built from
+full-3's placement with the builder alone, then read with placement
+parasitics and again after a global route with its parasitics. The spread
+runs from the first percentile of the ``core_clk`` register arrivals at SS
+(which leaves out the registers on early taps) to the latest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock gates per buffer
+     - mean, placement (ps)
+     - spread, placement (ps)
+     - mean, global route (ps)
+     - latest, global route (ps)
+     - spread, global route (ps)
+   * - 10 within 40 um (full-4)
+     - 384.0
+     - 67.6
+     - 404.9
+     - 513.5
+     - 148.0
+   * - 5 within 20 um
+     - 411.4
+     - 80.0
+     - 424.1
+     - 476.9
+     - 80.7
+
+With the larger clusters the global route reproduces the spread of the
+routed database, so it is the stage to judge the tree at. The smaller
+clusters cost 19 ps of mean arrival at global route but take 37 ps off
+the latest and keep the spread where the tree stage put it. They are in
+the flow since this run. Hold at the fast corner should gain too, since
+full-4's routed hold misses are short paths between registers whose
+clocks came apart; no run has shown it yet.
