@@ -94,8 +94,11 @@ Open:
   synthesised netlist; no routed netlist has been built from it yet.
 - `core_clk` insertion (453.4 ps latest at SS, routed) is over its limit
   after three attempts (runs/cts-1.rst, runs/cts-2.rst), and its routed
-  skew (131.3 ps at SS) is over too, against 73.0 ps with the tree
-  stage's wire model. `scan_clk` follows it in shift mode.
+  skew (131.3 ps at SS) is over too, against 73.0 ps at the tree stage.
+  The skew came from long upper nets of the clock gates' tree; with
+  smaller clusters of clock gates a global route read 80.7 ps instead of
+  148.0 ps (cts-4), not yet in a full run. `scan_clk` follows `core_clk`
+  in shift mode.
 - Three mutants survive: a clock inverted at one clock gate (no
   zero-delay simulation can see it), a reset value of the gather's
   `active` flag (equivalent by reasoning) and an inverted `sector_start`
