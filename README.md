@@ -149,8 +149,8 @@ for lock, design, bench, coverage and mutants, the flow through placement
 (which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), `signoff run --early`
 on the placed database, and the floorplan and scan check with its planted
-fault. A clean clone with an empty HOME passed it in 46 minutes on
-6 threads (commit 11f1d53), on a machine busy with detailed routing;
+fault. A clean clone with an empty HOME passed it in 57 minutes on
+6 threads (commit 6773ecd), on a machine busy with other flow runs;
 placement is most of it.
 
 `make signoff` rebuilds the flow to GDS from a clean checkout (hours),
