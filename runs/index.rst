@@ -140,3 +140,12 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - not placed
      - not run
      - not read
+   * - `cts-5 <cts-5.rst>`_
+     - 6773ecd (RTL of rtl-1), clean clone
+     - tree stage; global route repair unfinished
+     - -3.1 after placement; -58.4 after the tree and repair
+     - -3.77 after the tree
+     - -0.7 after the tree
+     - not read
+     - not run
+     - not read

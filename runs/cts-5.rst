@@ -1,0 +1,62 @@
+cts-5: synthesis to the tree stage with the RTL of rtl-1
+========================================================
+
+A clean clone of commit 6773ecd ran ``make cts`` on 6 threads, then the
+flow's global route stage: the RTL and ``-nofsm`` synthesis of rtl-1,
+the 25% slew margin, the register-file grid, the scan port buffers and
+the clock gate clusters of full-4 (ten within 40 um). Synthesis to the
+end of the tree stage took 1 hour 24 minutes.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts-4 (full-3's placement and netlist)
+     - this run
+   * - buffers from slew repair at placement
+     - 37 in 18 nets (full-4)
+     - 255 in 117 nets
+   * - setup after placement repair (ps)
+     - +0.05 (full-4)
+     - -3.1
+   * - setup after the tree's setup pass (ps)
+     - +0.05
+     - -26.7 (``desc_ready`` register)
+   * - hold buffers, first and second pass
+     - 1,155 and 2,070
+     - 5,176 and 118
+   * - setup, hold after the tree stage (ps)
+     - -4.3, +1.8
+     - -58.4, -0.7 (TNS -3.77 ns)
+   * - scan flops in the chains
+     - 19,732
+     - 19,727
+
+The worst path runs from ``cpl_ready`` to the descriptor's 64
+``in_flight`` registers. The west inputs have a minimum delay of 0 ps
+at the pin, while those registers see the clock about 300 ps later, so
+hold repair puts ten ``BUFx2`` cells on the path. It did the same in
+cts-4 on the path to ``commands_in_flight``, which ended at -4.3 ps, and
+here the path ends at -58.4 ps.
+
+A second tree stage on this run's placement with no slew margin at the
+tree stage ended its setup pass at -26.9 ps on ``desc_ready`` as well,
+so the margin at the tree stage is not the cause. What remains is the
+new netlist (chiefly the state encodings kept by ``-nofsm``) and the
+slew margin at placement. Neither has been separated from the other.
+
+The global route stage was still repairing at -56.7 ps when these
+figures were taken.
+
+Next
+----
+
+- Put the west input registers' fan-out (``cpl_ready`` into
+  ``in_flight`` and ``commands_in_flight``) on the early west branch of
+  the tree, or take ``cpl_ready`` into a register first, so that its hold
+  padding stops costing setup.
+- Run placement with and without the slew margin on this netlist to see
+  which of the two moved the tree stage.
