@@ -82,6 +82,12 @@ Open:
   (cts-3), buffers `test_mode` and the scan ports (cts-4), keeps a 25%
   slew margin, and runs the routed Vt-swap ECO, which took full-4's setup
   to -10.3 ps with LVS passing (eco-2). No full run has used these yet.
+- A clean clone of main at 6773ecd (RTL of rtl-1, slew margin) reached
+  the end of the tree stage at setup -58.4 ps, against -4.3 ps for the
+  previous netlist and placement: `cpl_ready` into the descriptor's
+  `in_flight` registers behind ten hold buffers (runs/cts-5.rst). Which
+  of the new netlist and the placement's slew margin moved it is not
+  known yet.
 - Static IR drop is 3.92% on VDD and 4.27% on VSS, at the egress register
   files. They now get M5 straps every 1.08 um; the raised drop of the
   area around them is not explained yet.
