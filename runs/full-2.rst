@@ -161,7 +161,7 @@ final report, GDS) then took 9 minutes, and ``make signoff`` went on to
 Sign-off, in part
 -----------------
 
-The session ended about 20 minutes into the whole ``signoff run``, so
+The whole ``signoff run`` was stopped about 20 minutes after it started, so
 it gave no verdict. These groups had finished:
 
 .. code-block:: text

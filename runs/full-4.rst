@@ -56,14 +56,14 @@ Detailed routing on 14 threads ended clean after nine iterations in
 
 On 14 threads the router's peak was 47.8 GB, about 3 GB above full-2's
 on 8 threads, and the machine swapped about 2.3 GB. No other job can run
-beside it on this machine, which cost one probe of this session (eco-1).
+beside it on this machine, which cost one ECO probe (eco-1).
 No antenna violation was found after routing.
 
 Sign-off
 --------
 
 ``make signoff`` wrote the GDS at 18:47 and started the whole
-``signoff run``, which the end of that session stopped. The whole run was
+``signoff run``, which was stopped before it finished. The whole run was
 then repeated twice on the same GDS and database, each to its verdict:
 
 - ``whole``: the configuration and pending list of commit cd39e8f (the
