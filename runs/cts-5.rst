@@ -48,8 +48,19 @@ so the margin at the tree stage is not the cause. What remains is the
 new netlist (chiefly the state encodings kept by ``-nofsm``) and the
 slew margin at placement. Neither has been separated from the other.
 
-The global route stage was still repairing at -56.7 ps when these
-figures were taken.
+Global routing had no overflow (26.69% of M2 to M7 used, 1.44 m of
+wire). Its setup repair took the 1,979 failing endpoints to one,
+``axi_bready`` at -27.7 ps (full-4: -16.0 ps on the same output), so the
+tree stage's -58.4 ps did not survive it:
+
+::
+
+  [INFO RSZ-0094] Found 1979 endpoints with setup violations.
+      final | 21 | 1691 | 104 | 14 | 113 | +0.1% | -27.724 | ... | -27.7 | 1 | axi_bready
+  [INFO RSZ-0046] Found 3065 endpoints with hold violations.
+
+The hold pass that follows was at -50.4 ps after 1,663 buffers when these
+figures were taken, and its result is not recorded.
 
 Next
 ----
