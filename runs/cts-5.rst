@@ -44,9 +44,13 @@ here the path ends at -58.4 ps.
 
 A second tree stage on this run's placement with no slew margin at the
 tree stage ended its setup pass at -26.9 ps on ``desc_ready`` as well,
-so the margin at the tree stage is not the cause. What remains is the
-new netlist (chiefly the state encodings kept by ``-nofsm``) and the
-slew margin at placement. Neither has been separated from the other.
+so the margin at the tree stage is not the cause. A third clone built
+with no slew margin at any stage placed with 42 slew buffers in 21 nets,
+reached -3.1 ps after placement repair as well, and ended the tree's
+setup pass at -37.3 ps on ``desc_ready``. So the slew margin is not the
+cause either, and the new netlist is the remaining suspect: chiefly the
+state encodings that ``-nofsm`` keeps, which change the mapping of the
+logic around them.
 
 Global routing had no overflow (26.69% of M2 to M7 used, 1.44 m of
 wire). Its setup repair took the 1,979 failing endpoints to one,
@@ -69,5 +73,4 @@ Next
   ``in_flight`` and ``commands_in_flight``) on the early west branch of
   the tree, or take ``cpl_ready`` into a register first, so that its hold
   padding stops costing setup.
-- Run placement with and without the slew margin on this netlist to see
-  which of the two moved the tree stage.
+- Build the tree stage with and without ``-nofsm`` on the new RTL.

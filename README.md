@@ -87,8 +87,8 @@ Open:
   previous netlist and placement: `cpl_ready` into the descriptor's
   `in_flight` registers behind ten hold buffers (runs/cts-5.rst). Its
   global route had no overflow, and the repair there left one endpoint
-  at -27.7 ps (`axi_bready`). Which of the new netlist and the
-  placement's slew margin moved the tree stage is not known yet.
+  at -27.7 ps (`axi_bready`). A build without the slew margin
+  did no better at the tree stage, so the new netlist is the suspect.
 - Static IR drop is 3.92% on VDD and 4.27% on VSS, at the egress register
   files. They now get M5 straps every 1.08 um; the raised drop of the
   area around them is not explained yet.
