@@ -256,6 +256,50 @@ module dispatcher #(
         end
     end
 
+    // QUEUE HEAD
+    // The head is read ahead into its own register, so the read pointer and the queue mux
+    // stay out of the issue cycle. It is refilled only once it is empty, in the cycle after
+    // its issue, which is early enough because entries of the period are at least three
+    // cycles apart.
+    logic         head_valid;
+    logic         head_clock;
+    logic [127:0] head_data;
+    logic [127:0] head_tweak;
+    logic [5:0]   head_tag;
+    logic [2:0]   head_slot;
+    logic [44:0]  head_addr;
+    logic         head_steal;
+    logic         queue_issue;
+
+    assign queue_pop = !head_valid && (queue_count != 3'd0);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            head_valid <= 1'b0;
+        end else if (queue_pop) begin
+            head_valid <= 1'b1;
+        end else if (queue_issue) begin
+            head_valid <= 1'b0;
+        end
+    end
+
+    clock_gate u_head_gate (
+        .clk      (clk),
+        .enable   (queue_pop),
+        .reset    (reset),
+        .scan_en  (scan_en),
+        .gated_clk(head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+        head_data <= queue_data[queue_read_pointer];
+        head_tweak <= queue_tweak[queue_read_pointer];
+        head_tag <= queue_tag[queue_read_pointer];
+        head_slot <= queue_slot[queue_read_pointer];
+        head_addr <= queue_addr[queue_read_pointer];
+        head_steal <= queue_steal[queue_read_pointer];
+    end
+
     // STEALING HOLD
     // The tail goes straight into the hold. The result of the block before it (CC) may
     // come back before or after the tail arrives, because the tail can sit in a line
@@ -393,7 +437,6 @@ module dispatcher #(
     // Decided one cycle ahead of the entry. Staged tweak encryptions go first, then the
     // stolen block, then the queue. Nothing is issued once a key reload is requested.
     logic         tweak_issue;
-    logic         queue_issue;
     logic         issue_open;
     logic         issue_decided;
     logic [127:0] candidate_data;
@@ -406,11 +449,10 @@ module dispatcher #(
     assign tweak_issue = issue_open && request_staged;
     assign stolen_issue = issue_open && !request_staged && hold_tail_valid && hold_cc_valid && egress_credit;
     assign queue_issue = issue_open && !request_staged && !(hold_tail_valid && hold_cc_valid)
-        && (queue_count != 3'd0) && egress_credit;
+        && head_valid && egress_credit;
     assign issue_decided = tweak_issue || stolen_issue || queue_issue;
     assign issue_counts_result = stolen_issue || queue_issue;
     assign request_take = tweak_issue;
-    assign queue_pop = queue_issue;
 
     always_comb begin
         if (request_staged) begin
@@ -426,12 +468,11 @@ module dispatcher #(
             candidate_select = 1'b0;
             candidate_info = pack_info(KIND_DATA, hold_tag, hold_steal_addr);
         end else begin
-            candidate_data = queue_data[queue_read_pointer];
-            candidate_tweak = queue_tweak[queue_read_pointer];
-            candidate_slot = queue_slot[queue_read_pointer];
+            candidate_data = head_data;
+            candidate_tweak = head_tweak;
+            candidate_slot = head_slot;
             candidate_select = 1'b0;
-            candidate_info = pack_info(queue_steal[queue_read_pointer] ? KIND_STEAL : KIND_DATA,
-                queue_tag[queue_read_pointer], queue_addr[queue_read_pointer]);
+            candidate_info = pack_info(head_steal ? KIND_STEAL : KIND_DATA, head_tag, head_addr);
         end
     end
 
@@ -532,6 +573,7 @@ module dispatcher #(
 
     assign dispatcher_idle = !arrival_valid
         && (queue_count == 3'd0)
+        && !head_valid
         && !hold_tail_valid
         && !hold_cc_valid
         && !steal_busy
@@ -549,5 +591,8 @@ module dispatcher #(
 
     no_issue_during_reload : assert property (@(posedge clk)
         reset || !reload_grant || !issue_pending);
+
+    head_refilled_before_entry : assert property (@(posedge clk)
+        reset || !issue_pending || !entry_open);
 
 endmodule
