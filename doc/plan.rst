@@ -528,6 +528,13 @@ encryptions first, then a stolen block, then the queue.
 - Each round unit has its own issue register (valid, whitened data, slot
   and key), loaded by the dispatcher's decision, so stage A starts from a
   local flop through one 2:1 mux into the S-boxes.
+- The queue head is read ahead into a head register, which is loaded from
+  the queue in the cycle after the head is issued. The decision cycle then
+  starts from registers only (head register, stealing hold and staged tweak
+  request), with no read pointer or queue mux before the units' issue
+  registers. Two entries of the period are never less than three cycles
+  apart, so the head is refilled before the next decision and no slot is
+  lost.
 - A data block is issued only while ``egress_space`` is larger than the
   number of results issued and not yet taken, and never while
   ``egress_accepting`` is 0.
@@ -731,6 +738,9 @@ admission               holding register, checks and decision register, with
                         ``desc_ready`` from a flop
 tweak step              one XOR level and one mux into the tweak register
 whitening               arrival register, tweak and round key 0 into the queue
+queue head              read pointer and queue mux into the head register
+issue decision          head register, stealing hold or staged request through the
+                        source mux and the wire into each unit's issue register
 issue to round unit     unit's own issue register, input mux and S-boxes into stage A
 round stage B           MixColumns or output tweak XOR, then AddRoundKey with the
                         key read a cycle ahead
@@ -741,10 +751,13 @@ results                 stage B register to the egress write side and the
 egress read             FIFO read into the W data flops, outputs from flops
 ======================  ==========================================================
 
-- Issue to round unit is expected to be the tightest path, because the S-boxes take most
-  of a cycle after a wire of up to about 100 um from the middle of the
-  round-unit row. If the first placed timing fails here, the issue
-  register is copied per unit and each copy is placed beside its unit.
+- The issue register is copied per unit, so the S-boxes start from a local
+  flop. The wire of up to about 100 um from the dispatcher to the
+  round-unit row is then in the decision cycle, which was the worst routed
+  setup path of run full-4 (-53.8 ps at SS, from the queue read pointer).
+  The head register takes the read pointer and the queue mux out of that
+  cycle, and the issue register is not moved any closer to the units,
+  because that would lengthen the same wire.
 - The FIFO pointers cross through ``sync_bits`` under a datapath-only
   maximum delay of one ``noc_clk`` period, so the bits of one Gray pointer
   arrive within a period of each other.
