@@ -149,3 +149,12 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - not read
      - not run
      - not read
+   * - `rtl-3 <rtl-3.rst>`_
+     - RTL after freeze, this commit; flow of 02eec30
+     - detailed placement (``make place NUM_CORES=1``)
+     - -24.2 / -0.9 / +6.4 after placement (placement parasitics, own OpenSTA reading); issue paths +263.2 against +196.0 on cts-5's placement
+     - not read
+     - not judged
+     - not read
+     - not run
+     - 38,243 (design area), 58%
