@@ -89,7 +89,7 @@ module axi_master (
   logic         push_skip;          // no AW or W, acknowledged with error
   logic         push_room;
 
-  logic         aw_accept;
+  logic         aw_taken;            // registered AW handshake
   logic [2:0]   aw_ahead;
 
   // W record queue
@@ -107,6 +107,12 @@ module axi_master (
   logic [7:0]   b_skip;
   logic [7:0]   b_marked;           // a result of the burst was not written
   logic         b_head_skip;
+  logic         b_capture;
+  logic [1:0][1:0] b_capture_resp;
+  logic         b_capture_write;
+  logic         b_capture_read;
+  logic [1:0]   b_capture_count;
+  logic [1:0]   b_capture_worst;    // count at the next edge if a response is taken now
   logic         b_accept;
   logic         b_retire;
   logic         b_error;
@@ -141,12 +147,24 @@ module axi_master (
   logic         piece_done;
   logic         entry_done;
   logic         entry_clk;
-  logic         wdata_clk;
+  logic         beat_clk;
+  logic [255:0] beat_data;          // beat being assembled
+  logic [3:0]   beat_strobe;
   logic         beat_present;
   logic         beat_last;
-  logic [3:0]   lane_strobe;        // the 8 byte strobes of a lane are always equal
   logic         zero_beat;
-  logic         w_accept;
+
+  // W output queue
+  logic         w_head_free;
+  logic         w_head_load;
+  logic         w_head_clk;
+  logic [3:0]   lane_strobe;        // the 8 byte strobes of a lane are always equal
+  logic         w_second_valid;
+  logic         w_second_clk;
+  logic [255:0] w_second_data;
+  logic [3:0]   w_second_strobe;
+  logic         w_second_last;
+  logic [3:0]   w_push_strobe;
 
   // SCAN AND DATA READS
   // The FIFO is read twice: the scan reads the header fields to form a burst
@@ -308,16 +326,17 @@ module axi_master (
 
   // AW CHANNEL
   // A burst is committed when its AW is presented, so every queue entry it
-  // needs is reserved at that point.
+  // needs is reserved at that point. The AW register holds one burst only,
+  // because a burst is formed once the previous AW has been accepted.
+  // axi_awready reaches only axi_awvalid and aw_taken.
   assign push_room = !axi_awvalid && w_queue_count != 3'(W_DEPTH) && b_queue_count != 4'(B_DEPTH);
-  assign aw_accept = axi_awvalid && axi_awready;
 
   always_ff @(posedge clk) begin
     if (reset)
       axi_awvalid <= 1'b0;
     else if (push && !push_skip)
       axi_awvalid <= 1'b1;
-    else if (aw_accept)
+    else if (axi_awready)
       axi_awvalid <= 1'b0;
   end
 
@@ -330,9 +349,16 @@ module axi_master (
 
   always_ff @(posedge clk) begin
     if (reset)
+      aw_taken <= 1'b0;
+    else
+      aw_taken <= axi_awvalid && axi_awready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
       aw_ahead <= 3'd0;
     else
-      aw_ahead <= aw_ahead + {2'd0, aw_accept} - {2'd0, w_start && !w_head_skip};
+      aw_ahead <= aw_ahead + {2'd0, aw_taken} - {2'd0, w_start && !w_head_skip};
   end
 
   // W AND B RECORD QUEUES
@@ -389,13 +415,40 @@ module axi_master (
     end
   end
 
-  // B CHANNEL
+  // B CAPTURE
+  // axi_bvalid and axi_bresp go only into a two-entry buffer. axi_bready is
+  // a flop, high only while the buffer has room for a response taken in
+  // this cycle, whatever is drained from it.
+  assign b_capture = axi_bvalid && axi_bready;
+  assign b_capture_worst = b_capture_count + {1'b0, axi_bready} - {1'b0, b_accept};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      b_capture_write <= 1'b0;
+      b_capture_read  <= 1'b0;
+      b_capture_count <= 2'd0;
+      axi_bready      <= 1'b0;
+    end else begin
+      if (b_capture)
+        b_capture_write <= !b_capture_write;
+      if (b_accept)
+        b_capture_read <= !b_capture_read;
+      b_capture_count <= b_capture_count + {1'b0, b_capture} - {1'b0, b_accept};
+      axi_bready      <= b_capture_worst < 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_capture)
+      b_capture_resp[b_capture_write] <= axi_bresp;
+  end
+
+  // B RECORDS
   // A skipped record has no B response and retires when it reaches the head.
   assign b_head_skip = b_skip[b_queue_head];
-  assign axi_bready  = b_queue_count != 4'd0 && ack_room && !b_head_skip;
-  assign b_accept    = axi_bvalid && axi_bready;
+  assign b_accept    = b_capture_count != 2'd0 && b_queue_count != 4'd0 && ack_room && !b_head_skip;
   assign b_retire    = b_accept || (b_queue_count != 4'd0 && ack_room && b_head_skip);
-  assign b_error     = !b_head_skip && axi_bresp[1];
+  assign b_error     = !b_head_skip && b_capture_resp[b_capture_read][1];
 
   assign ack_push_tag   = b_queue[b_queue_head][8:3];
   assign ack_push_count = b_queue[b_queue_head][2:0];
@@ -479,41 +532,70 @@ module axi_master (
   assign piece_lane      = piece_word[1:0];
   assign piece_data      = entry_piece ? entry_data[127:64] : entry_data[63:0];
   assign piece_skip      = piece_beat == 3'd7 || piece_beat > {1'b0, w_beats};
-  assign piece_merge     = entry_valid && read_run && !axi_wvalid && !entry_bad && !piece_skip && piece_beat[1:0] == w_beat;
-  assign piece_next_beat = entry_valid && read_run && !axi_wvalid && !entry_bad && !piece_skip && piece_beat[1:0] != w_beat;
-  assign piece_done      = entry_valid && read_run && !axi_wvalid && (entry_bad || piece_skip || piece_merge);
+  assign piece_merge     = entry_valid && read_run && !entry_bad && !piece_skip && piece_beat[1:0] == w_beat;
+  assign piece_next_beat = entry_valid && read_run && !entry_bad && !piece_skip && piece_beat[1:0] != w_beat;
+  assign piece_done      = entry_valid && read_run && (entry_bad || piece_skip || piece_merge);
   assign entry_done      = piece_done && (entry_piece || entry_half || entry_bad);
 
-  // BEAT OUTPUT
-  // During a clear the remaining beats of committed bursts go out with zero strobes.
-  assign zero_beat    = !read_run && w_active && !axi_wvalid;
-  assign beat_present = !axi_wvalid && w_active && (zero_beat || piece_next_beat || (w_entries_left == 3'd0 && !entry_valid));
+  // BEAT ASSEMBLY
+  // A beat is pushed into the W queue while its second entry is empty.
+  // During a clear the remaining beats of committed bursts go out with zero
+  // strobes.
+  assign zero_beat    = !read_run && w_active;
+  assign beat_present = !w_second_valid && w_active && (zero_beat || piece_next_beat || (w_entries_left == 3'd0 && !entry_valid));
   assign beat_last    = w_beat == w_beats;
-  assign w_accept     = axi_wvalid && axi_wready;
 
   always_ff @(posedge clk) begin
-    if (reset)
-      axi_wvalid <= 1'b0;
-    else if (beat_present)
-      axi_wvalid <= 1'b1;
-    else if (w_accept)
-      axi_wvalid <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      axi_wlast <= 1'b0;
-    else if (beat_present)
-      axi_wlast <= beat_last;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset || w_accept || zero_beat) begin
-      lane_strobe <= 4'd0;
+    if (reset || beat_present) begin
+      beat_strobe <= 4'd0;
     end else if (piece_merge) begin
       for (int lane = 0; lane < 4; lane++)
         if (piece_lane == 2'(lane))
-          lane_strobe[lane] <= 1'b1;
+          beat_strobe[lane] <= 1'b1;
+    end
+  end
+
+  clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (piece_merge),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    for (int lane = 0; lane < 4; lane++)
+      if (piece_lane == 2'(lane))
+        beat_data[64*lane +: 64] <= piece_data;
+  end
+
+  assign w_push_strobe = zero_beat ? 4'd0 : beat_strobe;
+
+  // W OUTPUT QUEUE
+  // Two entries, the head driving the pins. axi_wready reaches only the head
+  // and the second entry's valid bit.
+  assign w_head_free = !axi_wvalid || axi_wready;
+  assign w_head_load = w_head_free && (w_second_valid || beat_present);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      axi_wvalid <= 1'b0;
+      w_second_valid <= 1'b0;
+    end else if (w_head_free) begin
+      axi_wvalid <= w_second_valid || beat_present;
+      w_second_valid <= 1'b0;
+    end else if (beat_present) begin
+      w_second_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_strobe <= 4'd0;
+      axi_wlast   <= 1'b0;
+    end else if (w_head_load) begin
+      lane_strobe <= w_second_valid ? w_second_strobe : w_push_strobe;
+      axi_wlast   <= w_second_valid ? w_second_last : beat_last;
     end
   end
 
@@ -522,18 +604,36 @@ module axi_master (
       axi_wstrb[8*lane +: 8] = {8{lane_strobe[lane]}};
   end
 
-  clock_gate u_wdata_gate (
+  clock_gate u_w_head_gate (
     .clk       (clk),
-    .enable    (piece_merge),
+    .enable    (w_head_load),
     .reset     (reset),
     .scan_en   (scan_en),
-    .gated_clk (wdata_clk)
+    .gated_clk (w_head_clk)
   );
 
-  always_ff @(posedge wdata_clk) begin
-    for (int lane = 0; lane < 4; lane++)
-      if (piece_lane == 2'(lane))
-        axi_wdata[64*lane +: 64] <= piece_data;
+  always_ff @(posedge w_head_clk) begin
+    axi_wdata <= w_second_valid ? w_second_data : beat_data;
+  end
+
+  // The second entry takes every pushed beat, and only its valid bit depends on axi_wready
+  clock_gate u_w_second_gate (
+    .clk       (clk),
+    .enable    (beat_present),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (w_second_clk)
+  );
+
+  always_ff @(posedge w_second_clk) begin
+    w_second_data <= beat_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_present) begin
+      w_second_strobe <= w_push_strobe;
+      w_second_last   <= beat_last;
+    end
   end
 
   // QUIET

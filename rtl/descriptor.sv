@@ -188,9 +188,16 @@ module descriptor (
   logic       pick_valid;      // registered completion pick
   logic [5:0] pick_tag;
   logic [8:0] hold_lines;
+  logic       cpl_second_valid;
+  logic       cpl_taken;       // registered completion handshake
+  logic [5:0] cpl_taken_tag;
+  logic       cpl_taken_reject;
+  logic       release_now;
 
   assign format_bad = (|hold_data[15:11]) | (|hold_data[31:30]) | (hold_length == 14'd0) | (hold_length > 14'd8192) | (|hold_address[3:0]) | !whole_sectors;
-  assign tag_bad = in_flight[hold_tag];
+  // A completion taken in the cycle before frees its tag here already, as
+  // its in_flight bit clears only at the end of this cycle.
+  assign tag_bad = in_flight[hold_tag] & !(release_now & (cpl_taken_tag == hold_tag));
   assign key_bad = !(data_key_loaded[hold_slot] & tweak_key_loaded[hold_slot]);
   assign reject = format_bad | tag_bad | key_bad;
 
@@ -198,7 +205,7 @@ module descriptor (
   assign reject_status = format_bad ? STATUS_REJECT_FORMAT : (tag_bad ? STATUS_REJECT_TAG : STATUS_REJECT_KEY);
 
   assign admit_now = hold_valid & !reject;
-  assign reject_now = hold_valid & reject & !cpl_valid & !pick_valid;
+  assign reject_now = hold_valid & reject & !cpl_second_valid & !pick_valid;
   assign hold_done = admit_now | reject_now;
   assign hold_lines = 9'((15'(hold_length) + 15'd31) >> 5);
 
@@ -236,15 +243,10 @@ module descriptor (
     end
   end
 
-  // COMPLETION REGISTER
-  logic       cpl_is_reject;
-  logic       cpl_taken;
-  logic [5:0] cpl_tag;
+  logic       cpl_head_reject;
   logic       pick_load;
 
-  assign cpl_taken = cpl_valid & cpl_ready;
-  assign cpl_tag = cpl_data[5:0];
-  assign pick_load = !cpl_valid & pick_valid;
+  assign pick_load = !cpl_second_valid & pick_valid;
 
   // PICK
   // The pick is registered, and a completion waiting in it goes ahead of a
@@ -283,29 +285,66 @@ module descriptor (
 
   assign pick_status = aborted[pick_tag] ? STATUS_ABORTED : (write_error[pick_tag] ? STATUS_WRITE_ERROR : (data_error[pick_tag] ? STATUS_DATA_ERROR : STATUS_OK));
 
+  // COMPLETION QUEUE
+  // Two entries, the head driving the pins. A completion is pushed only while
+  // the second entry is empty, so the queue never overflows and still takes
+  // one entry a cycle while cpl_ready stays high.
+  logic        cpl_push;
+  logic [31:0] cpl_push_data;
+  logic        cpl_head_free;
+  logic [31:0] cpl_second_data;
+  logic        cpl_second_reject;
+
+  assign cpl_push = reject_now | pick_load;
+  assign cpl_push_data = reject_now ? {2'b00, 14'd0, 4'd0, reject_status, 2'b00, hold_tag} : {2'b00, tag_length[pick_tag], 4'd0, pick_status, 2'b00, pick_tag};
+  assign cpl_head_free = !cpl_valid | cpl_ready;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       cpl_valid <= 1'b0;
-    end else if (reject_now | pick_load) begin
-      cpl_valid <= 1'b1;
-    end else if (cpl_taken) begin
-      cpl_valid <= 1'b0;
+      cpl_second_valid <= 1'b0;
+    end else if (cpl_head_free) begin
+      cpl_valid <= cpl_second_valid | cpl_push;
+      cpl_second_valid <= 1'b0;
+    end else if (cpl_push) begin
+      cpl_second_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reject_now) begin
-      cpl_data <= {2'b00, 14'd0, 4'd0, reject_status, 2'b00, hold_tag};
-      cpl_is_reject <= 1'b1;
-    end else if (pick_load) begin
-      cpl_data <= {2'b00, tag_length[pick_tag], 4'd0, pick_status, 2'b00, pick_tag};
-      cpl_is_reject <= 1'b0;
+    if (cpl_head_free & cpl_second_valid) begin
+      cpl_data <= cpl_second_data;
+      cpl_head_reject <= cpl_second_reject;
+    end else if (cpl_head_free & cpl_push) begin
+      cpl_data <= cpl_push_data;
+      cpl_head_reject <= reject_now;
     end
   end
 
-  logic release_now;
+  always_ff @(posedge clk) begin
+    if (cpl_push) begin
+      cpl_second_data <= cpl_push_data;
+      cpl_second_reject <= reject_now;
+    end
+  end
 
-  assign release_now = cpl_taken & !cpl_is_reject;
+  // COMPLETION TAKEN
+  // cpl_ready reaches only the queue above and this register, so the
+  // command table sees a taken completion one cycle later.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cpl_taken <= 1'b0;
+    end else begin
+      cpl_taken <= cpl_valid & cpl_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cpl_taken_tag <= cpl_data[5:0];
+    cpl_taken_reject <= cpl_head_reject;
+  end
+
+  assign release_now = cpl_taken & !cpl_taken_reject;
 
   // SHARED COUNTERS
   // At most one arrival and one acknowledgement come in a cycle, so each
@@ -329,7 +368,7 @@ module descriptor (
     logic abort_this;
 
     assign admit_this = admit_select[t];
-    assign release_this = release_now & (cpl_tag == 6'(t));
+    assign release_this = release_now & (cpl_taken_tag == 6'(t));
     assign arrival_this = arrival_valid & (arrival_tag == 6'(t));
     assign ack_this = ack_valid & (ack_tag == 6'(t));
     assign abort_this = noc_abort & in_flight[t] & !issued[t];
@@ -450,7 +489,7 @@ module descriptor (
         queue_done[queue_tail] <= 1'b0;
       end
       if (release_now) begin
-        queue_done[queue_index[cpl_tag]] <= 1'b1;
+        queue_done[queue_index[cpl_taken_tag]] <= 1'b1;
       end
     end
   end
@@ -473,7 +512,7 @@ module descriptor (
 
   always_ff @(posedge clk) begin
     if (release_now) begin
-      release_tag <= cpl_tag;
+      release_tag <= cpl_taken_tag;
     end
   end
 
