@@ -64,6 +64,32 @@ accept nothing. Because every ready comes from a flop, a ready can still be
 high in the first cycle after the synchronised reset rises, and a transfer
 taken in that cycle is completed as usual.
 
+Every output comes from a flop, through buffers and inverters only. Each
+bit of ``axi_wstrb`` is one of four lane flops, one for 8 strobes. The
+exceptions are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - driven by
+     - reason
+   * - ``cpl_data[7:6]``, ``[15:12]``, ``[31:30]``
+     - constant 0
+     - reserved fields
+   * - ``cpl_data[10]``
+     - constant 0
+     - no status code has bit 2 set
+   * - ``axi_awaddr[4:0]``, ``axi_awlen[7:2]``
+     - constant 0
+     - bursts start at 32-byte addresses and have at most 4 beats
+   * - ``ahb_hrdata[24]``, ``[26]`` to ``[29]``, ``[31]``
+     - constant 0
+     - only the ``ID`` register has fields above bit 23, and these bits of it are 0
+   * - ``scan_out[9:0]``
+     - constant 0 in the RTL
+     - the last flop of each chain once the chains are stitched in the layout
+
 North: response ingress (``core_clk``)
 --------------------------------------
 
@@ -167,13 +193,13 @@ West: descriptors and completions (``core_clk``)
      - descriptor
    * - ``cpl_valid``
      - out
-     - completion present, from a flop
+     - completion present, from the head of the completion queue
    * - ``cpl_ready``
      - in
      - completion taken
    * - ``cpl_data[31:0]``
      - out
-     - completion, from flops
+     - completion, from the head of the completion queue
 
 .. list-table:: Descriptor
    :header-rows: 1
@@ -272,8 +298,36 @@ every AXI write of it has had its B response. The tag is free again when the
 completion has been taken. Windows are freed in admission order.
 
 Completions are presented one at a time in the order in which commands
-finish. ``cpl_valid`` stays high and ``cpl_data`` stays stable until
-``cpl_ready``.
+finish, from a queue of two entries whose head drives ``cpl_valid`` and
+``cpl_data``. A rejection takes its place in the same queue.
+
+.. list-table:: West handshakes
+   :header-rows: 1
+
+   * - signal
+     - behaviour at the pins
+   * - ``desc_valid``, ``desc_data``
+     - may rise and fall in any cycle. ``desc_data`` is read only in a cycle
+       with ``desc_valid`` and ``desc_ready`` both high, into the holding
+       register, and need not be held before or after it.
+   * - ``desc_ready``
+     - from a flop. Low in the cycle after every handshake, and low while
+       any condition above fails. The slice never waits for ``desc_valid``
+       before raising it.
+   * - ``cpl_valid``, ``cpl_data``
+     - change only at a clock edge. Once ``cpl_valid`` is high it stays high
+       and ``cpl_data`` stays stable until a cycle in which ``cpl_ready`` is
+       high. ``cpl_valid`` can stay high across a transfer, with the next
+       completion in the next cycle.
+   * - ``cpl_ready``
+     - may be high or low in any cycle, also while ``cpl_valid`` is low. It
+       acts only on the completion queue. The slice takes exactly one
+       completion at each edge that ends a cycle with ``cpl_valid`` and
+       ``cpl_ready`` high.
+
+A completion taken in cycle 0 releases its tag in cycle 1, so a descriptor
+decided in cycle 1 or later finds the tag free, as the ``REJECT_TAG`` rule
+above states.
 
 South: AXI4 write master (``noc_clk``)
 --------------------------------------
@@ -311,6 +365,42 @@ South: AXI4 write master (``noc_clk``)
    * - ``axi_bresp[1:0]``
      - in
      - write response
+
+Every output of the port comes from a flop.
+
+.. list-table:: South handshakes
+   :header-rows: 1
+
+   * - signal
+     - behaviour at the pins
+   * - ``axi_awvalid``, ``axi_awaddr``, ``axi_awlen``
+     - change only at a clock edge, and hold until a cycle with
+       ``axi_awready`` high. ``axi_awvalid`` is low in the cycle after every
+       AW handshake, because the next burst is formed only then.
+   * - ``axi_awready``
+     - may be high or low in any cycle. It acts only on ``axi_awvalid``. The
+       first W beat of a burst is presented four cycles after the cycle of
+       its AW handshake at the earliest.
+   * - ``axi_wvalid``, ``axi_wdata``, ``axi_wstrb``, ``axi_wlast``
+     - change only at a clock edge, from the head of a W queue of two
+       entries, and hold until a cycle with ``axi_wready`` high. While
+       ``axi_wready`` stays high the queue can send a beat in every cycle.
+   * - ``axi_wready``
+     - may be high or low in any cycle. It acts only on the W queue.
+   * - ``axi_bvalid``, ``axi_bresp``
+     - read only in a cycle with ``axi_bvalid`` and ``axi_bready`` both high,
+       into a capture buffer of two entries.
+   * - ``axi_bready``
+     - from a flop. High while the capture buffer has room for a response
+       taken in this cycle, whatever leaves the buffer in it, so responses
+       can be taken in consecutive cycles. It can be high while no burst
+       waits for a response. Low while the synchronised ``noc_rst_n`` holds
+       the port in reset.
+
+A response taken in cycle 0 leaves the capture buffer in cycle 1 at the
+earliest, in order, as the acknowledgement of the oldest burst that waits
+for one. Acknowledgements wait there while the core side has no room for
+them, and ``axi_bready`` then falls once the buffer may be full.
 
 Signals that the port leaves out take their AXI4 defaults (AMBA AXI and
 ACE Protocol Specification, section on default signal values): one ID,

@@ -252,6 +252,14 @@ ports               clock         period    uncertainty  outside the block   ins
   (see Descriptor below).
 - Every output comes from a flop. Inputs other than ``rsp_*`` may pass a
   little logic before their first flop, within the budgets above.
+- Ready inputs. ``cpl_ready``, ``axi_awready`` and ``axi_wready`` have a
+  minimum delay of 0, while a register at the mean arrival sees the clock
+  about 300 ps after the pin, so each ready takes only a queue at its pins
+  and a register that holds the handshake for the logic behind it. Hold
+  buffers on a ready that reached further gave -58.4 ps at the tree stage
+  (``cpl_ready`` into 64 ``in_flight`` registers, run cts-5).
+  ``axi_bvalid`` and ``axi_bresp`` go into a capture buffer first, and
+  ``axi_bready`` comes from a flop.
 
 Clocks and resets
 -----------------
@@ -446,6 +454,14 @@ completions. It has no memory macro.
   section West). A descriptor taken by the handshake goes into the holding
   register and is then either admitted or rejected with a
   completion (``REJECT_FORMAT``, ``REJECT_TAG`` or ``REJECT_KEY``).
+  ``desc_valid`` and ``desc_data`` reach only the holding register, its
+  valid bit and the ``desc_ready`` flop, which falls after every handshake.
+- Completions and rejections leave through a queue of two entries. Its head
+  drives ``cpl_valid`` and ``cpl_data``, and a completion is pushed only
+  while the second entry is empty. ``cpl_ready`` reaches only the queue and
+  a register of the handshake, and the command table releases the tag from
+  that register one cycle later. A descriptor decided in that cycle already
+  sees the tag free, so the ``REJECT_TAG`` rule at the ports is unchanged.
 - A window of ``ceil(length / 32)`` lines is allocated at the ring head, the
   tag's bitmap row is marked stale (see Ingress) and the first sector's
   tweak is requested. Windows are freed in admission order once their
@@ -567,6 +583,21 @@ cross no 4 KB boundary. A 16-byte result at an address of 24 modulo 32
 spans two beats. The FIFO pointers cross in Gray code. B responses return to the core as
 acknowledgements (``ack_count`` results, ``ack_error``).
 
+The AXI master's port registers are these:
+
+- AW is one register, because a burst is formed only once the previous AW
+  has been accepted. ``axi_awready`` clears ``axi_awvalid`` and sets a
+  register of the handshake, from which the W side counts the bursts that
+  it may start one cycle later.
+- W beats are assembled in a beat register and pushed into a queue of two
+  entries while its second entry is empty. The head drives the W pins, so
+  ``axi_wready`` reaches only the head and the second entry's valid bit, and
+  the queue still sends a beat in every cycle while ``axi_wready`` stays high.
+- B responses go into a capture buffer of two entries. ``axi_bready`` is
+  high while the buffer has room for one more response whatever is drained
+  in the same cycle, which is the count plus ``axi_bready`` less the
+  response drained, at most 1.
+
 Registers
 ~~~~~~~~~
 
@@ -659,22 +690,27 @@ The tree stage is our own around the flow's tree builder:
 - After it, ``flow/cts_finish.tcl`` puts a strong buffer beside each root
   mux, hangs each macro clock pin on the nearest leaf of its own register
   tree, puts the ``rsp_credit`` register at its pin on the root net, hangs
-  the west output registers (``desc_ready``, ``cpl_valid``, ``cpl_data``)
-  on the nearest tree net that sees the clock 100 ps before the mean, and
+  the ``desc_ready`` register on the nearest tree net that sees the clock
+  100 ps before the mean, and
   delays the ``hclk`` root by a chain of buffers until its mean arrival is
   within about 20 ps of ``core_clk``'s.
 - The clock gates of the descriptor register, which takes ``desc_data``,
-  get a chain of buffers of their own from the ``core_clk`` root driver.
-  The west inputs have a minimum delay of 0, and each picosecond of hold
-  buffering at FF costs about 3.3 at SS, so at the tree's mean arrival
-  their hold buffers broke setup.
+  and the completion queue's head, pointer and handshake registers, which
+  take ``cpl_ready``, get a chain of buffers of their own from the
+  ``core_clk`` root driver. The AW register, the W queue's head and pointer,
+  the AW handshake register and the B capture buffer get one from the
+  ``noc_clk`` root driver in the same way. The ready inputs have a minimum
+  delay of 0, and each picosecond of hold buffering at FF costs about 3.3
+  at SS, so at the tree's mean arrival their hold buffers broke setup. The
+  registers are found by name, and every west and south output is checked
+  to come from a register.
 - ``scan_clk`` is buffered every 50 um from its west pin to the three root
   muxes, and each branch is then delayed at its mux until the three
   domains' mean arrivals in shift mode agree. Shift mode also times the D
   pins, so registers of different domains meet on one clock there.
-- The ``rsp_credit``, west output and descriptor registers are listed in
-  the sign-off configuration as registers clocked apart for pin timing,
-  with that reason.
+- The ``rsp_credit``, ``desc_ready``, west input and south port registers
+  are listed in the sign-off configuration as registers clocked apart for
+  pin timing, with that reason.
 - Timing repair then sees the finished tree and the functional constraints
   with ``scan_en`` free (``flow/repair.sdc``), so that each QN to SI step of
   the chains gets hold repair on the trees that shift mode uses.
@@ -722,6 +758,8 @@ paths are fixed in the RTL:
 path                    stage boundaries
 ======================  ==========================================================
 response ports          pins straight into port flops, credit from a flop
+ready inputs            pin into the output queue's head and pointer and a
+                        register of the handshake, logic behind a cycle later
 bitmap update           read data, set bit and forwarding mux into the macro's
                         write port, in one cycle after the read
 staging read            macro read, bank mux and wire to the gather into a

@@ -205,34 +205,43 @@ foreach held $::held_clock_pins {
   utl::info FLW 915 "$inst_name/CLK on [[lindex $best 3] getName] ([format %.1f [lindex $best 4]] ps), [format %.1f [ord::dbu_to_microns [lindex $best 0]]] um away."
 }
 
-# The west inputs have a minimum delay of 0, and each picosecond of hold
-# buffering at FF cost 3.3 at SS (BUFx2, run full-1). Hung on a tree net
-# 170 ps before the mean, their clock gates still saw the clock at 283 ps
-# through 80 to 140 um of wire, so they get a branch of their own from the
-# root driver instead.
-set gates {}
-set gate_x 0
-set gate_y 0
-foreach held $::held_clock_pins {
-  lassign $held kind inst_name pin net_name
-  if {$kind ne "west_input"} continue
-  set inst [$block findInst $inst_name]
-  lassign [location $inst] x y
-  lappend gates $inst
-  incr gate_x $x
-  incr gate_y $y
-}
-if {[llength $gates]} {
-  set gate_x [expr {$gate_x / [llength $gates]}]
-  set gate_y [expr {$gate_y / [llength $gates]}]
-  lassign [location [$block findInst core_root_driver]] root_x root_y
-  set west_branch [buffer_chain core_west [$block findNet core_trunk] [list [list $root_x $root_y] [list $gate_x $root_y] [list $gate_x $gate_y]]]
-  foreach inst $gates {
-    [$inst findITerm CLK] connect $west_branch
+# The west and south inputs have a minimum delay of 0, and each picosecond
+# of hold buffering at FF cost 3.3 at SS (BUFx2, run full-1). Hung on a tree
+# net 170 ps before the mean, the west clock gates still saw the clock at
+# 283 ps through 80 to 140 um of wire, so each side's port registers get a
+# branch of their own from their root driver instead.
+proc port_branch {kind domain name} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set sink_x 0
+  set sink_y 0
+  foreach held $::held_clock_pins {
+    lassign $held held_kind inst_name pin net_name
+    if {$held_kind ne $kind} continue
+    set inst [$block findInst $inst_name]
+    lassign [location $inst] x y
+    lappend sinks $inst
+    incr sink_x $x
+    incr sink_y $y
+  }
+  if {[llength $sinks] == 0} {
+    error "no $kind registers or clock gates were held off the tree"
+  }
+  set sink_x [expr {$sink_x / [llength $sinks]}]
+  set sink_y [expr {$sink_y / [llength $sinks]}]
+  lassign [location [$block findInst ${domain}_root_driver]] root_x root_y
+  set branch [buffer_chain $name [$block findNet ${domain}_trunk] [list [list $root_x $root_y] [list $sink_x $root_y] [list $sink_x $sink_y]]]
+  foreach inst $sinks {
+    [$inst findITerm CLK] connect $branch
   }
   global_connect
-  utl::info FLW 923 "[llength $gates] west input clock gates or registers on [$west_branch getName]."
+  return [list [llength $sinks] [$branch getName]]
 }
+
+lassign [port_branch west_input core core_west] count branch
+utl::info FLW 923 "$count west input clock gates or registers on $branch."
+lassign [port_branch south noc noc_south] count branch
+utl::info FLW 925 "$count south port clock gates or registers on $branch."
 estimate_parasitics -placement
 
 report_clock_latency -clocks {core_clk hclk noc_clk} > $report_dir/4_cts_latency_tree.rpt

@@ -60,15 +60,79 @@ proc driving_register {port} {
   }
 }
 
+# The clock pin that taps a register: that of its clock gate when it has
+# one, else its own
+proc register_tap {register} {
+  set tap [$register findITerm CLK]
+  set source [[[$tap getNet] getFirstOutput] getInst]
+  if {[string match ICG* [[$source getMaster] getName]]} {
+    set tap [$source findITerm CLK]
+  }
+  return $tap
+}
+
+# Taps of the registers that match instance name patterns, each of which
+# must match a register
+proc named_register_taps {patterns} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach pattern $patterns {
+    set found 0
+    foreach cell [get_cells -quiet $pattern] {
+      set inst [$block findInst [get_full_name $cell]]
+      if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+      incr found
+      set tap [register_tap $inst]
+      if {$tap ni $taps} { lappend taps $tap }
+    }
+    if {$found == 0} {
+      error "no register matches $pattern"
+    }
+  }
+  return $taps
+}
+
+# The west and south inputs have a minimum delay of 0. Registers at the
+# mean arrival needed about 300 ps of hold buffers on them at FF, which cost
+# more at SS than the input budget leaves (runs full-1 and cts-5). Each
+# ready reaches only the port registers at its pins and a register of the
+# handshake, and these join an early tap with the descriptor register and
+# the B capture buffer, through their clock gates where they have one.
+set west_input_taps [named_register_taps {
+  u_front.u_descriptor.hold_data*
+  u_front.u_descriptor.cpl_valid*
+  u_front.u_descriptor.cpl_data*
+  u_front.u_descriptor.cpl_head_reject*
+  u_front.u_descriptor.cpl_second_valid*
+  u_front.u_descriptor.cpl_taken*
+}]
+set south_taps [named_register_taps {
+  u_axi_master.axi_awvalid*
+  u_axi_master.aw_taken*
+  u_axi_master.axi_wvalid*
+  u_axi_master.axi_wdata*
+  u_axi_master.axi_wlast*
+  u_axi_master.lane_strobe*
+  u_axi_master.w_second_valid*
+  u_axi_master.b_capture_*
+  u_axi_master.axi_bready*
+}]
+
 # The west outputs have 488 ps from the pin's clock edge to their budget,
 # which a register at the tree's mean arrival (about 450 ps) cannot meet.
-# Their registers are taken off as well and share one early tap.
+# The completion queue is on the input tap already, and the other west
+# output registers share a tap 100 ps before the mean. The south outputs
+# are only checked to come from registers.
 set west_registers {}
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
-  if {![regexp {^(desc_ready|cpl_valid|cpl_data\[\d+\])$} $port]} continue
-  set register [driving_register $port]
-  if {$register ne "" && $register ni $west_registers} { lappend west_registers $register }
+  if {[regexp {^(desc_ready|cpl_valid|cpl_data\[\d+\])$} $port]} {
+    set register [driving_register $port]
+    if {$register eq "" || [register_tap $register] in $west_input_taps} continue
+    if {$register ni $west_registers} { lappend west_registers $register }
+  } elseif {[regexp {^axi_(awvalid|awaddr|awlen|wvalid|wdata|wstrb|wlast|bready)} $port]} {
+    driving_register $port
+  }
 }
 foreach register $west_registers {
   set clock_pin [$register findITerm CLK]
@@ -76,48 +140,17 @@ foreach register $west_registers {
   $clock_pin disconnect
 }
 
-# The west inputs have a minimum input delay of 0. Registers at the mean
-# arrival needed about 300 ps of hold buffers on them at FF, which cost more
-# at SS than the 425 ps budget leaves (run full-1). The clock gates of the
-# registers that take them, or an ungated such register itself, join the
-# early tap of the outputs.
-proc input_registers {port} {
-  set registers {}
-  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV)} $master]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      } elseif {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] eq "D"} {
-        lappend registers $inst
-      }
-    }
-  }
-  return $registers
-}
-
-set input_taps {}
-foreach bterm [$block getBTerms] {
-  if {![regexp {^(desc_valid|desc_data\[\d+\]|cpl_ready)$} [$bterm getName]]} continue
-  foreach register [input_registers [$bterm getName]] {
-    set tap [$register findITerm CLK]
-    set source [[[$tap getNet] getFirstOutput] getInst]
-    if {[string match ICG* [[$source getMaster] getName]]} {
-      set tap [$source findITerm CLK]
-    }
-    if {$tap ni $input_taps} { lappend input_taps $tap }
-  }
-}
-foreach tap $input_taps {
+foreach tap $west_input_taps {
   lappend ::held_clock_pins [list west_input [[$tap getInst] getName] CLK [[$tap getNet] getName]]
   $tap disconnect
 }
-utl::info FLW 917 "West input registers on the early tap: [llength $input_taps] clock gates or registers."
+utl::info FLW 917 "West input registers on the early tap: [llength $west_input_taps] clock gates or registers."
+
+foreach tap $south_taps {
+  lappend ::held_clock_pins [list south [[$tap getInst] getName] CLK [[$tap getNet] getName]]
+  $tap disconnect
+}
+utl::info FLW 924 "South port registers on the early tap: [llength $south_taps] clock gates or registers."
 
 utl::info FLW 910 "Clock pins held off the tree builder: [llength $::held_clock_pins]."
 

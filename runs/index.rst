@@ -149,3 +149,12 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - not read
      - not run
      - not read
+   * - `rtl-2 <rtl-2.rst>`_
+     - RTL after freeze, this commit
+     - RTL only: bench, coverage and mutants
+     - not run
+     - not run
+     - not judged
+     - not placed
+     - not run
+     - not read

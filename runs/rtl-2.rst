@@ -1,0 +1,139 @@
+rtl-2: port registers for the ready inputs and ``axi_bready``
+==============================================================
+
+Cause
+-----
+
+Two endpoints of run cts-5 came from the ports, not from the tree:
+
+- ``cpl_ready`` fed the completion handshake of the descriptor unit
+  straight into 64 ``in_flight`` registers and the window queue. Those
+  registers see the clock about 300 ps after the pin, while the input has
+  a minimum delay of 0, so hold repair put ten ``BUFx2`` cells on the path
+  and setup after the tree stage read -58.4 ps::
+
+    setup, hold after the tree stage (ps): -58.4, -0.7 (TNS -3.77 ns)
+
+- ``axi_bready`` was logic of the B record queue count, the
+  acknowledgement room of the egress and the skip flag, and it was the
+  last failing endpoint of the global route repair::
+
+    final | 21 | 1691 | 104 | 14 | 113 | +0.1% | -27.724 | ... | -27.7 | 1 | axi_bready
+
+  full-4 had stopped on the same output at -16.0 ps.
+
+Change
+------
+
+- Completions leave through a queue of two entries whose head drives
+  ``cpl_valid`` and ``cpl_data``. ``cpl_ready`` reaches only the queue and
+  ``cpl_taken``, and the command table releases the tag from that register
+  one cycle later. A descriptor decided in that cycle sees the tag free
+  through a bypass, so the ``REJECT_TAG`` rule at the pins is unchanged.
+- W beats are assembled in a beat register and pushed into a queue of two
+  entries whose head drives the W pins. ``axi_wready`` reaches only the
+  head and the second entry's valid bit.
+- ``axi_awready`` reaches only ``axi_awvalid`` and ``aw_taken``, which the
+  W side counts one cycle later. AW keeps one register (below).
+- ``axi_bvalid`` and ``axi_bresp`` go into a capture buffer of two entries,
+  and ``axi_bready`` is a flop that is high while the buffer has room for a
+  response taken in the cycle whatever is drained.
+- The tree stage finds the port registers by name. The completion queue
+  and the descriptor register's clock gates share the west branch from
+  the ``core_clk`` root driver, and the AXI port registers get a branch
+  from the ``noc_clk`` root driver. Both lists stand under
+  ``[[timing.offset]]`` with their reasons.
+
+Registers reached from each input before its first flop, counted with
+Yosys on the RTL of the unit (``proc``, ``flatten``, ``techmap``, the cone
+stopped at flop outputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - before
+     - after
+   * - ``cpl_ready``
+     - 144: ``in_flight`` (64), ``queue_done`` (64), ``commands_in_flight``,
+       ``release_tag``, ``release_valid``, ``ev_completion``, ``cpl_valid``
+     - 36: ``cpl_data`` (32, 8 of them constant), ``cpl_valid``,
+       ``cpl_second_valid``, ``cpl_head_reject``, ``cpl_taken``
+   * - ``axi_awready``
+     - 4: ``axi_awvalid``, ``aw_ahead``
+     - 2: ``axi_awvalid``, ``aw_taken``
+   * - ``axi_wready``
+     - 5: ``axi_wvalid``, ``lane_strobe``
+     - 263: ``axi_wvalid``, ``w_second_valid``, ``lane_strobe``,
+       ``axi_wlast``, and ``axi_wdata`` through the enable of its clock gate
+   * - ``axi_bvalid``
+     - 8 in the AXI master (B queue head and count, ``carried_error``) and
+       the egress acknowledgement FIFO through ``ack_push``
+     - 5: the capture buffer
+   * - ``desc_valid``
+     - 130: ``hold_data``, ``hold_valid``, ``desc_ready``
+     - unchanged
+
+``axi_wready`` now reaches more bits, but all of them are port registers
+on the early branch, with a 2:1 mux or a clock gate enable in front, where
+before ``axi_wdata`` was also the beat assembly register.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before (main at 02eec30)
+     - this change
+   * - ``make bench`` (signoff ``lock,design,bench``)
+     - pass, 18 of 18
+     - pass, 18 of 18
+   * - ``FIGURE blocks_per_14_cycles``
+     - 3.001
+     - 3.004
+   * - ``make coverage``, lines and branches
+     - 98.9%, 98.7% (rtl-1)
+     - 98.9%, 98.8%
+   * - ``make mutants``
+     - 29 of 30, 18 of 20 in control logic (rtl-1)
+     - 29 of 30, 17 of 20 in control logic
+
+The survivors are the three of rtl-1 (a clock inverted at one clock gate,
+the reset value of the gather's ``active`` flag and ``sector_start[40]``
+inverted), and one more: the reset term of the descriptor register's
+clock gate inverted, which opens the gate in every cycle. A rejected
+descriptor then loses its tag to the next value on ``desc_data`` if it
+waits in the holding register. It now waits only while the completion
+queue holds two entries, where before it waited behind any completion on
+the pins, and the survivor shows that no run rejects a descriptor while
+the queue is full. The bench needs a case that
+fills the completion queue with ``cpl_ready`` low, presents a descriptor
+that is rejected, and releases ``cpl_ready`` some cycles later.
+
+Two parts of the planned change failed the bench and were not kept:
+
+- A two-entry AW queue. The ``backpressure`` run failed with ``burst 47
+  (bytes 0000d7aa037a55e0 to 0000d7aa037a55ff, 2 results) was issued
+  without the next result of its command``. A burst formed while the
+  previous AW still waited reached the pins later, after the FIFO held
+  the rest of its command, which breaks the rule that a burst is formed
+  only once the previous AW has been accepted. AW therefore keeps one
+  register, and an AW can be presented at most in every other cycle.
+- A ``desc_ready`` whose flop does not take ``desc_valid``. Without the
+  handshake it must fall after every cycle in which it was high, so an
+  idle slice offers it only in every other cycle. The ``model_cases`` run
+  then read the late duplicate in the admission cycle 2 times in 24
+  attempts against the 3 it requires (3 before the change). ``desc_ready``
+  therefore keeps its term of the handshake, and ``desc_valid`` reaches the
+  holding register, its valid bit and the ``desc_ready`` flop, as before.
+
+Not run
+-------
+
+Synthesis, placement and the tree stage did not run on this RTL, so the
+new tap sections of the tree stage have not run, and the setup and hold
+figures of the port paths are not measured. Gate simulation, the rtl
+group, the four-state reset simulation and the scan shift simulation were
+not run either.
