@@ -366,8 +366,6 @@ South: AXI4 write master (``noc_clk``)
      - in
      - write response
 
-Every output of the port comes from a flop.
-
 .. list-table:: South handshakes
    :header-rows: 1
 

@@ -102,7 +102,6 @@ set west_input_taps [named_register_taps {
   u_front.u_descriptor.hold_data*
   u_front.u_descriptor.cpl_valid*
   u_front.u_descriptor.cpl_data*
-  u_front.u_descriptor.cpl_head_reject*
   u_front.u_descriptor.cpl_second_valid*
   u_front.u_descriptor.cpl_taken*
 }]

@@ -108,7 +108,7 @@ module axi_master (
   logic [7:0]   b_marked;           // a result of the burst was not written
   logic         b_head_skip;
   logic         b_capture;
-  logic [1:0][1:0] b_capture_resp;
+  logic [1:0]   b_capture_error;    // bit 1 of each response
   logic         b_capture_write;
   logic         b_capture_read;
   logic [1:0]   b_capture_count;
@@ -416,7 +416,8 @@ module axi_master (
   end
 
   // B CAPTURE
-  // axi_bvalid and axi_bresp go only into a two-entry buffer. axi_bready is
+  // axi_bvalid and axi_bresp go only into a two-entry buffer, which keeps
+  // the bit that tells SLVERR and DECERR from OKAY. axi_bready is
   // a flop, high only while the buffer has room for a response taken in
   // this cycle, whatever is drained from it.
   assign b_capture = axi_bvalid && axi_bready;
@@ -440,7 +441,7 @@ module axi_master (
 
   always_ff @(posedge clk) begin
     if (b_capture)
-      b_capture_resp[b_capture_write] <= axi_bresp;
+      b_capture_error[b_capture_write] <= axi_bresp[1];
   end
 
   // B RECORDS
@@ -448,7 +449,7 @@ module axi_master (
   assign b_head_skip = b_skip[b_queue_head];
   assign b_accept    = b_capture_count != 2'd0 && b_queue_count != 4'd0 && ack_room && !b_head_skip;
   assign b_retire    = b_accept || (b_queue_count != 4'd0 && ack_room && b_head_skip);
-  assign b_error     = !b_head_skip && b_capture_resp[b_capture_read][1];
+  assign b_error     = !b_head_skip && b_capture_error[b_capture_read];
 
   assign ack_push_tag   = b_queue[b_queue_head][8:3];
   assign ack_push_count = b_queue[b_queue_head][2:0];

@@ -243,7 +243,6 @@ module descriptor (
     end
   end
 
-  logic       cpl_head_reject;
   logic       pick_load;
 
   assign pick_load = !cpl_second_valid & pick_valid;
@@ -293,7 +292,6 @@ module descriptor (
   logic [31:0] cpl_push_data;
   logic        cpl_head_free;
   logic [31:0] cpl_second_data;
-  logic        cpl_second_reject;
 
   assign cpl_push = reject_now | pick_load;
   assign cpl_push_data = reject_now ? {2'b00, 14'd0, 4'd0, reject_status, 2'b00, hold_tag} : {2'b00, tag_length[pick_tag], 4'd0, pick_status, 2'b00, pick_tag};
@@ -314,17 +312,14 @@ module descriptor (
   always_ff @(posedge clk) begin
     if (cpl_head_free & cpl_second_valid) begin
       cpl_data <= cpl_second_data;
-      cpl_head_reject <= cpl_second_reject;
     end else if (cpl_head_free & cpl_push) begin
       cpl_data <= cpl_push_data;
-      cpl_head_reject <= reject_now;
     end
   end
 
   always_ff @(posedge clk) begin
     if (cpl_push) begin
       cpl_second_data <= cpl_push_data;
-      cpl_second_reject <= reject_now;
     end
   end
 
@@ -339,9 +334,10 @@ module descriptor (
     end
   end
 
+  // Rejections have the status codes from 8 up
   always_ff @(posedge clk) begin
     cpl_taken_tag <= cpl_data[5:0];
-    cpl_taken_reject <= cpl_head_reject;
+    cpl_taken_reject <= cpl_data[11];
   end
 
   assign release_now = cpl_taken & !cpl_taken_reject;

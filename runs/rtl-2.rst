@@ -57,8 +57,8 @@ stopped at flop outputs):
    * - ``cpl_ready``
      - 144: ``in_flight`` (64), ``queue_done`` (64), ``commands_in_flight``,
        ``release_tag``, ``release_valid``, ``ev_completion``, ``cpl_valid``
-     - 36: ``cpl_data`` (32, 8 of them constant), ``cpl_valid``,
-       ``cpl_second_valid``, ``cpl_head_reject``, ``cpl_taken``
+     - 35: ``cpl_data`` (32, 9 of them constant), ``cpl_valid``,
+       ``cpl_second_valid``, ``cpl_taken``
    * - ``axi_awready``
      - 4: ``axi_awvalid``, ``aw_ahead``
      - 2: ``axi_awvalid``, ``aw_taken``

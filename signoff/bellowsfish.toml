@@ -90,7 +90,7 @@ name = ["u_front.u_descriptor.desc_ready*"]
 reason = "the descriptor ready register drives desc_ready against a 425 ps output budget, which leaves 488 ps from the clock edge at the pin, so it takes the core_clk tree at a level 100 ps before its mean arrival"
 
 [[timing.offset]]
-name = ["u_front.u_descriptor.hold_data*", "u_front.u_descriptor.cpl_valid*", "u_front.u_descriptor.cpl_data*", "u_front.u_descriptor.cpl_head_reject*", "u_front.u_descriptor.cpl_second_valid*", "u_front.u_descriptor.cpl_taken*"]
+name = ["u_front.u_descriptor.hold_data*", "u_front.u_descriptor.cpl_valid*", "u_front.u_descriptor.cpl_data*", "u_front.u_descriptor.cpl_second_valid*", "u_front.u_descriptor.cpl_taken*"]
 reason = "the descriptor register, the completion queue's head and pointer and the registered completion handshake take desc_data and cpl_ready against a minimum input delay of 0, and each picosecond of hold buffering at FF costs about 3.3 at SS, so they and the clock gates of the descriptor register take a branch of their own from the core_clk root driver, well ahead of the tree's mean arrival; the queue head also drives cpl_valid and cpl_data against the 425 ps output budget"
 
 [[timing.offset]]
