@@ -254,8 +254,10 @@ ports               clock         period    uncertainty  outside the block   ins
   little logic before their first flop, within the budgets above.
 - Ready inputs. ``cpl_ready``, ``axi_awready`` and ``axi_wready`` have a
   minimum delay of 0, while a register at the mean arrival sees the clock
-  about 300 ps after the pin, so each ready takes only a queue at its pins
-  and a register that holds the handshake for the logic behind it. Hold
+  about 300 ps after the pin, so each ready takes only the port registers
+  at its pins (a queue of two entries for completions and W beats) and,
+  where logic behind them needs the handshake, a register that gives it
+  to that logic one cycle later. Hold
   buffers on a ready that reached further gave -58.4 ps at the tree stage
   (``cpl_ready`` into 64 ``in_flight`` registers, run cts-5).
   ``axi_bvalid`` and ``axi_bresp`` go into a capture buffer first, and

@@ -129,11 +129,19 @@ Two parts of the planned change failed the bench and were not kept:
   therefore keeps its term of the handshake, and ``desc_valid`` reaches the
   holding register, its valid bit and the ``desc_ready`` flop, as before.
 
+Synthesis of the first version of this change merged two new registers
+into others of the same value (the rejection flags of the completion
+queue into ``cpl_data[11]`` and its second entry) and dropped the unread
+bit 0 of the captured ``axi_bresp``. The RTL now keeps one register for
+each value there, as rtl-1 asks, and the bench passed again on it.
+
 Not run
 -------
 
-Synthesis, placement and the tree stage did not run on this RTL, so the
-new tap sections of the tree stage have not run, and the setup and hold
-figures of the port paths are not measured. Gate simulation, the rtl
-group, the four-state reset simulation and the scan shift simulation were
-not run either.
+``make place NUM_CORES=2`` synthesised and floorplanned the first
+version, but global placement was still in its routability iterations
+(the 14th) after 17 minutes and was stopped, so there are no placed
+figures. The tree stage did not run on this RTL, so the new tap sections
+have not run in the flow, and the setup and hold figures of the port
+paths are not measured. Gate simulation, the rtl group, the four-state
+reset simulation and the scan shift simulation were not run either.
