@@ -72,15 +72,18 @@ proc register_tap {register} {
 }
 
 # Taps of the registers that match instance name patterns, each of which
-# must match a register
+# must match a register. The patterns go to the database's own names,
+# because the timer's names of bits carry escaped brackets.
 proc named_register_taps {patterns} {
-  set block [ord::get_db_block]
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { lappend registers $inst }
+  }
   set taps {}
   foreach pattern $patterns {
     set found 0
-    foreach cell [get_cells -quiet $pattern] {
-      set inst [$block findInst [get_full_name $cell]]
-      if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    foreach inst $registers {
+      if {![string match $pattern [$inst getName]]} continue
       incr found
       set tap [register_tap $inst]
       if {$tap ni $taps} { lappend taps $tap }

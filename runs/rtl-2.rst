@@ -138,10 +138,21 @@ each value there, as rtl-1 asks, and the bench passed again on it.
 Not run
 -------
 
-``make place NUM_CORES=2`` synthesised and floorplanned the first
-version, but global placement was still in its routability iterations
-(the 14th) after 17 minutes and was stopped, so there are no placed
-figures. The tree stage did not run on this RTL, so the new tap sections
-have not run in the flow, and the setup and hold figures of the port
-paths are not measured. Gate simulation, the rtl group, the four-state
-reset simulation and the scan shift simulation were not run either.
+``make place NUM_CORES=2`` synthesised the design, and the floorplan step
+synthesised it again on the final RTL, which had become newer, without
+the scan swap that only the project's synth target runs. Global placement
+was still in its routability iterations (the 14th) after 17 minutes and
+was stopped, so there are no placed figures.
+
+On that floorplan database the tap sections of the tree stage's
+preparation, run alone, found ``desc_ready`` for the west output tap, 33
+registers and the descriptor register's clock gate for the west branch,
+and 16 registers and the W head's clock gate for the south branch, and
+every west and south output came from a register. The first try stopped
+on the timer's names of bits, which carry escaped brackets, so the
+registers are now looked up by the database's own names.
+
+The tree stage itself did not run on this RTL, so the setup and hold
+figures of the port paths are not measured. Gate simulation, the rtl
+group, the four-state reset simulation and the scan shift simulation were
+not run either.
