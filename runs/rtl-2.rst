@@ -152,6 +152,41 @@ every west and south output came from a register. The first try stopped
 on the timer's names of bits, which carry escaped brackets, so the
 registers are now looked up by the database's own names.
 
+Worst setup slack of the port paths on the floorplan databases, with
+ideal clocks and no wires (``find_timing_paths`` from or to the ports at
+the slow corner). Before is cts-5's clone at 6773ecd, whose RTL is that
+of main. The after database has no scan flops, so its setup times are
+those of the plain flops. These figures show only the logic at the ports,
+not the hold buffers that the tree brings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - before (ps)
+     - after (ps)
+   * - ``cpl_ready``
+     - +145.8 (``commands_in_flight``)
+     - +219.9 (``cpl_data``)
+   * - ``axi_awready``
+     - +231.3 (``aw_ahead``)
+     - +401.6 (``axi_awvalid``)
+   * - ``axi_wready``
+     - +352.6 (``lane_strobe``)
+     - +268.9 (``lane_strobe``)
+   * - ``axi_bvalid``
+     - +157.3 (egress ``ack_entry``)
+     - +288.0 (``b_capture_count``)
+   * - ``axi_bready``
+     - +134.8
+     - +367.1
+   * - ``cpl_data``
+     - +261.2
+     - +375.2
+   * - ``desc_valid``
+     - +390.0 (``hold_valid``)
+     - +396.8 (clock gate of ``hold_data``)
+
 The tree stage itself did not run on this RTL, so the setup and hold
 figures of the port paths are not measured. Gate simulation, the rtl
 group, the four-state reset simulation and the scan shift simulation were
