@@ -153,11 +153,12 @@ on the timer's names of bits, which carry escaped brackets, so the
 registers are now looked up by the database's own names.
 
 Worst setup slack of the port paths on the floorplan databases, with
-ideal clocks and no wires (``find_timing_paths`` from or to the ports at
-the slow corner). Before is cts-5's clone at 6773ecd, whose RTL is that
-of main. The after database has no scan flops, so its setup times are
-those of the plain flops. These figures show only the logic at the ports,
-not the hold buffers that the tree brings.
+ideal clocks and no wires (``find_timing_paths`` from or to the ports,
+worst over the loaded corners). Before is a floorplan database of commit
+6773ecd, whose RTL is that of main. The after database has no scan
+flops, so its setup times are those of the plain flops. These figures
+show only the logic at the ports, not the hold buffers that the tree
+brings.
 
 .. list-table::
    :header-rows: 1
