@@ -149,6 +149,15 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - not read
      - not run
      - not read
+   * - `rtl-2 <rtl-2.rst>`_
+     - RTL after freeze, this commit
+     - RTL only: bench, coverage and mutants
+     - not run
+     - not run
+     - not judged
+     - not placed
+     - not run
+     - not read
    * - `rtl-3 <rtl-3.rst>`_
      - RTL after freeze, this commit; flow of 02eec30
      - detailed placement (``make place NUM_CORES=1``)
