@@ -32,6 +32,12 @@ model = ["models/fakeram7_64x256.sv"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# BENCH RUNS BEYOND THE TWELVE OF design.json
+[[extra_bench]]
+top = "bellowsfish_tb"
+files = ["tb/transport_engine.sv", "tb/axi_write_slave.sv", "tb/ahb_master.sv", "tb/key_port_driver.sv", "tb/bellowsfish_tb.sv"]
+plusargs = ["+test=ready_drops", "+test=ring_full"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -26,7 +26,8 @@ LBA_BITS = 48
 GROUPS = [
     "workload", "out_of_order", "errors", "key_reload", "backpressure", "reset_core",
     "reset_noc", "reset_hclk", "reset_all", "reset_crossing", "registers", "tags",
-    "backlog", "hclk_sweep", "model_cases", "helpers", "test_mode",
+    "backlog", "hclk_sweep", "model_cases", "helpers", "test_mode", "ready_drops",
+    "ring_full",
 ]
 
 PAGE_BYTES = 4096
@@ -274,6 +275,18 @@ def build(cases):
     cases.add_command(group, 1, 1, 1)
     cases.add_command(group, 0, 2, 0)
     cases.add_command(group, 1, 1, 1)
+
+    # ready_drops: many short commands, so that completions queue behind a low
+    # cpl_ready, in every format for bursts of one to three beats
+    group = cases.begin_group("ready_drops")
+    cases.add_random(group, 48, 512, 2100, all_slots)
+
+    # ring_full: three rounds of held commands (720, 768 and 502 lines), each
+    # followed by two 256-line commands
+    group = cases.begin_group("ring_full")
+    for held in [[(0, 16), (0, 16), (0, 13)], [(0, 16), (0, 16), (0, 16)], [(1, 15), (3, 1), (3, 1)]]:
+        for fmt, sectors in held + [(2, 2), (0, 16)]:
+            cases.add_command(group, fmt, sectors, cases.random.choice(all_slots))
 
 
 def write_hex(name, width_bits, values):
