@@ -155,8 +155,9 @@ First review
      - serious
      - The clock-gate wrapper ORs the domain's synchronised reset into the
        enable.
-     - four-state reset simulation, ``test=reset_all`` and
-       ``test=reset_crossing`` from random register values
+     - four-state reset simulation, ``test=random_start`` (RTL registers
+       and memories from random values, every reset at its minimum
+       length), ``test=reset_all``, ``test=reset_crossing``
      - Partly. ``test=reset_all`` and ``test=reset_crossing`` pass with resets
        in mid-traffic. The bench source sets no random register values itself,
        and the four-state reset simulation was not among these runs.
@@ -184,8 +185,9 @@ First review
        ``core_clk``, and core events held until an ``hclk`` edge takes
        them.
      - ``test=registers`` (counters of single-cycle events),
-       ``test=key_reload`` (each key word taken once), sign-off timing of
-       the ``hclk`` paths
+       ``test=counter_saturation`` (counters read at 65,533, 65,535 and
+       65,541 events), ``test=key_reload`` (each key word taken once),
+       sign-off timing of the ``hclk`` paths
      - Partly. ``test=registers`` counts single-cycle core events exactly
        (stray beats and rejections at random ``hclk`` phases, over 512
        rejections, key words out of sequence in every ``hclk`` cycle), and
@@ -315,8 +317,9 @@ These were raised against the plan after the first review.
      - The synchronisers take assertion through their data path, so both
        edges are synchronous and timed, at the cost of a minimum reset
        length of 16 cycles.
-     - ``test=reset_hclk``, ``test=reset_crossing``, structure of
-       ``reset_sync``
+     - ``test=reset_hclk``, ``test=reset_crossing``, ``test=key_transfer``
+       (``hclk_rst_n`` at each of 32 core cycles across a key transfer),
+       structure of ``reset_sync``
      - Passes. ``reset_sync`` samples the pin as data in both flops.
        ``test=reset_hclk`` resets ``hclk`` twice during a half-written key and
        AHB traffic while commands on loaded keys go on. ``test=reset_crossing``
@@ -333,7 +336,8 @@ These were raised against the plan after the first review.
      - The gather releases the last full block only with its tail line
        present, sends the two back to back, and sends no such pair while
        the dispatcher's one stealing hold is busy.
-     - ``test=out_of_order`` (tails withheld)
+     - ``test=out_of_order`` (tails withheld), ``test=tails`` (the tails
+       of 27 and then 10 commands withheld at once)
      - Partly. The tag rounds of ``test=out_of_order`` withhold one random line
        of each command in its last sector, past the sector's first block, and
        a helper command then makes the gather park the command that it held.

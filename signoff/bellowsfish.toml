@@ -36,7 +36,15 @@ model = ["models/fakeregfile_128x64.sv"]
 [[extra_bench]]
 top = "bellowsfish_tb"
 files = ["tb/transport_engine.sv", "tb/axi_write_slave.sv", "tb/ahb_master.sv", "tb/key_port_driver.sv", "tb/bellowsfish_tb.sv"]
-plusargs = ["+test=ready_drops", "+test=ring_full"]
+plusargs = [
+  "+test=ready_drops",
+  "+test=ring_full",
+  "+test=tails",
+  "+test=key_transfer",
+  "+test=counter_saturation",
+  "+test=random_start +verilator+rand+reset+2",
+  "+test=random_start +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+]
 
 # CROSSINGS
 [[crossing]]

@@ -27,7 +27,7 @@ GROUPS = [
     "workload", "out_of_order", "errors", "key_reload", "backpressure", "reset_core",
     "reset_noc", "reset_hclk", "reset_all", "reset_crossing", "registers", "tags",
     "backlog", "hclk_sweep", "model_cases", "helpers", "test_mode", "ready_drops",
-    "ring_full",
+    "ring_full", "tails", "key_transfer", "saturation", "random_start",
 ]
 
 PAGE_BYTES = 4096
@@ -36,6 +36,7 @@ SWITCHING_COMMANDS = 12
 TAG_REUSE_COMMANDS = 24
 BACKGROUND_COMMANDS = 4
 HELPERS = 12
+KEY_TRANSFER_OFFSETS = 32
 
 
 class Cases:
@@ -287,6 +288,30 @@ def build(cases):
     for held in [[(0, 16), (0, 16), (0, 13)], [(0, 16), (0, 16), (0, 16)], [(1, 15), (3, 1), (3, 1)]]:
         for fmt, sectors in held + [(2, 2), (0, 16)]:
             cases.add_command(group, fmt, sectors, cases.random.choice(all_slots))
+
+    # tails: two rounds of 520 and 4,104-byte commands whose tails are withheld,
+    # each round ending with a helper command that has every line
+    group = cases.begin_group("tails")
+    for members in [[(1, 1)] * 24 + [(3, 1)] * 2 + [(1, 4)], [(3, 1)] * 4 + [(1, 2)] * 6]:
+        for fmt, sectors in members:
+            cases.add_command(group, fmt, sectors, cases.random.choice(all_slots))
+        cases.add_command(group, 1, 1, cases.random.choice(all_slots))
+
+    # key_transfer: for each offset a command in flight on slot 0, and the slot 1
+    # check command under data key generation 0 and 1
+    group = cases.begin_group("key_transfer")
+    for _ in range(KEY_TRANSFER_OFFSETS):
+        cases.add_command(group, 0, 1, 0)
+        cases.add_command(group, 0, 1, 1, generation=0)
+        cases.add_command(group, 0, 1, 1, generation=1)
+
+    # saturation: the command whose window and lines the dropped beats aim at
+    group = cases.begin_group("saturation")
+    cases.add_command(group, 0, 1, 0)
+
+    # random_start: traffic after each reset of a run from random register values
+    group = cases.begin_group("random_start")
+    cases.add_random(group, 30, 512, 1600, all_slots)
 
 
 def write_hex(name, width_bits, values):

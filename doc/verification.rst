@@ -1,0 +1,184 @@
+Bellowsfish-ICE verification notes
+==================================
+
+The top-level testbench drives the slice from its ports alone. A transport
+engine model sends beats on the north port, agents on the west port present
+descriptors and take completions, an AXI slave answers on the south port,
+and an AHB master and a key-port driver work the east port. Every run
+compares each ciphertext byte with the reference model, checks each
+completion, counter and credit, and ends with ``BENCH PASS`` or ``BENCH
+FAIL``. Runs are named ``test=NAME``.
+
+Runs beyond the first twelve
+----------------------------
+
+The sign-off bench stage takes at most twelve runs, and the design
+description lists twelve. The runs below are therefore an extra bench of
+the same top in the sign-off configuration. The coverage and mutant stages
+of ``signoff run`` run them, but the bench and gate-level stages do not,
+and a release does not count them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - run
+     - stimulus
+     - fails on
+   * - ``ready_drops``
+     - ``cpl_ready``, ``axi_awready`` and ``axi_wready`` in segments: high
+       for 1 to 3 cycles, low for 1 to 4, toggling for 2 to 9 and low for
+       16 to 48. B responses back to back or after gaps of up to 30 cycles.
+       48 commands in all four formats.
+     - a completion taken twice, lost or changed before ``cpl_ready``, a W
+       beat repeated or lost, WLAST off its beat, a wrong ciphertext byte,
+       or any of the 28 wait bins not reached
+   * - ``ring_full``
+     - held commands without line 0 leave 304, 256 and 522 staging lines
+       free, then two 256-line descriptors come in consecutive cycles, and
+       the second's lines are sent as soon as it is taken
+     - ``desc_ready`` high with fewer than 256 lines free, the second
+       descriptor taken before the oldest held command has completed (a
+       younger one completes first), a wrong ciphertext byte
+   * - ``tails``
+     - 27 and then 10 commands of 520 or 4,104-byte sectors with the tail
+       line of every sector withheld, then a helper command with every line,
+       then the tails all at once or one at a time
+     - a member that writes more or less than its first sector less 24
+       bytes while its tails are withheld, a helper that does not complete,
+       a wrong ciphertext byte
+   * - ``key_transfer``
+     - the four words of a data key in consecutive ``hclk`` cycles, with
+       ``hclk_rst_n`` asserted for 16 ``hclk`` cycles at each of 32 core
+       cycles from before word 0 to past word 3
+     - a slot key other than the one that the words taken imply, a wrong
+       ``KEY_ERRORS`` count, a command in flight that does not complete
+   * - ``counter_saturation``
+     - beats outside a window, duplicate beats, rejected descriptors and
+       key words out of sequence at once, then beats with header parity
+       errors, each taken to 65,533, 65,535 and 65,541 events
+     - any counter read over AHB that differs from the count sent,
+       saturated at 0xFFFF (``COMPLETIONS`` wraps)
+   * - ``random_start``
+     - every RTL register and memory starts from a random value
+       (``+verilator+rand+reset+2``), the three resets are released
+       together at their minimum length, then each alone and all together
+       in mid-traffic at that length
+     - outputs constant at time 0, and the checks of every run
+
+Every case was seen to fail once on a copy of the RTL with a planted fault:
+
+- ``ready_drops``, with ``cpl_ready`` taken through a register (the
+  failure of review finding C1): completions withdrawn before
+  ``cpl_ready``. With ``axi_wready`` taken through a register: W changed
+  before ``wready``, WLAST on the wrong beat and wrong ciphertext.
+- ``ring_full``, with the pending admission left out of the free-line check
+  (finding C2): ``desc_ready`` high with 48 lines free, the second
+  descriptor taken at once and the ciphertext of the overlapping command
+  wrong.
+- ``tails``, with the last full block of a sector released before its tail
+  line (the gather's pairing rule removed): members wrote 0 or 504 bytes
+  instead of 496 with their tails withheld.
+- ``key_transfer``, without the discard of a partial key at ``hclk_rst_n``:
+  the check command's ciphertext was wrong.
+- ``counter_saturation``, with ``DROP_WINDOW`` wrapping instead of
+  saturating: it read 0x0005 where 0xFFFF was expected.
+- ``random_start``, with the reset of ``cpl_valid`` removed: ``cpl_valid``
+  high during the power-up reset on the two seeds of three that started it
+  at 1. From a start of zeros the same RTL passes, and the bench then
+  reports that the outputs were constant at time 0.
+
+The design's assertions are held off in every run until each reset pin
+has passed its synchroniser, because the synchronised resets start random
+as well. From random starts 4 of 8 seeds otherwise stopped at the first
+edge on ``request_queue_bounded``, ``key_reads_per_block``,
+``credit_within_five_cycles`` or ``staged_request_at_head``.
+
+With the reset term removed from the clock-gate wrapper, ``random_start``
+still passes. No register behind a clock gate has a reset in the RTL, so
+the term changes no register, and the failing case of review finding R9
+cannot arise in this RTL.
+
+Reset requirements
+------------------
+
+Each reset is asserted at least 16 cycles of its own clock (Bellowsfish-ICE
+design specification, section Minimum reset length). The table gives the
+runs that perform each requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - requirement
+     - ``core_rst_n``
+     - ``hclk_rst_n``
+     - ``noc_rst_n``
+   * - alone
+     - ``reset_core``, ``errors``, ``random_start``
+     - ``reset_hclk``, ``random_start``
+     - ``reset_noc``, ``random_start``
+   * - alone in mid-traffic
+     - ``reset_core`` (with AXI back-pressure), ``random_start``
+     - ``reset_hclk`` (during a key load and AHB traffic), ``random_start``
+     - ``reset_noc`` (with AXI back-pressure, every tag parked),
+       ``random_start``
+   * - access in the first cycle after the reset
+     - descriptor (``reset_core``), key word held through the reset
+       (``key_reload``); a beat in that cycle is missing
+     - AHB read and write, key word (``reset_hclk``)
+     - none exists on a master port with nothing outstanding (see below)
+   * - minimum length, alone
+     - ``errors``, ``reset_crossing``, ``counter_saturation``,
+       ``random_start``
+     - ``reset_hclk``, ``reset_crossing``, ``key_transfer``,
+       ``random_start``
+     - ``reset_noc``, ``reset_crossing``, ``random_start``
+   * - minimum length, together
+     - ``reset_all``, ``random_start``
+     - ``reset_all``, ``random_start``
+     - ``reset_all``, ``random_start``
+   * - from a random start state
+     - ``random_start`` (power-up only)
+     - ``random_start`` (power-up only)
+     - ``random_start`` (power-up only)
+   * - in each cycle of a transfer between clocks
+     - egress FIFO write to AXI (``reset_crossing``, 16 cycles); a key
+       transfer and a register copy are missing
+     - key port to the key loader (``reset_crossing``, 24 cycles at word 3,
+       and ``key_transfer``, 32 cycles over all four words); a register
+       copy is missing
+     - egress FIFO read (``reset_crossing``, 16 cycles); the B
+       acknowledgement is missing
+
+What is missing or partly done:
+
+- A beat in the first cycle after ``core_rst_n`` ends is excluded by the
+  engine rule, and the case where an engine sends one anyway (dropped and
+  counted) is not run.
+- On the AXI port the slice is the master, and the NoC holds no response
+  after ``noc_rst_n``. The AXI slave is ready from the first cycle after
+  the reset, but the first AW comes only after the FIFO clear, so no
+  transfer falls in that cycle.
+- Only the power-up reset acts on a random state. The later resets of
+  ``random_start`` act on the state that the traffic left. The sign-off
+  gate-level stage runs the twelve bench runs from random starts on the
+  netlists, which we have not run here.
+- No run sweeps ``core_rst_n`` over each cycle of a key transfer or of a
+  register copy into ``hclk``, or ``noc_rst_n`` over each cycle of a B
+  acknowledgement. ``reset_crossing`` places each reset at 16 consecutive
+  cycles around a command's first AW, which covers the FIFO pointers and
+  the clear handshake only.
+
+Counters not taken to saturation
+--------------------------------
+
+``DROP_TAG`` saturates in ``registers``, and ``DROP_WINDOW``,
+``DROP_DUPLICATE``, ``HEADER_PARITY``, ``DESC_REJECTS``, ``KEY_ERRORS``
+and the wrap of ``COMPLETIONS`` in ``counter_saturation``. ``DATA_PARITY``,
+``POISON`` and ``WRITE_ERRORS`` are not taken to saturation. Each of their
+events is a written line or a B response, so 65,535 of them pass through
+the round units at 3 blocks per 14 cycles, about 612,000 core cycles for
+the lines and more for B responses that cover up to 4 results. That is
+about a minute of simulation per run, which the mutant stage would repeat
+for every mutant, so it is left to a bench of the counters alone.
