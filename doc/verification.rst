@@ -28,8 +28,10 @@ and a release does not count them.
    * - ``ready_drops``
      - ``cpl_ready``, ``axi_awready`` and ``axi_wready`` in segments: high
        for 1 to 3 cycles, low for 1 to 4, toggling for 2 to 9 and low for
-       16 to 48. B responses back to back or after gaps of up to 30 cycles.
-       48 commands in all four formats.
+       16 to 48. Six of seven completions wait a set 0, 1, 2, 3, 4 to 15 or
+       16 to 40 cycles, and ``cpl_ready`` stays low for 600 to 1,200 cycles
+       now and then, so that completions queue. B responses back to back or
+       after gaps of up to 30 cycles. 48 commands in all four formats.
      - a completion taken twice, lost or changed before ``cpl_ready``, a W
        beat repeated or lost, WLAST off its beat, a wrong ciphertext byte,
        or any of the 28 wait bins not reached
@@ -70,7 +72,7 @@ Every case was seen to fail once on a copy of the RTL with a planted fault:
 
 - ``ready_drops``, with ``cpl_ready`` taken through a register (the
   failure of review finding C1): completions withdrawn before
-  ``cpl_ready``. With ``axi_wready`` taken through a register: W changed
+  ``cpl_ready``, and a completion taken twice. With ``axi_wready`` taken through a register: W changed
   before ``wready``, WLAST on the wrong beat and wrong ciphertext.
 - ``ring_full``, with the pending admission left out of the free-line check
   (finding C2): ``desc_ready`` high with 48 lines free, the second
