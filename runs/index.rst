@@ -149,3 +149,12 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - not read
      - not run
      - not read
+   * - `ir-1 <ir-1.rst>`_
+     - 3744695 (full-4's routed database), this commit's grid
+     - grid rebuilt on the routed database; ``signoff run --only ir``: VDD 1.63%, VSS 1.65% (full-4: 3.92%, 4.27%)
+     - not judged
+     - not judged
+     - not judged
+     - not routed again
+     - not run on the routed database
+     - as full-4
