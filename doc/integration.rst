@@ -35,13 +35,17 @@ each bus.
 Pins and timing
 ---------------
 
-- The north pin order (``rsp_*``, ``core_clk``) and the south pin order
-  (``axi_*``, ``noc_clk``) are delivered with the layout. Every slice has
-  the same order, so the broadcast can run straight across the row.
+- The north pin order (``rsp_*``, ``scan_clk``, ``core_clk``) and the
+  south pin order (``axi_*``, ``noc_clk``) are delivered with the layout.
+  Every slice has the same order, so the broadcast can run straight across
+  the row. ``scan_clk`` sits next to ``core_clk`` at the middle of the
+  north edge, so the tester's clock must be brought to the north side of
+  each slice.
 - Signal pins are on M5 on the north and south edges and on M4 on the
   east and west edges. Supply pins are M8 and M9 straps.
-- The ``desc_*`` and ``cpl_*`` ports, the resets and the test ports are on
-  the west edge, and ``ahb_*``, ``key_*`` and ``hclk`` on the east edge.
+- The ``desc_*`` and ``cpl_*`` ports, the resets and the other test ports
+  are on the west edge, and ``ahb_*``, ``key_*`` and ``hclk`` on the east
+  edge.
 
 Every budget below is the time outside the slice, counted from the clock
 at the slice's pin. Each port is assumed to be driven by a

@@ -580,7 +580,7 @@ Floorplan
 
 ::
 
-                 north: rsp_* across the middle, rsp_credit and core_clk near the centre
+                 north: rsp_* across the middle, rsp_credit, core_clk and scan_clk near the centre
   +-----------------------------------------------------------------------------+
   | ingress band: port flops, beat buffer, bitmap update                        |
   | [S0|S1]    [S2|S3]        [bitmap]        [S4|S5]    [S6|S7]                |
@@ -610,10 +610,10 @@ Floorplan
 =======  ============================================================  ======
 side     pins                                                          count
 =======  ============================================================  ======
-north    ``rsp_valid``, ``rsp_hdr``, ``rsp_data``, ``rsp_credit``,      307
-         ``core_clk``
-west     ``desc_*``, ``cpl_*``, the three resets, ``test_mode``,        190
-         ``scan_en``, ``scan_clk``, ``scan_in``, ``scan_out``
+north    ``rsp_valid``, ``rsp_hdr``, ``rsp_data``, ``rsp_credit``,      308
+         ``core_clk``, ``scan_clk``
+west     ``desc_*``, ``cpl_*``, the three resets, ``test_mode``,        189
+         ``scan_en``, ``scan_in``, ``scan_out``
 south    ``axi_*``, ``noc_clk``                                        354
 east     ``ahb_*``, ``key_*``, ``hclk``                                159
 =======  ============================================================  ======

@@ -47,11 +47,13 @@ proc place_side {names side layer start end} {
 
 # NORTH: RESPONSE INGRESS
 # The credit and the clock sit at the centre, where the ingress band is
-# closest to every staging bank.
+# closest to every staging bank. scan_clk enters beside core_clk, so that
+# it drives the core_clk root mux, the biggest tree, with no branch of its
+# own.
 set north [concat \
   [lrange [ports_by_bit rsp_data*] 0 127] \
   [lrange [ports_by_bit rsp_hdr*] 0 23] \
-  rsp_valid core_clk rsp_credit \
+  rsp_valid scan_clk core_clk rsp_credit \
   [lrange [ports_by_bit rsp_hdr*] 24 end] \
   [lrange [ports_by_bit rsp_data*] 128 end]]
 place_side $north north M5 [expr {$die_width * 0.2}] [expr {$die_width * 0.8}]
@@ -61,7 +63,7 @@ place_side $north north M5 [expr {$die_width * 0.2}] [expr {$die_width * 0.8}]
 set west [concat \
   desc_valid desc_ready [ports_by_bit desc_data*] \
   cpl_valid cpl_ready [ports_by_bit cpl_data*] \
-  core_rst_n hclk_rst_n noc_rst_n test_mode scan_en scan_clk \
+  core_rst_n hclk_rst_n noc_rst_n test_mode scan_en \
   [ports_by_bit scan_in*] [ports_by_bit scan_out*]]
 place_side [lreverse $west] west M4 [expr {$die_height * 0.40}] [expr {$die_height * 0.96}]
 

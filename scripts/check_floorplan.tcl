@@ -140,7 +140,7 @@ verdict macro_pins $problems
 # PINS
 # Each port on its side of the die, on M4 (west and east) or M5 (north and south)
 set sides {
-  rsp_* north core_clk north
+  rsp_* north core_clk north scan_clk north
   desc_* west cpl_* west *_rst_n west test_mode west scan_* west
   axi_* south noc_clk south
   ahb_* east key_* east hclk east
