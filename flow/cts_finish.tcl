@@ -239,22 +239,38 @@ report_clock_latency -clocks {core_clk hclk noc_clk} > $report_dir/4_cts_latency
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # HCLK BALANCED TO CORE_CLK
-# The 1:4 paths are timed both ways, so the hclk tree is delayed at its root
-# until its mean arrival is within 10 ps of core_clk's.
+# The 1:4 paths are timed both ways, so hclk is delayed until its mean
+# arrival is within 10 ps of core_clk's. The buffers go on the functional
+# input of the hclk root mux, where scan_clk does not pass them in shift
+# mode. No more go in than keep the latest hclk register inside the 350 ps
+# insertion limit.
 set core_mean [tree_mean_arrival core_clk]
 set hclk_mean [tree_mean_arrival hclk]
 utl::info FLW 913 "Mean clock arrival at SS before balancing: core_clk [format %.1f $core_mean] ps, hclk [format %.1f $hclk_mean] ps."
-lassign $::clock_root_location(hclk) root_x root_y
-set added 0
-proc delay_hclk_root {index x y} {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets hclk_trunk] \
+
+proc latest_arrival {clock} {
+  sta::find_timing_cmd 1
+  set latest 0.0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path ne "NULL"} { set latest [expr {max($latest, [$path arrival] * 1e12)}] }
+  }
+  return $latest
+}
+
+set hclk_input [[$block findInst u_hclk_clock_mux.u_clock_mux] findITerm A1]
+lassign [location $hclk_input] input_x input_y
+proc delay_hclk_input {index x y} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins u_hclk_clock_mux.u_clock_mux/A1] \
     -buffer_name hclk_balance_$index -net_name hclk_balance_net_$index \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 # One buffer gives the step, the rest go in at once
+set insertion_limit 350.0
+set added 0
 if {$hclk_mean < $core_mean - 10} {
-  delay_hclk_root $added $root_x $root_y
+  delay_hclk_input $added $input_x $input_y
   incr added
   estimate_parasitics -placement
   set step [expr {[tree_mean_arrival hclk] - $hclk_mean}]
@@ -263,100 +279,190 @@ if {$hclk_mean < $core_mean - 10} {
   }
   set hclk_mean [expr {$hclk_mean + $step}]
   set count [expr {int(($core_mean - $hclk_mean) / $step + 0.5)}]
+  set room [expr {int(($insertion_limit - [latest_arrival hclk]) / $step)}]
+  if {$room < $count} {
+    utl::warn FLW 940 "hclk needs [expr {$count + 1}] balancing buffers but takes [expr {max($room, 0) + 1}], so that its latest register stays inside [format %.0f $insertion_limit] ps."
+    set count [expr {max($room, 0)}]
+  }
   for {set index 0} {$index < $count} {incr index} {
-    delay_hclk_root $added $root_x $root_y
+    delay_hclk_input $added $input_x $input_y
     incr added
   }
   estimate_parasitics -placement
   set hclk_mean [tree_mean_arrival hclk]
 }
-utl::info FLW 914 "hclk root delayed by $added buffers, mean arrival [format %.1f $hclk_mean] ps."
+utl::info FLW 914 "hclk input delayed by $added buffers ahead of its root mux, mean arrival [format %.1f $hclk_mean] ps, latest [format %.1f [latest_arrival hclk]] ps."
 
 # SCAN CLOCK
-# scan_clk runs from its west pin to the three root muxes, up to 330 um
-# away, and unbuffered it reached them 259 to 419 ps late (run full-1).
-# Shift mode times the D pins as well, so registers of all three domains
-# then share one clock. The net is buffered every 50 um, and each branch is
-# delayed at its mux until the domains' mean arrivals in shift match.
-set core [$block getCoreArea]
-set scan_net [[$block findBTerm scan_clk] getNet]
-set scan_box [[$block findBTerm scan_clk] getBBox]
-set west_x [expr {[$core xMin] + [ord::microns_to_dbu 1]}]
-set pin_y [expr {([$scan_box yMin] + [$scan_box yMax]) / 2}]
+# scan_clk enters beside core_clk and drives the core_clk root mux with no
+# buffer between. A buffer at the pin starts a branch to each of the other
+# two muxes. Each branch is then delayed just ahead of its mux, apart from
+# the functional clocks, until the domains' arrivals in shift mode agree.
 foreach domain {core hclk noc} {
   set ::mux_pin($domain) [[$block findInst u_${domain}_clock_mux.u_clock_mux] findITerm B1]
   lassign [location $::mux_pin($domain)] ::mux_x($domain) ::mux_y($domain)
 }
-set scan_root [add_buffer scan_root $scan_net scan_root_net $west_x $pin_y]
-set junction [buffer_chain scan_trunk $scan_root [list [list $west_x $pin_y] [list $west_x $::mux_y(hclk)]]]
-set ::branch(hclk) [buffer_chain scan_hclk $junction [list [list $west_x $::mux_y(hclk)] [list $::mux_x(hclk) $::mux_y(hclk)]]]
-set ::branch(core) [buffer_chain scan_core $junction [list [list $west_x $::mux_y(hclk)] [list $::mux_x(core) $::mux_y(hclk)] [list $::mux_x(core) $::mux_y(core)]]]
-set ::branch(noc) [buffer_chain scan_noc $scan_root [list [list $west_x $pin_y] [list $west_x $::mux_y(noc)] [list $::mux_x(noc) $::mux_y(noc)]]]
-foreach domain {core hclk noc} {
+set scan_net [[$block findBTerm scan_clk] getNet]
+if {[$::mux_pin(core) getNet] ne $scan_net} {
+  error "the core_clk root mux does not take scan_clk from its pin"
+}
+
+# The column where a branch turns is the one that crosses least macro area,
+# with its halo, so that few of its cells land on a macro and get moved.
+proc clear_column {from_x from_y to_x to_y} {
+  set block [ord::get_db_block]
+  set halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  set best ""
+  set step [ord::microns_to_dbu 1]
+  for {set x [expr {min($from_x, $to_x)}]} {$x <= max($from_x, $to_x)} {incr x $step} {
+    set blocked 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      foreach {y a b} [list $from_y $from_x $x $to_y $x $to_x] {
+        if {$y > $y0 && $y < $y1} {
+          incr blocked [expr {max(0, min(max($a, $b), $x1) - max(min($a, $b), $x0))}]
+        }
+      }
+      if {$x > $x0 && $x < $x1} {
+        incr blocked [expr {max(0, min(max($from_y, $to_y), $y1) - max(min($from_y, $to_y), $y0))}]
+      }
+    }
+    # Among equal columns the one nearest the mux is kept
+    if {$best eq "" || $blocked < [lindex $best 1] || ($blocked == [lindex $best 1] && abs($x - $to_x) <= abs([lindex $best 0] - $to_x))} {
+      set best [list $x $blocked]
+    }
+  }
+  return $best
+}
+
+# A 50 um stage took 26 ps at SS with BUFx12f and about 21 ps with INVx8,
+# so each branch is an even number of inverters spaced evenly along its
+# path, at most 50 um apart, with the last one at the mux.
+proc inverter_chain {name input points} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster INVx8_ASAP7_75t_SL]
+  set length 0
+  foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+    incr length [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+  }
+  set count [expr {2 * int(ceil($length / double([ord::microns_to_dbu 100])))}]
+  set net $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set left [expr {$length * $index / $count}]
+    foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+      lassign $start x y
+      lassign $end next_x next_y
+      set leg [expr {abs($next_x - $x) + abs($next_y - $y)}]
+      if {$left <= $leg} break
+      set left [expr {$left - $leg}]
+    }
+    set x [expr {$x + ($next_x > $x ? $left : ($next_x < $x ? -$left : 0))}]
+    set y [expr {$y + ($next_y > $y ? $left : ($next_y < $y ? -$left : 0))}]
+    set inverter [odb::dbInst_create $block $master ${name}_$index]
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net_$index]
+    $output setSigType CLOCK
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $output
+    set net $output
+  }
+  return $net
+}
+
+set root_x $::mux_x(core)
+set root_y $::mux_y(core)
+set scan_root [add_buffer scan_root $scan_net scan_root_net $root_x $root_y]
+foreach domain {hclk noc} {
+  lassign [clear_column $root_x $root_y $::mux_x($domain) $::mux_y($domain)] column blocked
+  set path [list [list $root_x $root_y] [list $column $root_y] [list $column $::mux_y($domain)] [list $::mux_x($domain) $::mux_y($domain)]]
+  set branch [inverter_chain scan_$domain $scan_root $path]
   $::mux_pin($domain) disconnect
-  $::mux_pin($domain) connect $::branch($domain)
+  $::mux_pin($domain) connect $branch
+  utl::info FLW 941 "scan_clk branch to the $domain root mux turns at x = [format %.1f [ord::dbu_to_microns $column]] um, [format %.1f [ord::dbu_to_microns $blocked]] um of it over macros."
 }
 global_connect
 
-# Mean arrival of scan_clk at each domain's registers, with the constraints
-# turned to shift mode for the reading only
+# Mean and latest arrival of scan_clk at each domain's registers, with the
+# constraints turned to shift mode for the reading only
 foreach domain {core hclk noc} clock {core_clk hclk noc_clk} {
   set ::domain_pins($domain) [all_registers -clock $clock -clock_pins]
 }
-proc shift_means {} {
+proc shift_arrivals {} {
   unset_case_analysis [get_ports {test_mode scan_clk}]
   set_case_analysis 1 [get_ports test_mode]
   create_clock -name scan_clk -period 10000 [get_ports scan_clk]
   set_propagated_clock [get_clocks scan_clk]
   estimate_parasitics -placement
   sta::find_timing_cmd 1
-  set means {}
+  set arrivals {}
   foreach domain {core hclk noc} {
     set sum 0.0
+    set latest 0.0
     set count 0
     foreach pin $::domain_pins($domain) {
       set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
       if {$path eq "NULL"} continue
       set sum [expr {$sum + [$path arrival]}]
+      set latest [expr {max($latest, [$path arrival])}]
       incr count
     }
     if {$count == 0} {
       error "no register of the $domain domain sees scan_clk"
     }
-    dict set means $domain [expr {$sum / $count * 1e12}]
+    dict set arrivals $domain [list [expr {$sum / $count * 1e12}] [expr {$latest * 1e12}]]
   }
   delete_clock [get_clocks scan_clk]
   unset_case_analysis [get_ports test_mode]
   set_case_analysis 0 [get_ports {test_mode scan_clk}]
   estimate_parasitics -placement
-  return $means
+  return $arrivals
+}
+
+proc report_shift {id when arrivals} {
+  utl::info FLW $id "scan_clk arrival in shift $when, mean and latest: [join [lmap {domain pair} $arrivals {format "%s %.1f, %.1f ps" $domain {*}$pair}] {; }]."
 }
 
 proc delay_scan_branch {domain index} {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$::branch($domain) getName]] \
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins u_${domain}_clock_mux.u_clock_mux/B1] \
     -buffer_name scan_balance_${domain}_$index -net_name scan_balance_net_${domain}_$index \
     -location [list [ord::dbu_to_microns $::mux_x($domain)] [ord::dbu_to_microns $::mux_y($domain)]]
 }
 
-set means [shift_means]
-utl::info FLW 920 "Mean scan_clk arrival in shift before balancing: [join [lmap {domain mean} $means {format "%s %.1f ps" $domain $mean}] {, }]."
-set latest [tcl::mathfunc::max {*}[dict values $means]]
-foreach domain {core hclk noc} {
-  set behind [expr {$latest - [dict get $means $domain]}]
-  if {$behind < 10} continue
+# The domain with the latest register sets the insertion delay. Each other
+# domain is delayed toward its mean arrival, but never past its latest
+# register, because a later one would only add to insertion and skew. A
+# BUFx4 step is about 22 ps at SS, so less room than 20 ps is left alone.
+set arrivals [shift_arrivals]
+report_shift 920 "before balancing" $arrivals
+set reference ""
+dict for {domain pair} $arrivals {
+  if {$reference eq "" || [lindex $pair 1] > [lindex [dict get $arrivals $reference] 1]} { set reference $domain }
+}
+lassign [dict get $arrivals $reference] reference_mean reference_latest
+dict for {domain pair} $arrivals {
+  lassign $pair mean latest
+  set wanted [expr {$reference_mean - $mean}]
+  set room [expr {$reference_latest - $latest}]
+  if {$wanted < 10 || $room < 20} continue
   delay_scan_branch $domain 0
-  set step [expr {[dict get [shift_means] $domain] - [dict get $means $domain]}]
+  set step [expr {[lindex [dict get [shift_arrivals] $domain] 0] - $mean}]
   if {$step < 1.0} {
     error "a balancing buffer on the $domain branch of scan_clk moved its mean arrival by [format %.1f $step] ps"
   }
-  set count [expr {int(($behind - $step) / $step + 0.5)}]
-  for {set index 1} {$index <= $count} {incr index} {
+  set count [expr {min(int($wanted / $step + 0.5), int($room / $step))}]
+  for {set index 1} {$index < $count} {incr index} {
     delay_scan_branch $domain $index
   }
-  utl::info FLW 921 "scan_clk branch of $domain delayed by [expr {$count + 1}] buffers."
+  utl::info FLW 921 "scan_clk branch of $domain delayed by [expr {max($count, 1)}] buffers."
 }
-set means [shift_means]
-utl::info FLW 922 "Mean scan_clk arrival in shift after balancing: [join [lmap {domain mean} $means {format "%s %.1f ps" $domain $mean}] {, }]."
+report_shift 922 "after balancing" [shift_arrivals]
 
 # TIMING REPAIR AFTER THE TREE
 # The clock gate clones left each enable net with up to 32 loads spread over
