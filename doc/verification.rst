@@ -72,8 +72,9 @@ Every case was seen to fail once on a copy of the RTL with a planted fault:
 
 - ``ready_drops``, with ``cpl_ready`` taken through a register (the
   failure of review finding C1): completions withdrawn before
-  ``cpl_ready``, and a completion taken twice. With ``axi_wready`` taken through a register: W changed
-  before ``wready``, WLAST on the wrong beat and wrong ciphertext.
+  ``cpl_ready``, and a completion taken twice. With ``axi_wready`` taken
+  through a register: W changed before ``wready``, WLAST on the wrong beat
+  and wrong ciphertext.
 - ``ring_full``, with the pending admission left out of the free-line check
   (finding C2): ``desc_ready`` high with 48 lines free, the second
   descriptor taken at once and the ciphertext of the overlapping command
@@ -87,13 +88,13 @@ Every case was seen to fail once on a copy of the RTL with a planted fault:
   saturating: it read 0x0005 where 0xFFFF was expected.
 - ``random_start``, with the reset of ``cpl_valid`` removed: ``cpl_valid``
   high during the power-up reset on the two seeds of three that started it
-  at 1. From a start of zeros the same RTL passes, and the bench then
-  reports that the outputs were constant at time 0.
+  at 1. From a start of zeros the lost reset is not seen, and the run fails
+  only on its own check that the outputs were constant at time 0.
 
 The design's assertions are held off in every run until each reset pin
 has passed its synchroniser, because the synchronised resets start random
-as well. From random starts 4 of 8 seeds otherwise stopped at the first
-edge on ``request_queue_bounded``, ``key_reads_per_block``,
+as well. Without the hold, ``random_start`` on seeds 4 to 11 stopped at
+the first edge in 4 of 8 runs, on ``request_queue_bounded``, ``key_reads_per_block``,
 ``credit_within_five_cycles`` or ``staged_request_at_head``.
 
 With the reset term removed from the clock-gate wrapper, ``random_start``
@@ -180,7 +181,8 @@ Counters not taken to saturation
 and the wrap of ``COMPLETIONS`` in ``counter_saturation``. ``DATA_PARITY``,
 ``POISON`` and ``WRITE_ERRORS`` are not taken to saturation. Each of their
 events is a written line or a B response, so 65,535 of them pass through
-the round units at 3 blocks per 14 cycles, about 612,000 core cycles for
+the round units at 3 blocks per 14 cycles, over 600,000 core cycles for
 the lines and more for B responses that cover up to 4 results. That is
 about a minute of simulation per run, which the mutant stage would repeat
-for every mutant, so it is left to a bench of the counters alone.
+for every mutant. A unit bench of the counters would reach them, and none
+exists yet.
