@@ -358,6 +358,8 @@ foreach domain {core hclk noc} {
 set means [shift_means]
 utl::info FLW 922 "Mean scan_clk arrival in shift after balancing: [join [lmap {domain mean} $means {format "%s %.1f ps" $domain $mean}] {, }]."
 
+source [file dirname [info script]]/scan_reorder.tcl
+
 # TIMING REPAIR AFTER THE TREE
 # The clock gate clones left each enable net with up to 32 loads spread over
 # its registers, so slew and capacitance are repaired first. Setup and hold
