@@ -94,10 +94,20 @@ export SETUP_SLACK_MARGIN     = 0
 # after global routing. A probe of that repair on full-3's database
 # brought setup to -15.9 ps and hold to +5.0 ps in 31 minutes.
 export SKIP_INCREMENTAL_REPAIR = 0
+# Extracted routed wires read setup 38 ps worse than global route on the
+# same database (-53.8 against -16.0 ps, run full-4), so the repair after
+# global routing aims 40 ps above zero, and the routed ECO's Vt swaps take
+# what is left. The tree stage keeps a margin of 0.
+do-5_1_grt: export SETUP_SLACK_MARGIN = 40
 
 # ROUTED ECO
-# Vt swaps on the routed database before fill (runs/eco-2.rst)
+# Vt swaps for setup on the routed database before fill (runs/eco-2.rst).
+# Hold buffers with incremental routing are ready in the same stage, but its
+# detailed route grew like a full route, so they stay off (runs/hold-1.rst).
+# Their margin is small, because the ECO times with extracted wires.
 export PRE_FILLCELL_TCL = flow/route_eco.tcl
+export ECO_HOLD_BUFFERS = 0
+export ECO_HOLD_MARGIN  = 2
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl

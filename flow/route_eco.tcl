@@ -11,6 +11,7 @@ set spef $::env(RESULTS_DIR)/5_2_route.spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 utl::info FLW 930 "Routed timing before the ECO: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
 report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > $report_dir/5_3_eco_setup_before.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $report_dir/5_3_eco_hold_before.rpt
@@ -44,8 +45,87 @@ foreach net $routed {
 if {$unrouted} {
   error "the ECO left $unrouted routed nets without their wires"
 }
+utl::info FLW 931 "$count cells swapped to another Vt. Setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
 
-utl::info FLW 931 "$count cells swapped to another Vt. Routed timing after the ECO: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
+# HOLD BUFFERS
+# The detailed route after the buffers runs its first iteration over the
+# whole die and grew like a full route (11.5 GB in its first 5 minutes on
+# 3 threads, runs/hold-1.rst), so the step stays off until the router's
+# memory allows it. Only new cells may move, so every placed cell is
+# locked while they are legalised.
+if {$::env(ECO_HOLD_BUFFERS)} {
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [$inst getPlacementStatus]
+  }
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  set margin $::env(ECO_HOLD_MARGIN)
+  repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+
+  # repair_timing can leave a few hold misses (RSZ-0064). One left on a scan
+  # input gets buffers in front of its SI pin alone, while the pin's own
+  # setup slack covers them.
+  set rounds 0
+  while {$rounds < 4} {
+    set inserted 0
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path_end endpoint]
+      if {![string match */SI [get_full_name $pin]]} continue
+      if {[get_property $pin slack_max] < 2 * ($margin - [get_property $path_end slack])} continue
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold -net_name hold_net
+      incr inserted
+    }
+    if {!$inserted} break
+    incr rounds
+  }
+
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $placed [$inst getName]]} {
+      lappend added $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name status} $placed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED" && $status eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # The nets of the new buffers lose their wires and are routed again, with
+  # any routed net that the resizer left without its wire.
+  set touched [dict create]
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+    }
+  }
+  foreach net $routed {
+    if {[$net getWire] eq "NULL"} { dict set touched [$net getName] $net }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  set area 0.0
+  foreach inst $added {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  utl::info FLW 936 "[llength $added] hold buffers ([format %.1f $area] um2), [dict size $touched] nets to route again."
+
+  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  if {![design_is_routed]} {
+    error "the ECO left unrouted nets"
+  }
+  utl::info FLW 937 "Timing after the hold buffers, their nets without parasitics: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
+}
+
 report_tns -digits 1
 report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > $report_dir/5_3_eco_setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $report_dir/5_3_eco_hold.rpt
