@@ -149,3 +149,21 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - not read
      - not run
      - not read
+   * - `hold-1 <hold-1.rst>`_
+     - e1cc668 (dev18's placement), 93b28b9 against 02eec30
+     - tree stage with the scan chains in tree order, and without
+     - -52.7 with the order, -56.4 without (placement parasitics)
+     - -2.91, -4.67
+     - -0.7, -1.3; hold buffers 4.54% against 6.97% of cell area
+     - not routed
+     - not run
+     - 18,923 against 19,408 (cells after the tree)
+   * - `hold-1 <hold-1.rst>`_
+     - full-4's routed database, 864d4e7
+     - routed ECO with hold buffers; detailed route of the touched nets stopped in iteration 0 at 11.5 GB
+     - -53.8 before, -10.3 after (own extraction, func SS)
+     - -6.8 before, -0.010 after
+     - func FF -18.0 before, -5.9 after (690 touched nets not routed); shift SS -55.0, unchanged
+     - routed, 690 nets without wires
+     - not run
+     - 344 hold buffers added, 25.1 um2
