@@ -473,6 +473,8 @@ dict for {domain pair} $arrivals {
 }
 report_shift 922 "after balancing" [shift_arrivals]
 
+source [file dirname [info script]]/scan_reorder.tcl
+
 # TIMING REPAIR AFTER THE TREE
 # The clock gate clones left each enable net with up to 32 loads spread over
 # its registers, so slew and capacitance are repaired first. Setup and hold
