@@ -76,15 +76,14 @@ export MAX_ROUTING_LAYER = M7
 export PRE_CTS_TCL            = flow/cts_prepare.tcl
 export POST_CTS_TCL           = flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# SLVT buffers keep the insertion down. The clock gates, one for every 24
-# registers after cloning, are clustered five to a buffer within 20 um. In
-# clusters of ten within 40 um the upper nets of their tree reached 260 um
-# of wire for 12 leaves, and the spread of arrivals grew from 68 ps with
-# placement parasitics to 148 ps at global route, against 81 ps for the
-# smaller clusters (runs/cts-4.rst).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-                  -macro_clustering_size 5 -macro_clustering_max_diameter 20
+# SLVT buffers keep the insertion down. The builder gets the registers
+# alone, gated ones included, and each clock gate then takes the place of a
+# leaf buffer (flow/cts_prepare.tcl, flow/cts_finish.tcl). Its root buffer
+# drives about 70 um to the first branch. Its own double-spacing rule on the
+# root nets gives way to the flow's rule on every upper net of the tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                  -root_buf BUFx24_ASAP7_75t_SL \
+                  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 

@@ -69,9 +69,9 @@ proc tree_mean_arrival {clock} {
 # Each root mux, now at its pin, drives a strong buffer beside it instead of
 # the wire to the tree's first buffers. insert_buffer appends a number to
 # the names it is given, so the trunk is found from the root net.
-proc add_buffer {name input_net output_name x y} {
+proc add_buffer {name input_net output_name x y {master BUFx12f_ASAP7_75t_SL}} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block $output_name]
@@ -115,17 +115,76 @@ proc buffer_chain {name input points} {
   return $net
 }
 
+# The root driver is a BUFx24, whose input has the same 2.3 fF as BUFx12f,
+# so the mux is no slower for it.
 foreach domain {core hclk noc} {
   lassign $::clock_root_location($domain) x y
   set root [$block findNet ${domain}_root]
   set loads [lmap iterm [$root getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
-  set trunk [add_buffer ${domain}_root_driver $root ${domain}_trunk $x $y]
+  set trunk [add_buffer ${domain}_root_driver $root ${domain}_trunk $x $y BUFx24_ASAP7_75t_SL]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $trunk
   }
 }
 global_connect
+
+# CLOCK GATES ON THE REGISTER TREE
+# Each clock gate takes back its registers and the clock from the input of
+# the leaf buffer that served most of them, so that it sees the clock when
+# that buffer did. Leaf buffers left without loads are removed.
+set emptied {}
+foreach held $::held_gates {
+  lassign $held gate_name root_name registers
+  set gate [$block findInst $gate_name]
+  set gated [[$gate findITerm GCLK] getNet]
+  if {![llength $registers]} {
+    [$gate findITerm CLK] connect [$block findNet $root_name]
+    continue
+  }
+  set votes {}
+  foreach register $registers {
+    lassign $register inst_name pin
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    set leaf [$iterm getNet]
+    dict incr votes [$leaf getName]
+    $iterm disconnect
+    $iterm connect $gated
+    lappend emptied [$leaf getName]
+  }
+  set best ""
+  dict for {name count} $votes {
+    if {$best eq "" || $count > [dict get $votes $best]} { set best $name }
+  }
+  set driver [[$block findNet $best] getFirstOutput]
+  set source [$driver getInst]
+  if {[string match BUF* [[$source getMaster] getName]]} {
+    set tap [[$source findITerm A] getNet]
+  } else {
+    set tap [$block findNet $best]
+  }
+  [$gate findITerm CLK] connect $tap
+}
+
+# The builder's dummy loads drive nothing and go with their leaf
+set removed 0
+foreach name [lsort -unique $emptied] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+  set dummies [lmap iterm $loads {
+    set output [[$iterm getInst] findITerm Y]
+    expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] && $output ne "NULL" && [$output getNet] eq "NULL" ? [$iterm getInst] : [continue]}
+  }]
+  if {[llength $loads] != [llength $dummies]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  foreach dummy $dummies { odb::dbInst_destroy $dummy }
+  odb::dbInst_destroy [$driver getInst]
+  odb::dbNet_destroy $net
+  incr removed
+}
+utl::info FLW 927 "[llength $::held_gates] clock gates on the register tree, $removed leaf buffers removed."
 
 # MACRO CLOCK PINS ON REGISTER LEAVES
 # Each macro clock pin joins the nearest leaf of its own tree, one macro to a
@@ -392,3 +451,30 @@ report_checks -corner fast -path_delay min -group_path_count 20 -endpoint_path_c
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# CLOCK ROUTING RULES
+# The tree is routed on M5 to M7, whose wires have 12 to 19 ohm/um against
+# 20 to 46 on M2 to M4, and where global routing found room: M4 took the
+# upper nets of the clock gates' tree in run full-4, and their detours gave
+# most of the routed skew. The router has one layer range for every clock
+# net, so the leaves go up as well. Every net that drives no register or
+# macro clock pin gets double width and spacing.
+set_routing_layers -clock M5-M7
+create_ndr -name clock_trunk -width {M1:M9 *1 M5:M7 *2} -spacing {M5:M7 *2}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets 0
+foreach net [sta::find_all_clk_nets] {
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master getType] eq "BLOCK" || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  if {$leaf} continue
+  $net setNonDefaultRule $trunk_rule
+  incr trunk_nets
+}
+utl::info FLW 925 "Clock nets with double width and spacing on M5 to M7: $trunk_nets."

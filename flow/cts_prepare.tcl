@@ -4,9 +4,10 @@ source [file dirname [info script]]/scan_stitch.tcl
 source [file dirname [info script]]/gate_clone.tcl
 
 # CLOCK WIRE MODEL
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
-# to M7, so the builder sizes it with M5's resistance instead.
-set_wire_rc -clock -layer M5
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5
+# to M7 (flow/cts_finish.tcl), so the builder sizes it with those layers:
+# M6 for horizontal wires, the mean of M5 and M7 for vertical ones.
+set_wire_rc -clock -layers {M5 M6 M7}
 
 # PINS KEPT OFF THE TREE BUILDER
 # The builder would put the 18 macro clock pins on a tree of their own,
@@ -170,3 +171,29 @@ detailed_placement
 foreach inst $pinned {
   $inst setPlacementStatus FIRM
 }
+
+# CLOCK GATES KEPT OFF THE TREE BUILDER
+# The builder put the clock gates on a tree of their own, whose last nets
+# drove up to 15 buffers over 80 um and were routed up to 260 um long (run
+# full-4). Instead the gates are taken off, and their registers go to the
+# root for the builder as if ungated, so that the register tree has leaves
+# over them as well. Each gate then takes the place of a leaf buffer
+# (flow/cts_finish.tcl). Gates already held for the west inputs keep their
+# own tap.
+set ::held_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set root [$clock_pin getNet]
+  if {$root eq "NULL" || ![regexp {^(core|hclk|noc)_root$} [$root getName]]} continue
+  set registers {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend registers [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    $iterm disconnect
+    $iterm connect $root
+  }
+  lappend ::held_gates [list [$inst getName] [$root getName] $registers]
+  $clock_pin disconnect
+}
+utl::info FLW 926 "Clock gates held off the tree builder: [llength $::held_gates]."
