@@ -453,13 +453,12 @@ report_worst_slack -min
 report_tns
 
 # CLOCK ROUTING RULES
-# The tree is routed on M5 to M7, whose wires have 12 to 19 ohm/um against
-# 20 to 46 on M2 to M4, and where global routing found room: M4 took the
-# upper nets of the clock gates' tree in run full-4, and their detours gave
-# most of the routed skew. The router has one layer range for every clock
-# net, so the leaves go up as well. Every net that drives no register or
-# macro clock pin gets double width and spacing.
-set_routing_layers -clock M5-M7
+# Every net of the tree that drives no register or macro clock pin gets
+# double width and spacing on M5 to M7. The router keeps
+# the platform's M4 to M7 for clock nets. It has one layer range for every
+# clock net, leaves included, and with M5 to M7 the spread of core_clk
+# arrivals at global route grew from 82 to 108 ps (runs/cts-6.rst), since
+# M6 is then the only horizontal layer.
 create_ndr -name clock_trunk -width {M1:M9 *1 M5:M7 *2} -spacing {M5:M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0

@@ -4,10 +4,10 @@ source [file dirname [info script]]/scan_stitch.tcl
 source [file dirname [info script]]/gate_clone.tcl
 
 # CLOCK WIRE MODEL
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5
-# to M7 (flow/cts_finish.tcl), so the builder sizes it with those layers:
-# M6 for horizontal wires, the mean of M5 and M7 for vertical ones.
-set_wire_rc -clock -layers {M5 M6 M7}
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
+# to M7, so the builder sizes it with the mean of those layers in each
+# direction, 16 ohm/um.
+set_wire_rc -clock -layers {M4 M5 M6 M7}
 
 # PINS KEPT OFF THE TREE BUILDER
 # The builder would put the 18 macro clock pins on a tree of their own,
