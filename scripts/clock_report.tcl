@@ -68,7 +68,7 @@ puts "Checking $database in $mode mode at [join $corners {, }]"
 
 # PARASITICS
 # A SPEF beside the database is read for each corner, else the placement is
-# estimated with the clock wires on M5, as the tree was built.
+# estimated with the clock wires on M4 to M7, as the tree was built.
 set stem [file rootname $database]
 set spef_files {}
 foreach corner $corners {
@@ -113,7 +113,7 @@ if {[dict size $spef_files] == [llength $corners]} {
     "$unannotated driver(s) without parasitics, [llength $missing] of them on loaded clock nets[expr {[llength $missing] ? ", first [lindex $missing 0]" : ""}]"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layers {M4 M5 M6 M7}
   estimate_parasitics -placement
   puts "  parasitics estimated from placement: no SPEF beside the database"
   set parasitics "estimated from placement"
