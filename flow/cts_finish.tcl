@@ -132,7 +132,7 @@ global_connect
 # CLOCK GATES ON THE REGISTER TREE
 # Each clock gate takes back its registers and the clock from the input of
 # the leaf buffer that served most of them, so that it sees the clock when
-# that buffer did. Leaf buffers left without loads are removed.
+# that buffer did.
 set emptied {}
 foreach held $::held_gates {
   lassign $held gate_name root_name registers
@@ -166,25 +166,19 @@ foreach held $::held_gates {
   [$gate findITerm CLK] connect $tap
 }
 
-# The builder's dummy loads drive nothing and go with their leaf
-set removed 0
+# Leaf buffers left without registers stay as loads, like the builder's
+# dummy loads, so that the net above keeps the load it was balanced for.
+# The run that destroyed them with odb crashed in repair_design (signal 11).
+set idle 0
 foreach name [lsort -unique $emptied] {
   set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
-  set dummies [lmap iterm $loads {
-    set output [[$iterm getInst] findITerm Y]
-    expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] && $output ne "NULL" && [$output getNet] eq "NULL" ? [$iterm getInst] : [continue]}
-  }]
-  if {[llength $loads] != [llength $dummies]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  foreach dummy $dummies { odb::dbInst_destroy $dummy }
-  odb::dbInst_destroy [$driver getInst]
-  odb::dbNet_destroy $net
-  incr removed
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getInst] findITerm Y] eq "NULL"} { incr registers }
+  }
+  if {!$registers} { incr idle }
 }
-utl::info FLW 927 "[llength $::held_gates] clock gates on the register tree, $removed leaf buffers removed."
+utl::info FLW 927 "[llength $::held_gates] clock gates on the register tree, $idle leaf buffers left without registers."
 
 # MACRO CLOCK PINS ON REGISTER LEAVES
 # Each macro clock pin joins the nearest leaf of its own tree, one macro to a
