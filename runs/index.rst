@@ -149,3 +149,12 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - not read
      - not run
      - not read
+   * - `cts-6 <cts-6.rst>`_
+     - e1cc668 (current RTL), 4fc144f
+     - tree stage with repair; global route without repair
+     - -2.1 after the tree and repair (rsp_credit register); hclk and noc_clk not read
+     - -0.009 after the tree
+     - +3.6 after the tree
+     - 0 (26.5% of M2 to M7 used)
+     - not run
+     - not read
