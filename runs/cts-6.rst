@@ -320,3 +320,8 @@ Not checked
 - The shift-mode hold and the hold-buffer report were not read for this
   run.
 - ``scripts/hold_buffers.tcl`` still estimates clock wires on M5.
+- ``scripts/plant_clock_fault.tcl`` looks for leaf nets named
+  ``clknet_leaf_*core_root_regs``. With one register tree the builder now
+  names its leaves after ``core_root``, so on this run's tree database the
+  planting stops with "no leaf net of the core_clk tree", and
+  ``make clock-report-fault`` cannot run until that pattern follows.
