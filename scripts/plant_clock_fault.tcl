@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 # the far corner of the core
 set leaf ""
 foreach net [$block getNets] {
-  if {![string match clknet_leaf_*core_root_regs [$net getName]]} continue
+  if {![string match clknet_leaf_*core_root* [$net getName]]} continue
   if {$leaf eq "" || [llength [$net getITerms]] > [llength [$leaf getITerms]]} { set leaf $net }
 }
 if {$leaf eq ""} {
