@@ -89,9 +89,6 @@ module axi_master (
   logic         push_skip;          // no AW or W, acknowledged with error
   logic         push_room;
 
-  logic         aw_taken;            // registered AW handshake
-  logic [2:0]   aw_ahead;
-
   // W record queue
   logic [W_DEPTH-1:0][12:0] w_queue;    // packed, so synthesis infers no memory
   logic [1:0]   w_queue_head;
@@ -328,7 +325,7 @@ module axi_master (
   // A burst is committed when its AW is presented, so every queue entry it
   // needs is reserved at that point. The AW register holds one burst only,
   // because a burst is formed once the previous AW has been accepted.
-  // axi_awready reaches only axi_awvalid and aw_taken.
+  // axi_awready reaches only axi_awvalid.
   assign push_room = !axi_awvalid && w_queue_count != 3'(W_DEPTH) && b_queue_count != 4'(B_DEPTH);
 
   always_ff @(posedge clk) begin
@@ -345,20 +342,6 @@ module axi_master (
       axi_awaddr <= {push_first_beat, 5'd0};
       axi_awlen  <= {6'd0, push_beats};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      aw_taken <= 1'b0;
-    else
-      aw_taken <= axi_awvalid && axi_awready;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      aw_ahead <= 3'd0;
-    else
-      aw_ahead <= aw_ahead + {2'd0, aw_taken} - {2'd0, w_start && !w_head_skip};
   end
 
   // W AND B RECORD QUEUES
@@ -465,8 +448,10 @@ module axi_master (
   end
 
   // W BURST
-  // A skipped record only steps the data pointer over its entry
-  assign w_start = !w_active && w_queue_count != 3'd0 && (w_head_skip || aw_ahead != 3'd0);
+  // A burst's beats start once its record is queued, whether or not its AW
+  // has been accepted, because a slave may wait for WVALID before it raises
+  // AWREADY. A skipped record only steps the data pointer over its entry.
+  assign w_start = !w_active && w_queue_count != 3'd0;
 
   always_ff @(posedge clk) begin
     if (reset)
