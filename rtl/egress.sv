@@ -230,7 +230,11 @@ module egress (
   assign egress_accepting = (core_state == CORE_RUN);
 
   // RESULT STAGE
-  assign result_keep = res_valid && egress_accepting && !(drop_tag_valid && drop_tag[res_tag]);
+  // Every command that still has results to come is aborted in the cycle of
+  // noc_abort, and its drop_tag bit rises only in the next, so a result in
+  // that cycle is discarded here. Kept, it would be acknowledged under a tag
+  // that may already belong to the next command.
+  assign result_keep = res_valid && egress_accepting && !noc_abort && !(drop_tag_valid && drop_tag[res_tag]);
 
   clock_gate u_result_gate (
     .clk       (core_clk),
