@@ -274,15 +274,19 @@ among the rejections the lowest code.
 
 ``desc_ready`` is high when the slice can admit any descriptor: the
 descriptor holding register is empty, at least 256 staging lines are free,
-the tweak request queue has room, no key load is waiting for its slot to
-drain, ``CONTROL.ADMIT`` is 1, the slice is not in the fatal state and the
-core domain is out of reset. It is low in the cycle after every handshake.
+the tweak request queue has room, no key load is in progress (see Key port
+below), ``CONTROL.ADMIT`` is 1, the slice is not in the fatal state and
+the core domain is out of reset. It is low in the cycle after every handshake.
 
 A descriptor taken by the handshake waits in a holding register. It is
 admitted in the next cycle unless it is rejected, so a beat in the cycle
-after the handshake already finds its command. A rejection waits until the
-completion output is free. A rejected descriptor gets a completion with its
-tag and a ``REJECT_*`` status, and its beats are dropped as unknown tags.
+after the handshake already finds its command. A rejected descriptor gets a
+completion with its tag and a ``REJECT_*`` status, and its beats are
+dropped as unknown tags. The rejection waits in the holding register while
+the completion queue holds two entries or a finished command's completion
+waits to enter it, and ``desc_ready`` stays low meanwhile. The engine must
+therefore never make ``cpl_ready`` wait for ``desc_ready`` or for a
+descriptor handshake, to avoid a deadlock.
 
 ``REJECT_TAG`` is decided when the descriptor leaves the holding register,
 against the commands in flight in that cycle. If the completion of the
@@ -295,11 +299,16 @@ An admitted command's window of ``ceil(length / 32)`` lines is allocated at
 the head of the staging ring of 1,024 lines. Its completion is presented
 once all its lines have arrived, all its ciphertext has been written and
 every AXI write of it has had its B response. The tag is free again when the
-completion has been taken. Windows are freed in admission order.
+completion has been taken. Only the completion of an admitted command frees
+a tag. A rejection's completion leaves the tag and any command in flight on
+it unchanged. Windows are freed in admission order.
 
-Completions are presented one at a time in the order in which commands
-finish, from a queue of two entries whose head drives ``cpl_valid`` and
-``cpl_data``. A rejection takes its place in the same queue.
+Completions are presented one at a time from a queue of two entries whose
+head drives ``cpl_valid`` and ``cpl_data``. A finished command's completion
+enters the queue while the second entry is empty. Commands that finish
+while it is full wait, and they enter in an order that is free, not
+necessarily the order in which they finished. A waiting rejection enters
+after them.
 
 .. list-table:: West handshakes
    :header-rows: 1
@@ -325,9 +334,9 @@ finish, from a queue of two entries whose head drives ``cpl_valid`` and
        completion at each edge that ends a cycle with ``cpl_valid`` and
        ``cpl_ready`` high.
 
-A completion taken in cycle 0 releases its tag in cycle 1, so a descriptor
-decided in cycle 1 or later finds the tag free, as the ``REJECT_TAG`` rule
-above states.
+A completion of an admitted command taken in cycle 0 releases its tag in
+cycle 1, so a descriptor decided in cycle 1 or later finds the tag free, as
+the ``REJECT_TAG`` rule above states.
 
 South: AXI4 write master (``noc_clk``)
 --------------------------------------
@@ -376,9 +385,8 @@ South: AXI4 write master (``noc_clk``)
        ``axi_awready`` high. ``axi_awvalid`` is low in the cycle after every
        AW handshake, because the next burst is formed only then.
    * - ``axi_awready``
-     - may be high or low in any cycle. It acts only on ``axi_awvalid``. The
-       first W beat of a burst is presented four cycles after the cycle of
-       its AW handshake at the earliest.
+     - may be high or low in any cycle. It acts only on ``axi_awvalid``.
+       The W beats of a burst never wait for its AW handshake (below).
    * - ``axi_wvalid``, ``axi_wdata``, ``axi_wstrb``, ``axi_wlast``
      - change only at a clock edge, from the head of a W queue of two
        entries, and hold until a cycle with ``axi_wready`` high. While
@@ -405,7 +413,14 @@ ACE Protocol Specification, section on default signal values): one ID,
 INCR bursts and a size of the full 32-byte bus. ``axi_awaddr`` is 32-byte
 aligned. The master writes only bytes of the command's buffer
 ``[address, address + length)``, each exactly once, with ``axi_wstrb``
-marking them. AW may lead W. Responses come back in order.
+marking them. Responses come back in order.
+
+``axi_awvalid`` of a burst rises before its first W beat is presented, and
+the W beats then go out whether or not the AW handshake has happened, so
+W may lead or follow AW. The slave may wait for ``axi_wvalid`` before it
+raises ``axi_awready``, or take AW first. Because the next burst is formed
+only after the AW handshake, W beats run ahead of accepted AWs by at most
+one burst (4 beats).
 
 Each 16-byte ciphertext block (8 bytes for the last block of a 520 or
 4,104-byte sector) is written at its own address. Blocks reach the AXI port
@@ -439,9 +454,18 @@ charged to another tag and its own command does not complete.
 
 ``noc_rst_n`` is the reset of the AXI port itself, shared with the NoC, so
 the NoC drops outstanding transactions with it and no B response follows.
+``axi_awvalid`` and ``axi_wvalid`` are low from the third ``noc_clk`` edge
+after ``noc_rst_n`` falls, or the fourth when the fall misses the setup
+window of the first synchroniser flop. The NoC port must ignore them in
+those cycles.
+
 While ``core_rst_n`` alone is asserted the master finishes every burst whose
-AW was accepted, sending the remaining beats with zero strobes, takes every
-outstanding B response and issues no new AW.
+AW was presented, takes every outstanding B response and issues no new AW.
+An AW still waiting for ``axi_awready`` when the FIFO clear reaches the
+read side stays valid and unchanged until its handshake. Beats of these
+bursts that enter the W queue after the clear has reached the read side go
+out with zero strobes, with ``axi_wlast`` on the burst's last beat, and the
+clear waits for the burst's B response.
 
 East: AHB-Lite registers and key port (``hclk``)
 ------------------------------------------------
@@ -578,10 +602,14 @@ with the same ``key_slot`` and ``key_select``. Word 0 always starts a new
 key. A word out of sequence is discarded with the key so far, and counted
 in ``KEY_ERRORS``. After word 3 the key is expanded and written into the
 slot, and ``key_ready`` stays low until that has finished. A slot is
-written only when none of its commands is in flight. Until then no
-descriptor is admitted (``desc_ready`` low), so the slot drains. A slot
-becomes usable when both its keys are loaded. ``key_ready`` is low while
-the core domain is in reset.
+written only when none of its commands is in flight. A key load is in
+progress from the core cycle after word 3 is taken until the last write,
+and ``desc_ready`` is low from the load's second cycle to the end of the
+writes, so the slot drains and no descriptor is taken while its keys
+change. A descriptor taken in the load's first cycle, with ``desc_ready``
+still high, runs under the old key, and the writes wait for its
+completion. A slot becomes usable when both its keys are loaded.
+``key_ready`` is low while the core domain is in reset.
 
 What is seen when requests meet
 -------------------------------
@@ -615,14 +643,22 @@ What is seen when requests meet
      - dropped as a duplicate, the new command's row is not touched
    * - a key load for a slot with commands in flight
      - waits until they have completed, ``desc_ready`` is low meanwhile
+   * - a descriptor of a slot taken in the first cycle of a key load for that slot
+     - runs under the old key, the writes wait for its completion
    * - key words for different slots interleaved
      - the key is discarded and counted in ``KEY_ERRORS``
    * - ``axi_awready`` or ``axi_wready`` held low
      - results wait in the egress FIFO, then the round units are not issued new blocks, beats still arrive and credits still return
    * - ``cpl_ready`` held low
-     - completions wait, tags stay in flight, ``desc_ready`` falls once staging space runs out
-   * - two completions ready in one cycle
+     - completions wait and tags stay in flight. ``desc_ready`` falls once staging space runs out, or at once when a descriptor is rejected while the completion queue is full
+   * - two or more completions ready while the completion queue is full
      - presented one after the other, order free
+   * - a rejection's completion taken while the tag has a command in flight
+     - the tag stays in flight, a next descriptor of the tag is rejected again
+   * - ``axi_awready`` waiting for ``axi_wvalid``, or ``axi_wready`` waiting for the AW handshake
+     - both complete, W may lead or follow AW
+   * - an AW presented and not yet accepted when ``core_rst_n`` starts the FIFO clear
+     - stays valid until accepted, its burst ends with zero strobes and ``axi_wlast`` on its last beat
    * - a descriptor in the first cycle after ``core_rst_n`` ends
      - not taken, ``desc_ready`` is low until the two credits have left
    * - a beat in the first cycle after ``core_rst_n`` ends
@@ -650,10 +686,17 @@ Resets of one domain
 
 ``noc_rst_n`` alone
    The AXI port and the read side of the egress FIFO are reset and the FIFO
-   is emptied by the handshake below. Every command in flight completes
-   with status ``ABORTED``, but only after all its lines have arrived and
-   none of its blocks is left in the round units, so no window is freed
-   under arriving beats.
+   is emptied by the handshake below. Every command in flight whose
+   completion is not yet queued when the clear finishes completes with
+   status ``ABORTED``. Its completion waits until all its lines have
+   arrived, the gather has sent its last block and no block of any command
+   is left in the block queue, the queue head register, the stealing hold,
+   the staged tweak request or a round unit, so no window is freed under
+   arriving beats. From the cycle in which the
+   clear finishes until the tag is admitted again, results of the command
+   are discarded and never written, so no byte of its buffer is written
+   after its ``ABORTED`` completion and no B response is counted for the
+   tag's next command.
 
 All together
    As ``core_rst_n`` alone, and the AXI port is reset.

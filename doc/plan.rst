@@ -343,15 +343,26 @@ Resets of one domain. Inside the block we keep these rules:
   a burst in mid-way and hang the NoC port.
 - ``core_rst_n`` does not touch the ``noc_clk`` domain, where the AXI
   master and its counts are. With ``core_rst_n`` alone the master finishes
-  every burst whose AW was accepted, sending the remaining W beats with
-  zero strobes, and takes every outstanding B response. It issues no new
-  AW until the FIFO clear has finished, and B responses of bursts issued
-  before the clear give no acknowledgement to the core.
+  every burst whose AW was presented, sending the remaining W beats with
+  zero strobes, and takes every outstanding B response. An AW that still
+  waits for ``axi_awready`` stays valid, and ``read_quiet`` waits for its
+  handshake and its B response. It issues no new AW until the FIFO clear
+  has finished, and B responses of bursts issued before the clear give no
+  acknowledgement to the core.
 - ``hclk_rst_n`` alone resets the registers and the key port's assembly
   of a half-written key. Loaded keys and commands in flight are kept.
 - A command aborted by ``noc_rst_n`` completes with ``ABORTED`` only after
-  its last line has arrived and none of its blocks is left in the round
-  units, so no window is freed under arriving beats.
+  its last line has arrived, the gather has sent its last block and
+  ``crypto_idle`` has been seen in two later cycles. ``crypto_idle`` covers
+  the arrival stage, the block queue, the head register, the stealing hold,
+  the issue register, the round units and the tweak requests, so no block
+  of the command is left anywhere when the tag is freed, and no window is
+  freed under arriving beats.
+- ``noc_abort`` marks the commands as aborted, and their ``drop_tag`` bits
+  rise a cycle later and stay until the tag is admitted again. The egress
+  discards results while the clear runs, in the ``noc_abort`` cycle and
+  from then on by ``drop_tag``, because a result written then would be
+  acknowledged after the tag may have been re-admitted.
 
 Egress FIFO clear. Either ``core_rst_n`` or ``noc_rst_n`` starts it, and it
 runs in this order:
@@ -464,13 +475,23 @@ completions. It has no memory macro.
   a register of the handshake, and the command table releases the tag from
   that register one cycle later. A descriptor decided in that cycle already
   sees the tag free, so the ``REJECT_TAG`` rule at the ports is unchanged.
+  The register carries the rejection flag (status bit 3) with the tag, and
+  a taken rejection releases nothing.
+- Finished commands wait in the command table while the queue's second
+  entry is full. A registered pick then takes the lowest tag among them, so
+  waiting completions leave in tag order, not finish order, and the
+  interface leaves that order free. A pick in the register goes ahead of a
+  rejection in the holding register, which keeps ``desc_ready`` low until
+  it is queued.
 - A window of ``ceil(length / 32)`` lines is allocated at the ring head, the
   tag's bitmap row is marked stale (see Ingress) and the first sector's
   tweak is requested. Windows are freed in admission order once their
   commands have completed.
 - A tag is free again once its completion has been taken, all its lines
   have arrived or been abandoned and none of its AXI writes is outstanding.
-  Slots with commands in flight are counted for the key loader.
+  Slots with commands in flight are counted for the key loader, together
+  with the slot of a descriptor in the holding register or the admission
+  register.
 - The header has no generation field, so a tag's next descriptor must come
   only when the transport engine can send no further beat of the tag's
   previous command, duplicates included. The slice cannot tell a late
@@ -579,8 +600,16 @@ The ``key_`` port registers and the key assembly are in ``hclk``, the
 expansion in ``core_clk``. After word 3 the loader waits until the slot has
 no command in flight (``key_load_waiting`` holds ``desc_ready`` low), then
 writes round key 0 to the dispatcher and keys 1 to 14 to every unit.
-``key_ready`` stays low until the writes have finished and while the core
-domain is in reset.
+``key_load_waiting`` stays high until the last write, so no descriptor is
+taken during the writes. ``key_ready`` stays low until the writes have
+finished and while the core domain is in reset.
+
+The flop of ``desc_ready`` was computed before ``key_load_waiting`` rose,
+so a descriptor of the slot can still be taken in the load's first cycle.
+It is in the holding register in the second cycle, and the loader's
+registered copy of the slot count sees it in the third. The loader
+therefore reads the slot count from the fourth cycle on, and that
+descriptor's command completes under the old key before any write.
 
 Egress
 ~~~~~~
@@ -595,9 +624,12 @@ acknowledgements (``ack_count`` results, ``ack_error``).
 The AXI master's port registers are these:
 
 - AW is one register, because a burst is formed only once the previous AW
-  has been accepted. ``axi_awready`` clears ``axi_awvalid`` and sets a
-  register of the handshake, from which the W side counts the bursts that
-  it may start one cycle later.
+  has been accepted. ``axi_awready`` reaches only ``axi_awvalid``.
+- The W side starts a burst as soon as its record is queued, which is the
+  cycle after its AW is presented, and does not wait for the AW handshake.
+  A slave may wait for WVALID before it raises AWREADY (AMBA AXI and ACE
+  Protocol Specification, section Dependencies between channel handshake
+  signals), and W beats that waited for AW would then hang the port.
 - W beats are assembled in a beat register and pushed into a queue of two
   entries while its second entry is empty. The head drives the W pins, so
   ``axi_wready`` reaches only the head and the second entry's valid bit, and

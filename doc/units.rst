@@ -113,14 +113,20 @@ gather sends no ``blk_steal`` block while it is 1.
 of its first sector is requested. ``tweak_queue_room`` (crypto out): at
 least 2 tweak requests can still be queued. ``desc_ready`` needs it.
 
-``crypto_idle`` (crypto out): no block is queued, held or in a round unit.
+``crypto_idle`` (crypto out): no block is in the arrival stage, the queue,
+the queue head register, the stealing hold, the issue register or a round
+unit, no result is leaving, and no tweak request is queued or in a round
+unit.
 
 front to crypto: keys and slots
 -------------------------------
 
 ``slot_in_flight[7:0]`` (front out): the slot has a command admitted and
-not yet completed. ``key_load_waiting`` (crypto out): a key has arrived
-for a slot and waits for the slot to drain, so ``desc_ready`` must be low.
+not yet completed, or a descriptor in the holding or admission register.
+``key_load_waiting`` (crypto out): a key has arrived for a slot and is
+waiting for the slot to drain or being written, so ``desc_ready`` must be
+low. The loader reads ``slot_in_flight`` from the fourth cycle of the load
+on, which covers a descriptor taken in its first cycle.
 ``data_key_loaded[7:0]``, ``tweak_key_loaded[7:0]`` (crypto out).
 
 crypto to back: results
@@ -143,7 +149,7 @@ back to front: write acknowledgements
 Every result taken by the egress is acknowledged once. ``noc_abort``
 (back out): one-cycle pulse when the egress FIFO clear that a ``noc_rst_n``
 started has finished. Results taken before it and not acknowledged are
-lost. ``drop_tag_valid``, ``drop_tag[63:0]`` (front out): results of these
+lost, and the egress takes no result in its cycle. ``drop_tag_valid``, ``drop_tag[63:0]`` (front out): results of these
 tags are discarded by the egress write side (aborted commands).
 
 Events and status for the registers
