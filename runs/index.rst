@@ -167,6 +167,15 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - not read
      - not run
      - 38,243 (design area), 58%
+   * - `rtl-4 <rtl-4.rst>`_
+     - RTL after freeze, this commit
+     - bench, coverage and mutants only
+     - not run
+     - not run
+     - not judged
+     - not run
+     - not run
+     - not run
    * - `ir-1 <ir-1.rst>`_
      - 3744695 (full-4's routed database), this commit's grid
      - grid rebuilt on the routed database; ``signoff run --only ir``: VDD 1.63%, VSS 1.65% (full-4: 3.92%, 4.27%)
