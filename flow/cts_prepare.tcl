@@ -111,7 +111,6 @@ set west_input_taps [named_register_taps {
 }]
 set south_taps [named_register_taps {
   u_axi_master.axi_awvalid*
-  u_axi_master.aw_taken*
   u_axi_master.axi_wvalid*
   u_axi_master.axi_wdata*
   u_axi_master.axi_wlast*

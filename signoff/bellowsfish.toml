@@ -108,8 +108,8 @@ name = ["u_front.u_descriptor.hold_data*", "u_front.u_descriptor.cpl_valid*", "u
 reason = "the descriptor register, the completion queue's head and pointer and the registered completion handshake take desc_data and cpl_ready against a minimum input delay of 0, and each picosecond of hold buffering at FF costs about 3.3 at SS, so they and the clock gates of the descriptor register take a branch of their own from the core_clk root driver, well ahead of the tree's mean arrival; the queue head also drives cpl_valid and cpl_data against the 425 ps output budget"
 
 [[timing.offset]]
-name = ["u_axi_master.axi_awvalid*", "u_axi_master.aw_taken*", "u_axi_master.axi_wvalid*", "u_axi_master.axi_wdata*", "u_axi_master.axi_wlast*", "u_axi_master.lane_strobe*", "u_axi_master.w_second_valid*", "u_axi_master.b_capture_*", "u_axi_master.axi_bready*"]
-reason = "the AW register, the W queue's head and pointer, the registered AW handshake and the B capture buffer take axi_awready, axi_wready, axi_bvalid and axi_bresp against a minimum input delay of 0, so they and the clock gates of the W head take a branch of their own from the noc_clk root driver, ahead of the tree's mean arrival; axi_bready comes from the same branch"
+name = ["u_axi_master.axi_awvalid*", "u_axi_master.axi_wvalid*", "u_axi_master.axi_wdata*", "u_axi_master.axi_wlast*", "u_axi_master.lane_strobe*", "u_axi_master.w_second_valid*", "u_axi_master.b_capture_*", "u_axi_master.axi_bready*"]
+reason = "the AW register, the W queue's head and pointer and the B capture buffer take axi_awready, axi_wready, axi_bvalid and axi_bresp against a minimum input delay of 0, so they and the clock gates of the W head take a branch of their own from the noc_clk root driver, ahead of the tree's mean arrival; axi_bready comes from the same branch"
 
 # PORT BITS THAT THE SPECIFICATION FIXES
 [[allow]]
