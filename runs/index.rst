@@ -150,11 +150,11 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - not run
      - not read
    * - `ir-1 <ir-1.rst>`_
-     - 3744695 (full-4's routed database), this commit's grid
-     - grid rebuilt on the routed database; ``signoff run --only ir``: VDD 1.63%, VSS 1.65% (full-4: 3.92%, 4.27%)
+     - 3744695 (full-4's routed database) and 6773ecd (cts-5's tree stage), this commit's grid
+     - grid rebuilt on full-4's routed database, ``signoff run --only ir``: VDD 1.63%, VSS 1.65% (full-4: 3.92%, 4.27%); global route of cts-5's database with the grid
      - not judged
      - not judged
      - not judged
-     - not routed again
-     - not run on the routed database
+     - 0 at global route (cts-5's database), 26.84% used
+     - kit deck on two floorplan clips: no new markers
      - as full-4

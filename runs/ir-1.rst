@@ -102,8 +102,9 @@ shows the same funnel:
      - 154, 38.6 mA
 
 The M5 straps every 1.08 um that the register files have had since
-full-4 act below all of this. With them the probe read 27.2 mV on VDD
-and 27.4 mV on VSS.
+full-4 act below all of this. With them, on full-4's database with its
+grid rebuilt (see below), the ir group read 3.89% (27.2 mV) on VDD and
+3.92% (27.4 mV) on VSS, both still at register file 1.
 
 A second spot lay behind the first. The VSS rail along the lower edge of
 the bitmap macro (y = 164.16 um) read 21.9 mV in full-4. The macro
@@ -124,7 +125,9 @@ Fix
 
 No macro moved. The cause lies in the grid above the register files, not
 in their packing. We compared grids with the probe on full-4's routed
-database, each rebuilt as described below, with the same instance power:
+database, each rebuilt as described below, with the same instance power.
+The probe gave the ir group's figures wherever both ran (full-4, main and
+this change):
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +136,7 @@ database, each rebuilt as described below, with the same instance power:
      - VDD (mV)
      - VSS (mV)
      - worst VSS point
-   * - full-4 (signoff)
+   * - full-4
      - 27.4
      - 29.9
      - register file 1
@@ -188,8 +191,16 @@ checkout with the configuration of ``whole2``:
   pass drop/VSS: 1.6527 % (at most 3), 11.6 mV at hold37331 (160.353, 234.36)
   fail pending/drop/*: nothing fails under the pending row bellowsfish:ir:drop/*: remove the row
 
-Its workload power was full-4's (instance power 119.59 mW in both runs,
-before the macros' added 48 mW).
+The same run on the database with main's grid before this change (M5
+straps only):
+
+::
+
+  fail drop/VDD: 3.8926 % (at most 3), 27.2 mV at u_egress.g_column[1].u_regfile.u_macro (38.308, 19.104)
+  fail drop/VSS: 3.9186 % (at most 3), 27.4 mV at u_egress.g_column[1].u_regfile.u_macro (38.308, 18.72)
+
+The workload power was full-4's in both (instance power 119.59 mW, as
+in ``whole2``, before the macros' added 48 mW).
 
 .. list-table::
    :header-rows: 1
@@ -219,14 +230,48 @@ Signoff's drop at every instance pin, worst per 1.08 um square, in
 full-4 and with this grid. ``ir-1-map.py`` draws it from the group's
 ``VDD.voltage.csv`` and ``VSS.voltage.csv``.
 
+Routing and rules
+-----------------
+
+We rebuilt the grid of cts-5's tree-stage database (the RTL of rtl-1) in
+the same way and ran the flow's global route on it without its repair.
+It had no overflow, like cts-5's own global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts-5, grid before this change
+     - cts-5 with this grid
+   * - M7 resources after the grid's reduction
+     - 1,173,418
+     - 1,167,386
+   * - M7, M6 usage
+     - 3.89%, 30.05%
+     - 4.05%, 29.65%
+   * - M2 to M7 usage, overflow
+     - 26.69%, 0
+     - 26.84%, 0
+   * - wire length
+     - 1,439,472 um
+     - 1,446,937 um
+
+We ran the kit's DRC deck on two clips of the floorplan's GDS, one over
+the register files (0 to 95 um by 0 to 48 um) and one over the bitmap's
+lower edge, with the grid before and after this change. Both gave the
+same 4,972 markers in the same rules, so the new M7 pairs and V6 and V7
+arrays add none there.
+
 Not checked
 -----------
 
-- Routing with the new grid. The rebuilt database keeps full-4's signal
-  wires, some of which now cross the new M7 straps, and the ir group does
-  not judge that. No global or detailed route has run with this grid.
-  The M7 pairs cover 3.6 of each register file's 8.4 um.
+- The ir group judged full-4's routed database with only its grid
+  rebuilt. Its signal wires were not routed again, and some of them now
+  cross the new M7 straps. No detailed route has run with this grid, and
+  signoff's drc and routing groups have not judged it.
 - The figures are full-4's netlist and placement, which are older than
   the current RTL. The next whole run gives the current design's drop.
 - The register files' and SRAMs' power is what their Liberty and the
   specification state, so the drop is an estimate.
+- The pending row of the ir group must go with this change, since
+  nothing fails under it.
