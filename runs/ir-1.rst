@@ -1,8 +1,8 @@
 ir-1: static drop at the egress register files
 ==============================================
 
-The whole sign-off run of full-4 (``whole2``) failed the ir group on both
-rails:
+The whole sign-off run of full-4 (``whole2``) missed the drop limit on
+both rails:
 
 ::
 
@@ -122,6 +122,8 @@ Fix
   above. The V6 arrays take the core's ``-cut_pitch``.
 - The macro grid has no halo, so every rail along a macro's edge keeps
   its vias (153 more VSS vias, none on VDD).
+
+Both are in the floorplan's grid script, so the next run builds them.
 
 No macro moved. The cause lies in the grid above the register files, not
 in their packing. We compared grids with the probe on full-4's routed
@@ -259,15 +261,18 @@ It had no overflow, like cts-5's own global route:
 We ran the kit's DRC deck on two clips of the floorplan's GDS, one over
 the register files (0 to 95 um by 0 to 48 um) and one over the bitmap's
 lower edge, with the grid before and after this change. Both gave the
-same 4,972 markers in the same rules, so the new M7 pairs and V6 and V7
-arrays add none there.
+same 4,972 markers, each in the same rule and place, so none lies
+between the new straps and their neighbours. The deck reports a marker
+inside a via once for each via master, and the new V6 and V7 arrays use
+the core's masters, so the markers of those masters (V6.M7.AUX.2,
+V7.M8.AUX.2) count in both.
 
 Not checked
 -----------
 
 - The ir group judged full-4's routed database with only its grid
-  rebuilt. Its signal wires were not routed again, and some of them now
-  cross the new M7 straps. No detailed route has run with this grid, and
+  rebuilt. Its signal wires were not routed again and may now overlap
+  the new M7 straps. No detailed route has run with this grid, and
   signoff's drc and routing groups have not judged it.
 - The figures are full-4's netlist and placement, which are older than
   the current RTL. The next whole run gives the current design's drop.
