@@ -28,6 +28,7 @@ GROUPS = [
     "reset_noc", "reset_hclk", "reset_all", "reset_crossing", "registers", "tags",
     "backlog", "hclk_sweep", "model_cases", "helpers", "test_mode", "ready_drops",
     "ring_full", "tails", "key_transfer", "saturation", "random_start",
+    "b_capture", "reject_waiting", "aw_order", "reset_sweeps",
 ]
 
 PAGE_BYTES = 4096
@@ -37,6 +38,11 @@ TAG_REUSE_COMMANDS = 24
 BACKGROUND_COMMANDS = 4
 HELPERS = 12
 KEY_TRANSFER_OFFSETS = 32
+B_ROUNDS = 4
+B_CORE_OFFSETS = 16
+B_NOC_OFFSETS = 12
+REJECT_ROUNDS = 18
+KEY_CORE_OFFSETS = 20
 
 
 class Cases:
@@ -312,6 +318,30 @@ def build(cases):
     # random_start: traffic after each reset of a run from random register values
     group = cases.begin_group("random_start")
     cases.add_random(group, 30, 512, 1600, all_slots)
+
+    # b_capture: pairs of 1 KB commands whose B responses are held and then
+    # answered back to back, without a reset and under core_rst_n, then one
+    # sector and its check command for each noc_rst_n offset
+    group = cases.begin_group("b_capture")
+    for _ in range(2 * B_ROUNDS + 2 * B_CORE_OFFSETS):
+        cases.add_command(group, 0, 2, 0)
+    for _ in range(2 * B_NOC_OFFSETS):
+        cases.add_command(group, 0, 1, 0)
+
+    # reject_waiting: two short commands and a next command for each round
+    group = cases.begin_group("reject_waiting")
+    for _ in range(3 * REJECT_ROUNDS):
+        cases.add_command(group, 0, 1, cases.random.choice(range(7)))
+
+    # aw_order: commands whose bursts wait behind a low awready
+    group = cases.begin_group("aw_order")
+    cases.add_random(group, 12, 1024, 2100, all_slots, formats=(0, 1))
+
+    # reset_sweeps: a check command under the new slot 1 data key for each
+    # core_rst_n offset over a key transfer
+    group = cases.begin_group("reset_sweeps")
+    for _ in range(KEY_CORE_OFFSETS):
+        cases.add_command(group, 0, 1, 1, generation=1)
 
 
 def write_hex(name, width_bits, values):
