@@ -44,6 +44,8 @@ plusargs = [
   "+test=counter_saturation",
   "+test=random_start +verilator+rand+reset+2",
   "+test=random_start +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=b_capture",
+  "+test=reset_sweeps",
 ]
 
 # CROSSINGS
