@@ -9,6 +9,10 @@ compares each ciphertext byte with the reference model, checks each
 completion, counter and credit, and ends with ``BENCH PASS`` or ``BENCH
 FAIL``. Runs are named ``test=NAME``.
 
+The AXI slave holds the master to the AW rule in every run. A W beat
+presented before the AW handshake of its burst, or less than four
+``noc_clk`` cycles after it, fails the run.
+
 Runs beyond the first twelve
 ----------------------------
 
@@ -67,6 +71,31 @@ and a release does not count them.
        together at their minimum length, then each alone and all together
        in mid-traffic at that length
      - outputs constant at time 0, and the checks of every run
+   * - ``b_capture``
+     - B responses held until eight bursts wait, then answered back to
+       back, in 8 rounds with SLVERR or DECERR on one 64-byte window of
+       the second command. Then ``core_rst_n`` with the held responses
+       released 0 to 15 ``noc_clk`` cycles after its start, and
+       ``noc_rst_n`` asserted before the first response of a stream and
+       after each of the next eleven cycles. After every reset a command
+       takes the tag again.
+     - fewer than 8 held responses taken in consecutive cycles, a status
+       other than ``WRITE_ERROR`` for the second command, a response not
+       taken within 4,000 cycles, a reused tag that completes before its
+       own bytes and responses, a wrong ciphertext byte or count
+   * - ``reset_sweeps``
+     - a beat without a credit in each of the first six cycles after
+       ``core_rst_n`` ends; ``core_rst_n`` asserted at 8 successive core
+       cycles after an ``hclk`` edge while ``DROP_TAG`` is read back to
+       back; ``core_rst_n`` asserted 0 to 19 core cycles after word 0 of a
+       slot 1 data key is presented, then a command on slot 1
+     - a beat credited but not counted in ``DROP_TAG`` or the reverse, a
+       beat from the cycle of the first credit on not taken; ``DROP_TAG``
+       reading other than its count or 0, or its count 4 ``hclk`` cycles
+       into the reset; slot 1 loaded by a key whose last word came before
+       the reset, or empty although every word came after it, a
+       ``KEY_ERRORS`` count other than the words out of sequence, a wrong
+       ciphertext byte under the key that the slot reports
 
 Every case was seen to fail once on a copy of the RTL with a planted fault:
 
@@ -90,6 +119,16 @@ Every case was seen to fail once on a copy of the RTL with a planted fault:
   high during the power-up reset on the two seeds of three that started it
   at 1. From a start of zeros the lost reset is not seen, and the run fails
   only on its own check that the outputs were constant at time 0.
+- ``b_capture``, with every B response written into entry 0 of the capture
+  buffer: two commands whose single error response fell on entry 1
+  completed ``OK`` instead of ``WRITE_ERROR``. With the core side reading
+  acknowledgements outside ``CORE_RUN``: after ``noc_rst_n`` one cycle
+  into a B stream the egress never left its clear (``STATUS.EGRESS_RESET``
+  stayed 1) and the command did not complete. The stream before the first
+  response passed, so only the cycle-by-cycle sweep found it.
+- ``reset_sweeps``, with the ``hclk`` copy of ``DROP_TAG`` held while the
+  egress is in reset: ``DROP_TAG still read its old count two hclk cycles
+  into core_rst_n`` at every offset.
 
 The design's assertions are held off in every run until each reset pin
 has passed its synchroniser, because the synchronised resets start random
@@ -101,6 +140,88 @@ With the reset term removed from the clock-gate wrapper, ``random_start``
 still passes. No register behind a clock gate has a reset in the RTL, so
 the term changes no register, and the failing case of review finding R9
 cannot arise in this RTL.
+
+The sign-off mutant that inverts the reset term of the holding register's
+gate (``enable | reset`` in ``u_front.u_descriptor.u_hold_gate``, number
+109 in the current draw) is not of that kind. The gate then opens in every
+cycle out of reset, and the holding register follows ``desc_data``. The
+descriptor is decided in the cycle after its handshake, so the change shows
+only while a rejection waits for a full completion queue, which no run did
+before. The rejection rounds of ``errors`` now catch it. ``signoff run
+--only mutants`` on this bench reports 29 of 30 caught in the whole draw
+and 18 of 20 in control logic, with 109 caught by ``errors``. A run on
+the branch of the port change, before these cases, caught 17 of 20.
+The survivors are 9 (the clock pin of a round-unit lane gate inverted), 100
+and 107 (the gather's ``active`` reset constant and bit 40 of its
+``sector_start``), which this work did not address.
+
+Cases added to the first twelve runs
+------------------------------------
+
+Two short cases end runs of the design description that work the same
+port, so that the bench stage runs them as well. Each run keeps every check
+of its own.
+
+- ``errors`` ends with 18 rounds in which two completions fill the
+  completion queue behind a low ``cpl_ready`` and a descriptor rejected
+  for its format, for a tag in flight or for a slot without keys is
+  presented. ``cpl_ready`` rises 1 to 6 cycles after the handshake, and
+  the descriptor driver puts random data on ``desc_data`` in every cycle
+  without ``desc_valid``. A round fails on ``desc_ready`` high while the
+  rejection waits, on a rejection with another tag or status, and on a
+  next command on the rejected tag that does not complete. The run grows
+  from 10 to 23 us of simulated time.
+- ``backpressure`` ends with 12 commands behind ``axi_awready`` held low
+  for 1,500 ``noc_clk`` cycles with ``axi_wready`` high. The first six then
+  get one AW handshake every 21 to 60 cycles, the other six all at once. A
+  round fails on a W beat before its AW handshake, on AW handshakes in
+  consecutive cycles, on no W beat presented while the next AW waited, and
+  on every check of the AXI scoreboard. The run grows from 32 to 38 us.
+
+Planted faults: with the clock gate of the descriptor holding register
+open in every cycle out of reset (sign-off mutant 109), ``errors`` failed on
+``unexpected rejection 00000912``, a rejection that carried the random
+``desc_data`` of a later cycle. With the W side started without an AW
+handshake, ``backpressure`` failed on ``W beat presented before its AW
+handshake`` from its first backlog round on.
+
+Failing case
+------------
+
+``beat_after_reset`` sends a beat in the first cycle after ``core_rst_n``
+ends. The interface note (section What is seen when requests meet) says
+that such a beat is dropped and counted. The RTL does not take it::
+
+  ERROR 163993 beat in the first cycle after core_rst_n ends not taken
+
+Beats in that cycle and the next meet the core logic still held by its
+reset synchroniser, so they get neither a credit nor a count. From the
+third cycle on, one cycle before the first credit, a beat is taken, counted
+in ``DROP_TAG`` and credited (``reset_sweeps``). Either the note or the RTL
+must change. The run is in no sign-off list, because a failing run stops
+the coverage and mutant stages for every run.
+
+B capture buffer
+----------------
+
+``axi_bready`` never fell in any run. It falls only when a response waits
+in the capture buffer in a cycle in which the next one could be taken,
+which needs an acknowledgement FIFO that is full as ``noc_clk`` sees it.
+That FIFO has 8 entries, the master keeps at most 8 bursts without a B
+response, and the core side reads an entry in every ``core_clk`` cycle of
+``CORE_RUN``. Only acknowledgements that the core has read but whose read
+pointer ``noc_clk`` has not yet seen can lift the count above the bursts
+outstanding. When ``core_rst_n`` stops the reads, the clear request stops
+the noc side about six ``noc_clk`` cycles later, and from then on
+acknowledgements are discarded.
+
+``b_capture`` releases 8 held responses in consecutive cycles at 16
+positions against ``core_rst_n``. A copy of the bench that also read the
+FIFO count swept 160 more positions, with the responses released 0 to 15
+``noc_clk`` cycles and the reset asserted 0 to 9 core cycles after a common
+start. The count reached 7 of 8 at most while the noc side ran. The full capture buffer, ``axi_bready`` low
+and the drain of a waiting response are therefore not exercised, and a
+fault there would go unseen.
 
 Reset requirements
 ------------------
@@ -128,7 +249,8 @@ runs that perform each requirement.
        ``random_start``
    * - access in the first cycle after the reset
      - descriptor (``reset_core``), key word held through the reset
-       (``key_reload``); a beat in that cycle is missing
+       (``key_reload``), beat in each of the first six cycles
+       (``reset_sweeps``, and ``beat_after_reset``, which fails)
      - AHB read and write, key word (``reset_hclk``)
      - none exists on a master port with nothing outstanding (see below)
    * - minimum length, alone
@@ -146,19 +268,22 @@ runs that perform each requirement.
      - ``random_start`` (power-up only)
      - ``random_start`` (power-up only)
    * - in each cycle of a transfer between clocks
-     - egress FIFO write to AXI (``reset_crossing``, 16 cycles); a key
-       transfer and a register copy are missing
+     - egress FIFO write to AXI (``reset_crossing``, 16 cycles), key
+       transfer (``reset_sweeps``, 20 core cycles from word 0), register
+       copy (``reset_sweeps``, 8 core cycles after an ``hclk`` edge), a
+       stream of B responses (``b_capture``, 16 positions)
      - key port to the key loader (``reset_crossing``, 24 cycles at word 3,
        and ``key_transfer``, 32 cycles over all four words); a register
        copy is missing
-     - egress FIFO read (``reset_crossing``, 16 cycles); the B
-       acknowledgement is missing
+     - egress FIFO read (``reset_crossing``, 16 cycles), B acknowledgement
+       (``b_capture``, before the first response of a stream and 1 to 11
+       cycles after it)
 
 What is missing or partly done:
 
 - A beat in the first cycle after ``core_rst_n`` ends is excluded by the
-  engine rule, and the case where an engine sends one anyway (dropped and
-  counted) is not run.
+  engine rule. ``beat_after_reset`` sends one anyway and fails (see
+  Failing case).
 - On the AXI port the slice is the master, and the NoC holds no response
   after ``noc_rst_n``. The AXI slave is ready from the first cycle after
   the reset, but the first AW comes only after the FIFO clear, so no
@@ -167,11 +292,11 @@ What is missing or partly done:
   ``random_start`` act on the state that the traffic left. The sign-off
   gate-level stage runs the twelve bench runs from random starts on the
   netlists, which we have not run here.
-- No run sweeps ``core_rst_n`` over each cycle of a key transfer or of a
-  register copy into ``hclk``, or ``noc_rst_n`` over each cycle of a B
-  acknowledgement. ``reset_crossing`` places each reset at 16 consecutive
-  cycles around a command's first AW, which covers the FIFO pointers and
-  the clear handshake only.
+- The ``core_rst_n`` sweep over a key transfer ends 19 core cycles after
+  word 0 is presented, shortly after word 3, so a reset late in the key
+  expansion is not run. No run sweeps ``hclk_rst_n`` over a register copy.
+- ``axi_bready`` low for a full capture buffer is not reached (see B
+  capture buffer).
 
 Counters not taken to saturation
 --------------------------------
