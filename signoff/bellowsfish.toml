@@ -46,6 +46,10 @@ plusargs = [
   "+test=random_start +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
   "+test=b_capture",
   "+test=reset_sweeps",
+  "+test=backpressure +axi_order=aw_needs_w",
+  "+test=backpressure +axi_order=w_needs_aw",
+  "+test=workload +axi_order=aw_needs_w",
+  "+test=workload +axi_order=w_needs_aw",
 ]
 
 # CROSSINGS
