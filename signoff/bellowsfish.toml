@@ -50,6 +50,10 @@ plusargs = [
   "+test=backpressure +axi_order=w_needs_aw",
   "+test=workload +axi_order=aw_needs_w",
   "+test=workload +axi_order=w_needs_aw",
+  "+test=abort_readmit",
+  "+test=completion_waits",
+  "+test=reject_in_flight",
+  "+test=core_reset_aw",
 ]
 
 # CROSSINGS
