@@ -53,6 +53,7 @@ plusargs = [
   "+test=abort_readmit",
   "+test=completion_waits",
   "+test=reject_in_flight",
+  "+test=key_load_sweep",
   "+test=core_reset_aw",
 ]
 

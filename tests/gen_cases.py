@@ -28,7 +28,7 @@ GROUPS = [
     "reset_noc", "reset_hclk", "reset_all", "reset_crossing", "registers", "tags",
     "backlog", "hclk_sweep", "model_cases", "helpers", "test_mode", "ready_drops",
     "ring_full", "tails", "key_transfer", "saturation", "random_start",
-    "b_capture", "reject_waiting", "aw_order", "reset_sweeps",
+    "b_capture", "reject_waiting", "aw_order", "reset_sweeps", "key_load_sweep",
 ]
 
 PAGE_BYTES = 4096
@@ -43,6 +43,7 @@ B_CORE_OFFSETS = 16
 B_NOC_OFFSETS = 12
 REJECT_ROUNDS = 18
 KEY_CORE_OFFSETS = 20
+KEY_LOAD_COMMANDS = 52
 
 
 class Cases:
@@ -104,7 +105,7 @@ class Cases:
                 self.buffers.append((address, address + length))
                 return address
 
-    def add_command(self, group, fmt, sectors, slot, generation=0, page_offset=None):
+    def add_command(self, group, fmt, sectors, slot, generation=0, page_offset=None, tweak_generation=None):
         sector_bytes = SECTOR_BYTES[fmt]
         length = sector_bytes * sectors
         assert 0 < length <= MAX_BYTES
@@ -114,6 +115,8 @@ class Cases:
         else:
             address = self.pick_page_address(length, page_offset)
         data_key, tweak_key = self.keys[generation * SLOTS + slot]
+        if tweak_generation is not None:
+            tweak_key = self.keys[tweak_generation * SLOTS + slot][1]
 
         lines = (length + LINE_BYTES - 1) // LINE_BYTES
         padding = lines * LINE_BYTES - length
@@ -133,6 +136,9 @@ class Cases:
         descriptor = fmt << 6 | slot << 8 | length << 16 | lba << 32 | address << 80
         keyset = generation * SLOTS + slot
         record = descriptor | keyset << 128 | group << 136 | base << 160
+        # a tweak key of another generation is stored plus one, 0 meaning the data key's
+        if tweak_generation is not None:
+            record |= (tweak_generation * SLOTS + slot + 1) << 200
         self.commands.append(record)
 
     def pick_sectors(self, fmt, low_bytes, high_bytes):
@@ -342,6 +348,12 @@ def build(cases):
     group = cases.begin_group("reset_sweeps")
     for _ in range(KEY_CORE_OFFSETS):
         cases.add_command(group, 0, 1, 1, generation=1)
+
+    # key_load_sweep: slot 2 keeps its data key while its tweak key changes
+    # between generations 0 and 1, so commands alternate between the two
+    group = cases.begin_group("key_load_sweep")
+    for index in range(2 * KEY_LOAD_COMMANDS):
+        cases.add_command(group, index % 4 // 2, 1, 2, tweak_generation=index % 2)
 
 
 def write_hex(name, width_bits, values):
