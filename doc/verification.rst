@@ -10,8 +10,8 @@ completion, counter and credit, and ends with ``BENCH PASS`` or ``BENCH
 FAIL``. Runs are named ``test=NAME``.
 
 The AXI slave holds the master to the AW rule in every run. A W beat
-presented before the AW handshake of its burst, or less than four
-``noc_clk`` cycles after it, fails the run.
+presented while no AW is presented and no accepted AW owes beats, or more
+than one burst ahead of the accepted AWs, fails the run.
 
 Runs beyond the first twelve
 ----------------------------
@@ -96,6 +96,39 @@ and a release does not count them.
        the reset, or empty although every word came after it, a
        ``KEY_ERRORS`` count other than the words out of sequence, a wrong
        ciphertext byte under the key that the slot reports
+   * - ``backpressure`` and ``workload`` with ``+axi_order=aw_needs_w``
+     - the AXI slave raises ``axi_awready`` only while ``axi_wvalid`` is
+       high (in half of those cycles) or while W beats taken ahead of their
+       AW are held, so that W leads AW
+     - a hang (``not quiet`` or the watchdog), a wrong ciphertext byte or
+       beat count, WLAST off its beat, no AW taken after its W beats
+   * - ``backpressure`` and ``workload`` with ``+axi_order=w_needs_aw``
+     - the AXI slave raises ``axi_wready`` only while an accepted AW still
+       owes beats, and holds ``axi_awready`` 0 to 11 cycles into each AW
+     - the same, and no W beat held back for its AW
+   * - ``abort_readmit``
+     - a one-sector command aborted by ``noc_rst_n`` at each of 60 core
+       cycles before the point where a lone command completes, so that its
+       last blocks wait in the dispatcher. The ``ABORTED`` completion is
+       taken at once and the tag admitted again in the next cycle for a
+       command at another address
+     - a byte of the aborted command written after its completion, a new
+       command that completes early or with a wrong byte, a tag not
+       admitted again in the next cycle
+   * - ``reject_in_flight``
+     - a command waits for its last line while four descriptors of its tag
+       come, each in the cycle after the previous rejection was taken, in
+       6 rounds (``REJECT_TAG``, or ``REJECT_FORMAT`` for a reserved bit)
+     - a second descriptor admitted over the command in flight, a
+       rejection with another status, the command in flight not completing
+       ``OK`` with every byte
+   * - ``core_reset_aw``
+     - an AW waits behind a low ``axi_awready`` from before ``core_rst_n``
+       until 10 to 90 ``noc_clk`` cycles after it ends, in 8 rounds, odd
+       rounds also with ``aw_needs_w``, then a command after the reset
+     - the AW dropped or changed before its handshake, WLAST off its beat,
+       a byte of a dropped command written after the reset, a command
+       after the reset that does not complete
 
 Every case was seen to fail once on a copy of the RTL with a planted fault:
 
@@ -129,6 +162,27 @@ Every case was seen to fail once on a copy of the RTL with a planted fault:
 - ``reset_sweeps``, with the ``hclk`` copy of ``DROP_TAG`` held while the
   egress is in reset: ``DROP_TAG still read its old count two hclk cycles
   into core_rst_n`` at every offset.
+- The ``aw_needs_w`` runs, with the AXI master of the RTL before W was
+  allowed to lead AW (W started only after the registered AW handshake):
+  ``backpressure`` stopped at ``not quiet after 20000 cycles`` and
+  ``workload`` at the watchdog. ``core_reset_aw`` failed on it as well. The
+  ``w_needs_aw`` runs pass on that RTL, because its W never leads AW, and
+  they fail there only on ``readies held by axi_order 0``.
+- ``abort_readmit``, with the egress keeping a result in the
+  ``noc_abort`` cycle (the RTL before that fix): a probe in the copy saw
+  results of the aborted tag kept in that cycle in 3 of the 60 rounds, and
+  the run failed on ``byte 000070382eb3d9c0 written after the completion of
+  command 222``. A first version of the run, which aborted at the first AW
+  while most blocks of the command still waited, passed on that RTL,
+  because the completion then waited for blocks issued after the clear and
+  came after the late write and its acknowledgement.
+- ``reject_in_flight``, with every taken completion releasing its tag,
+  rejections included: the second descriptor of each round was admitted
+  over the command in flight, and its bursts fell ``outside every command
+  buffer``.
+- ``core_reset_aw``, with ``axi_awvalid`` cleared once the FIFO clear
+  reaches the read side: ``AW changed or dropped before awready``, and the
+  AW no longer waiting after the reset.
 
 The design's assertions are held off in every run until each reset pin
 has passed its synchroniser, because the synchronised resets start random
@@ -174,19 +228,19 @@ of its own.
 - ``backpressure`` ends with 12 commands behind ``axi_awready`` held low
   for 1,500 ``noc_clk`` cycles with ``axi_wready`` high. The first six then
   get one AW handshake every 21 to 60 cycles, the other six all at once. A
-  round fails on a W beat before its AW handshake, on AW handshakes in
+  round fails on a W beat that breaks the AW rule above, on AW handshakes in
   consecutive cycles, on no W beat presented while the next AW waited, and
   on every check of the AXI scoreboard. The run grows from 32 to 38 us.
 
 Planted faults: with the clock gate of the descriptor holding register
 open in every cycle out of reset (sign-off mutant 109), ``errors`` failed on
 ``unexpected rejection 00000912``, a rejection that carried the random
-``desc_data`` of a later cycle. With the W side started without an AW
-handshake, ``backpressure`` failed on ``W beat presented before its AW
-handshake`` from its first backlog round on.
+``desc_data`` of a later cycle. The AW rule has since changed, because W
+may now lead AW by one burst, so the planted fault of W started without an
+AW handshake is the RTL's own behaviour and no longer a fault.
 
-Failing case
-------------
+Failing cases
+-------------
 
 ``beat_after_reset`` sends a beat in the first cycle after ``core_rst_n``
 ends. The interface note (section What is seen when requests meet) says
@@ -199,7 +253,44 @@ reset synchroniser, so they get neither a credit nor a count. From the
 third cycle on, one cycle before the first credit, a beat is taken, counted
 in ``DROP_TAG`` and credited (``reset_sweeps``). Either the note or the RTL
 must change. The run is in no sign-off list, because a failing run stops
-the coverage and mutant stages for every run.
+the coverage and mutant stages for every run. The two runs below are left
+out of the list for the same reason.
+
+``completion_waits`` holds ``cpl_ready`` low while four commands finish, so
+that two of them wait outside the completion queue, and then presents a
+descriptor that is rejected for a reserved bit. The interface note
+(section West) says that a waiting rejection enters the queue after the
+finished commands that wait. In 5 of 8 rounds the rejection is taken
+before the last of them::
+
+  ERROR 2040447 completion 04100007 taken after the rejection of tag 11
+
+Each completion still comes once, ``desc_ready`` stays low while the
+rejection waits, and the tag is admitted again afterwards. With the
+rejection's wait for the completion pick removed in a copy of the RTL, the
+run also found ``desc_ready`` high with two of the four completions taken
+and a hang.
+
+``key_load_sweep`` keeps the data key of slot 2 while its tweak key
+alternates between two generations, and presents a descriptor of slot 2
+at each core cycle from 4 before to 47 after the ``hclk`` edge that takes
+word 3 of the key. A descriptor taken in the cycle it is presented must run
+under the old key, and one held must run under the new key. Every
+ciphertext byte matched. The interface note (section Key port) puts the
+load's first cycle in the core cycle after word 3 is taken, with
+``desc_ready`` low from the next. Descriptors are still taken up to 5 core
+cycles after that edge::
+
+  ERROR 3155432 descriptor of slot 2 taken 2 core cycles after the hclk edge that took word 3 of its key
+  ERROR 4107724 descriptor of slot 2 taken 5 core cycles after the hclk edge that took word 3 of its key
+
+They run under the old key and the writes wait for them, so the outcome is
+safe. The note must give the delay from that edge to the load's first
+cycle, or the RTL must start the load in the stated cycle. Held
+descriptors were taken 40 cycles after the edge and ``key_ready`` rose at
+44 or 48. With the loader reading the slot's count from the load's first
+cycle in a copy of the RTL, the run failed on wrong ciphertext bytes of a
+descriptor taken before the load.
 
 B capture buffer
 ----------------

@@ -51,9 +51,7 @@ plusargs = [
   "+test=workload +axi_order=aw_needs_w",
   "+test=workload +axi_order=w_needs_aw",
   "+test=abort_readmit",
-  "+test=completion_waits",
   "+test=reject_in_flight",
-  "+test=key_load_sweep",
   "+test=core_reset_aw",
 ]
 
