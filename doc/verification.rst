@@ -172,11 +172,12 @@ of its own.
   next command on the rejected tag that does not complete. The run grows
   from 10 to 23 us of simulated time.
 - ``backpressure`` ends with 12 commands behind ``axi_awready`` held low
-  for 1,500 ``noc_clk`` cycles with ``axi_wready`` high. The first six then
-  get one AW handshake every 21 to 60 cycles, the other six all at once. A
-  round fails on a W beat before its AW handshake, on AW handshakes in
-  consecutive cycles, on no W beat presented while the next AW waited, and
-  on every check of the AXI scoreboard. The run grows from 32 to 38 us.
+  for 1,500 ``noc_clk`` cycles with ``axi_wready`` high. For the first six,
+  ``axi_awready`` is then high for one cycle in every 22 to 61. For the
+  other six it stays high. A round fails on a W beat before its AW
+  handshake, on AW handshakes in consecutive cycles, on no W beat
+  presented while the next AW waited, and on every check of the AXI
+  scoreboard. The run grows from 28 to 38 us.
 
 Planted faults: with the clock gate of the descriptor holding register
 open in every cycle out of reset (sign-off mutant 109), ``errors`` failed on
