@@ -10,8 +10,8 @@ completion, counter and credit, and ends with ``BENCH PASS`` or ``BENCH
 FAIL``. Runs are named ``test=NAME``.
 
 The AXI slave holds the master to the AW rule in every run. A W beat
-presented before the AW handshake of its burst, or less than four
-``noc_clk`` cycles after it, fails the run.
+ahead of the accepted AWs fails the run unless ``axi_awvalid`` is high and
+the beats ahead are no more than that AW's length.
 
 Runs beyond the first twelve
 ----------------------------
@@ -97,7 +97,10 @@ and a release does not count them.
        ``KEY_ERRORS`` count other than the words out of sequence, a wrong
        ciphertext byte under the key that the slot reports
 
-Every case was seen to fail once on a copy of the RTL with a planted fault:
+Every case was seen to fail once on a copy of the RTL with a planted fault.
+The faults of ``b_capture``, ``reset_sweeps`` and ``errors`` were planted
+in the RTL before W was allowed to lead AW, the fault of ``backpressure``
+after it:
 
 - ``ready_drops``, with ``cpl_ready`` taken through a register (the
   failure of review finding C1): completions withdrawn before
@@ -174,17 +177,18 @@ of its own.
 - ``backpressure`` ends with 12 commands behind ``axi_awready`` held low
   for 1,500 ``noc_clk`` cycles with ``axi_wready`` high. For the first six,
   ``axi_awready`` is then high for one cycle in every 22 to 61. For the
-  other six it stays high. A round fails on a W beat before its AW
-  handshake, on AW handshakes in consecutive cycles, on no W beat
-  presented while the next AW waited, and on every check of the AXI
-  scoreboard. The run grows from 28 to 38 us.
+  other six it stays high. A round fails when the beats of the waiting AW
+  have not all gone out by the end of the hold, on a beat beyond them, on
+  AW handshakes in consecutive cycles, on no W beat presented while the
+  next AW waited, and on every check of the AXI scoreboard. The run grows
+  from 28 to 35 us.
 
 Planted faults: with the clock gate of the descriptor holding register
 open in every cycle out of reset (sign-off mutant 109), ``errors`` failed on
 ``unexpected rejection 00000912``, a rejection that carried the random
-``desc_data`` of a later cycle. With the W side started without an AW
-handshake, ``backpressure`` failed on ``W beat presented before its AW
-handshake`` from its first backlog round on.
+``desc_data`` of a later cycle. With W beats held until the AW handshake,
+``backpressure`` failed on ``0 of the 2 W beats of the waiting AW went out
+while awready was low``.
 
 Failing case
 ------------
