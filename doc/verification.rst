@@ -74,8 +74,9 @@ and a release does not count them.
    * - ``b_capture``
      - B responses held until eight bursts wait, then answered back to
        back, in 8 rounds with SLVERR or DECERR on one 64-byte window of
-       the second command. Then ``core_rst_n`` with the held responses
-       released 0 to 15 ``noc_clk`` cycles after its start, and
+       the second command. Then ``core_rst_n`` asserted 8 core cycles
+       after a start point, with the held responses released 0 to 15
+       ``noc_clk`` cycles after it, and
        ``noc_rst_n`` asserted before the first response of a stream and
        after each of the next eleven cycles. After every reset a command
        takes the tag again.
@@ -130,8 +131,8 @@ after it:
   stayed 1) and the command did not complete. The stream before the first
   response passed, so only the cycle-by-cycle sweep found it.
 - ``reset_sweeps``, with the ``hclk`` copy of ``DROP_TAG`` held while the
-  egress is in reset: ``DROP_TAG still read its old count two hclk cycles
-  into core_rst_n`` at every offset.
+  egress is in reset: ``DROP_TAG`` still read its old count 4 ``hclk``
+  cycles into ``core_rst_n`` at every offset.
 
 The design's assertions are held off in every run until each reset pin
 has passed its synchroniser, because the synchronised resets start random
@@ -224,9 +225,9 @@ acknowledgements are discarded.
 positions against ``core_rst_n``. A copy of the bench that also read the
 FIFO count swept 160 more positions, with the responses released 0 to 15
 ``noc_clk`` cycles and the reset asserted 0 to 9 core cycles after a common
-start. The count reached 7 of 8 at most while the noc side ran. The full capture buffer, ``axi_bready`` low
-and the drain of a waiting response are therefore not exercised, and a
-fault there would go unseen.
+start. The count reached 7 of 8 at most while the noc side ran. The full
+capture buffer, ``axi_bready`` low and the drain of a waiting response are
+therefore not exercised, and a fault there would go unseen.
 
 Reset requirements
 ------------------
