@@ -155,6 +155,8 @@ before. The rejection rounds of ``errors`` now catch it. ``signoff run
 --only mutants`` on this bench reports 29 of 30 caught in the whole draw
 and 18 of 20 in control logic, with 109 caught by ``errors``. A run on
 the branch of the port change, before these cases, caught 17 of 20.
+``signoff run --only coverage`` on the same bench reaches 99.0% of lines
+and 99.0% of branches, and 98.9% and 98.8% from the twelve runs alone.
 The survivors are 9 (the clock pin of a round-unit lane gate inverted), 100
 and 107 (the gather's ``active`` reset constant and bit 40 of its
 ``sector_start``), which this work did not address.
@@ -183,6 +185,9 @@ of its own.
   AW handshakes in consecutive cycles, on no W beat presented while the
   next AW waited, and on every check of the AXI scoreboard. The run grows
   from 28 to 35 us.
+
+With both, the twelve runs took 40 s in ``make bench``, which is where the
+sign-off starts to warn that gate-level and mutant stages slow down.
 
 Planted faults: with the clock gate of the descriptor holding register
 open in every cycle out of reset (sign-off mutant 109), ``errors`` failed on
