@@ -96,11 +96,12 @@ distance grew by 25% (16.5 mm, about 1.4% of full-4's 1.18 m of wire).
 shifted through each. Its two steps ran as the target runs them, on one
 thread instead of four (``NUM_CORES`` and ``SCAN_JOBS``).
 
-The worst hold miss of the first pass was the same in both runs and is
-not a scan path: ``u_crypto.u_key_loader.word_data[58]`` at -243.4 ps, an
-``hclk`` key port input with a minimum delay of 0 ps into registers that
-the balanced ``hclk`` tree clocks about 350 ps later. The run without the
-chain order left it at -115.2 ps after its first pass (RSZ-0064).
+The first hold pass of both runs began with misses that are not scan
+paths: registers of ``u_ahb_registers`` and ``u_crypto.u_key_loader``
+from -318.2 ps, of which ``word_data[58]`` stayed worst at -243.4 ps for
+most of the pass. The run without the chain order left it at -115.2 ps
+after its first pass (RSZ-0064), and the stage ended at -1.3 ps. Their
+paths were not read.
 
 Routed hold ECO
 ---------------
@@ -158,7 +159,8 @@ parasitics or none, so those figures are estimates.
 The shift misses stay because full-4's ``5_1_grt.sdc`` predates the
 shift paths of the repair constraints (cts-3), so the ECO never saw the
 ``noc_clk`` to ``core_clk`` synchroniser inputs in shift mode. The current
-flow writes them into that file.
+tree stage sources those constraints before it writes the SDC that global
+routing and this stage read.
 
 .. list-table::
    :header-rows: 1
@@ -239,6 +241,13 @@ came from another clone of the same gate, from a flop behind a
 whitening-key gate, and from a register leaf through two hold buffers.
 The failing hold endpoints of the tree stage fell from 8,313 to 3,251.
 
+The ordered tree-stage database then went through this branch's global
+route stage on 3 threads. Pin access took 29 min and the route 7.8 min,
+with no overflow, 27.17% of M2 to M7 in use and 1.459 m of wire (cts-5:
+26.69%, 1.44 m). Its repair had not reached the hold pass when we stopped
+it after 1 h 20 min, so the hold endpoints at global route and the stage's
+time were not measured.
+
 Margin for routed wires
 -----------------------
 
@@ -250,6 +259,12 @@ keeps a 40 ps setup margin, set for that step alone
 0. The routed Vt swaps then take what is left. The resizer's hold pass
 checks setup with the same margin, so it may leave more hold for later,
 and the hold-buffer share must be read again after the next global route.
+
+In the global route above the setup pass started from 3,773 endpoints
+under the margin, worst -126.8 ps with global route parasitics (full-4:
+2,544 endpoints under 0 ps). After about 31 minutes and 973 iterations
+it stood at -26.0 ps, with an endpoint TNS of -9.5 ns, when it was
+stopped.
 
 Router memory
 -------------
@@ -311,8 +326,11 @@ Not checked
   stopped in iteration 0, so DRC, LVS and the routed timing of the
   touched nets were not read. Its figures above rest on the old or no
   parasitics for the 690 touched nets.
-- The 40 ps setup margin at global route has not run to a routed
-  database.
+- The 40 ps setup margin at global route has not run to the end of the
+  global route stage, nor to a routed database.
+- The chain order was judged with the tree stage of main at 02eec30.
+  Main has since changed the tree stage (scan_clk from the north pin,
+  port registers tapped by name), and the order has not run with it.
 - The tree-stage runs used 2 and 1 threads. Their setup and hold came from
   placement parasitics only, and the ordered chains were not taken through
   global or detailed routing.

@@ -178,11 +178,11 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - as full-4
    * - `hold-1 <hold-1.rst>`_
      - e1cc668 (dev18's placement), 93b28b9 against 02eec30
-     - tree stage with the scan chains in tree order, and without
-     - -52.7 with the order, -56.4 without (placement parasitics)
+     - tree stage with the scan chains in tree order, and without; global route of the ordered one, its repair stopped in the setup pass
+     - -52.7 with the order, -56.4 without (placement parasitics); -26.0 in the stopped repair at global route
      - -2.91, -4.67
      - -0.7, -1.3; hold buffers 4.54% against 6.97% of cell area
-     - not routed
+     - 0 at global route (ordered chains)
      - not run
      - 18,923 against 19,408 (cells after the tree)
    * - `hold-1 <hold-1.rst>`_
