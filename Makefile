@@ -80,8 +80,16 @@ coverage:
 early: place
 	signoff run signoff/bellowsfish.toml --early build/results/asap7/bellowsfish/base/3_place.odb --out build/signoff/early
 
+# UNIT TESTBENCHES
+# Each unit bench drives one unit's own ports cycle by cycle, for the cases
+# that the top-level bench cannot force from the pins.
+.PHONY: unit-bench
+
+unit-bench:
+	sh tb/unit/run.sh rtl build/unit
+
 # CI
-ci: model-check bench coverage mutants early check-floorplan check-floorplan-fault
+ci: model-check bench coverage mutants early check-floorplan check-floorplan-fault unit-bench
 
 # LAYOUT PICTURE
 # rsvg-convert comes from the Debian package librsvg2-bin.
