@@ -53,17 +53,36 @@ First review
      - Two credits, and the credit after the bitmap write. The gather's
        share of the port is in S7.
      - ``model/pipelines.m``, credit-latency assertion in
-       ``test=out_of_order`` and ``test=workload``
-     - Partly. ``model/pipelines.m`` passes (2,534,942 states) with the 5-cycle
+       ``test=out_of_order`` and ``test=workload``, ``ingress_credit_tb``
+       of ``make unit-bench``
+     - Passes in the unit bench. ``ingress_credit_tb`` drives the ingress and
+       the staging banks, and sets the gather's bitmap requests and staging
+       reads cycle by cycle. The gather requests the port in every cycle,
+       with a new tag after each grant, while the engine sends beats of four
+       tags on every credit. A read of a beat's bank is forced at 0 to 5
+       cycles after its ``rsp_valid`` for 1 to 3 cycles, with a beat of
+       another tag and bank right behind it. In its run the credits of 3,060
+       beats with no conflicting read left within 5 cycles (worst 4), and
+       those of 1,242 beats with one left within 5 cycles of the last
+       conflicting read. With the gather idle a lone beat's credit came 3
+       cycles after its ``rsp_valid`` and the second of two back-to-back
+       beats 4, as the plan states. The worst
+       case of 5 cycles was not reached, because with two credits the
+       gather's win never fell on the second beat of a pair. The bench fails
+       on a credit one cycle late, on a staging write that ignores the read
+       of its bank and on a gather read that ignores the stale flag, each
+       planted in a copy of the RTL (``tb/unit/plant_faults.sh``).
+       ``model/pipelines.m`` passes (2,534,942 states) with the 5-cycle
        check, but it gives the ingress plain priority and has no bank
        conflicts. ``test=model_cases`` feeds twelve commands one line at a
        time, so that the gather parks and switches at nearly every line, and
        sends pairs of duplicates of two tags back to back in between. Their
        lines are in a staging bank that holds no line left for the gather to
        read, and all 144 of their credits left within 5 cycles (worst 4). The
-       bench cannot make the gather switch in every cycle or force a bank
-       conflict in a chosen cycle. The credit phases of ``test=workload`` and
-       ``test=out_of_order`` check the bound with the gather idle.
+       top-level bench cannot make the gather switch in every cycle or force
+       a bank conflict in a chosen cycle. The credit phases of
+       ``test=workload`` and ``test=out_of_order`` check the bound with the
+       gather idle.
        ``credit_within_five_cycles`` covers the other cycles, bank conflicts
        excepted, and fired in no bench run.
    * - R3
@@ -214,12 +233,28 @@ First review
      - minor
      - A one-entry write-back buffer with forwarding, for the residue
        memory as well.
-     - ``model/pipelines.m``, ``test=out_of_order`` (switches in a row)
-     - Partly. ``model/pipelines.m`` passes with the write-back buffers and
-       their forwarding. The bench cannot force two switches in consecutive
-       cycles from the ports, so switches in a row occur only at random in the
-       mixed traffic and tag rounds of ``test=out_of_order``, where the
-       ciphertext is compared.
+     - ``model/pipelines.m``, ``test=out_of_order`` (switches in a row),
+       ``tweak_switch_tb`` and ``gather_pick_tb`` of ``make unit-bench``
+     - Passes for the context memory. The residue memory's case does not
+       occur. ``tweak_switch_tb`` drives ``switch_valid`` into the tweak
+       sequencer in consecutive cycles, back to a row left with blocks in
+       the cycle before (284 times in its run), three switches in three
+       cycles, and tweak results for a row within two cycles of the switch
+       that left it (212 times). Every block's tweak is compared in the
+       cycle after it is taken with the sector's tweak times alpha to the
+       power of the block's index. A write-back without its alpha step, a switch read that does
+       not wait for the write-back and a tweak result not merged into the
+       active row each fail it. The gather never switches twice within the
+       drain time of its residue buffer. Admissions are at least three
+       cycles apart, so the buffer is written back by the second cycle after
+       a switch, and the gather's next switch comes at the earliest in the
+       fourth. A copy of the gather with its residue forwarding turned off
+       passes ``gather_pick_tb``, which compares every block of 94 commands
+       with their lines. ``model/pipelines.m`` passes with the write-back
+       buffers and their forwarding. The top-level bench cannot force two
+       switches in consecutive cycles from the ports, so switches in a row
+       occur there only at random in the mixed traffic and tag rounds of
+       ``test=out_of_order``, where the ciphertext is compared.
    * - R14
      - With ``noc_rst_n`` alone an error completion frees the tag and window
        while the command's beats still arrive.
@@ -307,6 +342,15 @@ These were raised against the plan after the first review.
        because that needs three refused cycles and two back-to-back beats on
        returned credits leave a free cycle before them. The bench keeps the
        engine rule when it picks a tag but has no assertion for it.
+       ``ingress_credit_tb`` of ``make unit-bench`` performs the
+       counterexample with the hold forced by staging reads held for several
+       cycles, which the gather itself never does. The duplicate waits after
+       its bitmap read, or before it behind a beat of another tag whose bank
+       is read, so that its read falls from one cycle before to three cycles
+       after the admission, with the tag released 0 to 2 cycles before the
+       admission. In all 135 cases the duplicate was dropped and the new
+       command's row and line 0 held only its own beats. With the old-beat
+       mark of the ingress turned off in a copy of the RTL, the bench fails.
    * - S3
      - An asynchronously asserted reset reaches synchronous-reset registers
        through the synchroniser's clear in mid-cycle and can corrupt a kept
@@ -375,8 +419,13 @@ These were raised against the plan after the first review.
      - A gather request refused in 3 cycles since its last grant wins the
        next cycle in which a beat's read would start. A write is never
        delayed, and the worst credit stays at 5 cycles.
-     - ``test=workload`` on 8 seeds, ``credit_within_five_cycles``
+     - ``test=workload`` on 8 seeds, ``credit_within_five_cycles``,
+       ``ingress_credit_tb`` of ``make unit-bench``
      - Passes. ``test=workload`` on seed 8 gives 2.889 blocks per 14
-       cycles before the fix and 3.012 after. A copy of
-       ``model/pipelines.m`` with the win passes but is not part of ``make
-       model``.
+       cycles before the fix and 3.012 after. In ``ingress_credit_tb`` the
+       gather's request, held while beats come on every credit, was granted
+       by its fifth cycle every time (3,880 grants), and every credit with no
+       conflicting read left within 5 cycles. A copy of the ingress with
+       plain ingress priority fails there with a request refused for 5
+       cycles and more. A copy of ``model/pipelines.m`` with the win passes
+       but is not part of ``make model``.
