@@ -149,6 +149,15 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - not read
      - not run
      - not read
+   * - `rtl-2 <rtl-2.rst>`_
+     - RTL after freeze, this commit
+     - RTL only: bench, coverage and mutants
+     - not run
+     - not run
+     - not judged
+     - not placed
+     - not run
+     - not read
    * - `rtl-3 <rtl-3.rst>`_
      - RTL after freeze, this commit; flow of 02eec30
      - detailed placement (``make place NUM_CORES=1``)
@@ -158,3 +167,12 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - not read
      - not run
      - 38,243 (design area), 58%
+   * - `ir-1 <ir-1.rst>`_
+     - 3744695 (full-4's routed database), this commit's grid
+     - grid rebuilt on the routed database; ``signoff run --only ir``: VDD 1.63%, VSS 1.65% (full-4: 3.92%, 4.27%)
+     - not judged
+     - not judged
+     - not judged
+     - not routed again
+     - not run on the routed database
+     - as full-4
