@@ -336,8 +336,8 @@ These were raised against the plan after the first review.
        completed with its own ciphertext. With the admission-cycle term of
        the ingress check removed, the new command never completes and
        ``DROP_DUPLICATE`` is one short. A read one or two cycles after the
-       admission cycle is not reached, and the bench passes with the part of
-       the check that serves those reads removed. Within the engine rule the
+       admission cycle is not reached there, and the top-level bench passes
+       with the part of the check that serves those reads removed. Within the engine rule the
        descriptor comes at the earliest in the cycle after the duplicate,
        and the beat ahead loses at most one cycle. The gather never reads a
        bank in two consecutive cycles, and it cannot win the bitmap port,

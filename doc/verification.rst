@@ -186,3 +186,170 @@ the lines and more for B responses that cover up to 4 results. That is
 about a minute of simulation per run, which the mutant stage would repeat
 for every mutant. A unit bench of the counters would reach them, and none
 exists yet.
+
+Unit testbenches
+----------------
+
+Some cases of the review and of the protocol models need a unit's inputs
+set in a chosen cycle, which the pins cannot do: a bank conflict, a gather
+switch in every cycle, two switches of the tweak sequencer in consecutive
+cycles, or a block held in the dispatcher while the egress FIFO clears.
+Four unit benches drive these through the unit's own ports, with models
+of the neighbouring units in the bench. Their inputs change just after the
+rising edge, as register outputs do. ``make unit-bench`` builds each with
+Verilator and runs it, and CI runs it. A clean build and run of all four
+took 3 minutes on two threads, almost all of it compilation, and each
+simulation ran for under 0.3 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - bench
+     - stimulus and checks
+     - planted fault that fails it
+   * - ``ingress_credit_tb``
+     - ingress and staging. The bench plays the descriptor's tag table, a
+       transport engine on two credits and the gather's bitmap requests and
+       staging reads. The gather requests in every cycle with a new tag
+       after each grant, reads of a beat's bank are forced 0 to 5 cycles
+       after its ``rsp_valid`` for 1 to 3 cycles, and a duplicate of a full
+       command's line is held across the release and admission of its tag.
+       Checks: credit latency (3 cycles for a lone beat and 4 for the second
+       of a pair with the gather idle, 5 cycles without a conflicting read
+       and 5 cycles after the last one), a held gather request granted by
+       its fifth cycle, arrivals in beat order, the gather's view of its row,
+       staging data read back, drop counters
+     - a credit one cycle late, plain ingress priority, a staging write that
+       ignores the read of its bank, no old-beat mark at tag reuse, a gather
+       read that ignores the stale flag
+   * - ``gather_pick_tb``
+     - gather. The bench plays the ingress (arrivals, bitmap port, staging
+       reads), the tweak sequencer's ready bits one sector ahead and the
+       stealing hold. 94 commands of all four formats, lines in random
+       order and trickling in, every tag in turn. Checks: every block's
+       bytes, marks, address, LBA and slot against its lines, a switch
+       announced before its blocks, no switch to a sector start without its
+       tweak, stealing pairs back to back and never while the hold is busy
+     - a pick that ignores ``tweak_ready``
+   * - ``tweak_switch_tb``
+     - tweak sequencer. Switches in consecutive cycles (back to a row left
+       with blocks in the cycle before 284 times, three in three cycles),
+       tweak results within two cycles of the switch that left their row
+       (212 times), requests taken late. Checks: each block's tweak in the
+       cycle after it is taken, equal to its sector's tweak times alpha to
+       the block's index, and each tweak request's tag, slot and LBA
+     - a write-back without its alpha step, a switch read that does not wait
+       for the write-back, a result not merged into the active row
+   * - ``crypto_idle_tb``
+     - crypto. ``egress_accepting`` falls, as in a FIFO clear, and 1 to 6
+       blocks or a stealing pair are taken, so that they wait in the queue,
+       the head register or the stealing hold for 150 cycles, and the egress
+       FIFO is filled with its drain stopped. Checks: ``crypto_idle`` low
+       in every cycle in which a taken block has not left as a result, one
+       result per block at its address, no result into a full FIFO
+     - ``crypto_idle`` without the head register, a data block issued
+       without egress space
+
+Each fault was planted in a copy of the RTL by ``tb/unit/plant_faults.sh``,
+and each failed its bench.
+
+What the unit benches leave out:
+
+- The worst credit latency of 5 cycles was not reached. With two credits
+  and an engine that sends on the next cycle, the gather's win never fell
+  on the second beat of a back-to-back pair, and the worst was 4.
+- The gather's forwarding of a residue row from its write-back buffer
+  cannot be reached. Admissions are at least three cycles apart, so the
+  buffer is written back by the second cycle after a switch, and the
+  gather's next switch comes at the earliest in the fourth. A copy of the
+  gather with the forwarding turned off passes ``gather_pick_tb``.
+- ``gather_pick_tb`` grants the bitmap port at random and does not check
+  the gather's share of it, which ``ingress_credit_tb`` covers from the
+  ingress side.
+- ``crypto_idle_tb`` loads no key and does not compare ciphertext, which
+  the top-level bench does.
+- The forced bank reads of ``ingress_credit_tb`` hold a bank for up to
+  three consecutive cycles, which the gather itself never does, so its
+  conflict cases go beyond what the slice can produce.
+
+Surviving mutants
+-----------------
+
+``signoff run signoff/bellowsfish.toml --only mutants`` on the RTL and
+benches of merge commit e87becd caught 29 of 30 mutants and 17 of 20 in
+control logic, in 1,570 s on two cores. Three of the four survivors break
+no rule of the specification that can be checked at the pins. They change
+no port value in any cycle (9 and 100), or only the cycles in which blocks
+leave, for which the specification states no latency (107). We built
+each into a copy of the RTL by hand and ran the unit benches on it. The
+fourth, 109, is the reset term of the descriptor register's clock gate
+inverted, and needs a top-level case in which a rejected descriptor waits
+while the completion queue is full (run record rtl-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 30 22
+
+   * - mutant
+     - change
+     - outcome
+     - unit bench on a copy
+   * - 9
+     - clock inverted at the clock gate of entry 0 of the tweak request
+       queue
+     - equivalent at the cycle level
+     - ``tweak_switch_tb`` passes
+   * - 100
+     - reset value of the gather's ``active[0]`` is 1
+     - equivalent
+     - ``gather_pick_tb`` passes
+   * - 107
+     - register output of the gather's ``sector_start[40]`` inverted
+     - delays tag 40
+     - ``gather_pick_tb`` fails
+
+Mutant 9. The entry's registers (tag, slot and LBA of a tweak request)
+load at the falling edge inside the cycle of their enable instead of at the
+rising edge that ends it. Their data and enable come from registers, so
+the value is the same and appears half a cycle earlier. The entry drives
+only the queue's read mux, read by the dispatcher's request register while
+``request_valid`` is high, so the early value is seen only if a push
+writes the valid head, that is, if the queue overflows. It never does:
+
+- A sector push needs ``sequencer_ready``, so the queue then holds at most
+  one request.
+- An admission comes two cycles after its handshake. ``desc_ready`` is a
+  register that needs ``tweak_queue_room`` (at most two requests) in the
+  cycle before the handshake, and is low in the cycle after a handshake
+  and while the holding register is full, so admissions are at least three
+  cycles apart.
+- Up to the admission at most one earlier admission and some sector pushes
+  land, and a sector push raises the count only from one to two. The count
+  is therefore at most three at the admission, and at most four entries
+  are in use with its push.
+
+Only the timing of the entry's path changes, which static timing covers.
+``tweak_switch_tb`` passes on the copy. With its inputs changed at the
+falling edge instead it fails, because the entry then takes the next
+cycle's request, which no register in the design presents.
+
+Mutant 100. ``active[0]`` is read only in the pick, together with
+``next_present[0]``, which resets to 0. That bit is set only by an arrival
+of tag 0 or when tag 0 is parked, which needs it picked first. The ingress
+gives an arrival only for an admitted tag, and admits tag 0 in the cycle
+in which the gather sees ``admit_valid`` for it and sets ``active[0]`` in
+both designs. The arrival comes at least two cycles later. Until that
+admission tag 0 can't be picked in either design, and from it on both hold
+the same state.
+
+Mutant 107. The inverted register output feeds its own hold path, so the
+stored bit toggles in every cycle in which it is not written. Parked in
+mid-sector, tag 40 is picked at most a cycle late. At a sector start it
+can be picked before its tweak is ready, and the gather then waits on it,
+because a sector's first block still needs the ready bit. Data, order,
+addresses and completions are unchanged, and the specification states no
+latency for blocks, so no port check can fail. The rule that it breaks is
+the gather's own (Bellowsfish-ICE design specification, section Gather),
+and ``gather_pick_tb`` fails on it with "switch to tag 40 at a sector
+start without its tweak".
