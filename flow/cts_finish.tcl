@@ -69,9 +69,9 @@ proc tree_mean_arrival {clock} {
 # Each root mux, now at its pin, drives a strong buffer beside it instead of
 # the wire to the tree's first buffers. insert_buffer appends a number to
 # the names it is given, so the trunk is found from the root net.
-proc add_buffer {name input_net output_name x y} {
+proc add_buffer {name input_net output_name x y {master BUFx12f_ASAP7_75t_SL}} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block $output_name]
@@ -115,17 +115,70 @@ proc buffer_chain {name input points} {
   return $net
 }
 
+# The root driver is a BUFx24, whose input has the same 2.3 fF as BUFx12f,
+# so the mux is no slower for it.
 foreach domain {core hclk noc} {
   lassign $::clock_root_location($domain) x y
   set root [$block findNet ${domain}_root]
   set loads [lmap iterm [$root getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
-  set trunk [add_buffer ${domain}_root_driver $root ${domain}_trunk $x $y]
+  set trunk [add_buffer ${domain}_root_driver $root ${domain}_trunk $x $y BUFx24_ASAP7_75t_SL]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $trunk
   }
 }
 global_connect
+
+# CLOCK GATES ON THE REGISTER TREE
+# Each clock gate takes back its registers and the clock from the input of
+# the leaf buffer that served most of them, so that it sees the clock when
+# that buffer did.
+set emptied {}
+foreach held $::held_gates {
+  lassign $held gate_name root_name registers
+  set gate [$block findInst $gate_name]
+  set gated [[$gate findITerm GCLK] getNet]
+  if {![llength $registers]} {
+    [$gate findITerm CLK] connect [$block findNet $root_name]
+    continue
+  }
+  set votes {}
+  foreach register $registers {
+    lassign $register inst_name pin
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    set leaf [$iterm getNet]
+    dict incr votes [$leaf getName]
+    $iterm disconnect
+    $iterm connect $gated
+    lappend emptied [$leaf getName]
+  }
+  set best ""
+  dict for {name count} $votes {
+    if {$best eq "" || $count > [dict get $votes $best]} { set best $name }
+  }
+  set driver [[$block findNet $best] getFirstOutput]
+  set source [$driver getInst]
+  if {[string match BUF* [[$source getMaster] getName]]} {
+    set tap [[$source findITerm A] getNet]
+  } else {
+    set tap [$block findNet $best]
+  }
+  [$gate findITerm CLK] connect $tap
+}
+
+# Leaf buffers left without registers stay as loads, like the builder's
+# dummy loads, so that the net above keeps the load it was balanced for.
+# The run that destroyed them with odb crashed in repair_design (signal 11).
+set idle 0
+foreach name [lsort -unique $emptied] {
+  set net [$block findNet $name]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getInst] findITerm Y] eq "NULL"} { incr registers }
+  }
+  if {!$registers} { incr idle }
+}
+utl::info FLW 927 "[llength $::held_gates] clock gates on the register tree, $idle leaf buffers left without registers."
 
 # MACRO CLOCK PINS ON REGISTER LEAVES
 # Each macro clock pin joins the nearest leaf of its own tree, one macro to a
@@ -320,7 +373,8 @@ if {[$::mux_pin(core) getNet] ne $scan_net} {
 # with its halo, so that few of its cells land on a macro and get moved.
 proc clear_column {from_x from_y to_x to_y} {
   set block [ord::get_db_block]
-  set halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
+  # The flow passes the placement halo to the floorplan stage only
+  set halo [ord::microns_to_dbu 2.16]
   set boxes {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -473,6 +527,8 @@ dict for {domain pair} $arrivals {
 }
 report_shift 922 "after balancing" [shift_arrivals]
 
+source [file dirname [info script]]/scan_reorder.tcl
+
 # TIMING REPAIR AFTER THE TREE
 # The clock gate clones left each enable net with up to 32 loads spread over
 # its registers, so slew and capacitance are repaired first. Setup and hold
@@ -507,3 +563,29 @@ report_checks -corner fast -path_delay min -group_path_count 20 -endpoint_path_c
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# CLOCK ROUTING RULES
+# Every net of the tree that drives no register or macro clock pin gets
+# double width and spacing on M5 to M7. The router keeps
+# the platform's M4 to M7 for clock nets. It has one layer range for every
+# clock net, leaves included, and with M5 to M7 the spread of core_clk
+# arrivals at global route grew from 82 to 108 ps (runs/cts-6.rst), since
+# M6 is then the only horizontal layer.
+create_ndr -name clock_trunk -width {M1:M9 *1 M5:M7 *2} -spacing {M5:M7 *2}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets 0
+foreach net [sta::find_all_clk_nets] {
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master getType] eq "BLOCK" || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  if {$leaf} continue
+  $net setNonDefaultRule $trunk_rule
+  incr trunk_nets
+}
+utl::info FLW 925 "Clock nets with double width and spacing on M5 to M7: $trunk_nets."

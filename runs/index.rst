@@ -167,6 +167,15 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - not read
      - not run
      - 38,243 (design area), 58%
+   * - `rtl-4 <rtl-4.rst>`_
+     - RTL after freeze, this commit
+     - bench, coverage and mutants only
+     - not run
+     - not run
+     - not judged
+     - not run
+     - not run
+     - not run
    * - `ir-1 <ir-1.rst>`_
      - 3744695 (full-4's routed database), this commit's grid
      - grid rebuilt on the routed database; ``signoff run --only ir``: VDD 1.63%, VSS 1.65% (full-4: 3.92%, 4.27%)
@@ -176,3 +185,30 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - not routed again
      - not run on the routed database
      - as full-4
+   * - `hold-1 <hold-1.rst>`_
+     - e1cc668 (dev18's placement), 93b28b9 against 02eec30
+     - tree stage with the scan chains in tree order, and without
+     - -52.7 with the order, -56.4 without (placement parasitics)
+     - -2.91, -4.67
+     - -0.7, -1.3; hold buffers 4.54% against 6.97% of cell area
+     - not routed
+     - not run
+     - 18,923 against 19,408 (cells after the tree)
+   * - `hold-1 <hold-1.rst>`_
+     - full-4's routed database, 864d4e7
+     - routed ECO with hold buffers; detailed route of the touched nets stopped in iteration 0 at 11.5 GB
+     - -53.8 before, -10.3 after (own extraction, func SS)
+     - -6.8 before, -0.010 after
+     - func FF -18.0 before, -5.9 after (690 touched nets not routed); shift SS -55.0, unchanged
+     - routed, 690 nets without wires
+     - not run
+     - 344 hold buffers added, 25.1 um2
+   * - `cts-6 <cts-6.rst>`_
+     - e1cc668 (current RTL), 4fc144f
+     - tree stage with repair; global route without repair
+     - -2.1 after the tree and repair (rsp_credit register); hclk and noc_clk not read
+     - -0.009 after the tree
+     - +3.6 after the tree
+     - 0 (26.5% of M2 to M7 used)
+     - not run
+     - not read
