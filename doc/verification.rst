@@ -277,8 +277,9 @@ Surviving mutants
 -----------------
 
 ``signoff run signoff/bellowsfish.toml --only mutants`` on the RTL and
-benches of merge commit e87becd caught 29 of 30 mutants and 17 of 20 in
-control logic, in 1,570 s on two cores. Three of the four survivors break
+benches of commit e55cec5 caught 29 of 30 mutants and 17 of 20 in control
+logic, in 1,488 s on two cores, with the same survivors as on e87becd.
+Three of the four survivors break
 no rule of the specification that can be checked at the pins. They change
 no port value in any cycle (9 and 100), or only the cycles in which blocks
 leave, for which the specification states no latency (107). We built
