@@ -102,6 +102,10 @@ proc tree_order {net} {
       }
     }
   }
+  # Leaf buffers whose registers went to a clock gate drive nothing
+  if {![llength $entries]} {
+    return {}
+  }
   set entries [lsort -real -decreasing -index 0 $entries]
   if {[lsearch -exact -index 1 $entries 0] < 0} {
     return [nearest_path [lmap entry $entries { lindex $entry 2 0 }]]
