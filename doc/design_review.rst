@@ -384,3 +384,172 @@ These were raised against the plan after the first review.
        cycles before the fix and 3.012 after. A copy of
        ``model/pipelines.m`` with the win passes but is not part of ``make
        model``.
+
+Review of the closure changes
+-----------------------------
+
+The first full pass (run full-4) changed the plan at the ports, the
+dispatcher, the clock trees, ``scan_clk`` and hold repair. These changes
+were reviewed in the same way before they were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 22 16 23
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - A ready input taken into a register breaks valid/ready. With
+       ``cpl_valid`` high in cycle 0 and ``cpl_ready`` high in cycles 0 and
+       1, the transfer happens at edge 1, but an output register that sees
+       the registered ready only after it sends the completion again at
+       edge 2. If it moves on at every edge instead, a ready dropped at
+       edge 1 loses it. On W, a beat goes twice and WLAST comes late.
+     - serious
+     - The raw ready drives only the pop of a two-entry output queue at the
+       pins (completions and W) or the AW register, on an early tap. The
+       command table takes a registered "taken" pulse a cycle later
+       (runs/rtl-2.rst).
+     - ``test=ready_drops``; routed setup and hold of the west and south
+       ports
+     - Partly. ``test=ready_drops`` passes and failed on a ready taken
+       through a register, for ``cpl_ready`` and for ``axi_wready``. It is
+       an extra run, performed in the coverage and mutant stages but not in
+       the bench stage. The ports have not been routed yet.
+   * - C2
+     - With ``desc_valid`` registered apart from the descriptor, a ready
+       flop computed before the previous allocation admits the next
+       descriptor: with 300 free lines and two 256-line descriptors in
+       consecutive cycles, the second window overwrites the oldest
+       command's lines.
+     - serious
+     - ``desc_valid`` and ``desc_data`` go only into the holding register,
+       which is checked in the next cycle. ``desc_ready`` is a flop and
+       stays low while the holding register is full.
+     - ``test=ring_full``, ``test=errors``
+     - Passes. ``test=ring_full`` failed on a free-line check that left out
+       the pending admission. Note that ``desc_ready``'s next value still
+       takes this cycle's handshake, so ``desc_valid`` reaches one more
+       register, on the same early tap.
+   * - C3
+     - With ``scan_clk`` entering beside ``core_clk`` and the ``hclk``
+       balancing delay after its root mux, every ``hclk`` sink in shift
+       arrives 60 to 120 ps after the ``core_clk`` sinks, and the
+       ``core_clk`` to ``hclk`` D paths fail hold in shift.
+     - serious
+     - The functional balancing delay sits ahead of the ``hclk`` root mux
+       on the functional input, and the shift delays on the ``scan_clk``
+       branches ahead of the muxes (runs/cts-7.rst).
+     - own clock report in shift at SS and FF; shift hold in the whole run
+     - Partly. The tree stage balances the shift means to within a few
+       picoseconds. No whole run has read shift hold with this tree.
+   * - C4
+     - A copy of the issue register beside each round unit adds 70 to
+       100 um of wire to the failing path from the queue read pointer
+       through the queue mux and whitening to the issue register.
+     - serious
+     - The issue register stays at the queue, and the queue head is read
+       ahead into a register, so the pointer and queue mux leave the issue
+       cycle (runs/rtl-3.rst).
+     - routed setup on the dispatcher paths; ``test=workload``
+     - Partly. ``test=workload`` gives 3.004 blocks per 14 cycles, and the
+       issue path gained 67 ps at placement. Not routed yet.
+   * - C5
+     - Clock gate clones tuned on typical slews: a buffer that just meets
+       60 ps at TT is about 95 ps at SS.
+     - minor
+     - Clones are cut by a 20 um bound and 24 fF of load and sized from the
+       SS tables for 55 ps (runs/cts-6.rst).
+     - own clock pin slews at SS and FF; sign-off clocks group at TT
+     - Partly. At global route of the tree trial, 78 clock pins were over
+       60 ps at SS, 21 at FF and 28 at TT (own reading), against 392, 194
+       and 254 before. The sign-off's clocks group has not read it.
+
+Review of the port queues and the dispatcher head register
+----------------------------------------------------------
+
+The port change of C1 and C2 and the head register of C4 were reviewed
+again as built, from the specification alone (runs/rtl-4.rst gives what
+the RTL did for each).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 22 16 23
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - W waited for the AW handshake. A NoC port that raises
+       ``axi_awready`` only with ``axi_wvalid``, as AXI allows, hangs the
+       slice.
+     - serious
+     - W starts a burst once it is formed. W may lead or follow AW by one
+       burst.
+     - AXI slave modes that wait for WVALID before AWREADY and for AW
+       before WREADY
+     - Open. Shown on scratch copies of the bench (the previous RTL hangs,
+       the new one passes); no run in the bench yet.
+   * - P2
+     - A descriptor of a slot taken in the cycle its key load starts could
+       mix two keys.
+     - serious as stated
+     - Not a fault of the RTL: the loader counts the holding and admission
+       registers and checks the slot in the load's fourth cycle. The
+       interface now names the key such a descriptor gets.
+     - ``test=key_reload`` with a descriptor at each cycle around the load
+     - Open. A scratch probe of 53 offsets found no failure, and 42 on a
+       broken loader.
+   * - P3
+     - A result in the one cycle of ``noc_abort`` was written and
+       acknowledged, because its tag's drop bit rose a cycle later.
+     - serious
+     - The egress drops results in that cycle too.
+     - ``test=reset_noc`` with the tag admitted again at once
+     - Open. Shown by a scratch probe (8 of 16 aborts on seed 1); no bench
+       run catches it yet.
+   * - P4
+     - A rejection waiting for a full completion queue holds
+       ``desc_ready`` low, so an engine that serves descriptors before
+       completions hangs.
+     - minor
+     - The interface requires that ``cpl_ready`` never waits for
+       ``desc_ready``.
+     - rejection while both completion entries are full
+     - Open.
+   * - P5
+     - The wording let a taken rejection release a tag in flight.
+     - minor
+     - Only an admitted command's completion frees its tag (the RTL already
+       did so).
+     - ``test=errors``, a second descriptor of the tag at once
+     - Open.
+   * - P6
+     - Completions that wait were promised in finish order, which nothing
+       keeps.
+     - minor
+     - The order of waiting completions is free.
+     - two commands finishing while ``cpl_ready`` is low
+     - Open.
+   * - P7
+     - An AW pending when a core reset starts the FIFO clear had no stated
+       outcome.
+     - minor
+     - Stated: it stays valid and its beats go with zero strobes (the RTL
+       already did so).
+     - ``test=reset_core`` with ``axi_awready`` low across the reset
+     - Open.
+   * - P8
+     - ``axi_awvalid`` and ``axi_wvalid`` stay high for up to three
+       ``noc_clk`` edges after ``noc_rst_n`` falls.
+     - minor
+     - The bound is stated for the NoC owner.
+     - the bench's AXI model, which fails a run after 4 cycles
+     - Passes in ``test=reset_noc`` and ``test=reset_crossing``.
