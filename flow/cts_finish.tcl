@@ -311,7 +311,7 @@ if {[$::mux_pin(core) getNet] ne $scan_net} {
 # with its halo, so that few of its cells land on a macro and get moved.
 proc clear_column {from_x from_y to_x to_y} {
   set block [ord::get_db_block]
-  set halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
+  set halo [ord::microns_to_dbu 2.16] ;# the floorplan's keep-out, not in this stage's environment
   set boxes {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
