@@ -635,7 +635,8 @@ tree            sinks (place-2 database)              root
                 pins (staging, key, bitmap, residue,
                 context, FIFO write)
 ``hclk``        310 registers                         mux at the clock pin, east edge,
-                                                      delayed to ``core_clk``
+                                                      its functional input delayed
+                                                      to ``core_clk``
 ``noc_clk``     932 registers, 4 FIFO read clock      mux at the clock pin, south edge
                 pins
 ==============  ====================================  ===================================
@@ -646,6 +647,14 @@ tree            sinks (place-2 database)              root
   its trials are in runs/cts-1.rst.
 - ``hclk`` is balanced to ``core_clk`` because every register path between
   them is timed at 941 ps in both directions.
+- ``scan_clk`` has no tree of its own. It enters at the north edge beside
+  ``core_clk`` and reaches every register through the three root muxes.
+- Each mode is balanced on its own. The delay that brings ``hclk`` to
+  ``core_clk`` in func mode sits on the functional input of the ``hclk``
+  mux, and the delays that line up the domains in shift mode sit on the
+  ``scan_clk`` branches ahead of the muxes. A delay after a mux would reach
+  both modes, and a ``core_clk`` to ``hclk`` path would then fail hold in
+  one of them, because ``SDFH`` checks D whatever the value of SE.
 
 The tree stage is our own around the flow's tree builder:
 
@@ -661,17 +670,23 @@ The tree stage is our own around the flow's tree builder:
   tree, puts the ``rsp_credit`` register at its pin on the root net, hangs
   the west output registers (``desc_ready``, ``cpl_valid``, ``cpl_data``)
   on the nearest tree net that sees the clock 100 ps before the mean, and
-  delays the ``hclk`` root by a chain of buffers until its mean arrival is
-  within about 20 ps of ``core_clk``'s.
+  puts a chain of buffers on the functional input of the ``hclk`` mux
+  until the mean ``hclk`` arrival is within 10 ps of ``core_clk``'s. The
+  chain stops earlier if the latest ``hclk`` register would pass 350 ps.
 - The clock gates of the descriptor register, which takes ``desc_data``,
   get a chain of buffers of their own from the ``core_clk`` root driver.
   The west inputs have a minimum delay of 0, and each picosecond of hold
   buffering at FF costs about 3.3 at SS, so at the tree's mean arrival
   their hold buffers broke setup.
-- ``scan_clk`` is buffered every 50 um from its west pin to the three root
-  muxes, and each branch is then delayed at its mux until the three
-  domains' mean arrivals in shift mode agree. Shift mode also times the D
-  pins, so registers of different domains meet on one clock there.
+- ``scan_clk`` drives the ``core_clk`` mux straight from its pin. A buffer
+  at the pin starts one branch to the ``hclk`` mux and one to the
+  ``noc_clk`` mux, each an even number of inverters at most 50 um apart,
+  which turns in the column that crosses the least macro area. The domain
+  whose latest register sees ``scan_clk`` last sets the insertion delay
+  in shift mode. Each other branch is delayed just ahead of its mux toward
+  that domain's mean arrival, but never so far that its own latest
+  register passes that domain's latest. Shift mode also times the D pins, so registers of
+  different domains meet on one clock there.
 - The ``rsp_credit``, west output and descriptor registers are listed in
   the sign-off configuration as registers clocked apart for pin timing,
   with that reason.
@@ -680,10 +695,9 @@ The tree stage is our own around the flow's tree builder:
   the chains gets hold repair on the trees that shift mode uses.
 - Repair also sees ``scan_clk`` beside the functional clocks, with
   ``test_mode`` free (``flow/repair_shift.sdc``). In shift mode the
-  ``noc_clk`` to ``core_clk`` synchroniser inputs and the ``hclk`` to
-  ``core_clk`` paths are timed on one clock, and the ``noc_clk`` branch of
-  ``scan_clk`` has a chain of small buffers whose delay shrinks more from
-  SS to FF than the long ``core_clk`` branch, so these paths need hold
+  ``noc_clk`` to ``core_clk`` synchroniser inputs and the paths between
+  ``hclk`` and ``core_clk`` are timed on one clock, with the two trees
+  balanced for shift rather than for func, so these paths need hold
   buffers that func mode never asks for. The two clock groups are
   physically exclusive.
 - The global route stage repairs setup and hold again with global route
