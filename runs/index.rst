@@ -149,3 +149,12 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - not read
      - not run
      - not read
+   * - `cts-7 <cts-7.rst>`_
+     - 6773ecd (RTL of rtl-1), 1fc2b7a
+     - tree stage; global route without repair (clocks only)
+     - -7.1 after placement; -28.9 after the tree and repair
+     - -0.65 after the tree
+     - +1.7 after the tree; shift +15.3 SS, +1.7 FF
+     - 0 (global route without repair)
+     - not run
+     - 17,053 at placement, 57.8%
