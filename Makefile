@@ -169,14 +169,38 @@ vt-share-fault:
 
 own-checks: check-floorplan clock-report clock-report-shift hold-buffers vt-share scan-shift reset-xcheck
 
+# HAND-OFF VIEWS
+# Written from the final database. The LEF, Liberty, SDC and pin order files
+# are also committed in handoff/, and the sign-off run compares them with
+# these. ASAP7 has one set of extraction rules, so one SPEF serves both
+# corners.
+FINAL       = build/results/asap7/bellowsfish/base/6_final
+HANDOFF_DIR = build/handoff
+HANDOFF_RUN = $(ORFS) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) run
+
+.PHONY: handoff
+
+handoff:
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL).gds $(HANDOFF_DIR)/bellowsfish.gds
+	cp $(FINAL).v $(HANDOFF_DIR)/bellowsfish.v
+	cp $(FINAL).spef $(HANDOFF_DIR)/bellowsfish.spef
+	$(HANDOFF_RUN) RUN_SCRIPT=scripts/handoff_lef.tcl RUN_LOG_NAME_STEM=handoff_lef
+	$(HANDOFF_RUN) RUN_SCRIPT=scripts/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_liberty_ss HANDOFF_CORNER=slow
+	$(HANDOFF_RUN) RUN_SCRIPT=scripts/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_liberty_ff HANDOFF_CORNER=fast
+	$(HANDOFF_RUN) RUN_SCRIPT=scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc
+	$(HANDOFF_RUN) RUN_SCRIPT=scripts/pin_order.tcl RUN_LOG_NAME_STEM=handoff_pin_order
+
 # SIGN-OFF
 # From a clean checkout this rebuilds the flow to GDS, which takes hours.
-# Every check runs even after a failure, and the target fails at the end if
-# any of them failed.
+# The views are written ahead of the sign-off command, which compares them
+# with the committed ones. Every step runs even after a failure, and the
+# target fails at the end if any of them failed.
 .PHONY: signoff own-checks
 
 signoff: final
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	signoff run signoff/bellowsfish.toml --out build/signoff/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
