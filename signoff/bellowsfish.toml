@@ -10,6 +10,23 @@ synth = "build/results/asap7/bellowsfish/base/1_2_yosys.v"
 odb = "build/results/asap7/bellowsfish/base/$stage.odb"
 gds = "build/results/asap7/bellowsfish/base/6_final.gds"
 
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/*_pins.txt"
+built = "build/handoff/*_pins.txt"
+
 # MODES
 [[mode]]
 name = "func"
