@@ -167,6 +167,65 @@ for the slice's macros. The cells' power comes from the activity of the
 workload run on the final netlist, which has not been run yet (the RTL
 workload passes, but power needs the routed netlist).
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final database into
+``build/handoff/``, and ``make signoff`` runs it ahead of the sign-off
+command. The LEF, Liberty, SDC and pin order files are also committed in
+``handoff/``, and every whole sign-off run compares them with the ones it
+has just written. The committed copies come from the database of run
+full-4, whose RTL is older than the current one, and are written again from
+the release run.
+
+==============================  ==========================================  =========
+file                            contents                                    committed
+==============================  ==========================================  =========
+``bellowsfish.gds``             layout                                      no
+``bellowsfish.v``               final netlist, physical-only cells removed  no
+``bellowsfish.spef``            parasitics of the final layout              no
+``bellowsfish.lef``             abstract                                    yes
+``bellowsfish_ss.lib``          timing model at SS, 0.63 V, 100 C           yes
+``bellowsfish_ff.lib``          timing model at FF                          yes
+``bellowsfish_func.sdc``        constraints of func mode                    yes
+``bellowsfish_shift.sdc``       constraints of shift mode                   yes
+``bellowsfish_north_pins.txt``  north pin order                             yes
+``bellowsfish_south_pins.txt``  south pin order                             yes
+==============================  ==========================================  =========
+
+The first line of each committed file names the script that wrote it. The
+kit has one set of extraction rules, so the one SPEF serves both corners.
+
+- The LEF gives the size, every signal pin with its layer, and the supply
+  pins ``VDD`` and ``VSS`` as the M8 and M9 straps, 1.6 um wide at a
+  21.6 um pitch. M1 to M7 are obstructed over the whole block, not only
+  the core, because the wires from the edge pins cross the margin between
+  die and core on M2 to M5. Each signal pin is left open at the die edge.
+  M8 and M9 hold nothing but the supply pins.
+- Each Liberty model is written in a session that loads only its own
+  corner, because with both corners loaded the fast model takes the slow
+  clock-to-output. In full-4's views the clock-to-output of
+  ``rsp_credit`` into 1.44 fF is 245 ps at SS and 125 ps at FF.
+- The models are written without a driving cell on the clock ports, which
+  the timing model would otherwise count into every arc from the clock.
+  The chip's tree drives those ports instead. The models cover func mode
+  only.
+- The func SDC is the block's own. In the shift SDC the tester timeplate
+  is written in numbers counted from the ``scan_clk`` pin. The 5 ns of the
+  timeplate count from the mean arrival of ``scan_clk`` at the registers,
+  which is 508.3 ps at SS and 349.1 ps at FF in full-4. An input's latest
+  change takes the later arrival and its earliest change the earlier one,
+  and outputs take the reverse, so one file serves both corners. Neither
+  file sources anything.
+- A pin order lists the pins of one edge from west to east, each with its
+  order, port, bit, direction, layer and the position of its centre in um
+  from the block's west edge.
+
+To renew the committed copies, copy them from ``build/handoff/`` after a
+run::
+
+    cp build/handoff/*.lef build/handoff/*.lib build/handoff/*.sdc build/handoff/*_pins.txt handoff/
+
 What the slice does not check
 -----------------------------
 
