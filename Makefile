@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 LOGS = build/logs/asap7/bellowsfish/base
 
-.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-fault
+.PHONY: synth floorplan place global-place cts route final check-floorplan check-floorplan-fault
 
 # FLOW
 # A constraint that matches nothing is only a warning in OpenSTA, so the
@@ -26,6 +26,9 @@ floorplan: synth
 
 place: floorplan
 	$(ORFS) place
+
+global-place: floorplan
+	$(ORFS) 3_3_place_gp
 
 cts: place
 	$(ORFS) cts
@@ -42,14 +45,24 @@ final: route
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
 # CHECKS
+# CI stops at global placement. Its cells are legalised there, without the
+# resizer's repair, so that the early run judges every cell's tap and the
+# floorplan check the keep-outs. Outside CI the floorplan check reads the
+# placed database.
+CI_ODB = build/ci/3_3_place_gp_legal.odb
+FLOORPLAN_ODB ?= build/results/asap7/bellowsfish/base/3_place.odb
+
+$(CI_ODB): global-place
+	LEGAL_ODB=$(abspath $@) $(ORFS) run RUN_SCRIPT=scripts/legalise_global_placement.tcl RUN_LOG_NAME_STEM=legalise_global_placement
+
 check-floorplan:
-	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	CHECK_ODB=$(FLOORPLAN_ODB) $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 # The check must fail on a database with a macro turned R180, a macro off the
 # M4 tracks, a pin on the wrong side and a signal wire on M8, and name all
 # four.
 check-floorplan-fault:
-	$(ORFS) run RUN_SCRIPT=scripts/plant_floorplan_fault.tcl RUN_LOG_NAME_STEM=plant_floorplan_fault
+	CHECK_ODB=$(FLOORPLAN_ODB) $(ORFS) run RUN_SCRIPT=scripts/plant_floorplan_fault.tcl RUN_LOG_NAME_STEM=plant_floorplan_fault
 	! CHECK_ODB=build/check_fault/3_place.odb $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault
 	grep -q "FAIL macros" $(LOGS)/check_floorplan_fault.log
 	grep -q "FAIL macro_pins" $(LOGS)/check_floorplan_fault.log
@@ -77,10 +90,13 @@ mutants:
 coverage:
 	signoff run signoff/bellowsfish.toml --only coverage --out build/signoff/coverage
 
-early: place
-	signoff run signoff/bellowsfish.toml --early build/results/asap7/bellowsfish/base/3_place.odb --out build/signoff/early
+early: $(CI_ODB)
+	signoff run signoff/bellowsfish.toml --early $(CI_ODB) --out build/signoff/early
 
 # CI
+# The flow stops at global placement. On two threads the resizer and
+# detailed placement after it took 17 of the 112 minutes of a CI run.
+ci: FLOORPLAN_ODB = $(CI_ODB)
 ci: model-check bench coverage mutants early check-floorplan check-floorplan-fault
 
 # LAYOUT PICTURE

@@ -1,4 +1,4 @@
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
 set block [ord::get_db_block]
 
 # One staging macro turned R180, so its pins face away from its channel

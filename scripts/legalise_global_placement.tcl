@@ -1,0 +1,18 @@
+set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_3_place_gp.odb"}]
+set output $::env(LEGAL_ODB)
+
+read_db $database
+
+# LEGALISATION
+# Global placement leaves cells in the macros' keep-outs and off the rows.
+# They are legalised as the flow's detailed placement does, but without the
+# resizer's repair before it.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+file mkdir [file dirname $output]
+write_db $output
+puts "wrote $output"
