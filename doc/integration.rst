@@ -205,11 +205,14 @@ kit has one set of extraction rules, so the one SPEF serves both corners.
 - Each Liberty model is written in a session that loads only its own
   corner, because with both corners loaded the fast model takes the slow
   clock-to-output. In full-4's views the clock-to-output of
-  ``rsp_credit`` into 1.44 fF is 245 ps at SS and 125 ps at FF.
+  ``rsp_credit`` into 1.44 fF is 245 ps at SS and 125 ps at FF, and a
+  fast model written with both corners loaded gave 244 ps.
 - The models are written without a driving cell on the clock ports, which
   the timing model would otherwise count into every arc from the clock.
-  The chip's tree drives those ports instead. The models cover func mode
-  only.
+  The chip's tree drives those ports instead. With the driving cell, the
+  clock-to-output, setup and hold arcs that we compared at FF moved by
+  1.5 ps.
+- The models cover func mode only.
 - The func SDC is the block's own. In the shift SDC the tester timeplate
   is written in numbers counted from the ``scan_clk`` pin. The 5 ns of the
   timeplate count from the mean arrival of ``scan_clk`` at the registers,
