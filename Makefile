@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 LOGS = build/logs/asap7/bellowsfish/base
 
-.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-fault
+.PHONY: synth floorplan place global-place cts route final check-floorplan check-floorplan-fault
 
 # FLOW
 # A constraint that matches nothing is only a warning in OpenSTA, so the
@@ -26,6 +26,9 @@ floorplan: synth
 
 place: floorplan
 	$(ORFS) place
+
+global-place: floorplan
+	$(ORFS) 3_3_place_gp
 
 cts: place
 	$(ORFS) cts
@@ -42,14 +45,24 @@ final: route
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
 # CHECKS
+# CI stops at global placement. Its cells are legalised there, without the
+# resizer's repair, so that the early run judges every cell's tap and the
+# floorplan check the keep-outs. Outside CI the floorplan check reads the
+# placed database.
+CI_ODB = build/ci/3_3_place_gp_legal.odb
+FLOORPLAN_ODB ?= build/results/asap7/bellowsfish/base/3_place.odb
+
+$(CI_ODB): global-place
+	LEGAL_ODB=$(abspath $@) $(ORFS) run RUN_SCRIPT=scripts/legalise_global_placement.tcl RUN_LOG_NAME_STEM=legalise_global_placement
+
 check-floorplan:
-	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	CHECK_ODB=$(FLOORPLAN_ODB) $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 # The check must fail on a database with a macro turned R180, a macro off the
 # M4 tracks, a pin on the wrong side and a signal wire on M8, and name all
 # four.
 check-floorplan-fault:
-	$(ORFS) run RUN_SCRIPT=scripts/plant_floorplan_fault.tcl RUN_LOG_NAME_STEM=plant_floorplan_fault
+	CHECK_ODB=$(FLOORPLAN_ODB) $(ORFS) run RUN_SCRIPT=scripts/plant_floorplan_fault.tcl RUN_LOG_NAME_STEM=plant_floorplan_fault
 	! CHECK_ODB=build/check_fault/3_place.odb $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault
 	grep -q "FAIL macros" $(LOGS)/check_floorplan_fault.log
 	grep -q "FAIL macro_pins" $(LOGS)/check_floorplan_fault.log
@@ -77,8 +90,8 @@ mutants:
 coverage:
 	signoff run signoff/bellowsfish.toml --only coverage --out build/signoff/coverage
 
-early: place
-	signoff run signoff/bellowsfish.toml --early build/results/asap7/bellowsfish/base/3_place.odb --out build/signoff/early
+early: $(CI_ODB)
+	signoff run signoff/bellowsfish.toml --early $(CI_ODB) --out build/signoff/early
 
 # UNIT TESTBENCHES
 # Each unit bench drives one unit's own ports cycle by cycle, for the cases
@@ -89,6 +102,9 @@ unit-bench:
 	sh tb/unit/run.sh rtl build/unit
 
 # CI
+# The flow stops at global placement. On two threads the resizer and
+# detailed placement after it took 17 of the 112 minutes of a CI run.
+ci: FLOORPLAN_ODB = $(CI_ODB)
 ci: model-check bench coverage mutants early check-floorplan check-floorplan-fault unit-bench
 
 # LAYOUT PICTURE
@@ -177,14 +193,38 @@ vt-share-fault:
 
 own-checks: check-floorplan clock-report clock-report-shift hold-buffers vt-share scan-shift reset-xcheck
 
+# HAND-OFF VIEWS
+# Written from the final database. The LEF, Liberty, SDC and pin order files
+# are also committed in handoff/, and the sign-off run compares them with
+# these. ASAP7 has one set of extraction rules, so one SPEF serves both
+# corners.
+FINAL       = build/results/asap7/bellowsfish/base/6_final
+HANDOFF_DIR = build/handoff
+HANDOFF_RUN = $(ORFS) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) run
+
+.PHONY: handoff
+
+handoff:
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL).gds $(HANDOFF_DIR)/bellowsfish.gds
+	cp $(FINAL).v $(HANDOFF_DIR)/bellowsfish.v
+	cp $(FINAL).spef $(HANDOFF_DIR)/bellowsfish.spef
+	$(HANDOFF_RUN) RUN_SCRIPT=scripts/handoff_lef.tcl RUN_LOG_NAME_STEM=handoff_lef
+	$(HANDOFF_RUN) RUN_SCRIPT=scripts/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_liberty_ss HANDOFF_CORNER=slow
+	$(HANDOFF_RUN) RUN_SCRIPT=scripts/handoff_liberty.tcl RUN_LOG_NAME_STEM=handoff_liberty_ff HANDOFF_CORNER=fast
+	$(HANDOFF_RUN) RUN_SCRIPT=scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc
+	$(HANDOFF_RUN) RUN_SCRIPT=scripts/pin_order.tcl RUN_LOG_NAME_STEM=handoff_pin_order
+
 # SIGN-OFF
 # From a clean checkout this rebuilds the flow to GDS, which takes hours.
-# Every check runs even after a failure, and the target fails at the end if
-# any of them failed.
+# The views are written ahead of the sign-off command, which compares them
+# with the committed ones. Every step runs even after a failure, and the
+# target fails at the end if any of them failed.
 .PHONY: signoff own-checks
 
 signoff: final
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	signoff run signoff/bellowsfish.toml --out build/signoff/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
