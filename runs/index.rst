@@ -167,14 +167,23 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - not read
      - not run
      - 38,243 (design area), 58%
+   * - `rtl-4 <rtl-4.rst>`_
+     - RTL after freeze, this commit
+     - bench, coverage and mutants only
+     - not run
+     - not run
+     - not judged
+     - not run
+     - not run
+     - not run
    * - `ir-1 <ir-1.rst>`_
-     - 3744695 (full-4's routed database), this commit's grid
-     - grid rebuilt on the routed database; ``signoff run --only ir``: VDD 1.63%, VSS 1.65% (full-4: 3.92%, 4.27%)
+     - 3744695 (full-4's routed database) and 6773ecd (cts-5's tree stage), this commit's grid
+     - grid rebuilt on full-4's routed database, ``signoff run --only ir``: VDD 1.63%, VSS 1.65% (full-4: 3.92%, 4.27%); global route of cts-5's database with the grid
      - not judged
      - not judged
      - not judged
-     - not routed again
-     - not run on the routed database
+     - 0 at global route (cts-5's database), 26.84% used
+     - kit deck on two floorplan clips: no new markers
      - as full-4
    * - `hold-1 <hold-1.rst>`_
      - e1cc668 (dev18's placement), 93b28b9 against 02eec30
@@ -194,3 +203,21 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - routed, 690 nets without wires
      - not run
      - 344 hold buffers added, 25.1 um2
+   * - `cts-6 <cts-6.rst>`_
+     - e1cc668 (current RTL), 4fc144f
+     - tree stage with repair; global route without repair
+     - -2.1 after the tree and repair (rsp_credit register); hclk and noc_clk not read
+     - -0.009 after the tree
+     - +3.6 after the tree
+     - 0 (26.5% of M2 to M7 used)
+     - not run
+     - not read
+   * - `cts-7 <cts-7.rst>`_
+     - 6773ecd (RTL of rtl-1), 1fc2b7a
+     - tree stage; global route without repair (clocks only)
+     - -7.1 after placement; -28.9 after the tree and repair
+     - -0.65 after the tree
+     - +1.7 after the tree; shift +15.3 SS, +1.7 FF
+     - 0 (global route without repair)
+     - not run
+     - 17,053 at placement, 57.8%
