@@ -53,17 +53,36 @@ First review
      - Two credits, and the credit after the bitmap write. The gather's
        share of the port is in S7.
      - ``model/pipelines.m``, credit-latency assertion in
-       ``test=out_of_order`` and ``test=workload``
-     - Partly. ``model/pipelines.m`` passes (2,534,942 states) with the 5-cycle
+       ``test=out_of_order`` and ``test=workload``, ``ingress_credit_tb``
+       of ``make unit-bench``
+     - Passes in the unit bench. ``ingress_credit_tb`` drives the ingress and
+       the staging banks, and sets the gather's bitmap requests and staging
+       reads cycle by cycle. The gather requests the port in every cycle,
+       with a new tag after each grant, while the engine sends beats of four
+       tags on every credit. A read of a beat's bank is forced at 0 to 5
+       cycles after its ``rsp_valid`` for 1 to 3 cycles, with a beat of
+       another tag and bank right behind it. In its run the credits of 3,060
+       beats with no conflicting read left within 5 cycles (worst 4), and
+       those of 1,242 beats with one left within 5 cycles of the last
+       conflicting read. With the gather idle a lone beat's credit came 3
+       cycles after its ``rsp_valid`` and the second of two back-to-back
+       beats 4, as the plan states. The worst
+       case of 5 cycles was not reached, because with two credits the
+       gather's win never fell on the second beat of a pair. The bench fails
+       on a credit one cycle late, on a staging write that ignores the read
+       of its bank and on a gather read that ignores the stale flag, each
+       planted in a copy of the RTL (``tb/unit/plant_faults.sh``).
+       ``model/pipelines.m`` passes (2,534,942 states) with the 5-cycle
        check, but it gives the ingress plain priority and has no bank
        conflicts. ``test=model_cases`` feeds twelve commands one line at a
        time, so that the gather parks and switches at nearly every line, and
        sends pairs of duplicates of two tags back to back in between. Their
        lines are in a staging bank that holds no line left for the gather to
        read, and all 144 of their credits left within 5 cycles (worst 4). The
-       bench cannot make the gather switch in every cycle or force a bank
-       conflict in a chosen cycle. The credit phases of ``test=workload`` and
-       ``test=out_of_order`` check the bound with the gather idle.
+       top-level bench cannot make the gather switch in every cycle or force
+       a bank conflict in a chosen cycle. The credit phases of
+       ``test=workload`` and ``test=out_of_order`` check the bound with the
+       gather idle.
        ``credit_within_five_cycles`` covers the other cycles, bank conflicts
        excepted, and fired in no bench run.
    * - R3
@@ -216,12 +235,28 @@ First review
      - minor
      - A one-entry write-back buffer with forwarding, for the residue
        memory as well.
-     - ``model/pipelines.m``, ``test=out_of_order`` (switches in a row)
-     - Partly. ``model/pipelines.m`` passes with the write-back buffers and
-       their forwarding. The bench cannot force two switches in consecutive
-       cycles from the ports, so switches in a row occur only at random in the
-       mixed traffic and tag rounds of ``test=out_of_order``, where the
-       ciphertext is compared.
+     - ``model/pipelines.m``, ``test=out_of_order`` (switches in a row),
+       ``tweak_switch_tb`` and ``gather_pick_tb`` of ``make unit-bench``
+     - Passes for the context memory. The residue memory's case does not
+       occur. ``tweak_switch_tb`` drives ``switch_valid`` into the tweak
+       sequencer in consecutive cycles, back to a row left with blocks in
+       the cycle before (284 times in its run), three switches in three
+       cycles, and tweak results for a row within two cycles of the switch
+       that left it (212 times). Every block's tweak is compared in the
+       cycle after it is taken with the sector's tweak times alpha to the
+       power of the block's index. A write-back without its alpha step, a switch read that does
+       not wait for the write-back and a tweak result not merged into the
+       active row each fail it. The gather never switches twice within the
+       drain time of its residue buffer. Admissions are at least three
+       cycles apart, so the buffer is written back by the second cycle after
+       a switch, and the gather's next switch comes at the earliest in the
+       fourth. A copy of the gather with its residue forwarding turned off
+       passes ``gather_pick_tb``, which compares every block of 94 commands
+       with their lines. ``model/pipelines.m`` passes with the write-back
+       buffers and their forwarding. The top-level bench cannot force two
+       switches in consecutive cycles from the ports, so switches in a row
+       occur there only at random in the mixed traffic and tag rounds of
+       ``test=out_of_order``, where the ciphertext is compared.
    * - R14
      - With ``noc_rst_n`` alone an error completion frees the tag and window
        while the command's beats still arrive.
@@ -301,14 +336,23 @@ These were raised against the plan after the first review.
        completed with its own ciphertext. With the admission-cycle term of
        the ingress check removed, the new command never completes and
        ``DROP_DUPLICATE`` is one short. A read one or two cycles after the
-       admission cycle is not reached, and the bench passes with the part of
-       the check that serves those reads removed. Within the engine rule the
+       admission cycle is not reached there, and the top-level bench passes
+       with the part of the check that serves those reads removed. Within the engine rule the
        descriptor comes at the earliest in the cycle after the duplicate,
        and the beat ahead loses at most one cycle. The gather never reads a
        bank in two consecutive cycles, and it cannot win the bitmap port,
        because that needs three refused cycles and two back-to-back beats on
        returned credits leave a free cycle before them. The bench keeps the
        engine rule when it picks a tag but has no assertion for it.
+       ``ingress_credit_tb`` of ``make unit-bench`` performs the
+       counterexample with the hold forced by staging reads held for several
+       cycles, which the gather itself never does. The duplicate waits after
+       its bitmap read, or before it behind a beat of another tag whose bank
+       is read, so that its read falls from one cycle before to three cycles
+       after the admission, with the tag released 0 to 2 cycles before the
+       admission. In all 135 cases the duplicate was dropped and the new
+       command's row and line 0 held only its own beats. With the old-beat
+       mark of the ingress turned off in a copy of the RTL, the bench fails.
    * - S3
      - An asynchronously asserted reset reaches synchronous-reset registers
        through the synchroniser's clear in mid-cycle and can corrupt a kept
@@ -379,8 +423,182 @@ These were raised against the plan after the first review.
      - A gather request refused in 3 cycles since its last grant wins the
        next cycle in which a beat's read would start. A write is never
        delayed, and the worst credit stays at 5 cycles.
-     - ``test=workload`` on 8 seeds, ``credit_within_five_cycles``
+     - ``test=workload`` on 8 seeds, ``credit_within_five_cycles``,
+       ``ingress_credit_tb`` of ``make unit-bench``
      - Passes. ``test=workload`` on seed 8 gives 2.889 blocks per 14
-       cycles before the fix and 3.012 after. A copy of
-       ``model/pipelines.m`` with the win passes but is not part of ``make
-       model``.
+       cycles before the fix and 3.012 after. In ``ingress_credit_tb`` the
+       gather's request, held while beats come on every credit, was granted
+       by its fifth cycle every time (3,880 grants), and every credit with no
+       conflicting read left within 5 cycles. A copy of the ingress with
+       plain ingress priority fails there with a request refused for 5
+       cycles and more. A copy of ``model/pipelines.m`` with the win passes
+       but is not part of ``make model``.
+
+Review of the closure changes
+-----------------------------
+
+The first full pass (run full-4) changed the plan at the ports, the
+dispatcher, the clock trees, ``scan_clk`` and hold repair. These changes
+were reviewed in the same way before they were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 22 16 23
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - A ready input taken into a register breaks valid/ready. With
+       ``cpl_valid`` high in cycle 0 and ``cpl_ready`` high in cycles 0 and
+       1, the transfer happens at edge 1, but an output register that sees
+       the registered ready only after it sends the completion again at
+       edge 2. If it moves on at every edge instead, a ready dropped at
+       edge 1 loses it. On W, a beat goes twice and WLAST comes late.
+     - serious
+     - The raw ready drives only the pop of a two-entry output queue at the
+       pins (completions and W) or the AW register, on an early tap. The
+       command table takes a registered "taken" pulse a cycle later
+       (runs/rtl-2.rst).
+     - ``test=ready_drops``; routed setup and hold of the west and south
+       ports
+     - Partly. ``test=ready_drops`` passes and failed on a ready taken
+       through a register, for ``cpl_ready`` and for ``axi_wready``. It is
+       an extra run, performed in the coverage and mutant stages but not in
+       the bench stage. The ports have not been routed yet.
+   * - C2
+     - With ``desc_valid`` registered apart from the descriptor, a ready
+       flop computed before the previous allocation admits the next
+       descriptor: with 300 free lines and two 256-line descriptors in
+       consecutive cycles, the second window overwrites the oldest
+       command's lines.
+     - serious
+     - ``desc_valid`` and ``desc_data`` go only into the holding register,
+       which is checked in the next cycle. ``desc_ready`` is a flop and
+       stays low while the holding register is full.
+     - ``test=ring_full``, ``test=errors``
+     - Passes. ``test=ring_full`` failed on a free-line check that left out
+       the pending admission. Note that ``desc_ready``'s next value still
+       takes this cycle's handshake, so ``desc_valid`` reaches one more
+       register, on the same early tap.
+   * - C3
+     - With ``scan_clk`` entering beside ``core_clk`` and the ``hclk``
+       balancing delay after its root mux, every ``hclk`` sink in shift
+       arrives 60 to 120 ps after the ``core_clk`` sinks, and the
+       ``core_clk`` to ``hclk`` D paths fail hold in shift.
+     - serious
+     - The functional balancing delay sits ahead of the ``hclk`` root mux
+       on the functional input, and the shift delays on the ``scan_clk``
+       branches ahead of the muxes (runs/cts-7.rst).
+     - own clock report in shift at SS and FF; shift hold in the whole run
+     - Partly. The tree stage balances the shift means to within a few
+       picoseconds. No whole run has read shift hold with this tree.
+   * - C4
+     - A copy of the issue register beside each round unit adds 70 to
+       100 um of wire to the failing path from the queue read pointer
+       through the queue mux and whitening to the issue register.
+     - serious
+     - The issue register stays at the queue, and the queue head is read
+       ahead into a register, so the pointer and queue mux leave the issue
+       cycle (runs/rtl-3.rst).
+     - routed setup on the dispatcher paths; ``test=workload``
+     - Partly. ``test=workload`` gives 3.004 blocks per 14 cycles, and the
+       issue path gained 67 ps at placement. Not routed yet.
+   * - C5
+     - Clock gate clones tuned on typical slews: a buffer that just meets
+       60 ps at TT is about 95 ps at SS.
+     - minor
+     - Clones are cut by a 20 um bound and 24 fF of load and sized from the
+       SS tables for 55 ps (runs/cts-6.rst).
+     - own clock pin slews at SS and FF; sign-off clocks group at TT
+     - Partly. At global route of the tree trial, 78 clock pins were over
+       60 ps at SS, 21 at FF and 28 at TT (own reading), against 392, 194
+       and 254 before. The sign-off's clocks group has not read it.
+
+Review of the port queues and the dispatcher head register
+----------------------------------------------------------
+
+The port change of C1 and C2 and the head register of C4 were reviewed
+again as built, from the specification alone (runs/rtl-4.rst gives what
+the RTL did for each).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 22 16 23
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - W waited for the AW handshake. A NoC port that raises
+       ``axi_awready`` only with ``axi_wvalid``, as AXI allows, hangs the
+       slice.
+     - serious
+     - W starts a burst once it is formed. W may lead or follow AW by one
+       burst.
+     - AXI slave modes that wait for WVALID before AWREADY and for AW
+       before WREADY
+     - Open. Shown on scratch copies of the bench (the previous RTL hangs,
+       the new one passes); no run in the bench yet.
+   * - P2
+     - A descriptor of a slot taken in the cycle its key load starts could
+       mix two keys.
+     - serious as stated
+     - Not a fault of the RTL: the loader counts the holding and admission
+       registers and checks the slot in the load's fourth cycle. The
+       interface now names the key such a descriptor gets.
+     - ``test=key_reload`` with a descriptor at each cycle around the load
+     - Open. A scratch probe of 53 offsets found no failure, and 42 on a
+       broken loader.
+   * - P3
+     - A result in the one cycle of ``noc_abort`` was written and
+       acknowledged, because its tag's drop bit rose a cycle later.
+     - serious
+     - The egress drops results in that cycle too.
+     - ``test=reset_noc`` with the tag admitted again at once
+     - Open. Shown by a scratch probe (8 of 16 aborts on seed 1); no bench
+       run catches it yet.
+   * - P4
+     - A rejection waiting for a full completion queue holds
+       ``desc_ready`` low, so an engine that serves descriptors before
+       completions hangs.
+     - minor
+     - The interface requires that ``cpl_ready`` never waits for
+       ``desc_ready``.
+     - rejection while both completion entries are full
+     - Open.
+   * - P5
+     - The wording let a taken rejection release a tag in flight.
+     - minor
+     - Only an admitted command's completion frees its tag (the RTL already
+       did so).
+     - ``test=errors``, a second descriptor of the tag at once
+     - Open.
+   * - P6
+     - Completions that wait were promised in finish order, which nothing
+       keeps.
+     - minor
+     - The order of waiting completions is free.
+     - two commands finishing while ``cpl_ready`` is low
+     - Open.
+   * - P7
+     - An AW pending when a core reset starts the FIFO clear had no stated
+       outcome.
+     - minor
+     - Stated: it stays valid and its beats go with zero strobes (the RTL
+       already did so).
+     - ``test=reset_core`` with ``axi_awready`` low across the reset
+     - Open.
+   * - P8
+     - ``axi_awvalid`` and ``axi_wvalid`` stay high for up to three
+       ``noc_clk`` edges after ``noc_rst_n`` falls.
+     - minor
+     - The bound is stated for the NoC owner.
+     - the bench's AXI model, which fails a run after 4 cycles
+     - Passes in ``test=reset_noc`` and ``test=reset_crossing``.

@@ -187,11 +187,11 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - as full-4
    * - `hold-1 <hold-1.rst>`_
      - e1cc668 (dev18's placement), 93b28b9 against 02eec30
-     - tree stage with the scan chains in tree order, and without
-     - -52.7 with the order, -56.4 without (placement parasitics)
+     - tree stage with the scan chains in tree order, and without; global route of the ordered one, its repair stopped in the setup pass
+     - -52.7 with the order, -56.4 without (placement parasitics); -26.0 in the stopped repair at global route
      - -2.91, -4.67
      - -0.7, -1.3; hold buffers 4.54% against 6.97% of cell area
-     - not routed
+     - 0 at global route (ordered chains)
      - not run
      - 18,923 against 19,408 (cells after the tree)
    * - `hold-1 <hold-1.rst>`_
@@ -212,3 +212,12 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - 0 (26.5% of M2 to M7 used)
      - not run
      - not read
+   * - `cts-7 <cts-7.rst>`_
+     - 6773ecd (RTL of rtl-1), 1fc2b7a
+     - tree stage; global route without repair (clocks only)
+     - -7.1 after placement; -28.9 after the tree and repair
+     - -0.65 after the tree
+     - +1.7 after the tree; shift +15.3 SS, +1.7 FF
+     - 0 (global route without repair)
+     - not run
+     - 17,053 at placement, 57.8%
