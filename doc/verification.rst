@@ -157,9 +157,8 @@ and 18 of 20 in control logic, with 109 caught by ``errors``. A run on
 the branch of the port change, before these cases, caught 17 of 20.
 ``signoff run --only coverage`` on the same bench reaches 99.0% of lines
 and 99.0% of branches, and 98.9% and 98.8% from the twelve runs alone.
-The survivors are 9 (the clock pin of a round-unit lane gate inverted), 100
-and 107 (the gather's ``active`` reset constant and bit 40 of its
-``sector_start``), which this work did not address.
+The other survivors, 9, 100 and 107, are discussed under Surviving
+mutants below.
 
 Cases added to the first twelve runs
 ------------------------------------
@@ -421,8 +420,9 @@ no port value in any cycle (9 and 100), or only the cycles in which blocks
 leave, for which the specification states no latency (107). We built
 each into a copy of the RTL by hand and ran the unit benches on it. The
 fourth, 109, is the reset term of the descriptor register's clock gate
-inverted, and needs a top-level case in which a rejected descriptor waits
-while the completion queue is full (run record rtl-2).
+inverted. The rejection rounds of ``errors`` now catch it (see the
+paragraph on mutant 109 above), and the group on this bench leaves 9, 100
+and 107.
 
 .. list-table::
    :header-rows: 1
