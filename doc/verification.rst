@@ -185,8 +185,9 @@ of its own.
   next AW waited, and on every check of the AXI scoreboard. The run grows
   from 28 to 35 us.
 
-With both, the twelve runs took 40 s in ``make bench``, which is where the
-sign-off starts to warn that gate-level and mutant stages slow down.
+With both, the twelve runs took 40 s and 42 s in two runs of ``make
+bench``, where the sign-off starts to warn that the gate-level and mutant
+stages slow down.
 
 Planted faults: with the clock gate of the descriptor holding register
 open in every cycle out of reset (sign-off mutant 109), ``errors`` failed on
