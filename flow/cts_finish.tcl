@@ -343,7 +343,7 @@ if {$hclk_mean < $core_mean - 10} {
   set count [expr {int(($core_mean - $hclk_mean) / $step + 0.5)}]
   set room [expr {int(($insertion_limit - [latest_arrival hclk]) / $step)}]
   if {$room < $count} {
-    utl::warn FLW 940 "hclk needs [expr {$count + 1}] balancing buffers but takes [expr {max($room, 0) + 1}], so that its latest register stays inside [format %.0f $insertion_limit] ps."
+    utl::warn FLW 946 "hclk needs [expr {$count + 1}] balancing buffers but takes [expr {max($room, 0) + 1}], so that its latest register stays inside [format %.0f $insertion_limit] ps."
     set count [expr {max($room, 0)}]
   }
   for {set index 0} {$index < $count} {incr index} {
@@ -448,7 +448,7 @@ foreach domain {hclk noc} {
   set branch [inverter_chain scan_$domain $scan_root $path]
   $::mux_pin($domain) disconnect
   $::mux_pin($domain) connect $branch
-  utl::info FLW 941 "scan_clk branch to the $domain root mux turns at x = [format %.1f [ord::dbu_to_microns $column]] um, [format %.1f [ord::dbu_to_microns $blocked]] um of it over macros."
+  utl::info FLW 947 "scan_clk branch to the $domain root mux turns at x = [format %.1f [ord::dbu_to_microns $column]] um, [format %.1f [ord::dbu_to_microns $blocked]] um of it over macros."
 }
 global_connect
 
