@@ -288,9 +288,10 @@ and a hang.
 ``key_load_sweep`` keeps the data key of slot 2 while its tweak key
 alternates between two generations, and presents a descriptor of slot 2
 at each core cycle from 4 before to 47 after the ``hclk`` edge that takes
-word 3 of the key. A descriptor taken in the cycle it is presented must run
-under the old key, and one held must run under the new key. Every
-ciphertext byte matched. The interface note (section Key port) puts the
+word 3 of the key. Until held descriptors are first taken, the
+descriptor is offered for one cycle under the old key. Taken then, it must
+run under the old key, and otherwise it is held and must run under the new
+one. Every ciphertext byte matched. The interface note (section Key port) puts the
 load's first cycle in the core cycle after word 3 is taken, with
 ``desc_ready`` low from the next. Descriptors are still taken up to 5 core
 cycles after that edge::
@@ -303,8 +304,8 @@ safe. The note must give the delay from that edge to the load's first
 cycle, or the RTL must start the load in the stated cycle. Held
 descriptors were taken 40 cycles after the edge and ``key_ready`` rose at
 44 or 48. With the loader reading the slot's count from the load's first
-cycle in a copy of the RTL, the run failed on wrong ciphertext bytes of a
-descriptor taken before the load.
+cycle in a copy of the RTL, the run failed on wrong ciphertext bytes of the
+descriptor taken 4 cycles after that edge.
 
 B capture buffer
 ----------------
