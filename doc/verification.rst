@@ -134,6 +134,11 @@ and a release does not count them.
        a byte of a dropped command written after the reset, a command
        after the reset that does not complete
 
+With the seven runs added after ``reset_sweeps``, ``signoff run --only
+coverage`` reached 99.0% of lines and 99.0% of branches, as before. Those
+seven took 18.8 s of the stage's 127 s of instrumented simulation, and
+``counter_saturation`` alone took 38.2 s.
+
 Every case was seen to fail once on a copy of the RTL with a planted fault.
 The faults of ``b_capture``, ``reset_sweeps`` and ``errors`` were planted
 in the RTL before W was allowed to lead AW, the fault of ``backpressure``
