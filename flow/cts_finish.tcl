@@ -588,4 +588,4 @@ foreach net [sta::find_all_clk_nets] {
   $net setNonDefaultRule $trunk_rule
   incr trunk_nets
 }
-utl::info FLW 925 "Clock nets with double width and spacing on M5 to M7: $trunk_nets."
+utl::info FLW 948 "Clock nets with double width and spacing on M5 to M7: $trunk_nets."
