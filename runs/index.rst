@@ -221,3 +221,12 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - 0 (global route without repair)
      - not run
      - 17,053 at placement, 57.8%
+   * - `full-5 <full-5.rst>`_
+     - ddb03eb (RTL of rtl-2 and rtl-3), tree stage 8001068
+     - tree stage; global route stopped in pin access
+     - -12.1 / +2.4 / +20.0 after placement; -11.8 after the tree and repair
+     - -0.24 after placement; -0.064 after the tree
+     - +4.1 after the tree (8,581 hold buffers, 3.24%)
+     - not read
+     - not run
+     - 19,302 after the tree
