@@ -253,10 +253,14 @@ Testbench tests from the counterexamples
 ----------------------------------------
 
 ``duplicate_at_tag_reuse`` and ``credit_latency_gather_switches`` run in
-``test=model_cases``. The bench cannot hold a bank conflict or switch the
-gather in a chosen cycle, so the first sweeps the duplicate's timing over 23
-attempts and the second keeps the gather switching at nearly every line
-instead of in every cycle.
+``test=model_cases``. The top-level bench cannot hold a bank conflict or
+switch the gather in a chosen cycle, so there the first sweeps the
+duplicate's timing over 23 attempts and the second keeps the gather
+switching at nearly every line instead of in every cycle. The unit bench
+of the ingress (``tb/unit/ingress_credit_tb.sv``, ``make unit-bench``) does
+both: it forces bank conflicts 0 to 5 cycles after a beat, switches the
+gather in every cycle, and sweeps the duplicate's bitmap read from one
+cycle before to three cycles after the tag's admission (135 cases).
 
 .. list-table::
    :header-rows: 1
