@@ -957,6 +957,17 @@ The transport model keeps the tag-reuse rule by its choice of tags (no
 queued beat of the tag and its previous command completed), without an
 assertion of its own.
 
+The sign-off allows twelve bench runs, so the cases added after the
+review of the closure changes run as extra runs in the coverage and mutant
+stages (``ready_drops``, ``ring_full``, ``tails``, ``key_transfer``,
+``counter_saturation``, ``random_start``, ``b_capture``, ``reset_sweeps``),
+and doc/verification.rst lists them with the requirement each covers.
+``make unit-bench`` runs four unit benches for the cases that the pins
+cannot force in a chosen cycle: bank conflicts and gather switches against
+the credit bound, consecutive command switches with the write-back
+buffer's forwarding, the gather's pick of sectors, and ``crypto_idle``
+with blocks held in the dispatcher.
+
 CI runs the testbench with mutants from the first landing whose testbench
 passes, and with coverage from RTL freeze on. A surviving mutant gets a
 better test. Our own scripts add a scan shift simulation through every
