@@ -468,7 +468,9 @@ were reviewed in the same way before they were built.
      - Partly. ``test=ready_drops`` passes and failed on a ready taken
        through a register, for ``cpl_ready`` and for ``axi_wready``. It is
        an extra run, performed in the coverage and mutant stages but not in
-       the bench stage. The ports have not been routed yet.
+       the bench stage. ``test=b_capture`` releases held B responses back
+       to back, but ``axi_bready`` never falls from the pins, so the full
+       capture buffer is untested. The ports have not been routed yet.
    * - C2
      - With ``desc_valid`` registered apart from the descriptor, a ready
        flop computed before the previous allocation admits the next
@@ -544,8 +546,11 @@ the RTL did for each).
        burst.
      - AXI slave modes that wait for WVALID before AWREADY and for AW
        before WREADY
-     - Open. Shown on scratch copies of the bench (the previous RTL hangs,
-       the new one passes); no run in the bench yet.
+     - Passes. ``test=backpressure`` and ``test=workload`` with
+       ``+axi_order=aw_needs_w`` and ``+axi_order=w_needs_aw``, and
+       ``test=core_reset_aw``, pass at 3.004 blocks per 14 cycles. On the
+       AXI master before the fix ``backpressure`` stopped and ``workload``
+       hit its watchdog.
    * - P2
      - A descriptor of a slot taken in the cycle its key load starts could
        mix two keys.
@@ -554,16 +559,20 @@ the RTL did for each).
        registers and checks the slot in the load's fourth cycle. The
        interface now names the key such a descriptor gets.
      - ``test=key_reload`` with a descriptor at each cycle around the load
-     - Open. A scratch probe of 53 offsets found no failure, and 42 on a
-       broken loader.
+     - Listed miss. ``test=key_load_sweep`` finds every byte under the key
+       the interface names, but descriptors of the slot are still taken 2 to
+       5 core cycles after the ``hclk`` edge that takes word 3, against the
+       interface's cycle. The run is in no sign-off list until the interface
+       or the RTL changes.
    * - P3
      - A result in the one cycle of ``noc_abort`` was written and
        acknowledged, because its tag's drop bit rose a cycle later.
      - serious
      - The egress drops results in that cycle too.
      - ``test=reset_noc`` with the tag admitted again at once
-     - Open. Shown by a scratch probe (8 of 16 aborts on seed 1); no bench
-       run catches it yet.
+     - Passes. ``test=abort_readmit`` aborts at 60 offsets, takes each
+       ``ABORTED`` completion at once and admits the tag again; on the
+       egress before the fix it found a byte written after the completion.
    * - P4
      - A rejection waiting for a full completion queue holds
        ``desc_ready`` low, so an engine that serves descriptors before
@@ -571,30 +580,35 @@ the RTL did for each).
      - minor
      - The interface requires that ``cpl_ready`` never waits for
        ``desc_ready``.
-     - rejection while both completion entries are full
-     - Open.
+     - ``test=errors`` (rejection rounds), ``test=completion_waits``
+     - Partly. The rejection rounds of ``test=errors`` pass and kill a mutant
+       of the descriptor register's clock gate. ``test=completion_waits``
+       is a listed miss: in 5 of 8 rounds a waiting rejection enters the
+       queue before the last waiting completion, against the interface's
+       order, though every completion comes once.
    * - P5
      - The wording let a taken rejection release a tag in flight.
      - minor
      - Only an admitted command's completion frees its tag (the RTL already
        did so).
-     - ``test=errors``, a second descriptor of the tag at once
-     - Open.
+     - ``test=reject_in_flight``
+     - Passes. It failed when every taken completion released its tag.
    * - P6
      - Completions that wait were promised in finish order, which nothing
        keeps.
      - minor
      - The order of waiting completions is free.
-     - two commands finishing while ``cpl_ready`` is low
-     - Open.
+     - ``test=completion_waits``
+     - Listed miss, the same run as P4.
    * - P7
      - An AW pending when a core reset starts the FIFO clear had no stated
        outcome.
      - minor
      - Stated: it stays valid and its beats go with zero strobes (the RTL
        already did so).
-     - ``test=reset_core`` with ``axi_awready`` low across the reset
-     - Open.
+     - ``test=core_reset_aw``
+     - Passes. It failed when ``axi_awvalid`` was cleared by the FIFO
+       clear.
    * - P8
      - ``axi_awvalid`` and ``axi_wvalid`` stay high for up to three
        ``noc_clk`` edges after ``noc_rst_n`` falls.
