@@ -23,7 +23,7 @@ end of the clock tree stage (run full-5). Open items stand in
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | 3.0 blocks per 14 cycles | 3.004 | `make bench`, test=workload, 291f8a4 |
-| bench runs | all pass | 12 of 12, and 9 extra runs in the coverage and mutant stages; `test=beat_after_reset` fails and is in no list (see below) | `make bench`, 291f8a4 |
+| bench runs | all pass | 12 of 12, and 16 extra runs in the coverage and mutant stages; `beat_after_reset`, `completion_waits` and `key_load_sweep` fail and are in no list (see below) | `make bench`, ef9eb5a |
 | unit benches | all pass | 4 of 4, each failing on its planted faults | `make unit-bench`, 916880a |
 | line and branch coverage | 90% | 99.0% and 99.0% (98.9% and 98.8% by the twelve bench runs alone) | `signoff run --only coverage`, tb-ports2 merge b53e69d |
 | mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30, 18 of 20; survivors 9, 100, 107 | `signoff run --only mutants`, tb-ports2 merge b53e69d |
@@ -115,6 +115,14 @@ Open:
   there has no credit, so the engine breaks the protocol, but the
   documents and the RTL disagree. The run is in no sign-off list, because
   a failing run stops the coverage and mutant groups.
+- `test=completion_waits` fails: a rejection that waits for the
+  completion queue enters it before the last waiting completion in 5 of 8
+  rounds, against the interface's order (every completion still comes
+  once). `test=key_load_sweep` fails: descriptors of a slot whose key is
+  loading are still taken 2 to 5 core cycles after the `hclk` edge that
+  takes word 3, against the interface's cycle, though every byte is
+  encrypted under the key the interface names. Both are kept out of every
+  sign-off list until the interface or the RTL changes.
 - `axi_bready` never falls in any run: the acknowledgement FIFO cannot
   fill from the pins, so the full capture buffer is untested.
 - Three mutants survive (9, 100 and 107), each with a written argument in
