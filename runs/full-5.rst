@@ -119,14 +119,44 @@ The tree stage database, registers coloured by unit.
 Global route
 ------------
 
-Global route without repair (``SKIP_INCREMENTAL_REPAIR=1``) on 6 threads
-had not finished its pin access when the session's runs were stopped, so
-no global route figure of this build exists.
+Global route without its repair (``SKIP_INCREMENTAL_REPAIR=1``) on
+6 threads took 22 minutes, 12 of them in pin access. It needed 13 extra
+iterations to remove overflow, which full-4 did not, and ended with none:
+
+::
+
+  Total          7645903       2067422           27.04%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 1455597 um
+  [INFO ANT-0002] Found 0 net violations.
+
+Setup with global route parasitics, read by our own OpenSTA session on
+the database, is -260.6 ps at SS (TNS -194.9 ns), against -135.4 ps for
+full-3 at the same point. Hold is -15.9 ps, at staging macro data inputs.
+The worst path starts at a round unit's ``result_data[111]`` register,
+whose QN drives 25.2 fF with a slew of 328.5 ps, over the 320 ps limit,
+and the gate after it takes 213.6 ps:
+
+::
+
+  u_crypto.g_round_unit[1].u_round_unit.result_data[111]$_DFF_P_/QN (SDFHx1)  25.2 fF  328.5  176.2  507.1
+  _121775_/Y (XNOR2x2_ASAP7_75t_R)                                             22.8 fF  145.9  213.6  720.7
+  ...
+  u_crypto.g_round_unit[1].u_round_unit.state_a[76]$_DFF_P_/D                                      1461.3
+  slack (VIOLATED)                                                                                  -260.6
+
+The QN of a scan flop also drives the next flop's SI. In tree order that
+flop can sit far from it (the chains' QN to SI wire grew from 67.1 to
+72.8 mm), and the detours of the overflow iterations add to it. The flow's
+repair after global routing, which fixes slew first, was not run, so
+whether it recovers these paths is not known. Two changes are at hand for
+the next run: a port buffer on long scan steps, placed by the reorder
+beside the SI pin so that the QN net keeps its functional length, and a
+bound on the QN to SI distance in the reorder.
 
 What was not run
 ----------------
 
-Global route with its repair, detailed routing, the routed ECO, the final
+The global route's repair, detailed routing, the routed ECO, the final
 report and the whole ``signoff run``; the clock pin slews of this tree
 (read only on the trial of cts-6); shift hold after the tree (read only on
 the trial of cts-7).

@@ -223,10 +223,10 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - 17,053 at placement, 57.8%
    * - `full-5 <full-5.rst>`_
      - ddb03eb (RTL of rtl-2 and rtl-3), tree stage 8001068
-     - tree stage; global route stopped in pin access
-     - -12.1 / +2.4 / +20.0 after placement; -11.8 after the tree and repair
+     - global route without repair
+     - -12.1 / +2.4 / +20.0 after placement; -11.8 after the tree and repair; -260.6 at global route before repair
      - -0.24 after placement; -0.064 after the tree
-     - +4.1 after the tree (8,581 hold buffers, 3.24%)
-     - not read
+     - +4.1 after the tree (8,581 hold buffers, 3.24%); -15.9 at global route
+     - 0 after 13 extra iterations (27.0% of M2 to M7 used)
      - not run
      - 19,302 after the tree
