@@ -144,14 +144,13 @@ and the gate after it takes 213.6 ps:
   u_crypto.g_round_unit[1].u_round_unit.state_a[76]$_DFF_P_/D                                      1461.3
   slack (VIOLATED)                                                                                  -260.6
 
-The QN of a scan flop also drives the next flop's SI. In tree order that
-flop can sit far from it (the chains' QN to SI wire grew from 67.1 to
-72.8 mm), and the detours of the overflow iterations add to it. The flow's
-repair after global routing, which fixes slew first, was not run, so
-whether it recovers these paths is not known. Two changes are at hand for
-the next run: a port buffer on long scan steps, placed by the reorder
-beside the SI pin so that the QN net keeps its functional length, and a
-bound on the QN to SI distance in the reorder.
+The QN's three loads lie within 22 um of it (the next flop's SI 7 um
+away, the XNOR2 22 um away), so the 25.2 fF come from the global route of
+that net, not from the scan step. Full-4's global route needed no extra
+iterations, and this one's detours are the first suspect, but the cause
+was not found in this session. The flow's repair after global routing,
+which fixes slew first, was not run, so whether it recovers these paths is
+not known either.
 
 What was not run
 ----------------
