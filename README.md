@@ -87,7 +87,10 @@ Open:
   end of the tree stage at setup -11.8 ps. Its 8 failing endpoints run
   from the descriptor's holding register through validation into the
   completion queue's head, both on the west input tap; the validation
-  needs a register stage before the push.
+  needs a register stage before the push. Its global route, without the
+  flow's repair, had no overflow after 13 extra iterations and read setup
+  -260.6 ps at SS (TNS -194.9 ns), led by a round unit register whose QN
+  net of three nearby loads reads 25.2 fF; the cause is not yet found.
 - `core_clk` insertion is 394.0 ps at SS after the tree, against 350 ps,
   after four different attempts (three in cts-1 and cts-2, the fourth in
   cts-6); each of
