@@ -24,9 +24,9 @@ end of the clock tree stage (run full-5). Open items stand in
 |---|---|---|---|
 | throughput | 3.0 blocks per 14 cycles | 3.004 | `make bench`, test=workload, 291f8a4 |
 | bench runs | all pass | 12 of 12, and 16 extra runs in the coverage and mutant stages; `beat_after_reset`, `completion_waits` and `key_load_sweep` fail and are in no list (see below) | `make bench`, ef9eb5a |
-| unit benches | all pass | 4 of 4, each failing on its planted faults | `make unit-bench`, 916880a |
-| line and branch coverage | 90% | 99.0% and 99.0% (98.9% and 98.8% by the twelve bench runs alone) | `signoff run --only coverage`, tb-ports2 merge b53e69d |
-| mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30, 18 of 20; survivors 9, 100, 107 | `signoff run --only mutants`, tb-ports2 merge b53e69d |
+| unit benches | all pass | 4 of 4, each failing on its planted faults | `make unit-bench`, 7667754 |
+| line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone (99.0% and 99.0% with the extra runs, b53e69d) | `signoff run --only coverage`, 7667754 |
+| mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 100, 107 | `signoff run --only mutants`, 7667754 |
 | protocol models | no error, under 5 minutes | pass (2.5 million states each, under 1 minute) | `make model` |
 | cells | about 50,000 (estimate) | 134,563 after the clock tree | full-5 |
 | core outline | 1.2 x wide as tall, 54% at start | 281.88 x 234.90 um, 54.03% from the frozen netlist; die 284.472 x 237.06 um (67,436.9 um2) | full-1 |
@@ -174,9 +174,9 @@ through global placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on a legalised copy of the global placement,
 and the floorplan and scan check with its planted fault, on the same copy.
-A clean clone with an empty HOME passed it in 57 minutes on 6 threads
-(commit 6773ecd), before the unit benches and the stop at global
-placement were added.
+A clean clone of 0ed2352 with an empty HOME passed it in 59 minutes on
+6 threads, on a machine busy with other flow runs; global placement took
+32 minutes of it and the mutants 10.
 
 `make signoff` rebuilds the flow to GDS from a clean checkout (hours),
 writes the hand-off views (`make handoff`), then runs `signoff run signoff/bellowsfish.toml` and the own checks
