@@ -990,11 +990,11 @@ run full-1, read after the clock tree with placement parasitics.
 ==================================  ===============  ================================  ====================
 figure                              target           run                               result
 ==================================  ===============  ================================  ====================
-blocks per 14 cycles                3.0 or more      ``test=workload``                 3.001
+blocks per 14 cycles                3.0 or more      ``test=workload``                 3.004
 credit latency                      5 cycles         ``credit_within_five_cycles``,    not fired
                                                      all 12 bench runs
-bench line and branch coverage      90%              coverage stage of ``signoff run`` 98.9%, 98.7%
-mutants caught                      26 of 30,        mutants stage of ``signoff run``  29 of 30,
+bench line and branch coverage      90%              ``signoff run``, coverage         98.9%, 98.8%
+mutants caught                      26 of 30,        ``signoff run``, mutants          29 of 30,
                                     14 of 20                                           18 of 20
 ``rsp_credit`` setup slack at SS    0 or more        full-1, after the tree            +35.1 ps
 ``core_clk`` insertion at SS        about 240 ps     full-1, after the tree            371 ps mean,
