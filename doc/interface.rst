@@ -282,7 +282,10 @@ A descriptor taken by the handshake waits in a holding register. It is
 admitted in the next cycle unless it is rejected, so a beat in the cycle
 after the handshake already finds its command. A rejected descriptor gets a
 completion with its tag and a ``REJECT_*`` status, and its beats are
-dropped as unknown tags. The rejection waits in the holding register while
+dropped as unknown tags. The rejection enters the completion queue one
+cycle after the decision at the earliest, so its completion is presented
+from the third cycle after the handshake, and ``desc_ready`` can rise again
+in the fourth. The rejection waits in the holding register while
 the completion queue holds two entries or a finished command's completion
 waits to enter it, and ``desc_ready`` stays low meanwhile. The engine must
 therefore never make ``cpl_ready`` wait for ``desc_ready`` or for a

@@ -469,6 +469,13 @@ completions. It has no memory macro.
   completion (``REJECT_FORMAT``, ``REJECT_TAG`` or ``REJECT_KEY``).
   ``desc_valid`` and ``desc_data`` reach only the holding register, its
   valid bit and the ``desc_ready`` flop, which falls after every handshake.
+- The validation result (the three checks and the status) is registered,
+  and a rejection is pushed into the completion queue from that register
+  one cycle later at the earliest. The tag lookup thus ends at a register,
+  not at the queue head. A release of the held tag while a ``REJECT_TAG``
+  waits drops the rejection, and the descriptor is validated again in the
+  next cycle and admitted. The release is found by comparing the queue
+  head's tag with the held tag in the cycle before it is taken.
 - Completions and rejections leave through a queue of two entries. Its head
   drives ``cpl_valid`` and ``cpl_data``, and a completion is pushed only
   while the second entry is empty. ``cpl_ready`` reaches only the queue and

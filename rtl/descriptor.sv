@@ -185,6 +185,10 @@ module descriptor (
   logic [3:0] reject_status;
   logic       admit_now;
   logic       reject_now;
+  logic       reject_held;     // registered rejection, waiting to be pushed
+  logic       reject_tag_only;
+  logic [3:0] reject_held_status;
+  logic       tag_freed;
   logic       pick_valid;      // registered completion pick
   logic [5:0] pick_tag;
   logic [8:0] hold_lines;
@@ -192,6 +196,7 @@ module descriptor (
   logic       cpl_taken;       // registered completion handshake
   logic [5:0] cpl_taken_tag;
   logic       cpl_taken_reject;
+  logic       cpl_taken_hold;  // taken completion freed the held tag
   logic       release_now;
 
   assign format_bad = (|hold_data[15:11]) | (|hold_data[31:30]) | (hold_length == 14'd0) | (hold_length > 14'd8192) | (|hold_address[3:0]) | !whole_sectors;
@@ -204,10 +209,33 @@ module descriptor (
   // Rejects report the lowest code that applies.
   assign reject_status = format_bad ? STATUS_REJECT_FORMAT : (tag_bad ? STATUS_REJECT_TAG : STATUS_REJECT_KEY);
 
-  assign admit_now = hold_valid & !reject;
-  assign reject_now = hold_valid & reject & !cpl_second_valid & !pick_valid;
+  assign admit_now = hold_valid & !reject_held & !reject;
+
+  // A rejection is registered and pushed from the register in a later cycle,
+  // which keeps the tag lookup out of the completion queue. If the held tag
+  // is released while a REJECT_TAG waits, the rejection is dropped and the
+  // descriptor is validated again in the next cycle.
+  assign tag_freed = reject_tag_only & cpl_taken & cpl_taken_hold;
+  assign reject_now = reject_held & !tag_freed & !cpl_second_valid & !pick_valid;
   assign hold_done = admit_now | reject_now;
   assign hold_lines = 9'((15'(hold_length) + 15'd31) >> 5);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reject_held <= 1'b0;
+    end else if (reject_held) begin
+      reject_held <= !reject_now & !tag_freed;
+    end else begin
+      reject_held <= hold_valid & reject;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reject_held) begin
+      reject_tag_only <= !format_bad & !key_bad;
+      reject_held_status <= reject_status;
+    end
+  end
 
   // STAGING RING
   logic [9:0]       ring_head;
@@ -291,18 +319,29 @@ module descriptor (
   logic        cpl_push;
   logic [31:0] cpl_push_data;
   logic        cpl_head_free;
+  logic        cpl_head_load;
+  logic        cpl_head_fill;
+  logic [31:0] cpl_head_next;
   logic [31:0] cpl_second_data;
 
+  // A waiting pick always goes ahead of a rejection, so pick_valid alone
+  // selects the push data.
   assign cpl_push = reject_now | pick_load;
-  assign cpl_push_data = reject_now ? {2'b00, 14'd0, 4'd0, reject_status, 2'b00, hold_tag} : {2'b00, tag_length[pick_tag], 4'd0, pick_status, 2'b00, pick_tag};
+  assign cpl_push_data = pick_valid ? {2'b00, tag_length[pick_tag], 4'd0, pick_status, 2'b00, pick_tag} : {2'b00, 14'd0, 4'd0, reject_held_status, 2'b00, hold_tag};
   assign cpl_head_free = !cpl_valid | cpl_ready;
+
+  // cpl_ready arrives late, so it meets the registered terms in a single gate
+  // ahead of the head's enable.
+  assign cpl_head_load = cpl_second_valid | cpl_push;
+  assign cpl_head_fill = !cpl_valid & cpl_head_load;
+  assign cpl_head_next = cpl_second_valid ? cpl_second_data : cpl_push_data;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       cpl_valid <= 1'b0;
       cpl_second_valid <= 1'b0;
     end else if (cpl_head_free) begin
-      cpl_valid <= cpl_second_valid | cpl_push;
+      cpl_valid <= cpl_head_load;
       cpl_second_valid <= 1'b0;
     end else if (cpl_push) begin
       cpl_second_valid <= 1'b1;
@@ -310,10 +349,8 @@ module descriptor (
   end
 
   always_ff @(posedge clk) begin
-    if (cpl_head_free & cpl_second_valid) begin
-      cpl_data <= cpl_second_data;
-    end else if (cpl_head_free & cpl_push) begin
-      cpl_data <= cpl_push_data;
+    if ((cpl_ready & cpl_head_load) | cpl_head_fill) begin
+      cpl_data <= cpl_head_next;
     end
   end
 
@@ -334,10 +371,12 @@ module descriptor (
     end
   end
 
-  // Rejections have the status codes from 8 up
+  // Rejections have the status codes from 8 up. The head's tag is also
+  // compared with the held one here, for a rejection that waits.
   always_ff @(posedge clk) begin
     cpl_taken_tag <= cpl_data[5:0];
     cpl_taken_reject <= cpl_data[11];
+    cpl_taken_hold <= (cpl_data[5:0] == hold_tag) & !cpl_data[11];
   end
 
   assign release_now = cpl_taken & !cpl_taken_reject;
