@@ -176,6 +176,15 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - not run
      - not run
      - not run
+   * - `rtl-5 <rtl-5.rst>`_
+     - RTL after freeze, this commit
+     - synthesis (``make synth NUM_CORES=2``); bench, coverage and mutants
+     - +32.1 / +419.2 / -19.0 after synthesis (no wires, own OpenSTA reading); worst path into ``cpl_data`` 583.8 ps against 754.2
+     - not read
+     - not judged
+     - not placed
+     - not run
+     - 36,140 (synthesis)
    * - `ir-1 <ir-1.rst>`_
      - 3744695 (full-4's routed database) and 6773ecd (cts-5's tree stage), this commit's grid
      - grid rebuilt on full-4's routed database, ``signoff run --only ir``: VDD 1.63%, VSS 1.65% (full-4: 3.92%, 4.27%); global route of cts-5's database with the grid
