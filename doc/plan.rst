@@ -474,8 +474,9 @@ completions. It has no memory macro.
   one cycle later at the earliest. The tag lookup thus ends at a register,
   not at the queue head. A release of the held tag while a ``REJECT_TAG``
   waits drops the rejection, and the descriptor is validated again in the
-  next cycle and admitted. The release is found by comparing the queue
-  head's tag with the held tag in the cycle before it is taken.
+  next cycle and admitted. To find that release, the head's tag is
+  compared with the held tag in every cycle and registered beside the
+  handshake register.
 - Completions and rejections leave through a queue of two entries. Its head
   drives ``cpl_valid`` and ``cpl_data``, and a completion is pushed only
   while the second entry is empty. ``cpl_ready`` reaches only the queue and

@@ -40,8 +40,8 @@ Change
   one cycle later at the earliest.
 - A release of the held tag is seen in the validation cycle through the
   old bypass. In each later cycle it is seen through ``cpl_taken_hold``,
-  which compares the head's tag with the held tag in the cycle before the
-  handshake register. A tag-only rejection that meets such a release is
+  the head's tag compared with the held tag and registered beside
+  ``cpl_taken``. A tag-only rejection that meets such a release is
   dropped, and the descriptor is validated again in the next cycle and
   admitted. Admission needs ``!reject_held``, so a descriptor is never both
   admitted and rejected.
