@@ -135,7 +135,10 @@ Checks
   REJECT_TAG, 8 REJECT_KEY).
 - ``signoff run ... --only coverage -j 1``: pass, lines 98.9% and branches
   98.8% by the design's own bench.
-- ``signoff run ... --only mutants -j 3``: see the table row of this run.
+- ``signoff run ... --only mutants -j 3``: pass in 974 s, 96.7% of all
+  mutants and 90.0% in control logic, with the survivors 9, 100 and 107,
+  none of them in the descriptor unit. No mutant of this draw fell into
+  the descriptor unit, so the draw says nothing about the new registers.
 
 Not run or not covered:
 
