@@ -126,8 +126,12 @@ pick is the next step if it fails after placement.
 Checks
 ------
 
-- ``signoff run signoff/bellowsfish.toml --only lock,design,bench -j 1``:
-  18 of 18 items pass, ``bench_blocks_per_14_cycles=3.004``. The
+Coverage and mutants ran on the RTL and testbench of this record's final
+commit. ``signoff run signoff/bellowsfish.toml --only lock,design,bench``
+ran on the change alone (``-j 1``) and again on the final commit
+(``-j 3``).
+
+- bench: 18 of 18 items pass, ``bench_blocks_per_14_cycles=3.004``. The
   model_cases run still meets the admission cycle:
   ``duplicate_read_at_admission: 24 attempts, 24 admitted, 0 rejected,
   duplicate read in the admission cycle 3 times and in the cycle before 21
@@ -137,8 +141,9 @@ Checks
   98.8% by the design's own bench.
 - ``signoff run ... --only mutants -j 3``: pass in 974 s, 96.7% of all
   mutants and 90.0% in control logic, with the survivors 9, 100 and 107,
-  none of them in the descriptor unit. No mutant of this draw fell into
-  the descriptor unit, so the draw says nothing about the new registers.
+  none of them in the descriptor unit. The report names only the
+  survivors, so we do not know which caught mutants, if any, fell into the
+  new registers.
 
 Not run or not covered:
 
