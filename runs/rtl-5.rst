@@ -151,8 +151,10 @@ Not run or not covered:
   and routed slack of the head paths is not known.
 - No bench case holds a ``REJECT_TAG`` behind a full completion queue
   while the tag's completion is taken, in the push cycle or a wait cycle
-  (``duplicate_at_tag_reuse`` admitted all 23 of its attempts). The
-  ``tag_freed`` cancel is therefore checked only by reasoning.
+  (``duplicate_at_tag_reuse`` admitted all 23 of its attempts). With
+  ``tag_freed`` tied to 0 in a scratch copy of the RTL, the bench still
+  passed 18 of 18 items, so the cancel is checked only by reasoning until
+  such a case exists.
 - The registers ``reject_held``, ``reject_tag_only`` and
   ``reject_held_status`` are on the core_clk tree's normal taps, and
   ``cpl_taken_hold`` falls under the ``cpl_taken*`` pattern of the early
