@@ -66,6 +66,10 @@ report, a review or a failing test, and is recorded in `runs/`:
   takes the read pointer and queue mux out of the issue cycle.
 - rtl-4: the review of rtl-2 and rtl-3 (findings P1 to P8): W may lead
   AW, and a result in the abort cycle of `noc_rst_n` is dropped.
+- rtl-5: the descriptor's validation result is registered, and a
+  rejection is pushed into the completion queue a cycle later, which takes
+  the tag lookup out of the path into the queue head (754.2 to 309.8 ps
+  after synthesis).
 
 None of them changes the outline.
 
@@ -86,8 +90,12 @@ Open:
 - No routed database of the current RTL and flow. Run full-5 reached the
   end of the tree stage at setup -11.8 ps. Its 8 failing endpoints run
   from the descriptor's holding register through validation into the
-  completion queue's head, both on the west input tap; the validation
-  needs a register stage before the push. Its global route, without the
+  completion queue's head, both on the west input tap. The validation
+  result is now registered (rtl-5), which is not yet placed; the next path
+  there, from the completion pick through the 64-way status and length
+  lookup into the head, read 583.8 ps after synthesis and may bind at
+  placement. No bench run cancels a waiting tag rejection by a release
+  in its wait (rtl-5 lists the cases needed). Its global route, without the
   flow's repair, had no overflow after 13 extra iterations and read setup
   -260.6 ps at SS (TNS -194.9 ns), led by a round unit register whose QN
   net of three nearby loads reads 25.2 fF; the cause is not yet found.
