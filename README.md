@@ -22,11 +22,11 @@ end of the clock tree stage (run full-5). Open items stand in
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 3.0 blocks per 14 cycles | 3.004 | `make bench`, test=workload, 291f8a4 |
-| bench runs | all pass | 12 of 12, and 16 extra runs in the coverage and mutant stages; `beat_after_reset`, `completion_waits` and `key_load_sweep` fail and are in no list (see below) | `make bench`, ef9eb5a |
+| throughput | 3.0 blocks per 14 cycles | 3.004 | `make bench`, test=workload, 8da9823 |
+| bench runs | all pass | 12 of 12, and 16 extra runs in the coverage and mutant stages; `beat_after_reset`, `completion_waits` and `key_load_sweep` fail and are in no list (see below) | `make bench`, 8da9823 |
 | unit benches | all pass | 4 of 4, each failing on its planted faults | `make unit-bench`, 7667754 |
-| line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone (99.0% and 99.0% with the extra runs, b53e69d) | `signoff run --only coverage`, 7667754 |
-| mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 100, 107 | `signoff run --only mutants`, 7667754 |
+| line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone (99.0% and 99.0% with the extra runs, b53e69d) | `signoff run --only coverage`, 8da9823 |
+| mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 100, 107 | `signoff run --only mutants`, 8da9823 |
 | protocol models | no error, under 5 minutes | pass (2.5 million states each, under 1 minute) | `make model` |
 | cells | about 50,000 (estimate) | 134,563 after the clock tree | full-5 |
 | core outline | 1.2 x wide as tall, 54% at start | 281.88 x 234.90 um, 54.03% from the frozen netlist; die 284.472 x 237.06 um (67,436.9 um2) | full-1 |
