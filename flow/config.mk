@@ -93,6 +93,7 @@ export SETUP_SLACK_MARGIN     = 0
 # after global routing. A probe of that repair on full-3's database
 # brought setup to -15.9 ps and hold to +5.0 ps in 31 minutes.
 export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL    = flow/grt_layers.tcl
 # Extracted routed wires read setup 38 ps worse than global route on the
 # same database (-53.8 against -16.0 ps, run full-4), so the repair after
 # global routing aims 40 ps above zero, and the routed ECO's Vt swaps take

@@ -239,3 +239,12 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - 0 after 13 extra iterations (27.0% of M2 to M7 used)
      - not run
      - 19,302 after the tree
+   * - `grt-1 <grt-1.rst>`_
+     - ddb03eb (full-5's tree stage), this commit's global route
+     - global route without repair, three layer adjustments
+     - -67.1 at global route before repair (full-5: -260.6)
+     - -30.0 (full-5: -194.9)
+     - -14.2 at global route
+     - 0 after 5 extra iterations (20.5% of M2 to M7 used)
+     - not run
+     - as full-5
