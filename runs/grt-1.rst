@@ -94,6 +94,21 @@ rtl-5 changes.
 The global route took 119 s against 517 s, and every set ended with no
 overflow.
 
+The flow's repair after global routing then ran on the chosen set (same
+database, 4 threads). It took 1,484 s for setup and hold together,
+against 1 h 47 min on full-4's database, inserted 99 buffers and 612 hold
+buffers and resized 3,927 cells (3,677 of them Vt swaps)::
+
+      final |       0 |    3927 |       99 |     25 |    86 |    +0.1% |    6.111 |        0.0 |        0.0 |    818 | u_crypto.g_round_unit\[0\].u_round_unit.state_a\[17\]$_DFF_P_/D
+  [INFO RSZ-0032] Inserted 612 hold buffers.
+
+Our probe of the written database reads setup -22.7 ps (TNS -0.36 ns)
+and hold +4.9 ps, against the +6.1 ps of the repair's last line. The worst
+path runs from the ingress's ``arrival_tag`` through a buffer tree of 15,
+45 and 40 loads into the gather's ``next_present`` bits. The stage
+legalises and routes the changed nets again after the repair, and we did
+not find which of those steps costs the 29 ps.
+
 Unchecked
 ---------
 
