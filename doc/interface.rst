@@ -139,6 +139,16 @@ cycle (``rsp_valid`` in cycle 0, ``rsp_credit`` high in cycle 5 at the
 latest), also for two beats in consecutive cycles, when the gather holds no
 conflicting staging bank.
 
+The ingress leaves reset when the core reset synchroniser releases it, two
+``core_clk`` cycles after ``core_rst_n`` rises. Counting the cycle in which
+the pin rises as cycle 0, so that the first edge that samples it high ends
+cycle 0, a beat with ``rsp_valid`` in cycle 0 or 1 is not taken, not
+credited and not counted. From cycle 2 on every beat is taken, so a beat of
+a tag that is not admitted is dropped, counted in ``DROP_TAG`` and
+credited. The two credit pulses of the reset are high in cycles 3 and 4. A
+rise that misses the setup window of the first synchroniser flop moves each
+of these cycles one later.
+
 A beat is dropped, counted and its credit returned when:
 
 - its header parity is wrong (counted in ``HEADER_PARITY``, and the slice
@@ -664,8 +674,8 @@ What is seen when requests meet
      - stays valid until accepted, its burst ends with zero strobes and ``axi_wlast`` on its last beat
    * - a descriptor in the first cycle after ``core_rst_n`` ends
      - not taken, ``desc_ready`` is low until the two credits have left
-   * - a beat in the first cycle after ``core_rst_n`` ends
-     - the engine holds no credit, so this can't happen, a beat sent anyway is dropped and counted
+   * - a beat in the first cycles after ``core_rst_n`` rises
+     - the engine holds no credit, so this can't happen. A beat sent anyway in cycle 0 or 1 (see North) is not taken, credited or counted, and one from cycle 2 on is dropped in ``DROP_TAG`` and credited
    * - an AHB transfer in the first cycle after ``hclk_rst_n`` ends
      - completed with OKAY, a write takes effect
    * - a key word in the first cycle after ``hclk_rst_n`` ends

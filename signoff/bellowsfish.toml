@@ -70,6 +70,7 @@ plusargs = [
   "+test=abort_readmit",
   "+test=reject_in_flight",
   "+test=core_reset_aw",
+  "+test=beat_after_reset",
 ]
 
 # CROSSINGS
