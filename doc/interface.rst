@@ -296,10 +296,12 @@ dropped as unknown tags. The rejection enters the completion queue one
 cycle after the decision at the earliest, so its completion is presented
 from the third cycle after the handshake, and ``desc_ready`` can rise again
 in the fourth. The rejection waits in the holding register while
-the completion queue holds two entries or a finished command's completion
-waits to enter it, and ``desc_ready`` stays low meanwhile. The engine must
-therefore never make ``cpl_ready`` wait for ``desc_ready`` or for a
-descriptor handshake, to avoid a deadlock.
+the completion queue holds two entries or while a finished command's
+completion has been picked to enter it next, and ``desc_ready`` stays low
+until the rejection has entered the queue. No descriptor, of its tag or
+any other, is taken before that. The engine must therefore never make
+``cpl_ready`` wait for ``desc_ready`` or for a descriptor handshake, to
+avoid a deadlock.
 
 ``REJECT_TAG`` is decided when the descriptor leaves the holding register,
 against the commands in flight in that cycle. If the completion of the
@@ -320,8 +322,14 @@ Completions are presented one at a time from a queue of two entries whose
 head drives ``cpl_valid`` and ``cpl_data``. A finished command's completion
 enters the queue while the second entry is empty. Commands that finish
 while it is full wait, and they enter in an order that is free, not
-necessarily the order in which they finished. A waiting rejection enters
-after them.
+necessarily the order in which they finished. The order between them and a
+waiting rejection is free as well. A waiting completion is picked one
+cycle before it enters, and the rejection can enter in the cycle after such
+a pick, ahead of finished commands that still wait. Whatever the order,
+each completion enters the queue and is presented exactly once, and the
+rejection enters at the latest in the first cycle in which the second entry
+is empty and no finished command waits, so nothing waits for ever while
+``cpl_ready`` keeps returning high.
 
 .. list-table:: West handshakes
    :header-rows: 1
@@ -665,7 +673,7 @@ What is seen when requests meet
    * - ``cpl_ready`` held low
      - completions wait and tags stay in flight. ``desc_ready`` falls once staging space runs out, or at once when a descriptor is rejected while the completion queue is full
    * - two or more completions ready while the completion queue is full
-     - presented one after the other, order free
+     - presented one after the other, order free, also against a rejection that waits
    * - a rejection's completion taken while the tag has a command in flight
      - the tag stays in flight, a next descriptor of the tag is rejected again
    * - ``axi_awready`` waiting for ``axi_wvalid``, or ``axi_wready`` waiting for the AW handshake

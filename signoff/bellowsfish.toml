@@ -71,6 +71,7 @@ plusargs = [
   "+test=reject_in_flight",
   "+test=core_reset_aw",
   "+test=beat_after_reset",
+  "+test=completion_waits",
 ]
 
 # CROSSINGS
