@@ -623,13 +623,21 @@ with the same ``key_slot`` and ``key_select``. Word 0 always starts a new
 key. A word out of sequence is discarded with the key so far, and counted
 in ``KEY_ERRORS``. After word 3 the key is expanded and written into the
 slot, and ``key_ready`` stays low until that has finished. A slot is
-written only when none of its commands is in flight. A key load is in
-progress from the core cycle after word 3 is taken until the last write,
-and ``desc_ready`` is low from the load's second cycle to the end of the
-writes, so the slot drains and no descriptor is taken while its keys
-change. A descriptor taken in the load's first cycle, with ``desc_ready``
-still high, runs under the old key, and the writes wait for its
-completion. A slot becomes usable when both its keys are loaded.
+written only when none of its commands is in flight.
+
+Word 3 is taken at an ``hclk`` edge, which is also a ``core_clk`` edge.
+Counting the core cycle that starts at that edge as cycle 0, the core
+logic takes the word in cycle 0 and the key load is in progress from
+cycle 1 until the last write. ``desc_ready`` is low from cycle 2 until the
+writes have finished, and ``key_ready`` rises at the first ``hclk`` edge
+from the edge at which ``desc_ready`` rises again. The load does not lower
+``desc_ready`` before cycle 2, so a descriptor of the slot can still be
+taken in cycle 0 or 1. It runs under the old key, and the writes wait for
+its completion. A descriptor presented from cycle 2 on is held until the
+writes have finished and runs under the new key. The window is the same in
+each of the four core cycles of an ``hclk`` period, because every ``hclk``
+edge falls on a ``core_clk`` edge. A slot becomes usable when both its keys
+are loaded.
 ``key_ready`` is low while the core domain is in reset.
 
 What is seen when requests meet
@@ -664,8 +672,8 @@ What is seen when requests meet
      - dropped as a duplicate, the new command's row is not touched
    * - a key load for a slot with commands in flight
      - waits until they have completed, ``desc_ready`` is low meanwhile
-   * - a descriptor of a slot taken in the first cycle of a key load for that slot
-     - runs under the old key, the writes wait for its completion
+   * - a descriptor of a slot taken in cycle 0 or 1 of a key load for that slot (see Key port)
+     - runs under the old key, the writes wait for its completion. From cycle 2 on it is held and runs under the new key
    * - key words for different slots interleaved
      - the key is discarded and counted in ``KEY_ERRORS``
    * - ``axi_awready`` or ``axi_wready`` held low

@@ -72,6 +72,7 @@ plusargs = [
   "+test=core_reset_aw",
   "+test=beat_after_reset",
   "+test=completion_waits",
+  "+test=key_load_sweep",
 ]
 
 # CROSSINGS
