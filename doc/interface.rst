@@ -634,10 +634,10 @@ from the edge at which ``desc_ready`` rises again. The load does not lower
 ``desc_ready`` before cycle 2, so a descriptor of the slot can still be
 taken in cycle 0 or 1. It runs under the old key, and the writes wait for
 its completion. A descriptor presented from cycle 2 on is held until the
-writes have finished and runs under the new key. The window is the same in
-each of the four core cycles of an ``hclk`` period, because every ``hclk``
-edge falls on a ``core_clk`` edge. A slot becomes usable when both its keys
-are loaded.
+writes have finished and runs under the new key. Every ``hclk`` edge falls
+on a ``core_clk`` edge, so these cycle numbers hold in whichever core cycle
+of an ``hclk`` period a descriptor comes. A slot becomes usable when both
+its keys are loaded.
 ``key_ready`` is low while the core domain is in reset.
 
 What is seen when requests meet
