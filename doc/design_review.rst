@@ -468,9 +468,13 @@ were reviewed in the same way before they were built.
      - Partly. ``test=ready_drops`` passes and failed on a ready taken
        through a register, for ``cpl_ready`` and for ``axi_wready``. It is
        an extra run, performed in the coverage and mutant stages but not in
-       the bench stage. ``test=b_capture`` releases held B responses back
-       to back, but ``axi_bready`` never falls from the pins, so the full
-       capture buffer is untested. The ports have not been routed yet.
+       the bench stage. ``axi_bready`` cannot fall from the pins, so the
+       unit bench ``b_capture_tb`` fills the capture buffer from the AXI
+       master's own ports. It checks ``axi_bready`` low while the buffer is
+       full and high in the cycle after a drain, and every response
+       acknowledged once, and it failed with ``axi_bready`` computed
+       without the response of its own cycle. The ports have not been
+       routed yet.
    * - C2
      - With ``desc_valid`` registered apart from the descriptor, a ready
        flop computed before the previous allocation admits the next
@@ -559,11 +563,13 @@ the RTL did for each).
        registers and checks the slot in the load's fourth cycle. The
        interface now names the key such a descriptor gets.
      - ``test=key_reload`` with a descriptor at each cycle around the load
-     - Listed miss. ``test=key_load_sweep`` finds every byte under the key
-       the interface names, but descriptors of the slot are still taken 2 to
-       5 core cycles after the ``hclk`` edge that takes word 3, against the
-       interface's cycle. The run is in no sign-off list until the interface
-       or the RTL changes.
+     - Passes. ``test=key_load_sweep``, an extra run, presents a descriptor
+       of the slot in each cycle from 4 before to 47 after the ``hclk``
+       edge that takes word 3. It is taken at once under the old key up to
+       cycle 1 and held and run under the new key from cycle 2, as the
+       interface now states in cycles from that edge. Its earlier miss was
+       the bench's, which counted from the ``hclk`` edge before. It failed
+       with the load started a cycle late.
    * - P3
      - A result in the one cycle of ``noc_abort`` was written and
        acknowledged, because its tag's drop bit rose a cycle later.
@@ -581,11 +587,13 @@ the RTL did for each).
      - The interface requires that ``cpl_ready`` never waits for
        ``desc_ready``.
      - ``test=errors`` (rejection rounds), ``test=completion_waits``
-     - Partly. The rejection rounds of ``test=errors`` pass and kill a mutant
-       of the descriptor register's clock gate. ``test=completion_waits``
-       is a listed miss: in 5 of 8 rounds a waiting rejection enters the
-       queue before the last waiting completion, against the interface's
-       order, though every completion comes once.
+     - Passes. The rejection rounds of ``test=errors`` pass and kill a
+       mutant of the descriptor register's clock gate. The interface now
+       leaves the order between a waiting rejection and waiting completions
+       free, and ``test=completion_waits``, an extra run, checks what it
+       states: every completion once, ``desc_ready`` low until the
+       rejection has entered the queue, and the tag admitted again. It
+       failed with the rejection's wait for a picked completion removed.
    * - P5
      - The wording let a taken rejection release a tag in flight.
      - minor
@@ -599,7 +607,7 @@ the RTL did for each).
      - minor
      - The order of waiting completions is free.
      - ``test=completion_waits``
-     - Listed miss, the same run as P4.
+     - Passes, the same run as P4.
    * - P7
      - An AW pending when a core reset starts the FIFO clear had no stated
        outcome.

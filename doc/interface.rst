@@ -323,9 +323,10 @@ head drives ``cpl_valid`` and ``cpl_data``. A finished command's completion
 enters the queue while the second entry is empty. Commands that finish
 while it is full wait, and they enter in an order that is free, not
 necessarily the order in which they finished. The order between them and a
-waiting rejection is free as well. A waiting completion is picked one
-cycle before it enters, and the rejection can enter in the cycle after such
-a pick, ahead of finished commands that still wait. Whatever the order,
+waiting rejection is free as well. A waiting completion is picked into a
+register at least one cycle before it enters, and the rejection can enter
+in the cycle after a picked completion has entered, ahead of finished
+commands that still wait. Whatever the order,
 each completion enters the queue and is presented exactly once, and the
 rejection enters at the latest in the first cycle in which the second entry
 is empty and no finished command waits, so nothing waits for ever while
