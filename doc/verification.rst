@@ -177,11 +177,11 @@ seven took 18.8 s of the stage's 127 s of instrumented simulation, and
 
 With ``beat_after_reset``, ``completion_waits`` and ``key_load_sweep``
 added and the release rounds in ``reject_in_flight``, ``signoff run
-signoff/bellowsfish.toml --only coverage -j 2`` on this bench reached
-99.0% of lines (1,618 of 1,634) and 99.1% of branches (735 of 742), and
-98.9% and 98.8% from the twelve runs alone. The three runs took 5.0 s of
-the stage's 154 s of instrumented simulation and ``reject_in_flight``
-1.5 s, while ``counter_saturation`` took 47.7 s. The seven branches left
+signoff/bellowsfish.toml --only coverage -j 2`` on the bench of commit
+5cf5ee8 reached 99.0% of lines (1,618 of 1,634) and 99.1% of branches
+(735 of 742), and 98.9% and 98.8% from the twelve runs alone. The three
+runs took 5.2 s of the stage's 149 s of instrumented simulation and
+``reject_in_flight`` 1.6 s, while ``counter_saturation`` took 45.5 s. The seven branches left
 are the AXI master's handling of FIFO entries that fail their parity and
 three branches of the egress clear.
 
@@ -584,8 +584,8 @@ rising edge, as register outputs do. ``make unit-bench`` builds each with
 Verilator and runs it, and CI runs it. A clean build and run of all four
 took 3 minutes on two threads, almost all of it compilation, and each
 simulation ran for under 0.3 s. With ``b_capture_tb`` the five took 2
-minutes 34 seconds in a clean ``make unit-bench`` on two threads, 9 s of
-it for ``b_capture_tb``.
+minutes 17 seconds in a clean ``make unit-bench`` on two threads at commit
+5cf5ee8, 9 s of it for ``b_capture_tb``.
 
 .. list-table::
    :header-rows: 1
