@@ -277,7 +277,10 @@ the branch of the port change, before these cases, caught 17 of 20.
 ``signoff run --only coverage`` on the same bench reaches 99.0% of lines
 and 99.0% of branches, and 98.9% and 98.8% from the twelve runs alone.
 The other survivors, 9, 100 and 107, are discussed under Surviving
-mutants below.
+mutants below. With the three corrected runs in the extra bench and the
+release rounds in ``reject_in_flight`` (commit 381d2a8), ``signoff run
+--only mutants -j 2`` again caught 29 of 30 and 18 of 20 in control logic,
+in 1,414 s, with the same three survivors.
 
 Cases added to the first twelve runs
 ------------------------------------
