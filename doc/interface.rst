@@ -139,6 +139,16 @@ cycle (``rsp_valid`` in cycle 0, ``rsp_credit`` high in cycle 5 at the
 latest), also for two beats in consecutive cycles, when the gather holds no
 conflicting staging bank.
 
+The ingress leaves reset when the core reset synchroniser releases it, two
+``core_clk`` cycles after ``core_rst_n`` rises. Counting the cycle in which
+the pin rises as cycle 0, so that the first edge that samples it high ends
+cycle 0, a beat with ``rsp_valid`` in cycle 0 or 1 is not taken, not
+credited and not counted. From cycle 2 on every beat is taken, so a beat of
+a tag that is not admitted is dropped, counted in ``DROP_TAG`` and
+credited. The two credit pulses of the reset are high in cycles 3 and 4. A
+rise that misses the setup window of the first synchroniser flop moves each
+of these cycles one later.
+
 A beat is dropped, counted and its credit returned when:
 
 - its header parity is wrong (counted in ``HEADER_PARITY``, and the slice
@@ -286,10 +296,12 @@ dropped as unknown tags. The rejection enters the completion queue one
 cycle after the decision at the earliest, so its completion is presented
 from the third cycle after the handshake, and ``desc_ready`` can rise again
 in the fourth. The rejection waits in the holding register while
-the completion queue holds two entries or a finished command's completion
-waits to enter it, and ``desc_ready`` stays low meanwhile. The engine must
-therefore never make ``cpl_ready`` wait for ``desc_ready`` or for a
-descriptor handshake, to avoid a deadlock.
+the completion queue holds two entries or while a finished command's
+completion has been picked to enter it next, and ``desc_ready`` stays low
+until the rejection has entered the queue. No descriptor, of its tag or
+any other, is taken before that. The engine must therefore never make
+``cpl_ready`` wait for ``desc_ready`` or for a descriptor handshake, to
+avoid a deadlock.
 
 ``REJECT_TAG`` is decided when the descriptor leaves the holding register,
 against the commands in flight in that cycle. If the completion of the
@@ -310,8 +322,15 @@ Completions are presented one at a time from a queue of two entries whose
 head drives ``cpl_valid`` and ``cpl_data``. A finished command's completion
 enters the queue while the second entry is empty. Commands that finish
 while it is full wait, and they enter in an order that is free, not
-necessarily the order in which they finished. A waiting rejection enters
-after them.
+necessarily the order in which they finished. The order between them and a
+waiting rejection is free as well. A waiting completion is picked into a
+register at least one cycle before it enters, and the rejection can enter
+in the cycle after a picked completion has entered, ahead of finished
+commands that still wait. Whatever the order,
+each completion enters the queue and is presented exactly once, and the
+rejection enters at the latest in the first cycle in which the second entry
+is empty and no finished command waits, so nothing waits for ever while
+``cpl_ready`` keeps returning high.
 
 .. list-table:: West handshakes
    :header-rows: 1
@@ -605,13 +624,21 @@ with the same ``key_slot`` and ``key_select``. Word 0 always starts a new
 key. A word out of sequence is discarded with the key so far, and counted
 in ``KEY_ERRORS``. After word 3 the key is expanded and written into the
 slot, and ``key_ready`` stays low until that has finished. A slot is
-written only when none of its commands is in flight. A key load is in
-progress from the core cycle after word 3 is taken until the last write,
-and ``desc_ready`` is low from the load's second cycle to the end of the
-writes, so the slot drains and no descriptor is taken while its keys
-change. A descriptor taken in the load's first cycle, with ``desc_ready``
-still high, runs under the old key, and the writes wait for its
-completion. A slot becomes usable when both its keys are loaded.
+written only when none of its commands is in flight.
+
+Word 3 is taken at an ``hclk`` edge, which is also a ``core_clk`` edge.
+Counting the core cycle that starts at that edge as cycle 0, the core
+logic takes the word in cycle 0 and the key load is in progress from
+cycle 1 until the last write. ``desc_ready`` is low from cycle 2 until the
+writes have finished, and ``key_ready`` rises at the first ``hclk`` edge
+from the edge at which ``desc_ready`` rises again. The load does not lower
+``desc_ready`` before cycle 2, so a descriptor of the slot can still be
+taken in cycle 0 or 1. It runs under the old key, and the writes wait for
+its completion. A descriptor presented from cycle 2 on is held until the
+writes have finished and runs under the new key. Every ``hclk`` edge falls
+on a ``core_clk`` edge, so these cycle numbers hold in whichever core cycle
+of an ``hclk`` period a descriptor comes. A slot becomes usable when both
+its keys are loaded.
 ``key_ready`` is low while the core domain is in reset.
 
 What is seen when requests meet
@@ -646,8 +673,8 @@ What is seen when requests meet
      - dropped as a duplicate, the new command's row is not touched
    * - a key load for a slot with commands in flight
      - waits until they have completed, ``desc_ready`` is low meanwhile
-   * - a descriptor of a slot taken in the first cycle of a key load for that slot
-     - runs under the old key, the writes wait for its completion
+   * - a descriptor of a slot taken in cycle 0 or 1 of a key load for that slot (see Key port)
+     - runs under the old key, the writes wait for its completion. From cycle 2 on it is held and runs under the new key
    * - key words for different slots interleaved
      - the key is discarded and counted in ``KEY_ERRORS``
    * - ``axi_awready`` or ``axi_wready`` held low
@@ -655,7 +682,7 @@ What is seen when requests meet
    * - ``cpl_ready`` held low
      - completions wait and tags stay in flight. ``desc_ready`` falls once staging space runs out, or at once when a descriptor is rejected while the completion queue is full
    * - two or more completions ready while the completion queue is full
-     - presented one after the other, order free
+     - presented one after the other, order free, also against a rejection that waits
    * - a rejection's completion taken while the tag has a command in flight
      - the tag stays in flight, a next descriptor of the tag is rejected again
    * - ``axi_awready`` waiting for ``axi_wvalid``, or ``axi_wready`` waiting for the AW handshake
@@ -664,8 +691,8 @@ What is seen when requests meet
      - stays valid until accepted, its burst ends with zero strobes and ``axi_wlast`` on its last beat
    * - a descriptor in the first cycle after ``core_rst_n`` ends
      - not taken, ``desc_ready`` is low until the two credits have left
-   * - a beat in the first cycle after ``core_rst_n`` ends
-     - the engine holds no credit, so this can't happen, a beat sent anyway is dropped and counted
+   * - a beat in the first cycles after ``core_rst_n`` rises
+     - the engine holds no credit, so this can't happen. A beat sent anyway in cycle 0 or 1 (see North) is not taken, credited or counted, and one from cycle 2 on is dropped in ``DROP_TAG`` and credited
    * - an AHB transfer in the first cycle after ``hclk_rst_n`` ends
      - completed with OKAY, a write takes effect
    * - a key word in the first cycle after ``hclk_rst_n`` ends

@@ -70,6 +70,9 @@ plusargs = [
   "+test=abort_readmit",
   "+test=reject_in_flight",
   "+test=core_reset_aw",
+  "+test=beat_after_reset",
+  "+test=completion_waits",
+  "+test=key_load_sweep",
 ]
 
 # CROSSINGS
