@@ -969,17 +969,18 @@ The sign-off allows twelve bench runs, so the cases added after the
 review of the closure changes run as extra runs in the coverage and mutant
 stages (``ready_drops``, ``ring_full``, ``tails``, ``key_transfer``,
 ``counter_saturation``, ``random_start``, ``b_capture``, ``reset_sweeps``,
-``abort_readmit``, ``reject_in_flight``, ``core_reset_aw``, and
+``abort_readmit``, ``reject_in_flight``, ``core_reset_aw``,
+``beat_after_reset``, ``completion_waits``, ``key_load_sweep``, and
 ``backpressure`` and ``workload`` under both AXI order modes), and
-doc/verification.rst lists them with the requirement each covers. Three
-runs fail and are kept out of every list, because a failing run stops the
-coverage and mutant stages: ``beat_after_reset``, ``completion_waits`` and
-``key_load_sweep``.
-``make unit-bench`` runs four unit benches for the cases that the pins
+doc/verification.rst lists them with the requirement each covers. The
+last three failed against earlier statements of the interface, and the
+record there gives the corrected statements and their reasons.
+``make unit-bench`` runs five unit benches for the cases that the pins
 cannot force in a chosen cycle: bank conflicts and gather switches against
 the credit bound, consecutive command switches with the write-back
-buffer's forwarding, the gather's pick of sectors, and ``crypto_idle``
-with blocks held in the dispatcher.
+buffer's forwarding, the gather's pick of sectors, ``crypto_idle``
+with blocks held in the dispatcher, and the AXI master's B capture buffer
+filled behind a full acknowledgement FIFO (``axi_bready`` low).
 
 CI runs the testbench with mutants from the first landing whose testbench
 passes, and with coverage from RTL freeze on. A surviving mutant gets a

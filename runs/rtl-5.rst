@@ -149,12 +149,14 @@ Not run or not covered:
 
 - Placement, the tree stage and routing of the new netlist. The placed
   and routed slack of the head paths is not known.
-- No bench case holds a ``REJECT_TAG`` behind a full completion queue
+- No bench case held a ``REJECT_TAG`` behind a full completion queue
   while the tag's completion is taken, in the push cycle or a wait cycle
   (``duplicate_at_tag_reuse`` admitted all 23 of its attempts). With
   ``tag_freed`` tied to 0 in a scratch copy of the RTL, the bench still
-  passed 18 of 18 items, so the cancel is checked only by reasoning until
-  such a case exists.
+  passed 18 of 18 items. Ten rounds of ``reject_in_flight`` now do this,
+  0 to 4 edges after the handshake, and with the same fault the 8 rounds
+  at 1 to 4 edges fail on an unexpected ``REJECT_TAG`` (the rounds at 0
+  edges pass, because the validation cycle already sees the release).
 - The registers ``reject_held``, ``reject_tag_only`` and
   ``reject_held_status`` are on the core_clk tree's normal taps, and
   ``cpl_taken_hold`` falls under the ``cpl_taken*`` pattern of the early
