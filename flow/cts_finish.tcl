@@ -566,12 +566,14 @@ report_tns
 
 # CLOCK ROUTING RULES
 # Every net of the tree that drives no register or macro clock pin gets
-# double width and spacing on M5 to M7. The router keeps
+# double spacing on M5 to M7. Double width is not in those layers' width
+# tables, and on M5 its via ends broke the rule of rectangles only, which
+# the detailed router left at 350 to 450 markers (run full-6). The router keeps
 # the platform's M4 to M7 for clock nets. It has one layer range for every
 # clock net, leaves included, and with M5 to M7 the spread of core_clk
 # arrivals at global route grew from 82 to 108 ps (runs/cts-6.rst), since
 # M6 is then the only horizontal layer.
-create_ndr -name clock_trunk -width {M1:M9 *1 M5:M7 *2} -spacing {M5:M7 *2}
+create_ndr -name clock_trunk -width {M1:M9 *1} -spacing {M5:M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
 foreach net [sta::find_all_clk_nets] {
@@ -588,4 +590,4 @@ foreach net [sta::find_all_clk_nets] {
   $net setNonDefaultRule $trunk_rule
   incr trunk_nets
 }
-utl::info FLW 948 "Clock nets with double width and spacing on M5 to M7: $trunk_nets."
+utl::info FLW 948 "Clock nets with double spacing on M5 to M7: $trunk_nets."
