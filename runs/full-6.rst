@@ -1,0 +1,147 @@
+full-6: release run of the registered validation and the new global route
+==========================================================================
+
+A clean clone of main (86cab95) was started with ``make signoff`` on the
+default 8 threads, routing on 14. The global-route change of grt-1
+(a999da3, ``flow/grt_layers.tcl``) was pulled into the clone during
+global placement, before the stage that reads it, so every stage from
+global route on used it and no earlier stage reads it. The RTL is that of
+rtl-5, with the descriptor's validation registered.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - setup at SS, func
+     - hold
+     - notes
+   * - synthesis and floorplan
+     - 7 min
+     - not judged
+     - not judged
+     - 36,140 um2 after synthesis
+   * - global placement
+     - 31 min
+     - not read
+     - not judged
+     - 47 min in full-5
+   * - placement repair and legalisation
+     - 9 min
+     - core_clk -4.4 ps, hclk +6.2 ps, noc_clk +14.9 ps, TNS -0.013 ns
+     - not judged
+     - 38,669 um2 of instances, 58% of the core
+   * - tree stage
+     - 28 min
+     - -0.52 ps, TNS -0.71 ps
+     - +4.20 ps
+     - 64 min in full-5
+   * - global route and its repair
+     - 44 min
+     - -13.0 ps, TNS -0.025 ns (own probe after the stage)
+     - +5.0 ps
+     - no overflow after 3 extra iterations, 20.3% of M2 to M7 used
+
+Placement and tree stage
+------------------------
+
+The worst placement path is the key loader's ``schedule_word`` (-4.4 ps).
+The descriptor's validation paths, which led full-5 at -11.8 ps after
+the tree, no longer appear among the failing endpoints. After the tree
+stage the whole design fails setup by 0.52 ps in total of 0.71 ps::
+
+  [INFO FLW-0927] 916 clock gates on the register tree, 958 leaf buffers left without registers.
+  [INFO FLW-0941] Scan chains in tree order: 2287 steps change leaf, 170 meet a clock over 5 ps later, 71910 um from QN to SI.
+  worst slack max -0.52
+  worst slack min 4.20
+  tns max -0.71
+
+Own checks on the tree-stage database (placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - SS
+     - FF
+   * - core_clk latest, skew (ps)
+     - 396.5, 91.8
+     - 275.5, 68.4
+   * - hclk latest, skew (ps)
+     - 322.8, 12.4
+     - 207.9, 8.6
+   * - noc_clk latest, skew (ps)
+     - 220.5, 50.7
+     - 169.6, 39.4
+   * - scan_clk in shift, latest, skew (ps)
+     - 401.3, 91.8
+     - 284.7, 68.4
+   * - hold buffers
+     - 8,441 buffers, 615.4 um2, 3.20% of 19,258.3 um2
+     -
+   * - SLVT share
+     - 8.96% of 134,352 cells
+     -
+
+Hold buffers by cause: port 337.1 um2 (4,623), macro 176.5 um2 (2,421),
+same domain 94.9 um2 (1,302), scan 6.0 um2 (82), cross-domain 0.9 um2
+(13). ``rsp_credit`` has +33.6 ps at the tree stage.
+
+Global route
+------------
+
+The repair after global routing took 2,013 s, with a setup margin of
+40 ps::
+
+      final |       0 |    3474 |      106 |     15 |    97 |    +0.1% |   -0.208 |  -181680.5 |       -0.2 |    965 | u_crypto.u_tweak_sequencer.g_request\[2\].lba\[47\]$_DFF_P_/D
+  [INFO RSZ-0032] Inserted 649 hold buffers.
+
+Our probe of the written database (global-route parasitics) reads
+setup -13.0 ps (round unit 2's ``issue_valid`` into ``state_a``), TNS
+-0.025 ns, and hold +5.0 ps. 80 nets still have a detour of more than
+twice their bounding box (5.4 mm in all).
+
+Detailed route with the double-width clock rule
+-----------------------------------------------
+
+The first detailed route fell from 51,278 markers after iteration 0
+(full-4: 54,626) to 452 after iteration 4 and then stayed between 348 and
+450 until it was stopped in iteration 19, 78 minutes in. Nearly all of
+the markers were on M5 and of one kind::
+
+  [INFO DRT-0199]   Number of violations = 378.
+  Viol/Layer          M5
+  Metal Spacing        6
+  Rect Only          372
+
+Its memory peaked at 27.1 GB, against 47.8 GB in full-4.
+
+M4 to M7 allow rectangles only, and their width tables (0.024, 0.12,
+0.216 um and up on M5, 0.032, 0.16 um and up on M6 and M7) do not hold the
+double width that the tree stage gave 1,377 upper clock nets (cts-6). The
+via at the end of a 0.048 um M5 wire has an enclosure of another width,
+so the union of the two is not a rectangle, and no route of that width
+can avoid it. The rule came in with cts-6, and full-5 stopped at global
+route, so no detailed route had met it before.
+
+The flow now gives those nets double spacing only (``flow/cts_finish.tcl``).
+So that this run could go on without a new tree stage, the same change was
+made on its global-route database by a short script of its own, which
+sets the rule's width on M5, M6 and M7 back to each layer's own width and
+keeps the spacing::
+
+  before M5 width 48 spacing 48
+  after  M5 width 24 spacing 48
+  before M6 width 64 spacing 64
+  after  M6 width 32 spacing 64
+  before M7 width 64 spacing 64
+  after  M7 width 32 spacing 64
+  nets with the rule: 1377
+
+The global route had reserved the wider tracks, so the guides hold the
+narrower wires. A clean rebuild from this commit differs from this run
+only in the global route's capacity for those nets. Detailed routing then
+started again from the patched database.
