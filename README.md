@@ -176,9 +176,9 @@ through global placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on a legalised copy of the global placement,
 and the floorplan and scan check with its planted fault, on the same copy.
-A clean clone of 8da9823 with an empty HOME passed it in 53 minutes on
-14 threads; global placement is the largest step, its timing-driven
-repair most of it.
+A clean clone of b96c7af with an empty HOME passed it in 62 minutes on
+6 threads (8da9823: 53 minutes on 14); global placement is the largest
+step, its timing-driven repair most of it.
 
 `make signoff` rebuilds the flow to GDS from a clean checkout (hours),
 writes the hand-off views (`make handoff`), then runs `signoff run signoff/bellowsfish.toml` and the own checks
