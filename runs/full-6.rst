@@ -145,3 +145,35 @@ The global route had reserved the wider tracks, so the guides hold the
 narrower wires. A clean rebuild from this commit differs from this run
 only in the global route's capacity for those nets. Detailed routing then
 started again from the patched database.
+
+Detailed route with double spacing only
+---------------------------------------
+
+The second detailed route, from the patched database, ended clean in
+58 minutes on 14 threads, with a peak of 23.5 GB::
+
+  48387. 7987. 5911. 280. 25. 10. 9. 9. 0.    (markers after iterations 0 to 8)
+  Total wire length = 1080099 um.
+  Total number of vias = 1463761.
+
+Full-4 took 2 h 15 min and 47.8 GB for its detailed route. We did not
+separate the shares of the new global-route adjustment and of the lighter
+clock rule in that.
+
+Routed ECO
+----------
+
+The Vt-swap ECO before fill read the routed database with its own
+extraction::
+
+  [INFO FLW-0930] Routed timing before the ECO: setup -36.8 ps, hold -15.8 ps.
+  [INFO FLW-0931] 26 cells swapped to another Vt. Setup -3.5 ps, hold -15.8 ps.
+
+The worst setup paths before the ECO run from the gather's
+``buffer_count`` into its ``buffer`` bits (-36.8 ps), against -13.0 ps at
+global route, so the routed wires read 24 ps worse than the global route
+here (38 ps in full-4). After the ECO the same path has -3.5 ps. The hold
+misses at FF run from the descriptor's holding register ``hold_data``,
+on the early west tap, into the admission registers behind the
+validation (``table_line_count``, ``admit_lba``, ``admit_address``), at
+-15.8 ps. The routed hold ECO is off (hold-1), so nothing repaired them.
