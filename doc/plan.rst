@@ -861,7 +861,28 @@ egress read             FIFO read into the W data flops, outputs from flops
   estimate). The 258 input bits of the west, south and east ports have a
   minimum input delay of 0 and need delay up to their register's clock
   arrival. Hold-buffer area is reported by cause (cross-domain, macro,
-  scan, port).
+  scan, port, and same domain for the rest).
+
+Hold buffers of the routed run full-6 (``make hold-buffers`` on its final
+database, both modes' repair constraints, extracted parasitics), against
+19,335.2 um2 of standard cells:
+
+============  =======  =========  =========
+cause         buffers  area um2   of cells
+============  =======  =========  =========
+port          4,699    342.6      1.77%
+macro         2,857    208.3      1.08%
+same domain   1,323    96.4       0.50%
+cross-domain  116      8.5        0.04%
+scan          95       6.9        0.04%
+total         9,090    662.7      3.43%
+============  =======  =========  =========
+
+A buffer that serves paths of more than one cause (429 of them) is
+counted under the first of its causes in the order scan, macro, port,
+cross-domain, same domain. Hold
+still misses after routing in full-6 (16.2 ps at FF), so the routed hold
+ECO may add to these figures.
 
 Verification plan
 -----------------
@@ -1005,11 +1026,12 @@ credit latency                      5 cycles         ``credit_within_five_cycles
 bench line and branch coverage      90%              ``signoff run``, coverage         98.9%, 98.8%
 mutants caught                      26 of 30,        ``signoff run``, mutants          29 of 30,
                                     14 of 20                                           18 of 20
-``rsp_credit`` setup slack at SS    0 or more        full-1, after the tree            +35.1 ps
-``core_clk`` insertion at SS        about 240 ps     full-1, after the tree            371 ps mean,
-                                                                                       413.5 ps latest
-insertion, skew (every domain)      350 ps, 80 ps    full-1, ``make clock-report``     ``core_clk`` misses
-                                                                                       both at SS
-hold-buffer area                    under 10%        full-1, ``make hold-buffers``     6.77%
+``rsp_credit`` setup slack at SS    0 or more        full-6, after the tree            +33.6 ps
+``core_clk`` insertion at SS        about 240 ps     full-6, routed                    343.0 ps mean,
+                                                                                       384.0 ps latest
+insertion, skew (every domain)      350 ps, 80 ps    full-6, ``make clock-report``     ``core_clk`` and
+                                                                                       ``scan_clk`` miss
+                                                                                       insertion at SS
+hold-buffer area                    under 10%        full-6, ``make hold-buffers``     3.43%
 core utilization                    54%              full-1, synthesis                 54.03%
 ==================================  ===============  ================================  ====================

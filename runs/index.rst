@@ -248,3 +248,12 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - 0 after 5 extra iterations (20.5% of M2 to M7 used)
      - not run
      - as full-5
+   * - `full-6 <full-6.rst>`_
+     - 86cab95 (RTL of rtl-5), a999da3 from global route, clock rule narrowed by script on its global-route database
+     - GDS and a whole ``signoff run``
+     - -4.4 / +6.2 / +14.9 after placement; -0.52 after the tree; -13.0 at global route after repair; routed -36.8 before the ECO and -3.5 after it (func SS)
+     - -0.71 ps after the tree; routed 2 endpoints
+     - +4.20 after the tree; routed -16.2 (FF, both modes), -6.1 (func SS)
+     - 0 after 3 extra iterations (20.3% of M2 to M7 used)
+     - detailed route 0 markers
+     - 38,669 at placement (58%); 134,352 cells after the tree

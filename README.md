@@ -8,15 +8,16 @@ encrypts them with XTS-AES-256 (IEEE Std 1619, with ciphertext stealing for
 to memory over AXI4. It is hardened flat in ASAP7 as the level
 `bellowsfish`, at 1.0625 GHz, with 18 SRAM macros.
 
-![layout after the clock tree](runs/full-5.png)
+![routed layout](runs/full-6.png)
 
-The block after its clock tree stage (run full-5): registers coloured by unit, other cells light grey, macros grey with their pin edge in black.
+The routed block (run full-6): registers coloured by unit, other cells and fill light grey, macros grey with their pin edge in black.
 
-The design is not signed off. No routed database of the current RTL and
-flow exists yet: the last whole `signoff run` (run full-4) ended in
-SIGNOFF OPEN, and the closure changes since then have been built to the
-end of the clock tree stage (run full-5). Open items stand in
-`signoff/pending` and below.
+The design is not signed off. Run full-6 built the current RTL to GDS
+from a clean clone, with one change made by script on its global-route
+database (the clock rule of full-6's record), and its whole
+`signoff run` did not pass: setup misses by 3.5 ps and hold by up to
+16.2 ps, and `core_clk` insertion is 384.0 ps against 350 ps. Open items
+stand in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -28,25 +29,25 @@ end of the clock tree stage (run full-5). Open items stand in
 | line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone; 99.0% and 99.1% with the extra runs | `signoff run --only coverage`, 5cf5ee8 |
 | mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 100, 107 | `signoff run --only mutants`, 381d2a8 |
 | protocol models | no error, under 5 minutes | pass (2.5 million states each, under 1 minute) | `make model` |
-| cells | about 50,000 (estimate) | 134,563 after the clock tree | full-5 |
+| cells | about 50,000 (estimate) | 134,352 after the clock tree | full-6 |
 | core outline | 1.2 x wide as tall, 54% at start | 281.88 x 234.90 um, 54.03% from the frozen netlist; die 284.472 x 237.06 um (67,436.9 um2) | full-1 |
-| setup at SS after the tree, placement parasitics | met | -11.8 ps (8 endpoints, descriptor validation into the completion queue), TNS -0.064 ns | full-5 |
-| hold at SS and FF after the tree, placement parasitics | met | +4.1 ps | full-5 |
-| setup and hold at SS and FF, both modes, routed | met | setup -53.8 ps (func, SS), -10.3 ps after the routed ECO; hold -18.0 ps (func, FF), -55.0 ps (shift, SS) | full-4 whole `signoff run`; eco-2 (older RTL and flow) |
-| insertion delay | 350 ps | tree stage at SS: core_clk 394.0 ps, hclk 336.9 ps, noc_clk 222.7 ps, scan_clk 398.8 ps in shift; at FF all within 350 ps. Routed (full-4): core_clk 453.4 ps, scan_clk 627.3 ps | full-5, `make clock-report`; full-4 |
-| skew | 80 ps | tree stage at SS: core_clk 91.1 ps, hclk 19.8 ps, noc_clk 46.3 ps, scan_clk 91.1 ps; at FF 69.0 ps and less. Global route of the tree trial: core_clk 69.7 ps at SS | full-5; cts-6 |
+| setup at SS after the tree, placement parasitics | met | -0.52 ps, TNS -0.71 ps | full-6 |
+| hold at SS and FF after the tree, placement parasitics | met | +4.20 ps | full-6 |
+| setup and hold at SS and FF, both modes, routed | met | setup -3.5 ps (func, SS, 2 endpoints) after the routed Vt-swap ECO (-36.8 ps before it); hold -16.2 ps (func and shift, FF, 73 endpoints), -6.1 ps (func, SS, 48 endpoints), shift at SS met | full-6 whole `signoff run` |
+| insertion delay | 350 ps | routed at SS: core_clk 384.0 ps, hclk 314.3 ps, noc_clk 226.2 ps, scan_clk 388.6 ps in shift; at FF all within 350 ps (full-4: core_clk 453.4 ps, scan_clk 627.3 ps) | full-6, `make clock-report` |
+| skew | 80 ps | routed at SS: core_clk 73.1 ps, hclk 10.2 ps, noc_clk 44.9 ps, scan_clk 73.1 ps in shift; at FF 59.5 ps and less | full-6, `make clock-report` |
 | clock pin slew | 60 ps at TT (sign-off) | own reading of the tree trial at global route: 28 pins over 60 ps at TT, 78 at SS, 21 at FF (full-4 routed, sign-off: 149 at TT) | cts-6 |
-| rsp_credit at SS after the tree | met | +55.1 ps | full-5 |
-| hold buffers | under 10% of cell area | 3.24% after the tree (port 342.7, macro 203.2, same domain 72.5, scan 7.0, cross-domain 0.3 um2); 8.07% routed in full-4 | full-5, `make hold-buffers`; full-4 |
-| SLVT share | at most 25% of cells | 9.48% after the tree | full-5, `make vt-share` |
+| rsp_credit at SS after the tree | met | +33.6 ps | full-6 |
+| hold buffers | under 10% of cell area | 3.43% routed, 9,090 buffers: port 342.6 um2 (4,699), macro 208.3 (2,857), same domain 96.4 (1,323), cross-domain 8.5 (116), scan 6.9 (95); 8.07% routed in full-4 | full-6, `make hold-buffers` |
+| SLVT share | at most 25% of cells | 11.19% of 135,181 cells routed | full-6, `make vt-share` |
 | static IR drop | 3% per rail | VDD 1.63%, VSS 1.65% (sign-off ir group on full-4's database with the present grid) | ir-1 |
-| DRC and LVS | clean | pass (sign-off deck and trace) | full-4 whole `signoff run` |
-| four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, full-4 netlist |
-| scan shift through every chain | every chain shifts | pass, 10 chains, 19,727 flops, chains in tree order | `make scan-shift` on a tree trial (hold-1) |
+| DRC and LVS | clean | LVS pass (sign-off trace), DRC not yet read; full-4 passed both | full-6 whole `signoff run` |
+| four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, full-6 synthesised netlist |
+| scan shift through every chain | every chain shifts | pass, 10 chains, 20,601 flops, chains in tree order | `make scan-shift`, full-6 |
 
-Figures of full-5 are read on its clock tree database with placement
-parasitics. Routed figures come from run full-4 (commit cec4002), whose
-RTL and flow predate the closure changes.
+Tree-stage figures are read with placement parasitics, routed ones with
+the extraction of the whole `signoff run` or of the own checks on the
+final database. Run full-6 is recorded in runs/full-6.rst.
 
 ## RTL freeze
 
@@ -78,48 +79,49 @@ None of them changes the outline.
 Closed: the specification and interface, the reference model and both
 protocol models, the RTL of every unit at full size (`N_ROUND_UNITS` = 3),
 the testbench with its twelve runs and the extra runs, five unit benches,
-mutants and coverage in CI, the constraints of both modes, the flow
-through the clock tree stage from a clean clone, the own checks (each seen
-to fail on a planted fault), the hand-off views (`make handoff`), and
-RTL freeze. The closure work since full-4 is recorded in runs/rtl-2.rst
-to rtl-4.rst, cts-6.rst (tree), cts-7.rst (`scan_clk`), hold-1.rst (chain
-order, routed hold ECO), ir-1.rst (grid) and full-5.rst.
+mutants and coverage in CI, the constraints of both modes, the flow to
+GDS from a clean clone (full-6), the own checks (each seen to fail on a
+planted fault), the hand-off views (`make handoff`), and RTL freeze. The
+closure work since full-4 is recorded in runs/rtl-2.rst to rtl-5.rst,
+cts-6.rst (tree), cts-7.rst (`scan_clk`), hold-1.rst (chain order, routed
+hold ECO), ir-1.rst (grid), full-5.rst, grt-1.rst (global route) and
+full-6.rst.
 
 Open:
 
-- No routed database of the current RTL and flow. Run full-5 reached the
-  end of the tree stage at setup -11.8 ps. Its 8 failing endpoints run
-  from the descriptor's holding register through validation into the
-  completion queue's head, both on the west input tap. The validation
-  result is now registered (rtl-5), which is not yet placed; the next path
-  there, from the completion pick through the 64-way status and length
-  lookup into the head, read 583.8 ps after synthesis and may bind at
-  placement. No bench run cancels a waiting tag rejection by a release
-  in its wait (rtl-5 lists the cases needed). Its global route, without the
-  flow's repair, had no overflow after 13 extra iterations and read setup
-  -260.6 ps at SS (TNS -194.9 ns), led by a round unit register whose QN
-  net of three nearby loads reads 25.2 fF; the cause is not yet found.
-- `core_clk` insertion is 394.0 ps at SS after the tree, against 350 ps,
+- Routed timing (full-6). Setup misses by 3.5 ps at SS in func on two
+  endpoints in the gather (`buffer_count` into `buffer`), after the
+  routed ECO's 26 Vt swaps took it from -36.8 ps. Routed wires still read
+  about 24 ps worse than global route with its 40 ps repair margin. Hold
+  misses by 16.2 ps at FF in both modes (73 endpoints, from the
+  descriptor's holding register on the early west tap into the admission
+  registers) and by 6.1 ps at SS in func (48 endpoints, `rsp_data` inputs
+  into the ingress port registers). The routed hold ECO with incremental
+  routing is written but off, because its detailed route grew like a full
+  route in memory on full-4 (hold-1); full-6's whole detailed route peaked
+  at 23.5 GB instead of 47.8 GB, so it can be tried again.
+- One pin is over the 0.32 ns slew limit at SS (0.3212 ns, full-6),
+  against 153 in full-4.
+- full-6 is not a clean rebuild in one respect: its detailed route first
+  stopped on rectangle-only markers of the double-width clock rule on M5,
+  and the rule was narrowed to double spacing by script on its
+  global-route database. The flow now builds the narrower rule in the
+  tree stage, so the next clean rebuild differs from full-6 only in the
+  global route of those 1,377 clock nets.
+- Global route (grt-1): full-5's -260.6 ps before repair came from round
+  unit nets that went round a key memory when M6 over it was full. The
+  global route now takes no capacity cut on M5 to M7. Round unit 1's
+  registers still stand on both sides of its key memory, and no placement
+  that keeps each unit on one side was tried.
+- `core_clk` insertion is 384.0 ps at SS routed (full-6), against 350 ps,
   after four different attempts (three in cts-1 and cts-2, the fourth in
-  cts-6); each of
-  about nine levels costs 22 to 30 ps at SS over this core. Its skew is
-  91.1 ps at the tree stage; the tree trial of cts-6 read 69.7 ps at
-  global route. `scan_clk` in shift follows the `core_clk` tree, and its
-  294 um branch to the `noc_clk` mux will bind once `core_clk` meets
-  350 ps (cts-7).
-- Clock pin slew: the tree trial of cts-6 had 28 pins over 60 ps at TT at
-  global route (own reading); the sign-off's clocks group has not read a
-  routed database of this tree.
-- Hold after routing: the routed ECO can buffer hold misses, but its
-  detailed route of the touched nets grew like a full route in memory, so
-  it is off (hold-1). Detailed routing peaked at 47.8 GB on this 48 GB
-  machine (full-4); the cause is memory kept after the router's first
-  iteration, not yet cut down.
-- The electrical misses of full-4 (slew, scan port buffers) and the rtl
-  group's proof on a routed netlist wait for a routed database.
-- The committed hand-off views come from full-4's database, so the
-  sign-off's rebuilt group will fail until a release run writes them
-  again.
+  cts-6). Each of about nine levels costs 22 to 30 ps at SS over this
+  core. Its skew now meets 80 ps (73.1 ps). `scan_clk` in shift follows
+  the `core_clk` tree at 388.6 ps, and its 294 um branch to the `noc_clk`
+  mux will bind once `core_clk` meets 350 ps (cts-7).
+- The committed hand-off views come from full-6's database, which has not
+  passed sign-off, and its whole run read them before they were
+  regenerated, so its rebuilt group had nothing to compare.
 - Three runs failed against earlier statements of the interface
   (`beat_after_reset`, `completion_waits`, `key_load_sweep`). In each the
   RTL's behaviour is one the requirements allow, so the interface now
