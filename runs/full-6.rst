@@ -177,3 +177,47 @@ misses at FF run from the descriptor's holding register ``hold_data``,
 on the early west tap, into the admission registers behind the
 validation (``table_line_count``, ``admit_lba``, ``admit_address``), at
 -15.8 ps. The routed hold ECO is off (hold-1), so nothing repaired them.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/bellowsfish.toml`` ran on the final database while
+``make handoff`` was still writing the views, so its rebuilt group found
+no built LEF and stopped with an error. The views were then committed
+from this run. The groups read before this record was written::
+
+  ERROR rebuilt      0 of 1 items passed, 0 s
+  PASS  lvs          7 of 7 items passed, 529 s
+  FAIL  electrical   11 of 14 items passed, 553 s
+        fail pending/port_buffers: nothing fails under the pending row bellowsfish:electrical:port_buffers: remove the row
+        fail slew/func/SS: 1 pins over; worst _137165_/B 0.3212 ns (at most 0.32)
+  OPEN  slack        32 of 36 items passed, 562 s
+        fail setup/func/SS: -0.003501 ns (at least 0), u_front.u_gather.buffer_count[2]$_SDFF_PP0_/QN to u_front.u_gather.buffer[80]$_DFFE_PP_/D; 2 of 44707 endpoints miss
+        fail hold/func/SS: -0.006059 ns (at least 0), rsp_data[58] to u_front.u_ingress.port_data[58]$_DFF_P_/D; 48 of 44687 endpoints miss
+        fail hold/func/FF: -0.0162 ns (at least 0), u_front.u_descriptor.hold_data[23]$_DFF_P_/QN to u_front.u_descriptor.table_line_count[3]$_DFF_P_/D; 73 of 44687 endpoints miss
+        fail hold/shift/FF: -0.0162 ns (at least 0), ... 72 of 44714 endpoints miss
+  FAIL  rtl          7 of 8 items passed, 1296 s
+        fail pending/*: nothing fails under the pending row bellowsfish:rtl:*: remove the row
+
+Lock, size, placement, structure, grid, design, bench, crossings, equiv,
+coverage, parasitics, corners, macros and power passed. The proof of the
+routed netlist against the RTL passed, after the register naming of
+rtl-1, so the rtl and port-buffer rows are removed from the pending
+list. The slew limit is missed on one pin by 1.2 ps, against 153 pins in
+full-4.
+
+Own checks on the final database (``make -k own-checks`` in the clone):
+
+- floorplan: all checks passed;
+- clocks at SS and FF in both modes: only ``core_clk_insertion_slow``
+  (384.0 ps, mean 343.0 ps) and ``scan_clk_insertion_slow`` (388.6 ps)
+  fail; skew is 73.1 ps at SS and 59.5 ps at FF for ``core_clk`` and
+  ``scan_clk``, 44.9 ps for ``noc_clk`` and 10.2 ps for ``hclk``;
+- hold buffers: 3.43% of 19,335.2 um2 (9,090 buffers, 662.7 um2);
+- SLVT share: 11.19% of 135,181 cells;
+- scan shift: 10 chains, 20,601 flops, each shifted through;
+- four-state reset simulation: pass, 11 outputs known after reset.
+
+The flow's own static IR report (``6_report``) reads 12.2% on VDD with
+its default sources, which is not the sign-off's model of the bumps;
+the sign-off's ir group had not finished when this record was written.
