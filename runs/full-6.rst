@@ -218,6 +218,18 @@ Own checks on the final database (``make -k own-checks`` in the clone):
 - scan shift: 10 chains, 20,601 flops, each shifted through;
 - four-state reset simulation: pass, 11 outputs known after reset.
 
-The flow's own static IR report (``6_report``) reads 12.2% on VDD with
-its default sources, which is not the sign-off's model of the bumps;
-the sign-off's ir group had not finished when this record was written.
+Later groups::
+
+  OPEN  clocks       14 of 16 items passed, 1621 s
+        fail slew/func/TT: 149.74 ps (at most 60), u_axi_master.b_capture_read$_SDFFE_PP0P_/CLK; 24 of 20607 pins over
+  PASS  sdc          23 of 23 items passed, 1622 s
+  PASS  drc          3 of 3 items passed, 1761 s
+        note: the deck ran on 140 of the die's 696 windows; --seed draws others
+  PASS  ir           2 of 2 items passed, 1833 s
+  PASS  mutants      2 of 2 items passed, 1931 s
+
+Static IR drop reads 2.05% on VDD and 2.14% on VSS (limit 3%). The flow's
+own report (``6_report``) reads 12.2% on VDD with its default sources,
+which are not the sign-off's supply model. The clock slew at TT is over
+60 ps on 24 pins, against 149 in full-4, and those leaves were not yet
+traced.

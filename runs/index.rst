@@ -255,5 +255,5 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - -0.71 ps after the tree; routed 2 endpoints
      - +4.20 after the tree; routed -16.2 (FF, both modes), -6.1 (func SS)
      - 0 after 3 extra iterations (20.3% of M2 to M7 used)
-     - detailed route 0 markers
+     - detailed route 0 markers; sign-off deck and trace pass
      - 38,669 at placement (58%); 134,352 cells after the tree

@@ -36,12 +36,12 @@ stand in `signoff/pending` and below.
 | setup and hold at SS and FF, both modes, routed | met | setup -3.5 ps (func, SS, 2 endpoints) after the routed Vt-swap ECO (-36.8 ps before it); hold -16.2 ps (func and shift, FF, 73 endpoints), -6.1 ps (func, SS, 48 endpoints), shift at SS met | full-6 whole `signoff run` |
 | insertion delay | 350 ps | routed at SS: core_clk 384.0 ps, hclk 314.3 ps, noc_clk 226.2 ps, scan_clk 388.6 ps in shift; at FF all within 350 ps (full-4: core_clk 453.4 ps, scan_clk 627.3 ps) | full-6, `make clock-report` |
 | skew | 80 ps | routed at SS: core_clk 73.1 ps, hclk 10.2 ps, noc_clk 44.9 ps, scan_clk 73.1 ps in shift; at FF 59.5 ps and less | full-6, `make clock-report` |
-| clock pin slew | 60 ps at TT (sign-off) | own reading of the tree trial at global route: 28 pins over 60 ps at TT, 78 at SS, 21 at FF (full-4 routed, sign-off: 149 at TT) | cts-6 |
+| clock pin slew | 60 ps at TT (sign-off) | 24 of 20,607 pins over, worst 149.7 ps (`u_axi_master.b_capture_read`); 149 in full-4 | full-6 whole `signoff run` |
 | rsp_credit at SS after the tree | met | +33.6 ps | full-6 |
 | hold buffers | under 10% of cell area | 3.43% routed, 9,090 buffers: port 342.6 um2 (4,699), macro 208.3 (2,857), same domain 96.4 (1,323), cross-domain 8.5 (116), scan 6.9 (95); 8.07% routed in full-4 | full-6, `make hold-buffers` |
 | SLVT share | at most 25% of cells | 11.19% of 135,181 cells routed | full-6, `make vt-share` |
-| static IR drop | 3% per rail | VDD 1.63%, VSS 1.65% (sign-off ir group on full-4's database with the present grid) | ir-1 |
-| DRC and LVS | clean | LVS pass (sign-off trace), DRC not yet read; full-4 passed both | full-6 whole `signoff run` |
+| static IR drop | 3% per rail | VDD 2.05%, VSS 2.14% | full-6 whole `signoff run` |
+| DRC and LVS | clean | pass (sign-off deck on 140 of 696 windows, and trace) | full-6 whole `signoff run` |
 | four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, full-6 synthesised netlist |
 | scan shift through every chain | every chain shifts | pass, 10 chains, 20,601 flops, chains in tree order | `make scan-shift`, full-6 |
 
@@ -101,7 +101,9 @@ Open:
   route in memory on full-4 (hold-1); full-6's whole detailed route peaked
   at 23.5 GB instead of 47.8 GB, so it can be tried again.
 - One pin is over the 0.32 ns slew limit at SS (0.3212 ns, full-6),
-  against 153 in full-4.
+  against 153 in full-4. At TT, 24 clock pins are over 60 ps (worst
+  149.7 ps at `u_axi_master.b_capture_read`), against 149 in full-4, and
+  their leaves are not yet traced.
 - full-6 is not a clean rebuild in one respect: its detailed route first
   stopped on rectangle-only markers of the double-width clock rule on M5,
   and the rule was narrowed to double spacing by script on its
