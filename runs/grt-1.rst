@@ -112,8 +112,8 @@ not find which of those steps costs the 29 ps.
 Unchecked
 ---------
 
-- No detailed route was run with the new adjustment. Full use of M5 to M7
-  in a gcell may cost the detailed router more there. The next full run
-  shows it.
+- No detailed route was run on these trials. The release run full-6 used
+  the adjustment and its detailed route ended with no marker in
+  58 minutes, once the clock rule was narrowed (full-6).
 - The round unit's split across its key memory stays. A placement that
   keeps each unit on one side, or a region for it, was not tried.
