@@ -233,3 +233,19 @@ own report (``6_report``) reads 12.2% on VDD with its default sources,
 which are not the sign-off's supply model. The clock slew at TT is over
 60 ps on 24 pins, against 149 in full-4, and those leaves were not yet
 traced.
+
+The run ended::
+
+  PASS  gatesim      24 of 24 items passed, 2086 s
+  PASS  goals        4 of 4 items passed, 0 s
+  FAIL  record       11 of 18 items passed, 0 s
+  SIGNOFF FAIL bellowsfish (not signed off): 24 passed; failed: rtl, electrical, rebuilt, record; open: slack, clocks; not applicable: frozen, antenna, levels, faults
+
+Of the four failed groups, rtl failed only on its stale pending row and
+electrical on the stale port-buffer row besides its one slew pin. Both
+rows are removed. rebuilt read no views, and they are now committed. The
+record group compares with ``runs/signoff.csv``, which still holds
+full-4's figures (setup -53.8 against -3.5 ps, wire length 1.18 against
+1.08 m, power 167.6 against 183.0 mW). No ``--record`` run was made from
+full-6, because it did not pass.
+

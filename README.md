@@ -15,8 +15,11 @@ The routed block (run full-6): registers coloured by unit, other cells and fill 
 The design is not signed off. Run full-6 built the current RTL to GDS
 from a clean clone, with one change made by script on its global-route
 database (the clock rule of full-6's record), and its whole
-`signoff run` did not pass: setup misses by 3.5 ps and hold by up to
-16.2 ps, and `core_clk` insertion is 384.0 ps against 350 ps. Open items
+`signoff run` ended in SIGNOFF FAIL with 24 groups passing, DRC, LVS and
+IR among them. Setup misses by 3.5 ps and hold by up to 16.2 ps, and
+`core_clk` insertion is 384.0 ps against 350 ps. The other failures were
+pending rows that full-6 cleared, the hand-off views read before they
+were written, and figures that differ from full-4's record. Open items
 stand in `signoff/pending` and below.
 
 ## Targets and results
