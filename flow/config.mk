@@ -101,13 +101,15 @@ export PRE_GLOBAL_ROUTE_TCL    = flow/grt_layers.tcl
 do-5_1_grt: export SETUP_SLACK_MARGIN = 40
 
 # ROUTED ECO
-# Vt swaps for setup on the routed database before fill (runs/eco-2.rst).
-# Hold buffers with incremental routing are ready in the same stage, but its
-# detailed route grew like a full route, so they stay off (runs/hold-1.rst).
-# Their margin is small, because the ECO times with extracted wires.
+# Vt swaps for setup on the routed database before fill (runs/eco-2.rst),
+# then hold buffers with incremental routing of their nets. The buffers were
+# off while detailed routing needed 44 to 48 GB (runs/hold-1.rst); full-6
+# routed in 23.5 GB, and its routed hold missed by 15.8 ps at FF. The ECO
+# times with extracted wires, but the buffers' own nets are timed without
+# parasitics, so the margin is 5 ps.
 export PRE_FILLCELL_TCL = flow/route_eco.tcl
-export ECO_HOLD_BUFFERS = 0
-export ECO_HOLD_MARGIN  = 2
+export ECO_HOLD_BUFFERS = 1
+export ECO_HOLD_MARGIN  = 5
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl
