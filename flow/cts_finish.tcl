@@ -284,17 +284,71 @@ proc port_branch {kind domain name} {
   set sink_y [expr {$sink_y / [llength $sinks]}]
   lassign [location [$block findInst ${domain}_root_driver]] root_x root_y
   set branch [buffer_chain $name [$block findNet ${domain}_trunk] [list [list $root_x $root_y] [list $sink_x $root_y] [list $sink_x $sink_y]]]
-  foreach inst $sinks {
-    [$inst findITerm CLK] connect $branch
+  set clusters [port_clusters $sinks [ord::microns_to_dbu 30] 12]
+  set index 0
+  foreach cluster $clusters {
+    set net $branch
+    if {[llength $clusters] > 1} {
+      lassign [centroid $cluster] x y
+      set net [add_buffer ${name}_leaf_$index $branch ${name}_leaf_net_$index $x $y]
+      incr index
+    }
+    foreach inst $cluster {
+      [$inst findITerm CLK] connect $net
+    }
   }
   global_connect
-  return [list [llength $sinks] [$branch getName]]
+  return [list [llength $sinks] [$branch getName] [llength $clusters]]
 }
 
-lassign [port_branch west_input core core_west] count branch
-utl::info FLW 923 "$count west input clock gates or registers on $branch."
-lassign [port_branch south noc noc_south] count branch
-utl::info FLW 925 "$count south port clock gates or registers on $branch."
+proc centroid {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [location $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+# One buffer drove each port branch's 37 to 43 clock pins over 131 x 38 um
+# (south) and 17 x 89 um (west), and those pins read up to 273 ps of slew at
+# TT (full-6). The sinks are cut along the longer side of their box into
+# groups no longer than the bound and no larger than the count, and each
+# group gets a buffer of its own at its centroid.
+proc port_clusters {insts bound count} {
+  set x_values {}
+  set y_values {}
+  foreach inst $insts {
+    lassign [location $inst] x y
+    lappend x_values $x
+    lappend y_values $y
+  }
+  set x_span [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
+  set axis [expr {$x_span >= $y_span ? 0 : 1}]
+  set keyed [lmap inst $insts { list [lindex [location $inst] $axis] $inst }]
+  set clusters {}
+  set cluster {}
+  set start 0
+  foreach item [lsort -integer -index 0 $keyed] {
+    lassign $item key inst
+    if {[llength $cluster] && ($key - $start > $bound || [llength $cluster] >= $count)} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    if {![llength $cluster]} { set start $key }
+    lappend cluster $inst
+  }
+  if {[llength $cluster]} { lappend clusters $cluster }
+  return $clusters
+}
+
+lassign [port_branch west_input core core_west] count branch groups
+utl::info FLW 923 "$count west input clock gates or registers on $branch, in $groups groups."
+lassign [port_branch south noc noc_south] count branch groups
+utl::info FLW 925 "$count south port clock gates or registers on $branch, in $groups groups."
 estimate_parasitics -placement
 
 report_clock_latency -clocks {core_clk hclk noc_clk} > $report_dir/4_cts_latency_tree.rpt

@@ -102,7 +102,10 @@ proc named_register_taps {patterns} {
 # ready reaches only the port registers at its pins and a register of the
 # handshake, and these join an early tap with the descriptor register and
 # the B capture buffer, through their clock gates where they have one.
+# desc_ready joins the west tap too: hung on a tree net whose driver was
+# 101 um away, its clock pin read 63.9 ps of slew at TT (full-6).
 set west_input_taps [named_register_taps {
+  u_front.u_descriptor.desc_ready*
   u_front.u_descriptor.hold_data*
   u_front.u_descriptor.cpl_valid*
   u_front.u_descriptor.cpl_data*
@@ -122,8 +125,8 @@ set south_taps [named_register_taps {
 
 # The west outputs have 488 ps from the pin's clock edge to their budget,
 # which a register at the tree's mean arrival (about 450 ps) cannot meet.
-# The completion queue is on the input tap already, and the other west
-# output registers share a tap 100 ps before the mean. The south outputs
+# The completion queue and desc_ready are on the input tap already, and any
+# other west output register takes a tree net 100 ps before the mean. The south outputs
 # are only checked to come from registers.
 set west_registers {}
 foreach bterm [$block getBTerms] {

@@ -130,7 +130,7 @@ reason = "the credit register drives rsp_credit against a 612 ps output budget a
 
 [[timing.offset]]
 name = ["u_front.u_descriptor.desc_ready*"]
-reason = "the descriptor ready register drives desc_ready against a 425 ps output budget, which leaves 488 ps from the clock edge at the pin, so it takes the core_clk tree at a level 100 ps before its mean arrival"
+reason = "the descriptor ready register drives desc_ready against a 425 ps output budget, which leaves 488 ps from the clock edge at the pin, so it takes the west branch of the core_clk tree with the descriptor register, about 80 ps before the tree's mean arrival"
 
 [[timing.offset]]
 name = ["u_front.u_descriptor.hold_data*", "u_front.u_descriptor.cpl_valid*", "u_front.u_descriptor.cpl_data*", "u_front.u_descriptor.cpl_second_valid*", "u_front.u_descriptor.cpl_taken*"]
