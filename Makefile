@@ -118,7 +118,7 @@ picture:
 # SCAN_STITCH=1 stitches a placed one first.
 SCAN_ODB       ?= build/results/asap7/bellowsfish/base/6_final.odb
 SCAN_STITCH    ?= 0
-XCHECK_NETLIST ?= build/results/asap7/bellowsfish/base/1_2_yosys.v
+XCHECK_NETLIST ?= build/results/asap7/bellowsfish/base/6_final.v
 DFT_RUN = $(ORFS) NUM_CORES=4 LOG_DIR=$(abspath build/dft) run
 
 .PHONY: scan-netlist scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault

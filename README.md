@@ -45,7 +45,7 @@ stand in `signoff/pending` and below.
 | SLVT share | at most 25% of cells | 11.19% of 135,181 cells routed | full-6, `make vt-share` |
 | static IR drop | 3% per rail | VDD 2.05%, VSS 2.14% | full-6 whole `signoff run` |
 | DRC and LVS | clean | pass (sign-off deck on 140 of 696 windows, and trace) | full-6 whole `signoff run` |
-| four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, full-6 synthesised netlist |
+| four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, full-6 final netlist |
 | scan shift through every chain | every chain shifts | pass, 10 chains, 20,601 flops, chains in tree order | `make scan-shift`, full-6 |
 
 Tree-stage figures are read with placement parasitics, routed ones with
