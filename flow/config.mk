@@ -102,11 +102,13 @@ do-5_1_grt: export SETUP_SLACK_MARGIN = 40
 
 # ROUTED ECO
 # Vt swaps for setup on the routed database before fill (runs/eco-2.rst),
-# then hold buffers with incremental routing of their nets. The buffers were
-# off while detailed routing needed 44 to 48 GB (runs/hold-1.rst); full-6
-# routed in 23.5 GB, and its routed hold missed by 15.8 ps at FF. The ECO
-# times with extracted wires, but the buffers' own nets are timed without
-# parasitics, so the margin is 5 ps.
+# then sizing for setup and hold buffers, with their nets and their
+# neighbours' routed again. The buffers were off while detailed routing
+# needed 44 to 48 GB (runs/hold-1.rst). full-6 routed in 23.5 GB, and its
+# routed hold missed by 15.8 ps at FF. The router's first iteration still
+# rips up the whole die, so this stage takes about as long as the detailed
+# route. The buffers' own nets are timed without parasitics, so the margin
+# is 5 ps.
 export PRE_FILLCELL_TCL = flow/route_eco.tcl
 export ECO_HOLD_BUFFERS = 1
 export ECO_HOLD_MARGIN  = 5

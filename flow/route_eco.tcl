@@ -47,19 +47,28 @@ if {$unrouted} {
 }
 utl::info FLW 931 "$count cells swapped to another Vt. Setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
 
-# HOLD BUFFERS
-# The detailed route after the buffers runs its first iteration over the
-# whole die and grew like a full route (11.5 GB in its first 5 minutes on
-# 3 threads, runs/hold-1.rst), so the step stays off until the router's
-# memory allows it. Only new cells may move, so every placed cell is
-# locked while they are legalised.
+# HOLD BUFFERS AND SETUP
+# The router's pin access and first iteration cover the whole die however
+# few nets lack wires (runs/hold-1.rst). Only new and resized cells may
+# move, so every other placed cell is locked while they are legalised.
 if {$::env(ECO_HOLD_BUFFERS)} {
   set placed [dict create]
+  set masters [dict create]
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [$inst getPlacementStatus]
+    dict set masters [$inst getName] [$inst getMaster]
   }
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
+
+  # What the Vt swaps leave of setup is sized and buffered here, since the
+  # router runs again anyway. Pin swaps, clones and buffer removal would
+  # change nets that the list of touched nets below does not follow. The
+  # 5 ps cover the new wires, which are timed without parasitics here.
+  if {[sta::worst_slack_cmd max] < 5e-12} {
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  }
+
   set margin $::env(ECO_HOLD_MARGIN)
   repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 
@@ -81,12 +90,19 @@ if {$::env(ECO_HOLD_BUFFERS)} {
   }
 
   set added {}
+  set resized {}
   foreach inst [$block getInsts] {
     if {![dict exists $placed [$inst getName]]} {
       lappend added $inst
+    } elseif {[$inst getMaster] ne [dict get $masters [$inst getName]]} {
+      lappend resized $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
+  }
+  set origins [dict create]
+  foreach inst $resized {
+    dict set origins [$inst getName] [$inst getOrigin]
   }
   detailed_placement
   dict for {name status} $placed {
@@ -95,11 +111,16 @@ if {$::env(ECO_HOLD_BUFFERS)} {
       $inst setPlacementStatus PLACED
     }
   }
+  set moved 0
+  dict for {name origin} $origins {
+    if {[[$block findInst $name] getOrigin] ne $origin} { incr moved }
+  }
+  utl::info FLW 938 "[llength $resized] cells resized for setup, $moved of them moved by legalisation."
 
-  # The nets of the new buffers lose their wires and are routed again, with
-  # any routed net that the resizer left without its wire.
+  # The nets of the new and resized cells lose their wires and are routed
+  # again, with any routed net that the resizer left without its wire.
   set touched [dict create]
-  foreach inst $added {
+  foreach inst [concat $added $resized] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
@@ -108,6 +129,37 @@ if {$::env(ECO_HOLD_BUFFERS)} {
   foreach net $routed {
     if {[$net getWire] eq "NULL"} { dict set touched [$net getName] $net }
   }
+
+  # The router stopped with DRT-1231 on a scan enable pin beside a new buffer
+  # whose net kept its wire (full-6). The signal nets of every cell within a
+  # micron of a new or resized cell, on its row and the rows above and below,
+  # are routed again as well.
+  set reach [ord::microns_to_dbu 1.0]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set neighbours 0
+  foreach inst [concat $added $resized] {
+    set box [$inst getBBox]
+    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
+      if {![dict exists $rows $y]} continue
+      foreach item [dict get $rows $y] {
+        lassign $item x_min x_max other
+        if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $touched [$net getName]]} continue
+          dict set touched [$net getName] $net
+          incr neighbours
+        }
+      }
+    }
+  }
+
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
@@ -117,9 +169,25 @@ if {$::env(ECO_HOLD_BUFFERS)} {
     set master [$inst getMaster]
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
-  utl::info FLW 936 "[llength $added] hold buffers ([format %.1f $area] um2), [dict size $touched] nets to route again."
+  utl::info FLW 936 "[llength $added] hold buffers ([format %.1f $area] um2), [dict size $touched] nets to route again, $neighbours of them for neighbouring cells."
 
-  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  # A pin left without an access point stops the router (DRT-1231). Its net
+  # loses its wire and the route starts again.
+  set attempts 0
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {[incr attempts] > 8 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
+      error $message
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    utl::info FLW 939 "No access point on $inst_name/$pin_name: [$net getName] is routed again."
+    global_route -start_incremental
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    global_route -end_incremental
+  }
   if {![design_is_routed]} {
     error "the ECO left unrouted nets"
   }
