@@ -257,3 +257,21 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - 0 after 3 extra iterations (20.3% of M2 to M7 used)
      - detailed route 0 markers; sign-off deck and trace pass
      - 38,669 at placement (58%); 134,352 cells after the tree
+   * - `cts-8 <cts-8.rst>`_
+     - full-6's tree stage (own probe of the port branch groups); the tree stage of full-7
+     - tree stage
+     - -0.73 after the tree (full-7)
+     - not read
+     - +4.20 after the tree (full-7)
+     - not read
+     - not run
+     - as full-7
+   * - `eco-3 <eco-3.rst>`_
+     - full-6's routed database, flow of e7cb006 and then of 284e4cd
+     - routed ECO, stopped in the second iteration of its detailed route
+     - -3.5 after the Vt swaps, +0.2 after 3 resizes (own extraction, new nets without parasitics)
+     - 0 after the resizes
+     - +5.0 after 398 hold buffers (ECO timing); routed result not read
+     - not read
+     - not read
+     - +29.0 um2 of hold buffers on full-6
