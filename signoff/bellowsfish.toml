@@ -59,8 +59,11 @@ plusargs = [
   "+test=tails",
   "+test=key_transfer",
   "+test=counter_saturation",
+  "+test=line_counter_saturation",
   "+test=random_start +verilator+rand+reset+2",
   "+test=random_start +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=random_start +reset_order=noc,hclk,core +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+  "+test=random_start +reset_order=hclk,noc,core +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
   "+test=b_capture",
   "+test=reset_sweeps",
   "+test=backpressure +axi_order=aw_needs_w",

@@ -29,6 +29,7 @@ GROUPS = [
     "backlog", "hclk_sweep", "model_cases", "helpers", "test_mode", "ready_drops",
     "ring_full", "tails", "key_transfer", "saturation", "random_start",
     "b_capture", "reject_waiting", "aw_order", "reset_sweeps", "key_load_sweep",
+    "line_counters", "tail_rounds",
 ]
 
 PAGE_BYTES = 4096
@@ -44,6 +45,8 @@ B_NOC_OFFSETS = 12
 REJECT_ROUNDS = 18
 KEY_CORE_OFFSETS = 20
 KEY_LOAD_COMMANDS = 52
+STREAM_COMMANDS = 7
+STEP_COMMANDS = 8
 
 
 class Cases:
@@ -354,6 +357,25 @@ def build(cases):
     group = cases.begin_group("key_load_sweep")
     for index in range(2 * KEY_LOAD_COMMANDS):
         cases.add_command(group, index % 4 // 2, 1, 2, tweak_generation=index % 2)
+
+    # line_counters: one-sector commands of 4,096 bytes that are admitted again and
+    # again for the counters of written lines and B responses, then 512-byte
+    # commands for the last steps to each count
+    group = cases.begin_group("line_counters")
+    for _ in range(STREAM_COMMANDS):
+        cases.add_command(group, 2, 1, 0)
+    for _ in range(STEP_COMMANDS):
+        cases.add_command(group, 0, 1, 0)
+
+    # tail_rounds: one-sector commands of 520 bytes, of 4,104 bytes and of both,
+    # as many as the staging ring admits, and one more for each round that must
+    # wait until the tails have come
+    group = cases.begin_group("tail_rounds")
+    mixed = [1] * 23 + [3] * 3
+    cases.random.shuffle(mixed)
+    for formats in [[1] * 47, [3] * 7, mixed + [1]]:
+        for fmt in formats:
+            cases.add_command(group, fmt, 1, cases.random.choice(all_slots))
 
 
 def write_hex(name, width_bits, values):
