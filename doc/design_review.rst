@@ -178,8 +178,20 @@ First review
        and memories from random values, every reset at its minimum
        length), ``test=reset_all``, ``test=reset_crossing``
      - Partly. ``test=reset_all`` and ``test=reset_crossing`` pass with resets
-       in mid-traffic. The bench source sets no random register values itself,
-       and the four-state reset simulation was not among these runs.
+       in mid-traffic. Four ``test=random_start`` runs start every RTL
+       register and memory from random values (Verilator ``--x-initial
+       unique`` and ``+verilator+rand+reset+2``, seeds 1 to 4) and show 4 to
+       6 of seven control outputs off their reset value at time 0. They
+       pass with the three resets together at their minimum length (two
+       runs) and with each reset alone at that length, every pin high until
+       then (two runs), read every register and counter at its reset value
+       afterwards and compare the ciphertext of the traffic after every
+       later reset. Copies of the RTL without the reset of the key loader's
+       slot-loaded bits, of the AXI master's second W entry or of
+       ``CONTROL.ADMIT`` failed in 4, 1 and 3 of the four runs. Without the
+       reset term of the clock-gate wrapper they pass, because no gated
+       register has a reset. The four-state reset simulation was not among
+       these runs.
    * - R10
      - The credit output leaves 941 - 28 - 612 = 301 ps for clock arrival,
        clock-to-output (about 90 ps) and the output buffer (about 50 ps).
@@ -210,10 +222,14 @@ First review
      - Partly. ``test=registers`` counts single-cycle core events exactly
        (stray beats and rejections at random ``hclk`` phases, over 512
        rejections, key words out of sequence in every ``hclk`` cycle), and
-       ``test=key_reload`` sees each key word taken once. ``test=registers``
-       also sends 65,541 stray beats, reads ``DROP_TAG`` as 0xFFFD, 0xFFFF
-       and 0xFFFF after 65,533, 65,535 and 65,541 of them, and reads 0 after
-       ``CLEAR_COUNTERS``. The other counters are not taken to saturation.
+       ``test=key_reload`` sees each key word taken once. Every counter is
+       read at 65,534, 65,535 and 65,541 events and reads 0 after
+       ``CLEAR_COUNTERS``: ``DROP_TAG`` in ``test=registers``,
+       ``DROP_WINDOW``, ``DROP_DUPLICATE``, ``DESC_REJECTS``, ``KEY_ERRORS``,
+       ``HEADER_PARITY`` and ``COMPLETIONS`` (also at 65,536, where it wraps
+       to 0) in ``test=counter_saturation``, and ``DATA_PARITY``, ``POISON``
+       and ``WRITE_ERRORS`` in ``test=line_counter_saturation``, which needs
+       630,328 core cycles because each event passes the round units.
        At placement with ideal clocks (run place-2) the worst ``hclk`` path
        had +22.9 ps. After the tree, with ``hclk`` delayed to within 28 ps
        of ``core_clk``'s mean (run full-1, placement parasitics), the worst
@@ -382,12 +398,17 @@ These were raised against the plan after the first review.
        the dispatcher's one stealing hold is busy.
      - ``test=out_of_order`` (tails withheld), ``test=tails`` (the tails
        of 27 and then 10 commands withheld at once)
-     - Partly. The tag rounds of ``test=out_of_order`` withhold one random line
-       of each command in its last sector, past the sector's first block, and
-       a helper command then makes the gather park the command that it held.
-       Shuffled traffic leaves tails missing at random, with the ciphertext
-       compared. No case withholds the tails of many 520 or 4,104-byte
-       commands at once.
+     - Passes. The tag rounds of ``test=out_of_order`` withhold one random
+       line of each command in its last sector, past the sector's first
+       block, and a helper command then makes the gather park the command
+       that it held. ``test=tails`` withholds the tail line of 46 one-sector
+       commands of 520 bytes, then of 6 of 4,104 bytes, then of 23 and 3 of
+       both, as many as the staging ring admits, and the next descriptor
+       waits. Every member stops 24 bytes short of its end, and after the
+       tails come in a shuffled order every block's ciphertext and every
+       completion match the reference. In copies of the RTL without the
+       gather's pairing rule, or with the stealing hold never marked busy,
+       these rounds failed.
    * - S5
      - After a core reset the cleared write pointer can reach ``noc_clk``
        before the reset request, and the egress FIFO replays an old write.

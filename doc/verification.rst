@@ -49,10 +49,19 @@ and a release does not count them.
    * - ``tails``
      - 27 and then 10 commands of 520 or 4,104-byte sectors with the tail
        line of every sector withheld, then a helper command with every line,
-       then the tails all at once or one at a time
+       then the tails all at once or one at a time. Then three rounds of
+       one-sector commands of exactly 520 bytes, of 4,104 bytes and of both,
+       admitted while the staging ring has 256 lines free (46, 6, and 23
+       with 3), each without its last line, which holds the 8-byte tail. The
+       next descriptor is presented for 2,000 cycles, then the tails come in
+       a shuffled order, all at once in the first round and one at a time
+       0 to 299 cycles apart in the others, while that descriptor is
+       presented again
      - a member that writes more or less than its first sector less 24
        bytes while its tails are withheld, a helper that does not complete,
-       a wrong ciphertext byte
+       the next descriptor of a full round taken before the tails come, a
+       member or that descriptor's command not completing ``OK``, a wrong
+       ciphertext byte
    * - ``key_transfer``
      - the four words of a data key in consecutive ``hclk`` cycles, with
        ``hclk_rst_n`` asserted for 16 ``hclk`` cycles at each of 32 core
@@ -62,15 +71,34 @@ and a release does not count them.
    * - ``counter_saturation``
      - beats outside a window, duplicate beats, rejected descriptors and
        key words out of sequence at once, then beats with header parity
-       errors, each taken to 65,533, 65,535 and 65,541 events
+       errors, each taken to 65,534, 65,535, 65,536 and 65,541 events and
+       then cleared by ``CLEAR_COUNTERS``
      - any counter read over AHB that differs from the count sent,
-       saturated at 0xFFFF (``COMPLETIONS`` wraps)
+       saturated at 0xFFFF (``COMPLETIONS`` wraps, and the rejections make
+       it read 0 at 65,536), a counter other than 0 after
+       ``CLEAR_COUNTERS``
+   * - ``line_counter_saturation``
+     - lines with a data parity error and poison, to commands whose B
+       responses are SLVERR or DECERR, until ``DATA_PARITY``, ``POISON`` and
+       ``WRITE_ERRORS`` have counted 65,534, 65,535 and 65,541 events, then
+       ``CLEAR_COUNTERS``. See Counters at saturation
+     - the same, and a command that completes with a status other than
+       ``DATA_ERROR`` or ``WRITE_ERROR`` (both where it has both faults)
    * - ``random_start``
-     - every RTL register and memory starts from a random value
-       (``+verilator+rand+reset+2``), the three resets are released
-       together at their minimum length, then each alone and all together
+     - every RTL register and memory starts from a random value (see Random
+       start state). In two runs the three resets are asserted together
+       from time 0 for their minimum length. In two runs with
+       ``+reset_order`` every reset pin is high from time 0 and each reset
+       comes alone at its minimum length, ``noc_rst_n``, ``hclk_rst_n``,
+       ``core_rst_n`` in one and ``hclk_rst_n``, ``noc_rst_n``,
+       ``core_rst_n`` in the other. Then each reset alone and all together
        in mid-traffic at that length
-     - outputs constant at time 0, and the checks of every run
+     - outputs constant at time 0, no control output off its reset value
+       before the resets (``+reset_order``), ``CONTROL`` other than 1 after
+       ``hclk_rst_n`` alone, other than two credits after ``core_rst_n``
+       alone, a register or counter other than its reset value after the
+       power-up resets, an AXI burst still open after the core reset, and
+       the checks of every run
    * - ``b_capture``
      - B responses held until eight bursts wait, then answered back to
        back, in 8 rounds with SLVERR or DECERR on one 64-byte window of
@@ -201,15 +229,47 @@ after it:
   wrong.
 - ``tails``, with the last full block of a sector released before its tail
   line (the gather's pairing rule removed): members wrote 0 or 504 bytes
-  instead of 496 with their tails withheld.
+  instead of 496 with their tails withheld. The three full rounds alone, in
+  a copy of the bench without the two earlier rounds, failed on the same
+  fault with 46 commands of 520 bytes writing 0 or 504 bytes. With the
+  dispatcher's stealing hold never marked busy, the first full round
+  passed the withheld phase, and once the 46 tails came at once the
+  stealing blocks were wrong (``byte 496 of command 1117 (tag 5) is 48,
+  expected 58``). With the gather's own wait for ``steal_busy`` removed,
+  the full rounds pass, because the gather's output register also holds a
+  stealing block back while the hold is busy.
 - ``key_transfer``, without the discard of a partial key at ``hclk_rst_n``:
   the check command's ciphertext was wrong.
 - ``counter_saturation``, with ``DROP_WINDOW`` wrapping instead of
-  saturating: it read 0x0005 where 0xFFFF was expected.
+  saturating: it read 0x0005 where 0xFFFF was expected. With
+  ``KEY_ERRORS`` wrapping, ``COMPLETIONS`` stopping at 0xFFFF and
+  ``HEADER_PARITY`` left out of ``CLEAR_COUNTERS`` in one copy:
+  ``KEY_ERRORS`` read 0x0000 at 65,536 events and 0x0005 at 65,541 where
+  0xFFFF was expected, ``COMPLETIONS`` read 0xFFFF where 0x0000 and 0x0005
+  were expected, and ``HEADER_PARITY`` read 0xFFFF after
+  ``CLEAR_COUNTERS``.
+- ``line_counter_saturation``, with ``DATA_PARITY`` and ``WRITE_ERRORS``
+  wrapping and ``POISON`` left out of ``CLEAR_COUNTERS``: both read 0x0005
+  at 65,541 events where 0xFFFF was expected, and ``POISON`` read 0xFFFF
+  after ``CLEAR_COUNTERS``.
 - ``random_start``, with the reset of ``cpl_valid`` removed: ``cpl_valid``
   high during the power-up reset on the two seeds of three that started it
   at 1. From a start of zeros the lost reset is not seen, and the run fails
   only on its own check that the outputs were constant at time 0.
+- The four ``random_start`` runs of this bench, with one reset left out in
+  each copy. Without the reset of the key loader's slot-loaded bits,
+  ``KEY_STATE`` read a random value such as 0x0000d8d0 after the power-up
+  resets in all four runs, and commands still completed ``OK``. Without
+  the reset of the AXI master's second W entry, the run of seed 2 failed
+  on ``W beat presented with no AW accepted or presented`` right after
+  the power-up reset and then on wrong ciphertext, and seeds 1, 3 and 4
+  passed, having started that bit at 0. Without the reset of
+  ``CONTROL.ADMIT``, ``CONTROL`` read 0 after ``hclk_rst_n`` alone (seeds
+  3 and 4) and after the power-up resets (seeds 1, 3 and 4), and those
+  runs stopped at the watchdog, while seed 2 started the bit at 1 and
+  passed. From a start of zeros the first two faults are not seen, and the
+  run fails only on its constant-output check. The third is seen, because
+  ADMIT then starts at 0 as well.
 - ``b_capture``, with every B response written into entry 0 of the capture
   buffer: two commands whose single error response fell on entry 1
   completed ``OK`` instead of ``WRITE_ERROR``. With the core side reading
@@ -260,9 +320,10 @@ the first edge in 4 of 8 runs, on ``request_queue_bounded``, ``key_reads_per_blo
 ``credit_within_five_cycles`` or ``staged_request_at_head``.
 
 With the reset term removed from the clock-gate wrapper, ``random_start``
-still passes. No register behind a clock gate has a reset in the RTL, so
-the term changes no register, and the failing case of review finding R9
-cannot arise in this RTL.
+still passes, and so do the four runs of this bench, with each reset alone
+from a random start. No register behind a clock gate has a reset in the
+RTL, so the term changes no register, and the failing case of review
+finding R9 cannot arise in this RTL.
 
 The sign-off mutant that inverts the reset term of the holding register's
 gate (``enable | reset`` in ``u_front.u_descriptor.u_hold_gate``, number
@@ -524,9 +585,10 @@ runs that perform each requirement.
      - ``reset_all``, ``random_start``
      - ``reset_all``, ``random_start``
    * - from a random start state
-     - ``random_start`` (power-up only)
-     - ``random_start`` (power-up only)
-     - ``random_start`` (power-up only)
+     - ``random_start``: together at power-up, and alone as the last of
+       the three (``+reset_order``)
+     - ``random_start``: together at power-up, and alone first or second
+     - ``random_start``: together at power-up, and alone first or second
    * - in each cycle of a transfer between clocks
      - egress FIFO write to AXI (``reset_crossing``, 16 cycles), key
        transfer (``reset_sweeps``, 20 core cycles from word 0), register
@@ -549,10 +611,12 @@ What is missing or partly done:
   after ``noc_rst_n``. The AXI slave is ready from the first cycle after
   the reset, but the first AW comes only after the FIFO clear, so no
   transfer falls in that cycle.
-- Only the power-up reset acts on a random state. The later resets of
-  ``random_start`` act on the state that the traffic left. The sign-off
-  gate-level stage runs the twelve bench runs from random starts on the
-  netlists, which we have not run here.
+- Only the power-up resets act on a random state, together or each alone
+  (see Random start state). The later resets of ``random_start`` act on
+  the state that the traffic left. No run asserts ``core_rst_n`` alone
+  while another domain is still random. The sign-off gate-level stage runs
+  the twelve bench runs from random starts on the netlists, which we have
+  not run here.
 - The ``core_rst_n`` sweep over a key transfer ends 19 core cycles after
   word 0 is presented, shortly after word 3, so a reset late in the key
   expansion is not run. No run sweeps ``hclk_rst_n`` over a register copy.
@@ -560,19 +624,114 @@ What is missing or partly done:
   pins, only by the unit bench ``b_capture_tb`` (see B capture buffer), so
   no reset falls on a full capture buffer.
 
-Counters not taken to saturation
---------------------------------
+Random start state
+------------------
 
-``DROP_TAG`` saturates in ``registers``, and ``DROP_WINDOW``,
-``DROP_DUPLICATE``, ``HEADER_PARITY``, ``DESC_REJECTS``, ``KEY_ERRORS``
-and the wrap of ``COMPLETIONS`` in ``counter_saturation``. ``DATA_PARITY``,
-``POISON`` and ``WRITE_ERRORS`` are not taken to saturation. Each of their
-events is a written line or a B response, so 65,535 of them pass through
-the round units at 3 blocks per 14 cycles, over 600,000 core cycles for
-the lines and more for B responses that cover up to 4 results. That is
-about a minute of simulation per run, which the mutant stage would repeat
-for every mutant. A unit bench of the counters would reach them, and none
-exists yet.
+The sign-off builds the bench with Verilator's ``--x-initial unique``, so
+every variable without an initial value, in the RTL, in the memory models
+and in the bench, takes its start value from ``+verilator+rand+reset``.
+With ``+verilator+rand+reset+2`` the values are random, drawn from the seed
+of ``+verilator+seed``, and without it they are 0. The bench, coverage and
+mutant stages put ``+verilator+seed+1`` ahead of each run's own arguments,
+and a later ``+verilator+seed+N`` replaces it. On a small module, seed 1
+followed by seed 2 gave the values of seed 2 alone. The four
+``random_start`` runs therefore start from seeds 1, 2, 3 and 4, the same
+in every stage, and a ``random_start`` run without
+``+verilator+rand+reset+2`` starts from 0 and fails on its own check that
+the outputs are not constant at time 0.
+
+The bench cannot read registers inside the design, so the random start is
+shown at the ports. At 0.5 ns each run prints seven control outputs whose
+reset value is 0 (``desc_ready``, ``cpl_valid``, ``rsp_credit``,
+``axi_awvalid``, ``axi_wvalid``, ``ahb_hresp``, ``key_ready``) and four
+data outputs. From seeds 1 to 4, 4, 6, 4 and 5 of the seven were 1. With
+``+reset_order`` the bench also counts the cycles in which a domain that
+has not been reset drives one of these outputs off its reset value, and
+fails when there are none. Seed 3 counted 162 core, 10 ``hclk`` and 0
+``noc_clk`` cycles, seed 4 counted 178, 0 and 156.
+
+With ``+reset_order`` every reset pin is high from time 0, so each domain
+runs from its random state until its own reset, which comes alone for 16
+cycles of its clock. Until then the bench judges none of that domain's
+outputs: the AXI slave keeps its readies low and checks nothing until
+``noc_rst_n``, the engine takes no credit until ``core_rst_n``, and AXI
+transfers are scored only once the core reset has cleared the egress FIFO
+and every burst open then has finished, because the FIFO held the core
+domain's random entries. The design's assertions stay off until every
+reset has started and passed its synchroniser. After ``hclk_rst_n`` alone
+``CONTROL`` must read 1 and ``ID`` its value, and after ``core_rst_n``
+alone exactly two credits must come. ``core_rst_n`` is the last reset in
+both orders. The core domain's counters, key slots and egress FIFO take
+events from the other two domains, so only a core reset after theirs
+leaves the whole block in a reset state that can be checked. After the
+power-up resets, in all four runs, ``CONTROL`` must read 1, ``STATUS`` and
+``KEY_STATE`` 0 and every counter 0, and traffic follows. Each reset then
+comes alone and all three together in mid-traffic at the minimum length,
+each followed by traffic whose ciphertext is compared.
+
+Counters at saturation
+----------------------
+
+Every counter of the register map is read at 65,534, 65,535 and 65,541
+events, that is just below, at and past 0xFFFF, and must read 0 after
+``CONTROL.CLEAR_COUNTERS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - counter
+     - run
+     - events
+   * - ``DROP_TAG``
+     - ``registers``
+     - stray beats
+   * - ``DROP_WINDOW``, ``DROP_DUPLICATE``, ``DESC_REJECTS``,
+       ``KEY_ERRORS``, ``COMPLETIONS``
+     - ``counter_saturation``
+     - beats outside the window, duplicates, rejected descriptors, key words
+       out of sequence, all at once. The rejections are completions, and
+       ``COMPLETIONS`` is also read at 65,536, where it wraps to 0
+   * - ``HEADER_PARITY``
+     - ``counter_saturation``
+     - stray beats with a header parity error, in the fatal state
+   * - ``DATA_PARITY``, ``POISON``, ``WRITE_ERRORS``
+     - ``line_counter_saturation``
+     - lines with a data parity error and poison, B responses with SLVERR
+       or DECERR
+
+Each event of ``DATA_PARITY`` and ``POISON`` is a written line, and each
+event of ``WRITE_ERRORS`` a B response, so every one of them passes the
+round units. At 3 blocks per 14 cycles a 32-byte line of a 4,096-byte
+sector takes about 9.4 core cycles (two blocks and a share of the tweak
+encryption), so 65,541 lines need at least about 615,000 cycles.
+``line_counter_saturation`` gives each line a data parity error and
+poison, so that one line counts in both counters, and sends it to a
+command whose B responses are errors. A burst joins up to 4 results of one
+command, so a command fed at the full rate would make one B response per
+two lines. The run therefore feeds six one-sector commands of 4,096 bytes
+one line at a time in turn, never more than 10 lines ahead of the bytes
+written. The gather then mostly finds the next line of the command that it
+holds missing and switches, and a burst holds the two results of one line.
+In the run 67,008 lines made 66,695 bursts, and all three counters reached
+65,534 after 626,152 core cycles. The last steps use 512-byte commands
+whose error range covers the whole buffer or only its first 16 bytes (one
+error response). A command gets an error range only while every command in
+flight could answer each of its results with an error without passing the
+count, so that the counts land exactly on 65,534, 65,535 and 65,541. The
+commands are admitted again and again, 569 times in all.
+
+The specification does not say whether a command with both a data error
+and a write error completes with ``DATA_ERROR`` or ``WRITE_ERROR``
+(Bellowsfish-ICE interface, section West), so the run accepts either for
+such a command. In the run 563 commands completed ``WRITE_ERROR`` and the 6
+without an error range ``DATA_ERROR``.
+
+The run simulates 630,328 core cycles (593 us) and took 39.8 s on one
+thread of this machine without coverage, against 23 s for
+``counter_saturation``. The mutant stage repeats the runs for each mutant,
+so this run can add that much or more per mutant. We have not run the
+mutant stage with it.
 
 Unit testbenches
 ----------------
