@@ -213,6 +213,22 @@ runs took 5.2 s of the stage's 149 s of instrumented simulation and
 are the AXI master's handling of FIFO entries that fail their parity and
 three branches of the egress clear.
 
+With ``line_counter_saturation``, the two ``random_start`` runs with
+``+reset_order`` and the full rounds of ``tails``, ``signoff run
+signoff/bellowsfish.toml --only coverage -j 2`` on the bench of commit
+74624c9 reached 99.1% of lines (1,620 of 1,634) and 99.2% of branches
+(736 of 742), and 98.9% and 98.8% from the twelve runs alone. The stage
+took 187 s, 155 s of it instrumented simulation, of which
+``line_counter_saturation`` took 51.3 s, ``counter_saturation`` 28.8 s,
+``tails`` 4.4 s and each ``+reset_order`` run 1.1 s. The branch now reached
+is the egress clear's wait for the acknowledgement (``needed_seen`` without
+``acknowledge_seen``), which a random start of the core domain takes. The
+six left are the AXI master's handling of FIFO entries that fail their
+parity and two branches of the egress clear. The bench stage of ``make
+bench``, run as ``signoff run signoff/bellowsfish.toml --only
+lock,design,bench -j 2`` on the same commit, passed its 18 items in 74 s,
+28 s of it the twelve runs.
+
 Every case was seen to fail once on a copy of the RTL with a planted fault.
 The faults of ``b_capture``, ``reset_sweeps`` and ``errors`` were planted
 in the RTL before W was allowed to lead AW, the fault of ``backpressure``
