@@ -222,7 +222,7 @@ took 187 s, 155 s of it instrumented simulation, of which
 ``line_counter_saturation`` took 51.3 s, ``counter_saturation`` 28.8 s,
 ``tails`` 4.4 s and each ``+reset_order`` run 1.1 s. The branch now reached
 is the egress clear's wait for the acknowledgement (``needed_seen`` without
-``acknowledge_seen``), which a random start of the core domain takes. The
+``acknowledge_seen``), which only the two ``+reset_order`` runs reach. The
 six left are the AXI master's handling of FIFO entries that fail their
 parity and two branches of the egress clear. The bench stage of ``make
 bench``, run as ``signoff run signoff/bellowsfish.toml --only
