@@ -357,7 +357,11 @@ The other survivors, 9, 100 and 107, are discussed under Surviving
 mutants below. With the three corrected runs in the extra bench and the
 release rounds in ``reject_in_flight`` (commit 381d2a8), ``signoff run
 --only mutants -j 2`` again caught 29 of 30 and 18 of 20 in control logic,
-in 1,414 s, with the same three survivors.
+in 1,414 s, with the same three survivors. With ``line_counter_saturation``,
+the full rounds of ``tails`` and the ``+reset_order`` runs (commit
+74624c9), ``signoff run signoff/bellowsfish.toml --only mutants -j 2``
+caught 29 of 30 and 18 of 20 in control logic in 1,032 s, again with
+survivors 9, 100 and 107.
 
 Cases added to the first twelve runs
 ------------------------------------
@@ -745,9 +749,9 @@ without an error range ``DATA_ERROR``.
 
 The run simulates 630,328 core cycles (593 us) and took 39.8 s on one
 thread of this machine without coverage, against 23 s for
-``counter_saturation``. The mutant stage repeats the runs for each mutant,
-so this run can add that much or more per mutant. We have not run the
-mutant stage with it.
+``counter_saturation``. The mutant stage runs it twice without a mutant
+(53.5 s each) and again for every survivor (about 70 s each for 9, 100 and
+107), and took 1,032 s on two cores with it (see Surviving mutants).
 
 Unit testbenches
 ----------------
