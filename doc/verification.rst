@@ -83,7 +83,8 @@ and a release does not count them.
        ``WRITE_ERRORS`` have counted 65,534, 65,535 and 65,541 events, then
        ``CLEAR_COUNTERS``. See Counters at saturation
      - the same, and a command that completes with a status other than
-       ``DATA_ERROR`` or ``WRITE_ERROR`` (both where it has both faults)
+       ``DATA_ERROR``, or other than ``WRITE_ERROR`` where it also has an
+       error response
    * - ``random_start``
      - every RTL register and memory starts from a random value (see Random
        start state). In two runs the three resets are asserted together
@@ -741,11 +742,14 @@ flight could answer each of its results with an error without passing the
 count, so that the counts land exactly on 65,534, 65,535 and 65,541. The
 commands are admitted again and again, 569 times in all.
 
-The specification does not say whether a command with both a data error
-and a write error completes with ``DATA_ERROR`` or ``WRITE_ERROR``
-(Bellowsfish-ICE interface, section West), so the run accepts either for
-such a command. In the run 563 commands completed ``WRITE_ERROR`` and the 6
-without an error range ``DATA_ERROR``.
+Where several errors apply, the completion carries the highest code among
+1 to 3 (Bellowsfish-ICE interface, section West), so a command with both a
+data error and a write error must complete with ``WRITE_ERROR``. In the run
+563 commands completed ``WRITE_ERROR`` and the 6 without an error range
+``DATA_ERROR``. With ``DATA_ERROR`` put ahead of ``WRITE_ERROR`` in the
+descriptor's status pick, in a scratch copy of the RTL, the run failed
+("completion of tag 47 (command 1096) has status 1, expected 2"), and so
+did ``test=errors``.
 
 The run simulates 630,328 core cycles (593 us) and took 39.8 s on one
 thread of this machine without coverage, against 23 s for
