@@ -177,7 +177,7 @@ First review
      - four-state reset simulation, ``test=random_start`` (RTL registers
        and memories from random values, every reset at its minimum
        length), ``test=reset_all``, ``test=reset_crossing``
-     - Passes. ``test=reset_all`` and ``test=reset_crossing`` pass with resets
+     - Partly. ``test=reset_all`` and ``test=reset_crossing`` pass with resets
        in mid-traffic. Four ``test=random_start`` runs start every RTL
        register and memory from random values (Verilator ``--x-initial
        unique`` and ``+verilator+rand+reset+2``, seeds 1 to 4) and show 4 to
@@ -192,7 +192,8 @@ First review
        reset term of the clock-gate wrapper they pass, because no gated
        register has a reset. The four-state reset simulation
        (``make reset-xcheck``) passes on full-6's final netlist, with no
-       control output unknown after the resets (11 outputs).
+       control output unknown after the resets (11 outputs). No run resets
+       the core alone while another domain still holds its random state.
    * - R10
      - The credit output leaves 941 - 28 - 612 = 301 ps for clock arrival,
        clock-to-output (about 90 ps) and the output buffer (about 50 ps).
