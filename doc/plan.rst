@@ -806,6 +806,16 @@ full-4's routed database this took setup at SS from -53.8 ps
 (532 endpoints) to -10.3 ps (one endpoint) with 260 swaps, and LVS
 passed (runs/eco-2.rst). The stage runs before fill in every build.
 
+The swaps leave a few picoseconds of setup and every routed hold miss. In
+the same stage the resizer then sizes and buffers for setup to a 5 ps
+margin and adds hold buffers to a 5 ps margin at SS and FF. New and
+resized cells are legalised with every other cell locked. Their nets,
+and the nets of every cell within 1 um of them, lose their wires and are
+routed again by a detailed route, which restarts with that pin's net
+opened when a pin has no access point (DRT-1231). The router's first
+iteration rips up the whole die even so, and the stage costs about as
+much as the first detailed route (runs/eco-3.rst).
+
 Timing plan at the slow corner
 ------------------------------
 
