@@ -203,11 +203,11 @@ First review
      - ``core_clk`` budgeted at about 240 ps, the credit register on an
        early tap at its pin, listed as clocked apart for pin timing.
      - placed timing of ``rsp_credit`` now, the post-tree run later
-     - Partly. Placed with ideal clocks (run place-2) the credit path had
+     - Passes. Placed with ideal clocks (run place-2) the credit path had
        71.5 ps of slack. The tree stage puts the credit register at its pin
        on the root net, and after the tree (run full-1, placement
        parasitics) its clock arrives at 30 ps and the path has +35.1 ps at
-       SS. The routed figure has not been read, because routing failed.
+       SS. Routed, the whole sign-off run of full-7 reads +21.9 ps at SS.
    * - R11
      - A ``core_clk`` register driving ``ahb_hrdata`` has 941 ps to the next
        ``hclk`` edge against an 1,880 ps output budget. A one-cycle core
@@ -221,7 +221,7 @@ First review
        ``test=counter_saturation`` and ``test=line_counter_saturation``
        (counters read at 65,534, 65,535 and 65,541 events), ``test=key_reload`` (each key word taken once),
        sign-off timing of the ``hclk`` paths
-     - Partly. ``test=registers`` counts single-cycle core events exactly
+     - Passes. ``test=registers`` counts single-cycle core events exactly
        (stray beats and rejections at random ``hclk`` phases, over 512
        rejections, key words out of sequence in every ``hclk`` cycle), and
        ``test=key_reload`` sees each key word taken once. Every counter is
@@ -236,8 +236,8 @@ First review
        had +22.9 ps. After the tree, with ``hclk`` delayed to within 28 ps
        of ``core_clk``'s mean (run full-1, placement parasitics), the worst
        ``hclk`` path (``admit_valid`` to ``status_slots_busy``) has -5.9 ps
-       of setup and the worst hold +4.9 ps. Sign-off timing of the ``hclk``
-       paths has not run.
+       of setup and the worst hold +4.9 ps. In the whole sign-off run of
+       full-7 every ``hclk`` path meets setup and hold at SS, TT and FF.
    * - R12
      - One broadcast bus of 272 Gb/s feeds twelve slices that consume about
        340 Gb/s, so with every slice busy each gets about 2.4 blocks per 14
@@ -431,9 +431,9 @@ These were raised against the plan after the first review.
        register and admitted or rejected with a completion
        (``REJECT_TAG``, ``REJECT_KEY``, ``REJECT_FORMAT``).
      - ``test=errors``
-     - Partly. ``desc_ready`` is a flop in the RTL, and ``test=errors`` passes
-       with each reject code. The port timing is read at sign-off, which has
-       not run.
+     - Passes. ``desc_ready`` is a flop in the RTL, and ``test=errors`` passes
+       with each reject code. The whole sign-off run of full-7 meets setup
+       and hold on every port in both modes at SS and FF.
    * - S7
      - An engine that sends on a credit in the next cycle, as the bench's
        transport model does, gets each credit back in 4 cycles, and the
@@ -496,8 +496,9 @@ were reviewed in the same way before they were built.
        master's own ports. It checks ``axi_bready`` low while the buffer is
        full and high in the cycle after a drain, and every response
        acknowledged once, and it failed with ``axi_bready`` computed
-       without the response of its own cycle. The ports have not been
-       routed yet.
+       without the response of its own cycle. Routed (full-7), the west and
+       south ports meet setup and hold at SS and FF in the whole sign-off
+       run.
    * - C2
      - With ``desc_valid`` registered apart from the descriptor, a ready
        flop computed before the previous allocation admits the next
@@ -523,8 +524,10 @@ were reviewed in the same way before they were built.
        on the functional input, and the shift delays on the ``scan_clk``
        branches ahead of the muxes (runs/cts-7.rst).
      - own clock report in shift at SS and FF; shift hold in the whole run
-     - Partly. The tree stage balances the shift means to within a few
-       picoseconds. No whole run has read shift hold with this tree.
+     - Passes. The tree stage balances the shift means to within a few
+       picoseconds. In the whole sign-off run of full-7, shift hold is
+       +20.8 ps at SS and +12.3 ps at TT, and at FF its only misses were
+       the two ``core_clk`` endpoints that also missed in func mode.
    * - C4
      - A copy of the issue register beside each round unit adds 70 to
        100 um of wire to the failing path from the queue read pointer
@@ -534,8 +537,9 @@ were reviewed in the same way before they were built.
        ahead into a register, so the pointer and queue mux leave the issue
        cycle (runs/rtl-3.rst).
      - routed setup on the dispatcher paths; ``test=workload``
-     - Partly. ``test=workload`` gives 3.004 blocks per 14 cycles, and the
-       issue path gained 67 ps at placement. Not routed yet.
+     - Passes. ``test=workload`` gives 3.004 blocks per 14 cycles, and the
+       issue path gained 67 ps at placement. Routed, the whole sign-off run
+       of full-7 meets setup at SS (+1.1 ps, worst path in the gather).
    * - C5
      - Clock gate clones tuned on typical slews: a buffer that just meets
        60 ps at TT is about 95 ps at SS.
@@ -545,7 +549,10 @@ were reviewed in the same way before they were built.
      - own clock pin slews at SS and FF; sign-off clocks group at TT
      - Partly. At global route of the tree trial, 78 clock pins were over
        60 ps at SS, 21 at FF and 28 at TT (own reading), against 392, 194
-       and 254 before. The sign-off's clocks group has not read it.
+       and 254 before. Routed, full-6 still had 24 pins over at TT on the
+       two port branches, and once these were cut into groups (cts-8) the
+       sign-off's clocks group read none over in full-7 (worst 49.0 ps).
+       The own clock report gives no slews at SS and FF.
 
 Review of the port queues and the dispatcher head register
 ----------------------------------------------------------

@@ -167,9 +167,11 @@ Power
 The slice keeps its static IR drop within 3% on each rail, measured from
 its M8 and M9 supply pins. The drop of the chip's grid down to those pins
 adds to it and must be budgeted at chip level. The sign-off assumes 48 mW
-for the slice's macros. The cells' power comes from the activity of the
-workload run on the final netlist, which has not been run yet (the RTL
-workload passes, but power needs the routed netlist).
+for the slice's macros. With the activity of the workload run
+(``test=workload``) on the final netlist, annotated on 100% of the pins,
+the slice draws 183.2 mW at TT (run full-7). The activity comes from a
+simulation without cell delays, so glitch power is not included. The
+static IR drop of full-7 is 2.05% on VDD and 2.13% on VSS.
 
 Hand-off views
 --------------
@@ -178,9 +180,8 @@ Hand-off views
 ``build/handoff/``, and ``make signoff`` runs it ahead of the sign-off
 command. The LEF, Liberty, SDC and pin order files are also committed in
 ``handoff/``, and every whole sign-off run compares them with the ones it
-has just written. The committed copies come from the database of run
-full-4, whose RTL is older than the current one, and are written again from
-the release run.
+has just written. The committed copies come from the final database of
+run full-7.
 
 ==============================  ==========================================  =========
 file                            contents                                    committed
@@ -209,7 +210,7 @@ kit has one set of extraction rules, so the one SPEF serves both corners.
 - Each Liberty model is written in a session that loads only its own
   corner, because with both corners loaded the fast model takes the slow
   clock-to-output. In full-4's views the clock-to-output of
-  ``rsp_credit`` into 1.44 fF is 245 ps at SS and 125 ps at FF, and a
+  ``rsp_credit`` into 1.44 fF was 245 ps at SS and 125 ps at FF, and a
   fast model written with both corners loaded gave 244 ps.
 - The models are written without a driving cell on the clock ports, which
   the timing model would otherwise count into every arc from the clock.
@@ -220,7 +221,7 @@ kit has one set of extraction rules, so the one SPEF serves both corners.
 - The func SDC is the block's own. In the shift SDC the tester timeplate
   is written in numbers counted from the ``scan_clk`` pin. The 5 ns of the
   timeplate count from the mean arrival of ``scan_clk`` at the registers,
-  which is 508.3 ps at SS and 349.1 ps at FF in full-4. An input's latest
+  which is 319.0 ps at SS and 221.7 ps at FF in full-7. An input's latest
   change takes the later arrival and its earliest change the earlier one,
   and outputs take the reverse, so one file serves both corners. Neither
   file sources anything.
@@ -248,3 +249,18 @@ What the slice does not check
   tweak key of a slot.
 - The data beyond the byte parity in the header.
 - The frequency and alignment of the clocks, and the length of a reset.
+
+Items not signed off
+--------------------
+
+The items below are open in the sign-off's pending list of the release
+(run full-7). Every other check of the sign-off passes.
+
+- ``core_clk`` insertion delay at SS is 383.1 ps at its latest register
+  (341.2 ps mean) against 350 ps, and ``scan_clk`` in shift mode 387.7 ps,
+  because it follows the ``core_clk`` tree. Skew meets 80 ps (73.1 ps at
+  SS, 60.2 ps at FF). The Liberty models carry these arrivals in their
+  arcs from the clock pins.
+- The response bus shortfall of twelve slices, described under Response
+  bus.
+
