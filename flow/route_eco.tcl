@@ -61,9 +61,6 @@ if {$::env(ECO_HOLD_BUFFERS)} {
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
 
-  # One pin was over the slew limit at SS in full-6 and full-7 (0.3205 ns)
-  repair_design -slew_margin 5 -cap_margin 5 -verbose
-
   # What the Vt swaps leave of setup is sized and buffered here, since the
   # router runs again anyway. Pin swaps, clones and buffer removal would
   # change nets that the list of touched nets below does not follow. The
@@ -118,7 +115,7 @@ if {$::env(ECO_HOLD_BUFFERS)} {
   dict for {name origin} $origins {
     if {[[$block findInst $name] getOrigin] ne $origin} { incr moved }
   }
-  utl::info FLW 938 "[llength $resized] cells resized, $moved of them moved by legalisation."
+  utl::info FLW 938 "[llength $resized] cells resized for setup, $moved of them moved by legalisation."
 
   # The nets of the new and resized cells lose their wires and are routed
   # again, with any routed net that the resizer left without its wire.
