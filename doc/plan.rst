@@ -873,26 +873,26 @@ egress read             FIFO read into the W data flops, outputs from flops
   arrival. Hold-buffer area is reported by cause (cross-domain, macro,
   scan, port, and same domain for the rest).
 
-Hold buffers of the routed run full-6 (``make hold-buffers`` on its final
-database, both modes' repair constraints, extracted parasitics), against
-19,335.2 um2 of standard cells:
+Hold buffers of the release run full-7 (``make hold-buffers`` on its
+final database, both modes' repair constraints, extracted parasitics),
+against 19,334.9 um2 of standard cells:
 
 ============  =======  =========  =========
 cause         buffers  area um2   of cells
 ============  =======  =========  =========
-port          4,699    342.6      1.77%
-macro         2,857    208.3      1.08%
-same domain   1,323    96.4       0.50%
-cross-domain  116      8.5        0.04%
-scan          95       6.9        0.04%
-total         9,090    662.7      3.43%
+port          4,864    354.7      1.83%
+macro         3,058    222.9      1.15%
+same domain   1,004    73.2       0.38%
+scan          128      9.3        0.05%
+cross-domain  24       1.7        0.01%
+total         9,078    661.9      3.42%
 ============  =======  =========  =========
 
-A buffer that serves paths of more than one cause (429 of them) is
+A buffer that serves paths of more than one cause (438 of them) is
 counted under the first of its causes in the order scan, macro, port,
-cross-domain, same domain. Hold
-still misses after routing in full-6 (16.2 ps at FF), so the routed hold
-ECO may add to these figures.
+cross-domain, same domain. The figures include the 259 buffers of the
+routed hold ECO. Hold still misses by 5.9 ps at FF on two endpoints in
+full-7.
 
 Verification plan
 -----------------

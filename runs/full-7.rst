@@ -120,3 +120,73 @@ The ECO read at least +5.0 ps at every hold endpoint after its buffers,
 with the parasitics extracted before its route, and the sign-off read
 -5.9 ps on this path once 5,186 nets had been routed again. Where the
 10.9 ps went was not traced.
+
+Own checks
+----------
+
+``make own-checks`` ran after the whole sign-off run, as ``make
+signoff`` then did. Every check passes except the insertion delays of
+``core_clk`` and ``scan_clk`` at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - SS
+     - FF
+   * - ``core_clk`` insertion, skew
+     - 383.1 ps (mean 341.2), 73.1 ps
+     - 275.1 ps, 60.2 ps
+   * - ``hclk``
+     - 314.9 ps, 11.0 ps
+     - 204.6 ps, 8.7 ps
+   * - ``noc_clk``
+     - 204.0 ps, 46.8 ps
+     - 141.9 ps, 36.3 ps
+   * - ``scan_clk`` in shift
+     - 387.7 ps (mean 345.2), 73.1 ps
+     - 276.9 ps, 60.2 ps
+
+Hold buffers are 3.42% of 19,334.9 um2 of cells (9,078 buffers,
+661.9 um2): port 354.7 um2 (4,864), macro 222.9 (3,058), same domain 73.2
+(1,004), scan 9.3 (128), cross-domain 1.7 (24). SLVT cells are 11.61% of
+135,177. The floorplan check, the scan shift through all 10 chains
+(20,601 flops) and the four-state reset simulation on the final netlist
+pass. ``make signoff`` took 232 minutes, from 16:37 to 20:29.
+
+Second ECO attempt
+------------------
+
+To take the last two hold misses and the slew pin, the ECO stage was run
+again from full-7's ``5_2_route.odb`` in a copy of the build, with a hold
+margin of 15 ps and ``repair_design`` with a 5% slew margin
+(c3869d2)::
+
+  [INFO RSZ-0034] Found 3 slew violations.
+  [INFO RSZ-0038] Inserted 3 buffers in 3 nets.
+  [INFO RSZ-0046] Found 8138 endpoints with hold violations.
+      final |  0 | 8143 |  0 | +1.5% | 15.000 | 0.000 | ...request_count[1]$_SDFF_PP0_/SI
+  [INFO FLW-0936] 8146 hold buffers (593.8 um2), 67222 nets to route again,
+    51258 of them for neighbouring cells.
+  [ERROR DRT-1231] Pin u_front.u_descriptor.tag_slot\[49\]$_DFFE_PP_/SE does not have access point
+  [INFO FLW-0939] No access point on u_front.u_descriptor.tag_slot\[49\]$_DFFE_PP_/SE: net30668 is routed again.
+
+The 10 ps of extra margin took in 8,138 endpoints that lie between 5 and
+15 ps, and the route then stopped with DRT-1231 in its third iteration,
+about 55 minutes in, on a scan enable pin that the first attempt had
+routed.
+The restart began again from the guides, so the attempt was stopped and
+the change reverted. A margin that covers the 10.9 ps without taking in
+every endpoint under 15 ps, for example a margin on the endpoints that
+start on an early tap only, was not tried.
+
+Recording run
+-------------
+
+The views were committed from this build (50f4831) and the pending rows
+renewed (d5b6aa0). ``signoff run signoff/bellowsfish.toml --record`` then
+ran on the same build, with the bench of d5b6aa0, to compare the
+committed views and write ``runs/signoff.csv``:
+
+@@RECORD@@
+
