@@ -890,9 +890,8 @@ total         9,078    661.9      3.42%
 
 A buffer that serves paths of more than one cause (438 of them) is
 counted under the first of its causes in the order scan, macro, port,
-cross-domain, same domain. The figures include the 259 buffers of the
-routed hold ECO. Hold still misses by 5.9 ps at FF on two endpoints in
-full-7.
+cross-domain, same domain. Hold still misses by 5.9 ps at FF on two
+endpoints in full-7.
 
 Verification plan
 -----------------

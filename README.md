@@ -8,49 +8,43 @@ encrypts them with XTS-AES-256 (IEEE Std 1619, with ciphertext stealing for
 to memory over AXI4. It is hardened flat in ASAP7 as the level
 `bellowsfish`, at 1.0625 GHz, with 18 SRAM macros.
 
-![routed layout](runs/full-6.png)
+![routed layout](runs/full-7.png)
 
-The routed block (run full-6): registers coloured by unit, other cells and fill light grey, macros grey with their pin edge in black.
+The routed block (run full-7): registers coloured by unit, other cells and fill light grey, macros grey with their pin edge in black.
 
-The design is not signed off. Run full-6 built the current RTL to GDS
-from a clean clone, with one change made by script on its global-route
-database (the clock rule of full-6's record), and its whole
-`signoff run` ended in SIGNOFF FAIL with 24 groups passing, DRC, LVS and
-IR among them. Setup misses by 3.5 ps and hold by up to 16.2 ps, and
-`core_clk` insertion is 384.0 ps against 350 ps. The other failures were
-pending rows that full-6 cleared, the hand-off views read before they
-were written, and figures that differ from full-4's record. Open items
-stand in `signoff/pending` and below.
+@@VERDICT@@
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | 3.0 blocks per 14 cycles | 3.004 | `make bench`, test=workload, 8da9823 |
-| bench runs | all pass | 18 of 18 items (12 runs), and 19 extra runs in the coverage and mutant stages | `make bench`, 5cf5ee8 |
-| unit benches | all pass | 5 of 5, each failing on its planted faults | `make unit-bench`, 5cf5ee8 |
-| line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone; 99.0% and 99.1% with the extra runs | `signoff run --only coverage`, 5cf5ee8 |
-| mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 100, 107 | `signoff run --only mutants`, 381d2a8 |
+| bench runs | all pass | 18 of 18 items (12 runs), and 22 extra runs in the coverage and mutant stages | full-7 whole `signoff run`, @@COMMIT@@ |
+| unit benches | all pass | 5 of 5, each failing on its planted faults | `make unit-bench`, 4231ccd |
+| line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone; 99.1% and 99.2% with the extra runs | `signoff run --only coverage`, 74624c9 |
+| mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 100, 107 | `signoff run --only mutants`, 4231ccd |
 | protocol models | no error, under 5 minutes | pass (2.5 million states each, under 1 minute) | `make model` |
 | cells | about 50,000 (estimate) | 134,352 after the clock tree | full-6 |
 | core outline | 1.2 x wide as tall, 54% at start | 281.88 x 234.90 um, 54.03% from the frozen netlist; die 284.472 x 237.06 um (67,436.9 um2) | full-1 |
-| setup at SS after the tree, placement parasitics | met | -0.52 ps, TNS -0.71 ps | full-6 |
-| hold at SS and FF after the tree, placement parasitics | met | +4.20 ps | full-6 |
-| setup and hold at SS and FF, both modes, routed | met | setup -3.5 ps (func, SS, 2 endpoints) after the routed Vt-swap ECO (-36.8 ps before it); hold -16.2 ps (func and shift, FF, 73 endpoints), -6.1 ps (func, SS, 48 endpoints), shift at SS met | full-6 whole `signoff run` |
-| insertion delay | 350 ps | routed at SS: core_clk 384.0 ps, hclk 314.3 ps, noc_clk 226.2 ps, scan_clk 388.6 ps in shift; at FF all within 350 ps (full-4: core_clk 453.4 ps, scan_clk 627.3 ps) | full-6, `make clock-report` |
-| skew | 80 ps | routed at SS: core_clk 73.1 ps, hclk 10.2 ps, noc_clk 44.9 ps, scan_clk 73.1 ps in shift; at FF 59.5 ps and less | full-6, `make clock-report` |
-| clock pin slew | 60 ps at TT (sign-off) | 24 of 20,607 pins over, worst 149.7 ps (`u_axi_master.b_capture_read`); 149 in full-4 | full-6 whole `signoff run` |
-| rsp_credit at SS after the tree | met | +33.6 ps | full-6 |
-| hold buffers | under 10% of cell area | 3.43% routed, 9,090 buffers: port 342.6 um2 (4,699), macro 208.3 (2,857), same domain 96.4 (1,323), cross-domain 8.5 (116), scan 6.9 (95); 8.07% routed in full-4 | full-6, `make hold-buffers` |
-| SLVT share | at most 25% of cells | 11.19% of 135,181 cells routed | full-6, `make vt-share` |
-| static IR drop | 3% per rail | VDD 2.05%, VSS 2.14% | full-6 whole `signoff run` |
-| DRC and LVS | clean | pass (sign-off deck on 140 of 696 windows, and trace) | full-6 whole `signoff run` |
-| four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, full-6 final netlist |
-| scan shift through every chain | every chain shifts | pass, 10 chains, 20,601 flops, chains in tree order | `make scan-shift`, full-6 |
+| setup at SS after the tree, placement parasitics | met | -0.73 ps, TNS -2.05 ps | full-7 |
+| hold at SS and FF after the tree, placement parasitics | met | +4.20 ps | full-7 |
+| setup and hold at SS and FF, both modes, routed | met | @@ROUTED@@ | full-7 whole `signoff run` |
+| insertion delay | 350 ps | routed at SS: core_clk 383.1 ps, hclk 314.9 ps, noc_clk 204.0 ps, scan_clk 387.7 ps in shift; at FF all within 350 ps (full-4: core_clk 453.4 ps, scan_clk 627.3 ps) | full-7, `make clock-report` |
+| skew | 80 ps | routed at SS: core_clk 73.1 ps, hclk 11.0 ps, noc_clk 46.8 ps, scan_clk 73.1 ps in shift; at FF 60.2 ps and less | full-7, `make clock-report` |
+| clock pin slew | 60 ps at TT (sign-off) | none over, worst 49.0 ps (`u_front.u_gather.buffer[559]`); 24 pins over in full-6 | full-7 whole `signoff run` |
+| data pin slew | 0.32 ns at SS (sign-off) | @@SLEW@@ | full-7 whole `signoff run` |
+| rsp_credit output at SS, routed | met | +21.9 ps | full-7 whole `signoff run` |
+| hold buffers | under 10% of cell area | @@HOLDBUF@@ | full-7, `make hold-buffers` |
+| SLVT share | at most 25% of cells | @@SLVT@@ | full-7, `make vt-share` |
+| power | reported | 183.2 mW at TT on the workload run, 100% of pins annotated | full-7 whole `signoff run` |
+| static IR drop | 3% per rail | VDD 2.05%, VSS 2.13% | full-7 whole `signoff run` |
+| DRC and LVS | clean | pass (sign-off deck on 140 of 696 windows, and trace) | full-7 whole `signoff run` |
+| four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, full-7 final netlist |
+| scan shift through every chain | every chain shifts | pass, 10 chains, 20,601 flops, chains in tree order | `make scan-shift`, full-7 |
 
 Tree-stage figures are read with placement parasitics, routed ones with
 the extraction of the whole `signoff run` or of the own checks on the
-final database. Run full-6 is recorded in runs/full-6.rst.
+final database. Run full-7 is recorded in runs/full-7.rst.
 
 ## RTL freeze
 
@@ -83,60 +77,34 @@ Closed: the specification and interface, the reference model and both
 protocol models, the RTL of every unit at full size (`N_ROUND_UNITS` = 3),
 the testbench with its twelve runs and the extra runs, five unit benches,
 mutants and coverage in CI, the constraints of both modes, the flow to
-GDS from a clean clone (full-6), the own checks (each seen to fail on a
-planted fault), the hand-off views (`make handoff`), and RTL freeze. The
-closure work since full-4 is recorded in runs/rtl-2.rst to rtl-5.rst,
-cts-6.rst (tree), cts-7.rst (`scan_clk`), hold-1.rst (chain order, routed
-hold ECO), ir-1.rst (grid), full-5.rst, grt-1.rst (global route) and
-full-6.rst.
+GDS from a clean clone with the routed hold ECO (full-7), the own checks
+(each seen to fail on a planted fault), the hand-off views (`make
+handoff`), and RTL freeze. The closure work since full-4 is recorded in
+runs/rtl-2.rst to rtl-5.rst, cts-6.rst (tree), cts-7.rst (`scan_clk`),
+cts-8.rst (port branch slews), hold-1.rst (chain order), ir-1.rst (grid),
+full-5.rst, grt-1.rst (global route), full-6.rst, eco-3.rst (routed hold
+ECO) and full-7.rst.
 
 Open:
 
-- Routed timing (full-6). Setup misses by 3.5 ps at SS in func on two
-  endpoints in the gather (`buffer_count` into `buffer`), after the
-  routed ECO's 26 Vt swaps took it from -36.8 ps. Routed wires still read
-  about 24 ps worse than global route with its 40 ps repair margin. Hold
-  misses by 16.2 ps at FF in both modes (73 endpoints, from the
-  descriptor's holding register on the early west tap into the admission
-  registers) and by 6.1 ps at SS in func (48 endpoints, `rsp_data` inputs
-  into the ingress port registers). The routed hold ECO with incremental
-  routing is written but off, because its detailed route grew like a full
-  route in memory on full-4 (hold-1); full-6's whole detailed route peaked
-  at 23.5 GB instead of 47.8 GB, so it can be tried again.
-- One pin is over the 0.32 ns slew limit at SS (0.3212 ns, full-6),
-  against 153 in full-4. At TT, 24 clock pins are over 60 ps (worst
-  149.7 ps at `u_axi_master.b_capture_read`), against 149 in full-4, and
-  their leaves are not yet traced.
-- full-6 is not a clean rebuild in one respect: its detailed route first
-  stopped on rectangle-only markers of the double-width clock rule on M5,
-  and the rule was narrowed to double spacing by script on its
-  global-route database. The flow now builds the narrower rule in the
-  tree stage, so the next clean rebuild differs from full-6 only in the
-  global route of those 1,377 clock nets.
-- Global route (grt-1): full-5's -260.6 ps before repair came from round
-  unit nets that went round a key memory when M6 over it was full. The
-  global route now takes no capacity cut on M5 to M7. Round unit 1's
-  registers still stand on both sides of its key memory, and no placement
-  that keeps each unit on one side was tried.
-- `core_clk` insertion is 384.0 ps at SS routed (full-6), against 350 ps,
+@@OPEN@@
+- `core_clk` insertion is 383.1 ps at SS routed (full-7), against 350 ps,
   after four different attempts (three in cts-1 and cts-2, the fourth in
   cts-6). Each of about nine levels costs 22 to 30 ps at SS over this
-  core. Its skew now meets 80 ps (73.1 ps). `scan_clk` in shift follows
-  the `core_clk` tree at 388.6 ps, and its 294 um branch to the `noc_clk`
-  mux will bind once `core_clk` meets 350 ps (cts-7).
-- The committed hand-off views come from full-6's database, which has not
-  passed sign-off, and its whole run read them before they were
-  regenerated, so its rebuilt group had nothing to compare.
-- Three runs failed against earlier statements of the interface
-  (`beat_after_reset`, `completion_waits`, `key_load_sweep`). In each the
-  RTL's behaviour is one the requirements allow, so the interface now
-  states it exactly, each case checks the new statement and was seen to
-  fail on a planted fault, and the three runs joined the extra list
-  (doc/verification.rst gives the old and new statements).
-- `axi_bready` falls only behind a full acknowledgement FIFO, which the
-  pins cannot reach, so a unit bench (`b_capture_tb`) fills the capture
-  buffer from the AXI master's own ports. No reset or FIFO clear meets a
-  full capture buffer in any run.
+  core. Its skew meets 80 ps (73.1 ps). `scan_clk` in shift follows the
+  `core_clk` tree at 387.7 ps, and its 294 um branch to the `noc_clk` mux
+  will bind once `core_clk` meets 350 ps (cts-7).
+- The routed ECO's detailed route rips up the whole die in its first
+  iteration, so it costs about as much as the first detailed route
+  (eco-3), and one scan enable pin of round unit 0 always needs the
+  restart after DRT-1231. A route of the touched nets alone was not found.
+- Global route (grt-1): round unit 1's registers still stand on both sides
+  of its key memory, and no placement that keeps each unit on one side was
+  tried. The own global-route probe read -34.7 ps where the repair's last
+  line read +3.1 ps (full-7); the step that loses it was not found.
+- No reset or FIFO clear meets a full B capture buffer in any run, and no
+  run resets the core alone while another domain still holds its random
+  start state.
 - Three mutants survive (9, 100 and 107), each with a written argument in
   doc/verification.rst; no formal proof was run.
 - The placed netlist has far more cells than the estimate of 50,000,
@@ -183,13 +151,17 @@ through global placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on a legalised copy of the global placement,
 and the floorplan and scan check with its planted fault, on the same copy.
-A clean clone of b96c7af with an empty HOME passed it in 62 minutes on
-6 threads (8da9823: 53 minutes on 14); global placement is the largest
-step, its timing-driven repair most of it.
+A clean clone of 4231ccd with an empty HOME passed it in 59 minutes on
+3 threads at low priority, beside a detailed route on 14 (b96c7af: 62
+minutes on 6 threads); global placement is the largest step, its
+timing-driven repair most of it.
 
-`make signoff` rebuilds the flow to GDS from a clean checkout (hours),
-writes the hand-off views (`make handoff`), then runs `signoff run signoff/bellowsfish.toml` and the own checks
-(`make own-checks`), and fails where any of them fails. Each own check
+`make signoff` rebuilds the flow to GDS from a clean checkout, writes the
+hand-off views (`make handoff`), then runs `signoff run
+signoff/bellowsfish.toml` with the own checks (`make own-checks`) beside
+it, and fails where any of them fails. For full-7 it took 3 hours 52
+minutes with the own checks after the sign-off run (232 minutes, 16:37 to
+20:29 on this machine's 15 cores). Each own check
 has a `-fault` twin that must fail on a planted fault.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
