@@ -8,8 +8,9 @@ judged before the tree. Overflow is the routability estimate of global
 placement until a global route exists.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
-written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
-``whole2``). The record check of the next whole run compares with it.
+written by ``signoff run signoff/bellowsfish.toml --record`` (run full-7,
+its recording run). The record check of the next whole run compares with
+it.
 
 .. list-table::
    :header-rows: 1
@@ -275,3 +276,12 @@ written by ``signoff run signoff/bellowsfish.toml --record`` (run full-4,
      - not read
      - not read
      - +29.0 um2 of hold buffers on full-6
+   * - `full-7 <full-7.rst>`_
+     - 53986cb (RTL of rtl-5), routed ECO of 284e4cd; a second ECO attempt (c3869d2) stopped and reverted
+     - GDS, a whole ``signoff run`` and a recording run on the same build
+     - -4.4 / +6.2 / +14.9 after placement; -0.73 after the tree; routed -30.8 before the ECO, +1.1 after it (func SS)
+     - -2.05 after the tree; routed 0
+     - +4.20 after the tree; routed -5.9 (FF, both modes, 2 endpoints)
+     - 0 (20.2% of M2 to M7 used)
+     - detailed route and ECO route 0 markers; sign-off deck and trace pass
+     - 38,669 at placement (58%); 19,334.9 routed
