@@ -12,30 +12,39 @@ to memory over AXI4. It is hardened flat in ASAP7 as the level
 
 The routed block (run full-7): registers coloured by unit, other cells and fill light grey, macros grey with their pin edge in black.
 
-@@VERDICT@@
+The design is not signed off. Run full-7 built the current RTL to GDS
+from a clean clone, with the routed hold ECO. Its whole `signoff run`,
+repeated on the same build once the hand-off views and pending rows had
+been renewed from it, ends in SIGNOFF OPEN. Every group passes but two
+that stay open on the pending list: hold misses by 5.9 ps at FF on two
+endpoints, and one data pin is 0.5 ps over its slew limit at SS. The own
+checks pass except the `core_clk` and `scan_clk` insertion delays (383.1
+and 387.7 ps against 350 ps, after four attempts). `signoff` is the tool
+that judges the block, and open items stand in `signoff/pending` and
+below. Release 1.0 waits for a run without the hold and slew rows.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | 3.0 blocks per 14 cycles | 3.004 | `make bench`, test=workload, 8da9823 |
-| bench runs | all pass | 18 of 18 items (12 runs), and 22 extra runs in the coverage and mutant stages | full-7 whole `signoff run`, @@COMMIT@@ |
+| bench runs | all pass | 18 of 18 items (12 runs), and 22 extra runs in the coverage and mutant stages | full-7 whole `signoff run`, d5b6aa0 |
 | unit benches | all pass | 5 of 5, each failing on its planted faults | `make unit-bench`, 4231ccd |
 | line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone; 99.1% and 99.2% with the extra runs | `signoff run --only coverage`, 74624c9 |
 | mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 100, 107 | `signoff run --only mutants`, 4231ccd |
 | protocol models | no error, under 5 minutes | pass (2.5 million states each, under 1 minute) | `make model` |
-| cells | about 50,000 (estimate) | 134,352 after the clock tree | full-6 |
+| cells | about 50,000 (estimate) | 135,177 routed | full-7, `make vt-share` |
 | core outline | 1.2 x wide as tall, 54% at start | 281.88 x 234.90 um, 54.03% from the frozen netlist; die 284.472 x 237.06 um (67,436.9 um2) | full-1 |
 | setup at SS after the tree, placement parasitics | met | -0.73 ps, TNS -2.05 ps | full-7 |
 | hold at SS and FF after the tree, placement parasitics | met | +4.20 ps | full-7 |
-| setup and hold at SS and FF, both modes, routed | met | @@ROUTED@@ | full-7 whole `signoff run` |
+| setup and hold at SS and FF, both modes, routed | met | setup +1.1 ps (func, SS); hold -5.9 ps at FF in both modes on 2 endpoints (`cpl_taken_reject` on the west branch into `release_tag`), +17.6 ps at SS in func, +20.8 ps at SS in shift; full-6: setup -3.5 ps, hold -16.2 ps | full-7 whole `signoff run` |
 | insertion delay | 350 ps | routed at SS: core_clk 383.1 ps, hclk 314.9 ps, noc_clk 204.0 ps, scan_clk 387.7 ps in shift; at FF all within 350 ps (full-4: core_clk 453.4 ps, scan_clk 627.3 ps) | full-7, `make clock-report` |
 | skew | 80 ps | routed at SS: core_clk 73.1 ps, hclk 11.0 ps, noc_clk 46.8 ps, scan_clk 73.1 ps in shift; at FF 60.2 ps and less | full-7, `make clock-report` |
 | clock pin slew | 60 ps at TT (sign-off) | none over, worst 49.0 ps (`u_front.u_gather.buffer[559]`); 24 pins over in full-6 | full-7 whole `signoff run` |
-| data pin slew | 0.32 ns at SS (sign-off) | @@SLEW@@ | full-7 whole `signoff run` |
+| data pin slew | 0.32 ns at SS (sign-off) | 1 pin over (`_137165_/B`, 0.3205 ns); none at TT and FF | full-7 whole `signoff run` |
 | rsp_credit output at SS, routed | met | +21.9 ps | full-7 whole `signoff run` |
-| hold buffers | under 10% of cell area | @@HOLDBUF@@ | full-7, `make hold-buffers` |
-| SLVT share | at most 25% of cells | @@SLVT@@ | full-7, `make vt-share` |
+| hold buffers | under 10% of cell area | 3.42% routed, 9,078 buffers: port 354.7 um2 (4,864), macro 222.9 (3,058), same domain 73.2 (1,004), scan 9.3 (128), cross-domain 1.7 (24) | full-7, `make hold-buffers` |
+| SLVT share | at most 25% of cells | 11.61% of 135,177 cells routed | full-7, `make vt-share` |
 | power | reported | 183.2 mW at TT on the workload run, 100% of pins annotated | full-7 whole `signoff run` |
 | static IR drop | 3% per rail | VDD 2.05%, VSS 2.13% | full-7 whole `signoff run` |
 | DRC and LVS | clean | pass (sign-off deck on 140 of 696 windows, and trace) | full-7 whole `signoff run` |
@@ -44,7 +53,9 @@ The routed block (run full-7): registers coloured by unit, other cells and fill 
 
 Tree-stage figures are read with placement parasitics, routed ones with
 the extraction of the whole `signoff run` or of the own checks on the
-final database. Run full-7 is recorded in runs/full-7.rst.
+final database. full-7 was built from 53986cb with the routed ECO of
+284e4cd, whose flow is that of d5b6aa0, and is recorded in
+runs/full-7.rst.
 
 ## RTL freeze
 
@@ -87,7 +98,16 @@ ECO) and full-7.rst.
 
 Open:
 
-@@OPEN@@
+- Routed hold (full-7): -5.9 ps at FF in both modes on two endpoints,
+  from `cpl_taken_reject` on the west branch into `release_tag`. The
+  routed ECO repaired every hold endpoint to its 5 ps margin with the
+  parasitics from before its route, and the sign-off read -5.9 ps once
+  5,186 nets had been routed again. A second attempt with a 15 ps margin
+  and slew repair took in 8,138 endpoints and 67,222 nets, and its route
+  stopped on DRT-1231 in its third iteration and started again from the
+  guides, so it was stopped and reverted (full-7's record).
+- One pin is over the 0.32 ns slew limit at SS (`_137165_/B`, 0.3205 ns,
+  full-7); slew repair in the ECO found it in the stopped attempt.
 - `core_clk` insertion is 383.1 ps at SS routed (full-7), against 350 ps,
   after four different attempts (three in cts-1 and cts-2, the fourth in
   cts-6). Each of about nine levels costs 22 to 30 ps at SS over this
@@ -98,6 +118,8 @@ Open:
   iteration, so it costs about as much as the first detailed route
   (eco-3), and one scan enable pin of round unit 0 always needs the
   restart after DRT-1231. A route of the touched nets alone was not found.
+- The own clock report gives insertion and skew at SS and FF, but no
+  clock pin slews; the sign-off reads them at TT only.
 - Global route (grt-1): round unit 1's registers still stand on both sides
   of its key memory, and no placement that keeps each unit on one side was
   tried. The own global-route probe read -34.7 ps where the repair's last
