@@ -188,5 +188,22 @@ renewed (d5b6aa0). ``signoff run signoff/bellowsfish.toml --record`` then
 ran on the same build, with the bench of d5b6aa0, to compare the
 committed views and write ``runs/signoff.csv``:
 
-@@RECORD@@
+::
+
+  PASS  rebuilt      7 of 7 items passed, 1 s
+  OPEN  electrical   11 of 13 items passed, 566 s
+  OPEN  slack        34 of 36 items passed, 574 s
+  PASS  clocks       16 of 16 items passed, 1703 s
+  PASS  drc          3 of 3 items passed, 1709 s
+  PASS  gatesim      24 of 24 items passed, 2097 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN bellowsfish (not signed off): 27 passed; open: slack,
+    electrical; not applicable: frozen, antenna, levels, faults, record
+
+It took 35 minutes. The two open groups are the hold and data slew rows
+of ``signoff/pending``, with the figures of the first run. Every other
+group passes, the bench, coverage and mutant groups with the runs of
+d5b6aa0 (29 of 30 mutants, 18 of 20 in control logic). The
+``core_clk`` and ``scan_clk`` insertion rows are own checks and are not
+read by this run.
 
