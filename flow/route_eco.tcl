@@ -69,25 +69,40 @@ if {$::env(ECO_HOLD_BUFFERS)} {
     repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
   }
 
+  # One data pin was 0.5 ps over the slew limit at SS in full-7.
+  repair_design -slew_margin 5 -verbose
+
+  # The hold pass of full-7 ended at +5.0 ps on its own incremental timing,
+  # while the unchanged path into release_tag[2] still read -4.8 ps with the
+  # same parasitics. Timing is therefore updated in full after each pass.
   set margin $::env(ECO_HOLD_MARGIN)
   repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+  sta::find_timing_cmd 1
+  utl::info FLW 940 "Hold after a full timing update: [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
+  if {[sta::worst_slack_cmd min] < $margin * 1e-12} {
+    repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+    sta::find_timing_cmd 1
+    utl::info FLW 940 "Hold after a second pass and a full timing update: [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
+  }
 
-  # repair_timing can leave a few hold misses (RSZ-0064). One left on a scan
-  # input gets buffers in front of its SI pin alone, while the pin's own
-  # setup slack covers them.
+  # repair_timing can leave a few hold misses (RSZ-0064). Each one left gets
+  # buffers in front of its endpoint pin alone, while the pin's own setup
+  # slack covers them.
   set rounds 0
   while {$rounds < 4} {
     set inserted 0
     foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
       set pin [get_property $path_end endpoint]
-      if {![string match */SI [get_full_name $pin]]} continue
+      if {[string first / [get_full_name $pin]] < 0} continue
       if {[get_property $pin slack_max] < 2 * ($margin - [get_property $path_end slack])} continue
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold -net_name hold_net
       incr inserted
     }
     if {!$inserted} break
     incr rounds
+    sta::find_timing_cmd 1
   }
+  utl::info FLW 941 "Hold after $rounds rounds of endpoint buffers: [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
 
   set added {}
   set resized {}
@@ -191,6 +206,7 @@ if {$::env(ECO_HOLD_BUFFERS)} {
   if {![design_is_routed]} {
     error "the ECO left unrouted nets"
   }
+  sta::find_timing_cmd 1
   utl::info FLW 937 "Timing after the hold buffers, their nets without parasitics: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
 }
 
