@@ -270,6 +270,100 @@ if {[dict exists $means core_clk] && [dict exists $means hclk]} {
     puts $channel $line
   }
 }
+# CLOCK PIN SLEWS
+# The sign-off reads clock pin slews at TT. Every pin of each tree, from the
+# clock port through buffers, gates and muxes to the sinks, is read here at
+# each loaded corner, with the largest leaf net beside them.
+set visited [dict create]
+set sink_pins [dict create]
+set leaf_fanout {"" 0}
+set leaf_span {"" 0.0 0}
+foreach clock $clocks {
+  set tree_pins {}
+  set queue [get_property [get_clocks $clock] sources]
+  while {[llength $queue]} {
+    set driver [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set net [$driver net]
+    if {$net eq "NULL"} { set net [get_nets -quiet [get_full_name $driver]] }
+    if {![llength $net] || $net eq "NULL"} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set sinks 0
+    foreach load $loads {
+      set name [get_full_name $load]
+      if {[dict exists $visited $name]} continue
+      dict set visited $name 1
+      lappend tree_pins $load
+      set cell [get_cells -quiet -of_objects $load]
+      if {![llength $cell]} {
+        verdict 0 ${clock}_tree_pins "no cell found for $name"
+        continue
+      }
+      set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+      set clock_outputs [lmap output $outputs { expr {[sta::is_clock $output] ? $output : [continue]} }]
+      if {![llength $clock_outputs]} {
+        incr sinks
+        dict set sink_pins $name 1
+        continue
+      }
+      foreach output $clock_outputs {
+        if {[dict exists $visited [get_full_name $output]]} continue
+        dict set visited [get_full_name $output] 1
+        lappend tree_pins $output
+        lappend queue $output
+      }
+    }
+    if {$sinks > [lindex $leaf_fanout 1]} { set leaf_fanout [list [get_full_name $net] $sinks] }
+    set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+    if {$sinks && $db_net ne "NULL"} {
+      set box [$db_net getTermBBox]
+      set span [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+      if {$span > [lindex $leaf_span 1]} { set leaf_span [list [get_full_name $net] $span $sinks] }
+    }
+  }
+  if {[llength $tree_pins] < 2} {
+    verdict 0 ${clock}_tree_pins "[llength $tree_pins] pin(s) found from the clock's source"
+    continue
+  }
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    set worst {"" 0.0}
+    set over 0
+    set sink_worst {"" 0.0}
+    set sink_over 0
+    foreach pin $tree_pins {
+      set slew 0.0
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          set text [$vertex slew_scenes_string $edge [list $scene] max 0 2]
+          if {![string is double -strict $text]} {
+            verdict 0 ${clock}_slew_$corner "no slew read at [get_full_name $pin] ($text)"
+            continue
+          }
+          set slew [expr {max($slew, $text)}]
+        }
+      }
+      if {$slew > 60.0} { incr over }
+      if {$slew > [lindex $worst 1]} { set worst [list [get_full_name $pin] $slew] }
+      if {![dict exists $sink_pins [get_full_name $pin]]} continue
+      if {$slew > 60.0} { incr sink_over }
+      if {$slew > [lindex $sink_worst 1]} { set sink_worst [list [get_full_name $pin] $slew] }
+    }
+    set line [format "%s slews at %s, every tree pin: %d pins, worst %.1f ps at %s, %d over 60 ps" \
+      $clock $corner [llength $tree_pins] [lindex $worst 1] [lindex $worst 0] $over]
+    puts "INFO $line"
+    puts $channel $line
+    set line [format "%s slews at %s, sink clock pins: worst %.1f ps at %s, %d over 60 ps" \
+      $clock $corner [lindex $sink_worst 1] [lindex $sink_worst 0] $sink_over]
+    puts "INFO $line"
+    puts $channel $line
+  }
+}
+set line [format "largest leaf by sinks: %s, %d sinks; by span: %s, %.1f um half-perimeter over %d sinks" \
+  {*}$leaf_fanout {*}$leaf_span]
+puts "INFO $line"
+puts $channel $line
+
 close $channel
 puts "  report in $report_file"
 
