@@ -7,9 +7,15 @@ set report_dir $::env(REPORTS_DIR)
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
   [file dirname [info script]]/route_eco_repair.tcl >@ stdout 2>@ stderr
 
-set spef $::env(RESULTS_DIR)/5_2_route.spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# The resizer times every net that it changes, even one that it changes
+# back, with estimated wires, which read slower than the routed ones. Each
+# hold decision is therefore made on the routed parasitics read again.
+set ::routed_spef $::env(RESULTS_DIR)/5_2_route.spef
+proc read_routed_parasitics {} {
+  read_spef -corner slow $::routed_spef
+  read_spef -corner fast $::routed_spef
+}
+read_routed_parasitics
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 utl::info FLW 930 "Routed timing before the ECO: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
@@ -61,6 +67,10 @@ if {$::env(ECO_HOLD_BUFFERS)} {
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
 
+  # One data pin was 0.5 ps over the slew limit at SS in full-7. After the
+  # setup repair's buffers this stops on RSZ-0074, so it comes first.
+  repair_design -slew_margin 5 -verbose
+
   # What the Vt swaps leave of setup is sized and buffered here, since the
   # router runs again anyway. Pin swaps, clones and buffer removal would
   # change nets that the list of touched nets below does not follow. The
@@ -69,40 +79,39 @@ if {$::env(ECO_HOLD_BUFFERS)} {
     repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
   }
 
-  # One data pin was 0.5 ps over the slew limit at SS in full-7.
-  repair_design -slew_margin 5 -verbose
-
-  # The hold pass of full-7 ended at +5.0 ps on its own incremental timing,
-  # while the unchanged path into release_tag[2] still read -4.8 ps with the
-  # same parasitics. Timing is therefore updated in full after each pass.
+  # The hold pass of full-7 ended at +5.0 ps, while the unchanged path into
+  # release_tag[2] still read -4.8 ps on the routed parasitics.
+  read_routed_parasitics
   set margin $::env(ECO_HOLD_MARGIN)
   repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
-  sta::find_timing_cmd 1
-  utl::info FLW 940 "Hold after a full timing update: [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
-  if {[sta::worst_slack_cmd min] < $margin * 1e-12} {
-    repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
-    sta::find_timing_cmd 1
-    utl::info FLW 940 "Hold after a second pass and a full timing update: [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
-  }
+  read_routed_parasitics
+  utl::info FLW 940 "Hold on the routed parasitics after the hold pass: [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
 
   # repair_timing can leave a few hold misses (RSZ-0064). Each one left gets
   # buffers in front of its endpoint pin alone, while the pin's own setup
   # slack covers them.
   set rounds 0
   while {$rounds < 4} {
-    set inserted 0
+    if {$rounds} { read_routed_parasitics }
+    # A path end is freed by the next timing update, so the misses are
+    # listed before any setup slack is read.
+    set misses {}
     foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
-      set pin [get_property $path_end endpoint]
+      lappend misses [get_property $path_end endpoint] [get_property $path_end slack]
+    }
+    set inserted 0
+    foreach {pin slack} $misses {
       if {[string first / [get_full_name $pin]] < 0} continue
-      if {[get_property $pin slack_max] < 2 * ($margin - [get_property $path_end slack])} continue
+      if {[get_property $pin slack_max] < 2 * ($margin - $slack)} continue
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold -net_name hold_net
       incr inserted
     }
+    utl::info FLW 942 "[expr {[llength $misses] / 2}] hold endpoints under the margin, $inserted of them buffered."
     if {!$inserted} break
     incr rounds
-    sta::find_timing_cmd 1
   }
-  utl::info FLW 941 "Hold after $rounds rounds of endpoint buffers: [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
+  read_routed_parasitics
+  utl::info FLW 941 "Hold on the routed parasitics after $rounds rounds of endpoint buffers: [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
 
   set added {}
   set resized {}
@@ -206,7 +215,6 @@ if {$::env(ECO_HOLD_BUFFERS)} {
   if {![design_is_routed]} {
     error "the ECO left unrouted nets"
   }
-  sta::find_timing_cmd 1
   utl::info FLW 937 "Timing after the hold buffers, their nets without parasitics: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
 }
 
