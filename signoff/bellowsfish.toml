@@ -64,6 +64,8 @@ plusargs = [
   "+test=random_start +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
   "+test=random_start +reset_order=noc,hclk,core +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
   "+test=random_start +reset_order=hclk,noc,core +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+  "+test=random_start +reset_order=core,hclk,noc,core +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+  "+test=random_start +reset_order=core,noc,hclk,core +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
   "+test=b_capture",
   "+test=reset_sweeps",
   "+test=backpressure +axi_order=aw_needs_w",
