@@ -177,23 +177,31 @@ First review
      - four-state reset simulation, ``test=random_start`` (RTL registers
        and memories from random values, every reset at its minimum
        length), ``test=reset_all``, ``test=reset_crossing``
-     - Partly. ``test=reset_all`` and ``test=reset_crossing`` pass with resets
-       in mid-traffic. Four ``test=random_start`` runs start every RTL
+     - Passes. ``test=reset_all`` and ``test=reset_crossing`` pass with
+       resets in mid-traffic. Six ``test=random_start`` runs start every RTL
        register and memory from random values (Verilator ``--x-initial
-       unique`` and ``+verilator+rand+reset+2``, seeds 1 to 4) and show 4 to
+       unique`` and ``+verilator+rand+reset+2``, seeds 1 to 6) and show 2 to
        6 of seven control outputs off their reset value at time 0. They
        pass with the three resets together at their minimum length (two
        runs) and with each reset alone at that length, every pin high until
-       then (two runs), read every register and counter at its reset value
+       then (four runs), read every register and counter at its reset value
        afterwards and compare the ciphertext of the traffic after every
-       later reset. Copies of the RTL without the reset of the key loader's
-       slot-loaded bits, of the AXI master's second W entry or of
-       ``CONTROL.ADMIT`` failed in 4, 1 and 3 of the four runs. Without the
+       later reset. In seeds 5 and 6 ``core_rst_n`` comes first, while the
+       ``hclk`` and ``noc_clk`` domains hold their random state.
+       ``desc_ready``, ``cpl_valid``, ``rsp_credit`` and ``key_ready`` are
+       low during it, its two credits come in cycles 3 and 4, no completion
+       comes, and after the other two resets every register but
+       ``WRITE_ERRORS`` reads its reset value. A final core reset follows,
+       because what the core takes from the still random ``noc_clk`` side
+       has no specified outcome. A copy of the RTL with ``key_ready``'s core
+       reset term removed failed both runs. Copies of the RTL without the
+       reset of the key loader's slot-loaded bits, of the AXI master's
+       second W entry or of ``CONTROL.ADMIT`` failed in 4, 1 and 3 of the
+       runs of seeds 1 to 4, the only ones run on them. Without the
        reset term of the clock-gate wrapper they pass, because no gated
        register has a reset. The four-state reset simulation
        (``make reset-xcheck``) passes on full-6's final netlist, with no
-       control output unknown after the resets (11 outputs). No run resets
-       the core alone while another domain still holds its random state.
+       control output unknown after the resets (11 outputs).
    * - R10
      - The credit output leaves 941 - 28 - 612 = 301 ps for clock arrival,
        clock-to-output (about 90 ps) and the output buffer (about 50 ps).
@@ -496,7 +504,13 @@ were reviewed in the same way before they were built.
        master's own ports. It checks ``axi_bready`` low while the buffer is
        full and high in the cycle after a drain, and every response
        acknowledged once, and it failed with ``axi_bready`` computed
-       without the response of its own cycle. Routed (full-7), the west and
+       without the response of its own cycle. In 16 rounds ``noc_rst_n``
+       at its minimum length, or the FIFO clear of ``core_rst_n``, reaches
+       the master from 2 edges before the buffer is full to 5 after. Each
+       leaves the buffer empty and ``axi_bready`` high, and the next 12
+       responses are each acknowledged once. The bench failed with the
+       capture count or its pointers left out of the reset and with the
+       buffer not drained during a clear. Routed (full-7), the west and
        south ports meet setup and hold at SS and FF in the whole sign-off
        run.
    * - C2

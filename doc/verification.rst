@@ -88,18 +88,23 @@ and a release does not count them.
    * - ``random_start``
      - every RTL register and memory starts from a random value (see Random
        start state). In two runs the three resets are asserted together
-       from time 0 for their minimum length. In two runs with
+       from time 0 for their minimum length. In four runs with
        ``+reset_order`` every reset pin is high from time 0 and each reset
-       comes alone at its minimum length, ``noc_rst_n``, ``hclk_rst_n``,
-       ``core_rst_n`` in one and ``hclk_rst_n``, ``noc_rst_n``,
-       ``core_rst_n`` in the other. Then each reset alone and all together
+       comes alone at its minimum length, in the orders ``noc``, ``hclk``,
+       ``core`` (seed 3), ``hclk``, ``noc``, ``core`` (seed 4), ``core``,
+       ``hclk``, ``noc``, ``core`` (seed 5) and ``core``, ``noc``,
+       ``hclk``, ``core`` (seed 6). Then each reset alone and all together
        in mid-traffic at that length
      - outputs constant at time 0, no control output off its reset value
-       before the resets (``+reset_order``), ``CONTROL`` other than 1 after
-       ``hclk_rst_n`` alone, other than two credits after ``core_rst_n``
-       alone, a register or counter other than its reset value after the
-       power-up resets, an AXI burst still open after the core reset, and
-       the checks of every run
+       before the resets (``+reset_order``), ``desc_ready``, ``cpl_valid``,
+       ``rsp_credit`` or ``key_ready`` high during ``core_rst_n``,
+       ``CONTROL`` other than 1 after ``hclk_rst_n`` alone, credits after
+       ``core_rst_n`` alone in cycles other than 3 and 4, a completion
+       after ``core_rst_n`` first while another domain is random, a
+       register or counter other than ``WRITE_ERRORS`` off its reset value
+       before the final core reset, a register or counter other than its
+       reset value after the power-up resets, an AXI burst still open after
+       the core reset, and the checks of every run
    * - ``b_capture``
      - B responses held until eight bursts wait, then answered back to
        back, in 8 rounds with SLVERR or DECERR on one 64-byte window of
@@ -117,8 +122,13 @@ and a release does not count them.
      - a beat without a credit in each of the first six cycles after
        ``core_rst_n`` rises; ``core_rst_n`` asserted at 8 successive core
        cycles after an ``hclk`` edge while ``DROP_TAG`` is read back to
-       back; ``core_rst_n`` asserted 0 to 19 core cycles after word 0 of a
-       slot 1 data key is presented, then a command on slot 1
+       back; ``core_rst_n`` asserted in every core cycle from word 0 of a
+       slot 1 data key to 3 cycles after ``desc_ready`` rises at the end
+       of the key's load, then a command on slot 1; ``hclk_rst_n``
+       reaching the ``hclk`` flops from 3 edges before to 2 edges after the
+       edge at which a stray beat's count is copied into ``hclk``, for a
+       beat in each of the four core cycles of an ``hclk`` period, with
+       ``CONTROL.ADMIT`` written 0 before, then a command
      - a beat of cycle 0 or 1 taken, credited or counted, a beat from
        cycle 2 on not taken, credited and counted in ``DROP_TAG``, the two
        credits of the reset outside cycles 3 and 4; ``DROP_TAG``
@@ -126,7 +136,10 @@ and a release does not count them.
        into the reset; slot 1 loaded by a key whose last word came before
        the reset, or empty although every word came after it, a
        ``KEY_ERRORS`` count other than the words out of sequence, a wrong
-       ciphertext byte under the key that the slot reports
+       ciphertext byte under the key that the slot reports; after
+       ``hclk_rst_n``, ``CONTROL`` other than 1, ``DROP_TAG`` other than
+       the count with the beat, the command not admitted or a wrong
+       ciphertext byte
    * - ``backpressure`` and ``workload`` with ``+axi_order=aw_needs_w``
      - the AXI slave raises ``axi_awready`` only while ``axi_wvalid`` is
        high (in half of those cycles) or while W beats taken ahead of their
@@ -230,6 +243,26 @@ bench``, run as ``signoff run signoff/bellowsfish.toml --only
 lock,design,bench -j 2`` on the same commit, passed its 18 items in 74 s,
 28 s of it the twelve runs.
 
+With the two ``random_start`` runs in which ``core_rst_n`` comes first,
+the longer sweeps of ``reset_sweeps`` and the ``key_ready`` check from the
+ninth cycle of a core reset, ``signoff run signoff/bellowsfish.toml --only
+coverage -j 2`` on the bench of commit 3f8c846 reached 99.2% of lines
+(1,621 of 1,634) and 99.3% of branches (737 of 742), and 98.9% and 98.8%
+from the twelve runs alone. The stage took 226 s. The branch now reached
+is the core side's way out of its unused state code
+(``default: core_state <= CORE_REQUEST`` in the egress). Only the run of
+seed 5 reached it, with ``core_rst_n`` first finding the code from its
+random start before the ``noc_clk`` side had asked for a clear. The five
+left are the AXI master's
+handling of FIFO entries that fail their parity and the read side's wait
+in ``NOC_WAIT`` for the write pointer. Instrumented, ``reset_sweeps`` took
+4.4 s and the two new runs 1.4 s and 1.6 s. Without coverage
+``reset_sweeps`` took 2.7 s on one thread for 39 us of simulated time,
+against 1.3 s for 12 us before its sweeps were extended. The bench stage,
+``signoff run signoff/bellowsfish.toml --only bench -j 2`` on the same
+commit, passed its 18 items in 82 s, 27 s of it the twelve runs. The
+mutant stage was not run on this bench.
+
 Every case was seen to fail once on a copy of the RTL with a planted fault.
 The faults of ``b_capture``, ``reset_sweeps`` and ``errors`` were planted
 in the RTL before W was allowed to lead AW, the fault of ``backpressure``
@@ -297,6 +330,23 @@ after it:
 - ``reset_sweeps``, with the ``hclk`` copy of ``DROP_TAG`` held while the
   egress is in reset: ``DROP_TAG`` still read its old count 4 ``hclk``
   cycles into ``core_rst_n`` at every offset.
+- The two ``random_start`` runs with ``core_rst_n`` first (seeds 5 and 6),
+  with the core reset term taken out of ``key_ready``: ``key_ready high
+  while the key port's logic is in reset`` at 31.4 ns and 35.2 ns, in the
+  first core reset with the ``hclk`` domain still random, and again in
+  every later core reset. Seed 3 and ``reset_core`` fail on the same copy.
+- The late part of the ``core_rst_n`` sweep over a key transfer, with the
+  key loader's load state kept through a core reset while it writes the
+  round keys: at offset 25, the first at which the reset reached the
+  loader early in its writes, slot 1 read as loaded by a key whose words
+  had all come before the reset, and the check command's ciphertext was
+  wrong (``byte 0 of command 977 (tag 35) is f0, expected d7``). Offsets 0
+  to 24 passed on that copy, so the sweep of 0 to 19 passes as well, and
+  so does ``key_transfer``.
+- The ``hclk_rst_n`` sweep over a register copy, with the synchronised
+  ``hclk`` reset clearing the core counters: ``DROP_TAG`` read 0 instead
+  of its count after each of the 20 resets before the run stopped at its
+  error limit. ``reset_hclk`` fails on the same copy, on ``KEY_ERRORS``.
 - The ``aw_needs_w`` runs, with the AXI master of the RTL before W was
   allowed to lead AW (W started only after the registered AW handshake):
   ``backpressure`` stopped at ``not quiet after 20000 cycles`` and
@@ -559,11 +609,42 @@ specification (section Egress), high when the count held plus
 whenever the buffer is full, that no response is taken into a full buffer,
 that it is high in the cycle after a drain, and that each of the 128
 responses becomes one acknowledgement, in order, with its burst's tag,
-result count and error. In its run the buffer was full in 176 cycles,
-``axi_bready`` fell 89 times and rose after a drain 15 times, and a
-response waited on it in 73 cycles. Every fall comes from a count of 1
+result count and error. In its run the buffer was full in 183 cycles,
+``axi_bready`` fell 79 times and rose after a drain 16 times, and a
+response waited on it in 74 cycles. Every fall comes from a count of 1
 without a drain, because the rule keeps room for a response in the same
 cycle.
+
+The same bench then lets a reset meet a full capture buffer. With the
+acknowledgement reads stopped, eight responses fill the acknowledgement
+FIFO, and the responses of three more bursts are released back to back.
+Two fill the capture buffer from the second edge after the release, and
+the third waits on a low ``axi_bready``. Counting the first edge that ends
+a cycle with the buffer full as edge 0, the reset reaches the master at
+each edge from -2 to 5, in two kinds of round:
+
+- ``noc_rst_n``, which resets the AXI master and its capture buffer. The
+  pin is low for its minimum length of 16 ``noc_clk`` cycles and passes a
+  ``reset_sync`` as in the slice. The NoC drops every transaction from the
+  edge at which the synchronised reset reaches the master, and the read
+  side then clears as it does after ``noc_rst_n``.
+- the egress FIFO clear that ``core_rst_n`` starts, which leaves the master
+  out of reset. The read side stops (``read_run`` low), gives room for
+  every acknowledgement and discards it, and the NoC answers every burst.
+  Once the master is quiet the pointers are cleared and reading resumes,
+  in the order of the design specification (section Resets of one
+  domain).
+
+After each round the buffer must hold no response (its count 0 and its two
+pointers equal, both 0 after ``noc_rst_n``), ``axi_bready`` must be high,
+and a new stream of 12 bursts must be acknowledged exactly once each, in
+order, with its own tags, result counts and errors. ``axi_bready`` must be
+low from the second edge of the synchronised reset on. A clear round must
+also take all 11 responses of the stream that filled the buffer and
+acknowledge the 3 behind the full FIFO while the read side is stopped. In
+``sh tb/unit/run.sh rtl build/unit b_capture_tb`` all 16 rounds passed.
+The buffer held 2 responses when the reset reached the master at edges 0
+to 5, and 0 and 1 at edges -2 and -1.
 
 Reset requirements
 ------------------
@@ -606,21 +687,27 @@ runs that perform each requirement.
      - ``reset_all``, ``random_start``
      - ``reset_all``, ``random_start``
    * - from a random start state
-     - ``random_start``: together at power-up, and alone as the last of
-       the three (``+reset_order``)
-     - ``random_start``: together at power-up, and alone first or second
-     - ``random_start``: together at power-up, and alone first or second
+     - ``random_start``: together at power-up, alone as the last of the
+       three (seeds 3 and 4), and alone first while the other two domains
+       are random, then again last (seeds 5 and 6)
+     - ``random_start``: together at power-up, and alone first, second or
+       third
+     - ``random_start``: together at power-up, and alone first, second or
+       third
    * - in each cycle of a transfer between clocks
      - egress FIFO write to AXI (``reset_crossing``, 16 cycles), key
-       transfer (``reset_sweeps``, 20 core cycles from word 0), register
+       transfer and the key's load (``reset_sweeps``, every core cycle from
+       word 0 to 3 cycles past the end of the load, 60 cycles), register
        copy (``reset_sweeps``, 8 core cycles after an ``hclk`` edge), a
-       stream of B responses (``b_capture``, 16 positions)
+       stream of B responses (``b_capture``, 16 positions), the FIFO clear
+       on a full capture buffer (``b_capture_tb``, 8 edges)
      - key port to the key loader (``reset_crossing``, 24 cycles at word 3,
-       and ``key_transfer``, 32 cycles over all four words); a register
-       copy is missing
+       and ``key_transfer``, 32 cycles over all four words), register copy
+       (``reset_sweeps``, from 3 ``hclk`` edges before the copy to 2 after
+       it, 24 rounds)
      - egress FIFO read (``reset_crossing``, 16 cycles), B acknowledgement
        (``b_capture``, before the first response of a stream and 1 to 11
-       cycles after it)
+       cycles after it), a full capture buffer (``b_capture_tb``, 8 edges)
 
 What is missing or partly done:
 
@@ -633,17 +720,28 @@ What is missing or partly done:
   the reset, but the first AW comes only after the FIFO clear, so no
   transfer falls in that cycle.
 - Only the power-up resets act on a random state, together or each alone
-  (see Random start state). The later resets of ``random_start`` act on
-  the state that the traffic left. No run asserts ``core_rst_n`` alone
-  while another domain is still random. The sign-off gate-level stage runs
-  the twelve bench runs from random starts on the netlists, which we have
-  not run here.
-- The ``core_rst_n`` sweep over a key transfer ends 19 core cycles after
-  word 0 is presented, shortly after word 3, so a reset late in the key
-  expansion is not run. No run sweeps ``hclk_rst_n`` over a register copy.
+  (see Random start state). With ``core_rst_n`` first, what the core
+  domain takes from the two domains that are still random has no
+  specified outcome, so ``WRITE_ERRORS`` is not checked before the final
+  core reset and ``desc_ready`` is not required to rise before
+  ``hclk_rst_n``. The later resets of
+  ``random_start`` act on the state that the traffic left. The sign-off
+  gate-level stage runs the twelve bench runs from random starts on the
+  netlists, which we have not run here.
+- The ``hclk_rst_n`` sweep lands on the copy of a core counter into
+  ``hclk`` and on the copy of ``CONTROL.ADMIT``'s reset value into the
+  core. A probe in a scratch copy of the bench, which read the copy
+  register and the synchronised reset inside the design, saw the count
+  reach the copy at the second ``hclk`` edge of its beat's period in all
+  four core cycles, and the reset act from 3 edges before that edge to 2
+  after it. The bench itself judges only the ports. The ``CONTROL`` write
+  that set ``ADMIT`` to 0 ends 4 ``hclk`` cycles or more before the pin
+  falls. A write whose data phase the reset cuts has no stated outcome and
+  is not run.
 - ``axi_bready`` low for a full capture buffer is not reached from the
-  pins, only by the unit bench ``b_capture_tb`` (see B capture buffer), so
-  no reset falls on a full capture buffer.
+  pins, only by the unit bench ``b_capture_tb``, which also runs the resets
+  that meet it against its own model of the egress read side (see B
+  capture buffer).
 
 Random start state
 ------------------
@@ -681,14 +779,53 @@ and every burst open then has finished, because the FIFO held the core
 domain's random entries. The design's assertions stay off until every
 reset has started and passed its synchroniser. After ``hclk_rst_n`` alone
 ``CONTROL`` must read 1 and ``ID`` its value, and after ``core_rst_n``
-alone exactly two credits must come. ``core_rst_n`` is the last reset in
-both orders. The core domain's counters, key slots and egress FIFO take
-events from the other two domains, so only a core reset after theirs
-leaves the whole block in a reset state that can be checked. After the
-power-up resets, in all four runs, ``CONTROL`` must read 1, ``STATUS`` and
-``KEY_STATE`` 0 and every counter 0, and traffic follows. Each reset then
-comes alone and all three together in mid-traffic at the minimum length,
-each followed by traffic whose ciphertext is compared.
+alone exactly two credits must come, in cycles 3 and 4 after the pin
+rises.
+
+``core_rst_n`` comes last in the orders of seeds 3 and 4. In seeds 5 and 6
+it comes first, while the ``hclk`` and ``noc_clk`` domains still hold
+their random state, and again after the other two. During and after that
+first core reset the bench checks what the interface states for the core
+domain alone, whatever the other domains hold:
+
+- ``desc_ready`` and ``cpl_valid`` low from the fifth core cycle after the
+  pin falls until it rises, ``rsp_credit`` low from the fifth, and
+  ``key_ready`` low at every ``hclk`` edge from the ninth core cycle.
+  ``key_ready`` is an ``hclk`` flop, but it must be low while the core
+  domain is in reset, and it follows the synchronised core reset at every
+  ``hclk`` edge without an ``hclk`` reset. The bench's check of
+  ``key_ready`` in a core reset used to begin 20 core cycles after the pin
+  fell, after a reset of the minimum length has ended, so it judged no
+  such reset. It now begins at the ninth cycle, in every run.
+- the two credits of the reset in cycles 3 and 4, and no third.
+- no completion until the other two domains have been reset, because no
+  descriptor is presented.
+- after ``hclk_rst_n`` and ``noc_rst_n``, and before the final core reset,
+  ``CONTROL`` reads 1, ``STATUS`` and ``KEY_STATE`` read 0 and every
+  counter but ``WRITE_ERRORS`` reads 0.
+
+The order cannot check what the core domain takes from a domain that is
+still random, because the specification gives no outcome for it. The core
+domain has three such inputs. The copy of ``CONTROL`` is taken again from
+the ``hclk`` flops at every tick, so a random ``ADMIT`` lasts only until
+``hclk_rst_n``, but until then ``desc_ready`` may rise or stay low, and it
+is not checked to rise. Key words come only with ``key_valid``, which the
+bench holds low. The egress FIFO clear handshake and the acknowledgements
+come from the ``noc_clk`` side, and they can leave lasting state: the core
+side's clear request meets a random read side, which may acknowledge at
+once, and a random AXI master can then pass acknowledgements into
+``WRITE_ERRORS`` and the command table. ``WRITE_ERRORS`` is therefore
+printed and not checked before the final core reset. Only a core reset
+after ``noc_rst_n`` leaves the whole block in a state that can be checked,
+so these orders end with one. The chip needs no such reset, because all
+three resets are asserted together at power-up (Bellowsfish-ICE
+integration notes, section Resets). These runs go beyond that rule to see
+each reset act alone on random state.
+
+After the power-up resets, in all six runs, ``CONTROL`` must read 1,
+``STATUS`` and ``KEY_STATE`` 0 and every counter 0, and traffic follows.
+Each reset then comes alone and all three together in mid-traffic at the
+minimum length, each followed by traffic whose ciphertext is compared.
 
 Counters at saturation
 ----------------------
@@ -771,7 +908,9 @@ Verilator and runs it, and CI runs it. A clean build and run of all four
 took 3 minutes on two threads, almost all of it compilation, and each
 simulation ran for under 0.3 s. With ``b_capture_tb`` the five took 2
 minutes 17 seconds in a clean ``make unit-bench`` on two threads at commit
-5cf5ee8, 9 s of it for ``b_capture_tb``.
+5cf5ee8, 9 s of it for ``b_capture_tb``. With its reset rounds
+``b_capture_tb`` took 18 s to build and run on two threads, of which the
+simulation of 7 us took 0.013 s.
 
 .. list-table::
    :header-rows: 1
@@ -827,15 +966,28 @@ minutes 17 seconds in a clean ``make unit-bench`` on two threads at commit
        as the read pointer frees space), an acknowledgement FIFO of 8
        entries whose reads stop in 10 episodes, and an AXI slave with random
        ready, B responses of all three kinds back to back or after gaps.
-       128 bursts of 1 to 4 results. Checks: ``axi_bready`` in every cycle
-       against the capture count, low while the buffer is full and high in
-       the cycle after a drain, no response taken into a full buffer, each
-       response acknowledged once in order with its tag, count and error,
-       AW address and length and the W beats of each burst
-     - ``axi_bready`` computed without the response of its own cycle
+       128 bursts of 1 to 4 results. Then 16 rounds in which ``noc_rst_n``
+       or the FIFO clear of ``core_rst_n`` meets a full capture buffer (see
+       B capture buffer). Checks: ``axi_bready`` in every cycle against the
+       capture count, low while the buffer is full and high in the cycle
+       after a drain, no response taken into a full buffer, each response
+       acknowledged once in order with its tag, count and error, AW address
+       and length and the W beats of each burst, and after each reset an
+       empty buffer, ``axi_bready`` high and a new stream acknowledged once
+       each
+     - ``axi_bready`` computed without the response of its own cycle; the
+       capture count left out of the reset; the capture pointers left out
+       of the reset; the buffer not drained while the read side is stopped
 
 Each fault was planted in a copy of the RTL by ``tb/unit/plant_faults.sh``,
-and each failed its bench.
+and each failed its bench. The three faults of the capture buffer's reset
+fail only in the reset rounds of ``b_capture_tb``. With the capture count
+left out of the reset, ``axi_bready`` stayed low after ``noc_rst_n`` at
+edge -1, with one response held. With the two capture pointers left out
+of it, they read 1 and 1 after ``noc_rst_n`` at edge -2, and at edge -1
+they differed and the next stream's responses were acknowledged with each
+other's error bits. With the buffer drained only while the read side
+runs, the first clear round never saw the master quiet.
 
 What the unit benches leave out:
 
@@ -852,10 +1004,12 @@ What the unit benches leave out:
   ingress side.
 - ``crypto_idle_tb`` loads no key and does not compare ciphertext, which
   the top-level bench does.
-- ``b_capture_tb`` holds ``read_run`` high throughout, so no FIFO clear
-  meets a full capture buffer, and it writes no split result and no result
-  that fails its parity. Its acknowledgement FIFO has no synchroniser
-  delay, and it does not compare the W data.
+- ``b_capture_tb`` writes no split result and no result that fails its
+  parity. Its acknowledgement FIFO has no synchroniser delay, and it does
+  not compare the W data. Its read side of the FIFO clear is a model of
+  the specified order, not the egress RTL, with short fixed waits in place
+  of the handshake's synchronisers, so a clear that meets a full buffer is
+  checked at the AXI master's ports only.
 - The forced bank reads of ``ingress_credit_tb`` hold a bank for up to
   three consecutive cycles, which the gather itself never does, so its
   conflict cases go beyond what the slice can produce.
