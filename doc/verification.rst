@@ -251,9 +251,13 @@ coverage -j 2`` on the bench of commit 3f8c846 reached 99.2% of lines
 from the twelve runs alone. The stage took 226 s. The branch now reached
 is the core side's way out of its unused state code
 (``default: core_state <= CORE_REQUEST`` in the egress). Only the run of
-seed 5 reached it, with ``core_rst_n`` first finding the code from its
-random start before the ``noc_clk`` side had asked for a clear. The five
-left are the AXI master's
+seed 5 reached it, once, which can only be at the first ``core_clk`` edge
+from a random start with the code at 3. A copy of the RTL in which that
+branch holds the code passes all six ``random_start`` runs. In seed 5 no
+check failed, so the first core reset left the code through its branch
+for a clear that the ``noc_clk`` side has asked for, which that side's
+random state did. No run shows that the unused code is left without such
+a request, and we list this as a miss. The five left are the AXI master's
 handling of FIFO entries that fail their parity and the read side's wait
 in ``NOC_WAIT`` for the write pointer. Instrumented, ``reset_sweeps`` took
 4.4 s and the two new runs 1.4 s and 1.6 s. Without coverage
@@ -742,6 +746,12 @@ What is missing or partly done:
   pins, only by the unit bench ``b_capture_tb``, which also runs the resets
   that meet it against its own model of the egress read side (see B
   capture buffer).
+- The egress core side's unused state code is met only at the first edge
+  of the ``random_start`` run of seed 5, and a copy of the RTL in which the
+  code holds instead of leaving for ``CORE_REQUEST`` passes every
+  ``random_start`` run, because the first core reset found a clear asked
+  for by the random ``noc_clk`` side. No run starts from that code with no
+  clear asked for.
 
 Random start state
 ------------------
