@@ -918,9 +918,10 @@ Verilator and runs it, and CI runs it. A clean build and run of all four
 took 3 minutes on two threads, almost all of it compilation, and each
 simulation ran for under 0.3 s. With ``b_capture_tb`` the five took 2
 minutes 17 seconds in a clean ``make unit-bench`` on two threads at commit
-5cf5ee8, 9 s of it for ``b_capture_tb``. With its reset rounds
-``b_capture_tb`` took 18 s to build and run on two threads, of which the
-simulation of 7 us took 0.013 s.
+5cf5ee8, 9 s of it for ``b_capture_tb``. With its reset rounds, a clean
+``sh tb/unit/run.sh rtl build/unit_all`` of all five took 1 minute 41
+seconds on two threads at commit ecd65c9, 11 s of it for
+``b_capture_tb``, whose simulation of 7 us took 0.013 s.
 
 .. list-table::
    :header-rows: 1
