@@ -285,3 +285,12 @@ it.
      - 0 (20.2% of M2 to M7 used)
      - detailed route and ECO route 0 markers; sign-off deck and trace pass
      - 38,669 at placement (58%); 19,334.9 routed
+   * - `eco-4 <eco-4.rst>`_
+     - full-7's routed database, flow of dbce949
+     - routed ECO up to its route (not routed)
+     - as full-7 before the ECO; not read after it
+     - not read
+     - +5.0 after 273 hold buffers, on the routed parasitics read again (full-7's ECO: -4.8 on the same reading)
+     - not read
+     - not run
+     - 3 slew buffers and 273 hold buffers on full-7
