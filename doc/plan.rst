@@ -816,6 +816,15 @@ opened when a pin has no access point (DRT-1231). The router's first
 iteration rips up the whole die even so, and the stage costs about as
 much as the first detailed route (runs/eco-3.rst).
 
+A net that the resizer changes, even one that it changes back, is timed on
+estimated wires from then on, and these read slower than the routed ones.
+In full-7 the hold pass therefore ended at +5.0 ps while an unchanged path
+stood at -4.8 ps on the routed parasitics, and the sign-off read -5.9 ps.
+The stage now reads the routed parasitics again after the setup repair,
+after the hold pass and before each round of endpoint buffers, and every
+endpoint still under the margin gets a buffer at its pin. Slew repair to a
+5% margin comes first (runs/eco-4.rst).
+
 Timing plan at the slow corner
 ------------------------------
 
