@@ -566,7 +566,17 @@ were reviewed in the same way before they were built.
        and 254 before. Routed, full-6 still had 24 pins over at TT on the
        two port branches, and once these were cut into groups (cts-8) the
        sign-off's clocks group read none over in full-7 (worst 49.0 ps).
-       The own clock report gives no slews at SS and FF.
+       The own clock report now reads every pin of each tree at SS and FF.
+       Routed in full-8, the sink clock pins of core_clk are worst at
+       66.5 ps at SS (12 over 60 ps, the worst at a register file's
+       ``wclk``) and 54.5 ps at FF, those of noc_clk at 74.0 and 61.7 ps
+       (a register file's ``rclk``), and hclk's at 31.7 and 22.0 ps. Over
+       every pin of the trees core_clk reads 124.7 ps at SS and 130.8 ps at
+       FF, at the clock inputs of gate clones, with 268 pins over 60 ps at
+       SS. The worst at SS, ``u_writeback_gate.u_icg_clone_16``, hangs at
+       the far end of a 100 um net of a ``BUFx24`` at the eighth level
+       (22.4 fF of wire, read on full-7, whose tree full-8 repeats). The gate clones
+       are therefore not yet placed and sized for SS slews everywhere.
 
 Review of the port queues and the dispatcher head register
 ----------------------------------------------------------

@@ -294,3 +294,12 @@ it.
      - not read
      - not run
      - 3 slew buffers and 273 hold buffers on full-7
+   * - `full-8 <full-8.rst>`_
+     - acbb0c8 (RTL of rtl-5), flow of 1a3f479 (routed ECO of eco-4)
+     - GDS, a whole ``signoff run`` and a recording run on the same build
+     - as full-7 to the routed database; routed -30.8 before the ECO, -15.5 after it (func SS, 26 endpoints)
+     - -0.18 routed (func SS)
+     - +4.20 after the tree; routed -0.2 (FF, both modes, 1 endpoint)
+     - 0
+     - detailed route and ECO route 0 markers
+     - as full-7, with 276 ECO buffers (20.1 um2)

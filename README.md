@@ -8,40 +8,49 @@ encrypts them with XTS-AES-256 (IEEE Std 1619, with ciphertext stealing for
 to memory over AXI4. It is hardened flat in ASAP7 as the level
 `bellowsfish`, at 1.0625 GHz, with 18 SRAM macros.
 
-![routed layout](runs/full-7.png)
+![routed layout](runs/full-8.png)
 
-The routed block (run full-7): registers coloured by unit, other cells and fill light grey, macros grey with their pin edge in black.
+The routed block (run full-8): registers coloured by unit, other cells and fill light grey, macros grey with their pin edge in black.
 
-The design is not signed off. Run full-7 built the current RTL to GDS
-from a clean clone, with the routed hold ECO. Its whole `signoff run`,
-repeated on the same build once the hand-off views and pending rows had
-been renewed from it, ends in SIGNOFF OPEN. Every group passes but two
-that stay open on the pending list: hold misses by 5.9 ps at FF on two
-endpoints, and one data pin is 0.5 ps over its slew limit at SS. The own
-checks pass except the `core_clk` and `scan_clk` insertion delays (383.1
-and 387.7 ps against 350 ps, after four attempts). `signoff` is the tool
+The design is not signed off. Run full-8 built the current RTL and flow
+to GDS from a clean clone (`make signoff`), with the routed ECO that now
+makes its hold decisions on the routed parasitics. Its whole `signoff
+run` on that build ends in SIGNOFF FAIL on slack, on both sides:
+
+- Setup misses by 15.5 ps at SS on 26 endpoints. The ECO's hold buffers
+  were timed without their wires and spent setup slack on the west-tap
+  paths of the descriptor (full-7 met setup at +1.1 ps). This row was put
+  on the pending list after the run.
+- Hold misses by 0.2 ps at FF on one endpoint, where the flow's timer
+  with both corners loaded reads 5.4 ps of slack (full-7: -5.9 ps on two
+  endpoints).
+
+Every other group passes, the data pin slew now among them. The own
+checks pass except the `core_clk` and `scan_clk` insertion delays (384.5
+and 389.1 ps against 350 ps, after four attempts). `signoff` is the tool
 that judges the block, and open items stand in `signoff/pending` and
-below. Release 1.0 waits for a run without the hold and slew rows.
+below. Release 1.0 waits for a run without the timing rows.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | 3.0 blocks per 14 cycles | 3.004 | `make bench`, test=workload, 8da9823 |
-| bench runs | all pass | 18 of 18 items (12 runs), and 22 extra runs in the coverage and mutant stages | full-7 whole `signoff run`, d5b6aa0 |
-| unit benches | all pass | 5 of 5, each failing on its planted faults | `make unit-bench`, 4231ccd |
-| line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone; 99.1% and 99.2% with the extra runs | `signoff run --only coverage`, 74624c9 |
-| mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 100, 107 | `signoff run --only mutants`, 4231ccd |
+| bench runs | all pass | 18 of 18 items (12 runs), and 24 extra runs in the coverage and mutant stages | full-8 whole `signoff run`, 1a3f479 |
+| unit benches | all pass | 5 of 5, each failing on its planted faults | `make unit-bench` in a CI dry run, c87990f |
+| line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone; 99.2% and 99.3% with the extra runs | `signoff run --only coverage`, 3f8c846 |
+| mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 100, 107 | `signoff run --only mutants` in a CI dry run, c87990f |
 | protocol models | no error, under 5 minutes | pass (2.5 million states each, under 1 minute) | `make model` |
 | cells | about 50,000 (estimate) | 135,177 routed | full-7, `make vt-share` |
 | core outline | 1.2 x wide as tall, 54% at start | 281.88 x 234.90 um, 54.03% from the frozen netlist; die 284.472 x 237.06 um (67,436.9 um2) | full-1 |
-| setup at SS after the tree, placement parasitics | met | -0.73 ps, TNS -2.05 ps | full-7 |
-| hold at SS and FF after the tree, placement parasitics | met | +4.20 ps | full-7 |
-| setup and hold at SS and FF, both modes, routed | met | setup +1.1 ps (func, SS); hold -5.9 ps at FF in both modes on 2 endpoints (`cpl_taken_reject` on the west branch into `release_tag`), +17.6 ps at SS in func, +20.8 ps at SS in shift; full-6: setup -3.5 ps, hold -16.2 ps | full-7 whole `signoff run` |
-| insertion delay | 350 ps | routed at SS: core_clk 383.1 ps, hclk 314.9 ps, noc_clk 204.0 ps, scan_clk 387.7 ps in shift; at FF all within 350 ps (full-4: core_clk 453.4 ps, scan_clk 627.3 ps) | full-7, `make clock-report` |
-| skew | 80 ps | routed at SS: core_clk 73.1 ps, hclk 11.0 ps, noc_clk 46.8 ps, scan_clk 73.1 ps in shift; at FF 60.2 ps and less | full-7, `make clock-report` |
+| setup at SS after the tree, placement parasitics | met | -0.73 ps, TNS -2.05 ps | full-8 (as full-7) |
+| hold at SS and FF after the tree, placement parasitics | met | +4.20 ps | full-8 (as full-7) |
+| setup and hold at SS and FF, both modes, routed | met | setup -15.5 ps (func, SS, 26 endpoints, `hold_data[25]` into `admit_select[48]` through three ECO hold buffers); hold -0.2 ps at FF in both modes on 1 endpoint (`hold_data[22]` into `table_line_count[2]`), +17.3 ps at SS in func, +21.8 ps at SS in shift; full-7: setup +1.1 ps, hold -5.9 ps | full-8 whole `signoff run` |
+| insertion delay | 350 ps | routed at SS: core_clk 384.5 ps, hclk 314.7 ps, noc_clk 204.2 ps, scan_clk 389.1 ps in shift; at FF all within 350 ps (full-4: core_clk 453.4 ps, scan_clk 627.3 ps) | full-8, `make clock-report` |
+| skew | 80 ps | routed at SS: core_clk 74.4 ps, hclk 10.7 ps, noc_clk 46.8 ps, scan_clk 74.4 ps in shift; at FF 62.2 ps and less | full-8, `make clock-report` |
 | clock pin slew | 60 ps at TT (sign-off) | none over, worst 49.0 ps (`u_front.u_gather.buffer[559]`); 24 pins over in full-6 | full-7 whole `signoff run` |
-| data pin slew | 0.32 ns at SS (sign-off) | 1 pin over (`_137165_/B`, 0.3205 ns); none at TT and FF | full-7 whole `signoff run` |
+| clock pin slew at SS and FF | reported (no limit) | sink clock pins 66.5 ps at SS (12 over 60 ps) and 54.5 ps at FF for core_clk, 74.0 and 61.7 ps for noc_clk; 124.7 ps at SS at gate clones' clock inputs | full-8, `make clock-report` |
+| data pin slew | 0.32 ns at SS (sign-off) | met, worst 0.287 ns (full-7: 1 pin at 0.3205 ns) | full-8 whole `signoff run` |
 | rsp_credit output at SS, routed | met | +21.9 ps | full-7 whole `signoff run` |
 | hold buffers | under 10% of cell area | 3.42% routed, 9,078 buffers: port 354.7 um2 (4,864), macro 222.9 (3,058), same domain 73.2 (1,004), scan 9.3 (128), cross-domain 1.7 (24) | full-7, `make hold-buffers` |
 | SLVT share | at most 25% of cells | 11.61% of 135,177 cells routed | full-7, `make vt-share` |
@@ -53,9 +62,10 @@ below. Release 1.0 waits for a run without the hold and slew rows.
 
 Tree-stage figures are read with placement parasitics, routed ones with
 the extraction of the whole `signoff run` or of the own checks on the
-final database. full-7 was built from 53986cb with the routed ECO of
-284e4cd, whose flow is that of d5b6aa0, and is recorded in
-runs/full-7.rst.
+final database. full-8 was built from a clean clone of acbb0c8, with
+later commits pulled in before the stages that read them, so that its
+flow is that of 1a3f479. It is recorded in runs/full-8.rst, and the
+figures marked full-7 come from the run before it (runs/full-7.rst).
 
 ## RTL freeze
 
@@ -88,45 +98,46 @@ Closed: the specification and interface, the reference model and both
 protocol models, the RTL of every unit at full size (`N_ROUND_UNITS` = 3),
 the testbench with its twelve runs and the extra runs, five unit benches,
 mutants and coverage in CI, the constraints of both modes, the flow to
-GDS from a clean clone with the routed hold ECO (full-7), the own checks
+GDS from a clean clone with the routed hold ECO (full-8), the own checks
 (each seen to fail on a planted fault), the hand-off views (`make
 handoff`), and RTL freeze. The closure work since full-4 is recorded in
 runs/rtl-2.rst to rtl-5.rst, cts-6.rst (tree), cts-7.rst (`scan_clk`),
 cts-8.rst (port branch slews), hold-1.rst (chain order), ir-1.rst (grid),
 full-5.rst, grt-1.rst (global route), full-6.rst, eco-3.rst (routed hold
-ECO) and full-7.rst.
+ECO), full-7.rst, eco-4.rst (hold on routed parasitics) and full-8.rst.
 
 Open:
 
-- Routed hold (full-7): -5.9 ps at FF in both modes on two endpoints,
-  from `cpl_taken_reject` on the west branch into `release_tag`. The
-  routed ECO repaired every hold endpoint to its 5 ps margin with the
-  parasitics from before its route, and the sign-off read -5.9 ps once
-  5,186 nets had been routed again. A second attempt with a 15 ps margin
-  and slew repair took in 8,138 endpoints and 67,222 nets, and its route
-  stopped on DRT-1231 in its third iteration and started again from the
-  guides, so it was stopped and reverted (full-7's record).
-- One pin is over the 0.32 ns slew limit at SS (`_137165_/B`, 0.3205 ns,
-  full-7); slew repair in the ECO found it in the stopped attempt.
-- `core_clk` insertion is 383.1 ps at SS routed (full-7), against 350 ps,
+- Routed setup (full-8): -15.5 ps at SS on 26 endpoints, from registers
+  of the descriptor on the west tap through hold buffers of the routed
+  ECO. The ECO reads the routed parasitics again around its hold pass
+  (eco-4), which leaves its own new nets without wires, and the pass
+  spent setup slack on them. Timing those nets on estimated wires, or a
+  setup margin in the hold pass, was not run.
+- Routed hold (full-8): -0.2 ps at FF in both modes on one endpoint,
+  `hold_data[22]` into `table_line_count[2]`. The flow's timer with both
+  corners loaded reads this path 5.6 ps slower than a session with the
+  fast corner alone, as the sign-off runs it, through one `XNOR2x2` arc.
+  full-7 missed by 5.9 ps on two endpoints, which eco-4 traced to nets
+  that the resizer had left on estimated wires.
+- `core_clk` insertion is 384.5 ps at SS routed (full-8), against 350 ps,
   after four different attempts (three in cts-1 and cts-2, the fourth in
   cts-6). Each of about nine levels costs 22 to 30 ps at SS over this
-  core. Its skew meets 80 ps (73.1 ps). `scan_clk` in shift follows the
-  `core_clk` tree at 387.7 ps, and its 294 um branch to the `noc_clk` mux
+  core. Its skew meets 80 ps (74.4 ps). `scan_clk` in shift follows the
+  `core_clk` tree at 389.1 ps, and its 294 um branch to the `noc_clk` mux
   will bind once `core_clk` meets 350 ps (cts-7).
+- Gate clones at the far end of long upper-level nets see clock slews up
+  to 124.7 ps at SS and 130.8 ps at FF at their clock inputs (268 tree
+  pins over 60 ps at SS). The sign-off judges register clock pins at TT,
+  and these meet it.
 - The routed ECO's detailed route rips up the whole die in its first
   iteration, so it costs about as much as the first detailed route
   (eco-3), and one scan enable pin of round unit 0 always needs the
   restart after DRT-1231. A route of the touched nets alone was not found.
-- The own clock report gives insertion and skew at SS and FF, but no
-  clock pin slews; the sign-off reads them at TT only.
 - Global route (grt-1): round unit 1's registers still stand on both sides
   of its key memory, and no placement that keeps each unit on one side was
   tried. The own global-route probe read -34.7 ps where the repair's last
   line read +3.1 ps (full-7); the step that loses it was not found.
-- No reset or FIFO clear meets a full B capture buffer in any run, and no
-  run resets the core alone while another domain still holds its random
-  start state.
 - Three mutants survive (9, 100 and 107), each with a written argument in
   doc/verification.rst; no formal proof was run.
 - The placed netlist has far more cells than the estimate of 50,000,
