@@ -221,7 +221,7 @@ kit has one set of extraction rules, so the one SPEF serves both corners.
 - The func SDC is the block's own. In the shift SDC the tester timeplate
   is written in numbers counted from the ``scan_clk`` pin. The 5 ns of the
   timeplate count from the mean arrival of ``scan_clk`` at the registers,
-  which is 319.0 ps at SS and 221.7 ps at FF in full-7. An input's latest
+  which is 319.2 ps at SS and 222.0 ps at FF in full-8. An input's latest
   change takes the later arrival and its earliest change the earlier one,
   and outputs take the reverse, so one file serves both corners. Neither
   file sources anything.
@@ -253,13 +253,19 @@ What the slice does not check
 Items not signed off
 --------------------
 
-The items below are open in the sign-off's pending list of the release
-(run full-7). Every other check of the sign-off passes.
+The items below are open in the sign-off's pending list (run full-8).
+Every other check of the sign-off passes.
 
-- ``core_clk`` insertion delay at SS is 383.1 ps at its latest register
-  (341.2 ps mean) against 350 ps, and ``scan_clk`` in shift mode 387.7 ps,
-  because it follows the ``core_clk`` tree. Skew meets 80 ps (73.1 ps at
-  SS, 60.2 ps at FF). The Liberty models carry these arrivals in their
+- Setup at SS misses by 15.5 ps on 26 endpoints inside the block. 21 of
+  them start at one register of the descriptor and pass hold buffers of
+  the routed ECO, and the others are in the gather and in round unit 2.
+  No port path is among them.
+- Hold at FF misses by 0.2 ps on one endpoint inside the block
+  (``table_line_count[2]``).
+- ``core_clk`` insertion delay at SS is 384.5 ps at its latest register
+  (341.5 ps mean) against 350 ps, and ``scan_clk`` in shift mode 389.1 ps,
+  because it follows the ``core_clk`` tree. Skew meets 80 ps (74.4 ps at
+  SS, 62.2 ps at FF). The Liberty models carry these arrivals in their
   arcs from the clock pins.
 - The response bus shortfall of twelve slices, described under Response
   bus.

@@ -114,7 +114,10 @@ The slew buffers and the hold fix of eco-4 worked. The setup miss is new,
 and the ECO change caused it. The worst path runs from ``hold_data[25]``,
 a register of the descriptor on the west tap, through three of the ECO's
 hold buffers (``hold40680``, ``hold40645``, ``hold40109``) into
-``admit_select[48]``. Reading the routed SPEF again deletes the estimated
+``admit_select[48]``, and 21 of the 26 endpoints start at that register.
+The other five are in the gather (3, down to -5.2 ps) and in round unit 2
+(``issue_valid`` into ``state_a``, -9.6 ps, the path that the own global
+route probe of full-7 found). Reading the routed SPEF again deletes the estimated
 wires of the nets that the resizer had made, so the hold pass timed its
 own buffers with pin loads only, and with ``-setup_margin 0`` it spent
 setup slack that the routed wires then took. In full-7 the same nets were
