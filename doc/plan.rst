@@ -882,25 +882,25 @@ egress read             FIFO read into the W data flops, outputs from flops
   arrival. Hold-buffer area is reported by cause (cross-domain, macro,
   scan, port, and same domain for the rest).
 
-Hold buffers of the release run full-7 (``make hold-buffers`` on its
+Hold buffers of the release run full-8 (``make hold-buffers`` on its
 final database, both modes' repair constraints, extracted parasitics),
-against 19,334.9 um2 of standard cells:
+against 19,336.1 um2 of standard cells:
 
 ============  =======  =========  =========
 cause         buffers  area um2   of cells
 ============  =======  =========  =========
 port          4,864    354.7      1.83%
-macro         3,058    222.9      1.15%
-same domain   1,004    73.2       0.38%
+macro         3,061    223.1      1.15%
+same domain   1,015    74.0       0.38%
 scan          128      9.3        0.05%
 cross-domain  24       1.7        0.01%
-total         9,078    661.9      3.42%
+total         9,092    662.9      3.43%
 ============  =======  =========  =========
 
-A buffer that serves paths of more than one cause (438 of them) is
+A buffer that serves paths of more than one cause (437 of them) is
 counted under the first of its causes in the order scan, macro, port,
-cross-domain, same domain. Hold still misses by 5.9 ps at FF on two
-endpoints in full-7.
+cross-domain, same domain. Hold still misses by 0.2 ps at FF on one
+endpoint in full-8.
 
 Verification plan
 -----------------

@@ -52,7 +52,7 @@ below. Release 1.0 waits for a run without the timing rows.
 | clock pin slew at SS and FF | reported (no limit) | sink clock pins 66.5 ps at SS (12 over 60 ps) and 54.5 ps at FF for core_clk, 74.0 and 61.7 ps for noc_clk; 124.7 ps at SS at gate clones' clock inputs | full-8, `make clock-report` |
 | data pin slew | 0.32 ns at SS (sign-off) | met, worst 0.287 ns (full-7: 1 pin at 0.3205 ns) | full-8 whole `signoff run` |
 | rsp_credit output at SS, routed | met | +21.9 ps | full-7 whole `signoff run` |
-| hold buffers | under 10% of cell area | 3.42% routed, 9,078 buffers: port 354.7 um2 (4,864), macro 222.9 (3,058), same domain 73.2 (1,004), scan 9.3 (128), cross-domain 1.7 (24) | full-7, `make hold-buffers` |
+| hold buffers | under 10% of cell area | 3.43% of 19,336.1 um2 routed, 9,092 buffers: port 354.7 um2 (4,864), macro 223.1 (3,061), same domain 74.0 (1,015), scan 9.3 (128), cross-domain 1.7 (24) | full-8, `make hold-buffers` |
 | SLVT share | at most 25% of cells | 11.61% of 135,177 cells routed | full-7, `make vt-share` |
 | power | reported | 183.2 mW at TT on the workload run, 100% of pins annotated | full-7 whole `signoff run` |
 | static IR drop | 3% per rail | VDD 2.05%, VSS 2.13% | full-7 whole `signoff run` |
