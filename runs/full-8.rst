@@ -110,6 +110,14 @@ are recorded in ``runs/signoff.csv``.
      - +20.8 ps
      - +21.8 ps
 
+In the recording run DRC (140 of 696 windows), LVS, IR drop (14.4 and
+14.9 mV), power, clocks, electrical, equivalence, the routed RTL proof,
+bench, coverage and mutants passed. One gate-level run,
+``final/test=registers``, got no verdict within 20 minutes while two whole
+runs and the own checks shared the machine (848 s alone in full-7). The
+recording run had not ended when this record was written, so
+``runs/signoff.csv`` still holds full-7's figures.
+
 The slew buffers and the hold fix of eco-4 worked. The setup miss is new,
 and the ECO change caused it. The worst path runs from ``hold_data[25]``,
 a register of the descriptor on the west tap, through three of the ECO's

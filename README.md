@@ -15,17 +15,23 @@ The routed block (run full-8): registers coloured by unit, other cells and fill 
 The design is not signed off. Run full-8 built the current RTL and flow
 to GDS from a clean clone (`make signoff`), with the routed ECO that now
 makes its hold decisions on the routed parasitics. Its whole `signoff
-run` on that build ends in SIGNOFF FAIL on slack, on both sides:
+run`, and the recording run on the same build, fail on slack, on both
+sides:
 
 - Setup misses by 15.5 ps at SS on 26 endpoints. The ECO's hold buffers
   were timed without their wires and spent setup slack on the west-tap
   paths of the descriptor (full-7 met setup at +1.1 ps). This row was put
-  on the pending list after the run.
+  on the pending list after the runs.
 - Hold misses by 0.2 ps at FF on one endpoint, where the flow's timer
   with both corners loaded reads 5.4 ps of slack (full-7: -5.9 ps on two
   endpoints).
 
-Every other group passes, the data pin slew now among them. The own
+In the recording run one gate-level run (test=registers on the final
+netlist) also got no verdict within its 20 minutes, while two whole runs
+and the own checks shared the machine; alone in full-7 it took 848 s.
+Every other group that had finished when this was written passes, the
+data pin slew among them, and `runs/signoff.csv` still holds full-7's
+recorded figures. The own
 checks pass except the `core_clk` and `scan_clk` insertion delays (384.5
 and 389.1 ps against 350 ps, after four attempts). `signoff` is the tool
 that judges the block, and open items stand in `signoff/pending` and
@@ -41,24 +47,25 @@ below. Release 1.0 waits for a run without the timing rows.
 | line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone; 99.2% and 99.3% with the extra runs | `signoff run --only coverage`, 3f8c846 |
 | mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 100, 107 | `signoff run --only mutants` in a CI dry run, c87990f |
 | protocol models | no error, under 5 minutes | pass (2.5 million states each, under 1 minute) | `make model` |
-| cells | about 50,000 (estimate) | 135,177 routed | full-7, `make vt-share` |
+| cells | about 50,000 (estimate) | 135,194 routed | full-8, `make vt-share` |
 | core outline | 1.2 x wide as tall, 54% at start | 281.88 x 234.90 um, 54.03% from the frozen netlist; die 284.472 x 237.06 um (67,436.9 um2) | full-1 |
 | setup at SS after the tree, placement parasitics | met | -0.73 ps, TNS -2.05 ps | full-8 (as full-7) |
 | hold at SS and FF after the tree, placement parasitics | met | +4.20 ps | full-8 (as full-7) |
 | setup and hold at SS and FF, both modes, routed | met | setup -15.5 ps (func, SS, 26 endpoints, `hold_data[25]` into `admit_select[48]` through three ECO hold buffers); hold -0.2 ps at FF in both modes on 1 endpoint (`hold_data[22]` into `table_line_count[2]`), +17.3 ps at SS in func, +21.8 ps at SS in shift; full-7: setup +1.1 ps, hold -5.9 ps | full-8 whole `signoff run` |
 | insertion delay | 350 ps | routed at SS: core_clk 384.5 ps, hclk 314.7 ps, noc_clk 204.2 ps, scan_clk 389.1 ps in shift; at FF all within 350 ps (full-4: core_clk 453.4 ps, scan_clk 627.3 ps) | full-8, `make clock-report` |
 | skew | 80 ps | routed at SS: core_clk 74.4 ps, hclk 10.7 ps, noc_clk 46.8 ps, scan_clk 74.4 ps in shift; at FF 62.2 ps and less | full-8, `make clock-report` |
-| clock pin slew | 60 ps at TT (sign-off) | none over, worst 49.0 ps (`u_front.u_gather.buffer[559]`); 24 pins over in full-6 | full-7 whole `signoff run` |
+| clock pin slew | 60 ps at TT (sign-off) | clocks group passes in full-8; worst 49.0 ps in full-7 (`u_front.u_gather.buffer[559]`), 24 pins over in full-6 | full-8 recording run, full-7 |
 | clock pin slew at SS and FF | reported (no limit) | sink clock pins 66.5 ps at SS (12 over 60 ps) and 54.5 ps at FF for core_clk, 74.0 and 61.7 ps for noc_clk; 124.7 ps at SS at gate clones' clock inputs | full-8, `make clock-report` |
 | data pin slew | 0.32 ns at SS (sign-off) | met, worst 0.287 ns (full-7: 1 pin at 0.3205 ns) | full-8 whole `signoff run` |
-| rsp_credit output at SS, routed | met | +21.9 ps | full-7 whole `signoff run` |
+| rsp_credit output at SS, routed | met | +21.9 ps in full-7; among the 33 slack items that pass in full-8 | full-7, full-8 whole `signoff run` |
 | hold buffers | under 10% of cell area | 3.43% of 19,336.1 um2 routed, 9,092 buffers: port 354.7 um2 (4,864), macro 223.1 (3,061), same domain 74.0 (1,015), scan 9.3 (128), cross-domain 1.7 (24) | full-8, `make hold-buffers` |
-| SLVT share | at most 25% of cells | 11.61% of 135,177 cells routed | full-7, `make vt-share` |
-| power | reported | 183.2 mW at TT on the workload run, 100% of pins annotated | full-7 whole `signoff run` |
-| static IR drop | 3% per rail | VDD 2.05%, VSS 2.13% | full-7 whole `signoff run` |
-| DRC and LVS | clean | pass (sign-off deck on 140 of 696 windows, and trace) | full-7 whole `signoff run` |
-| four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, full-7 final netlist |
-| scan shift through every chain | every chain shifts | pass, 10 chains, 20,601 flops, chains in tree order | `make scan-shift`, full-7 |
+| SLVT share | at most 25% of cells | 11.61% of 135,194 cells routed (15,692 SLVT) | full-8, `make vt-share` |
+| power | reported | power group passes in full-8; 183.2 mW at TT on the workload run in full-7, 100% of pins annotated | full-8 recording run, full-7 |
+| static IR drop | 3% per rail | worst 14.4 mV on VDD and 14.9 mV on VSS, about 2.06% and 2.13% of 0.7 V (full-7: 2.05%, 2.13%) | full-8 recording run |
+| DRC and LVS | clean | pass (sign-off deck on 140 of 696 windows, and trace) | full-8 recording run |
+| gate-level simulation | all pass | 23 of 24 items; test=registers on the final netlist got no verdict within 20 minutes while two whole runs and the own checks shared the machine (848 s alone in full-7) | full-8 recording run |
+| four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, full-8 final netlist |
+| scan shift through every chain | every chain shifts | pass, 10 chains, 20,601 flops, chains in tree order | `make scan-shift`, full-8 |
 
 Tree-stage figures are read with placement parasitics, routed ones with
 the extraction of the whole `signoff run` or of the own checks on the
@@ -194,7 +201,9 @@ hand-off views (`make handoff`), then runs `signoff run
 signoff/bellowsfish.toml` with the own checks (`make own-checks`) beside
 it, and fails where any of them fails. For full-7 it took 3 hours 52
 minutes with the own checks after the sign-off run (232 minutes, 16:37 to
-20:29 on this machine's 15 cores). Each own check
+20:29 on this machine's 15 cores). For full-8 the build to GDS and the
+views took 4 hours 17 minutes (22:52 to 03:09) with probes and a CI dry
+run beside it. Each own check
 has a `-fault` twin that must fail on a planted fault.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
