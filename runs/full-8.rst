@@ -115,8 +115,8 @@ In the recording run DRC (140 of 696 windows), LVS, IR drop (14.4 and
 bench, coverage and mutants passed. One gate-level run,
 ``final/test=registers``, got no verdict within 20 minutes while two whole
 runs and the own checks shared the machine (848 s alone in full-7). The
-recording run had not ended when this record was written, so
-``runs/signoff.csv`` still holds full-7's figures.
+recording run ended in ``SIGNOFF FAIL``, 27 groups passing, failed on
+slack and gatesim, and wrote ``runs/signoff.csv`` (power 183.2 mW at TT).
 
 The slew buffers and the hold fix of eco-4 worked. The setup miss is new,
 and the ECO change caused it. The worst path runs from ``hold_data[25]``,

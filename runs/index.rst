@@ -8,7 +8,7 @@ judged before the tree. Overflow is the routability estimate of global
 placement until a global route exists.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
-written by ``signoff run signoff/bellowsfish.toml --record`` (run full-7,
+written by ``signoff run signoff/bellowsfish.toml --record`` (run full-8,
 its recording run). The record check of the next whole run compares with
 it.
 

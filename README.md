@@ -29,9 +29,9 @@ sides:
 In the recording run one gate-level run (test=registers on the final
 netlist) also got no verdict within its 20 minutes, while two whole runs
 and the own checks shared the machine; alone in full-7 it took 848 s.
-Every other group that had finished when this was written passes, the
-data pin slew among them, and `runs/signoff.csv` still holds full-7's
-recorded figures. The own
+The recording run ends in SIGNOFF FAIL with 27 groups passing, the data
+pin slew among them, and failures in slack and gatesim only. It wrote
+`runs/signoff.csv`. The own
 checks pass except the `core_clk` and `scan_clk` insertion delays (384.5
 and 389.1 ps against 350 ps, after four attempts). `signoff` is the tool
 that judges the block, and open items stand in `signoff/pending` and
@@ -60,7 +60,7 @@ below. Release 1.0 waits for a run without the timing rows.
 | rsp_credit output at SS, routed | met | +21.9 ps in full-7; among the 33 slack items that pass in full-8 | full-7, full-8 whole `signoff run` |
 | hold buffers | under 10% of cell area | 3.43% of 19,336.1 um2 routed, 9,092 buffers: port 354.7 um2 (4,864), macro 223.1 (3,061), same domain 74.0 (1,015), scan 9.3 (128), cross-domain 1.7 (24) | full-8, `make hold-buffers` |
 | SLVT share | at most 25% of cells | 11.61% of 135,194 cells routed (15,692 SLVT) | full-8, `make vt-share` |
-| power | reported | power group passes in full-8; 183.2 mW at TT on the workload run in full-7, 100% of pins annotated | full-8 recording run, full-7 |
+| power | reported | 183.2 mW at TT on the workload run (power group passes) | full-8 recording run |
 | static IR drop | 3% per rail | worst 14.4 mV on VDD and 14.9 mV on VSS, about 2.06% and 2.13% of 0.7 V (full-7: 2.05%, 2.13%) | full-8 recording run |
 | DRC and LVS | clean | pass (sign-off deck on 140 of 696 windows, and trace) | full-8 recording run |
 | gate-level simulation | all pass | 23 of 24 items; test=registers on the final netlist got no verdict within 20 minutes while two whole runs and the own checks shared the machine (848 s alone in full-7) | full-8 recording run |
