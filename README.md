@@ -191,9 +191,8 @@ through global placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on a legalised copy of the global placement,
 and the floorplan and scan check with its planted fault, on the same copy.
-A clean clone of 4231ccd with an empty HOME passed it in 59 minutes on
-3 threads at low priority, beside a detailed route on 14 (b96c7af: 62
-minutes on 6 threads); global placement is the largest step, its
+A clean clone of c87990f with an empty HOME passed it in 61 minutes on
+3 threads at low priority, beside a release run (4231ccd: 59 minutes); global placement is the largest step, its
 timing-driven repair most of it.
 
 `make signoff` rebuilds the flow to GDS from a clean checkout, writes the
