@@ -218,7 +218,7 @@ handoff:
 # SIGN-OFF
 # From a clean checkout this rebuilds the flow to GDS, which takes hours.
 # The views are written ahead of the sign-off command, which compares them
-# with the committed ones. The own checks run beside it. Every step runs
+# with the committed ones and records its figures in runs/signoff.csv. The own checks run beside it. Every step runs
 # even after a failure, and the target fails at the end if any of them
 # failed.
 .PHONY: signoff own-checks
@@ -227,7 +227,7 @@ signoff: final
 	status=0; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k own-checks > build/own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/bellowsfish.toml --out build/signoff/full || status=1; \
+	signoff run signoff/bellowsfish.toml --record --out build/signoff/full || status=1; \
 	wait $$own || status=1; \
 	cat build/own_checks.log; \
 	exit $$status

@@ -1,6 +1,9 @@
 include = "signoff/bellowsfish.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "hclk"]]
+# The gate-level registers run took 848 of its 1,200 s alone (full-7) and
+# ran out of time beside a second run (full-8).
+patience = 2
 
 [vars]
 stage = "6_final"
