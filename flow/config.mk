@@ -107,11 +107,18 @@ do-5_1_grt: export SETUP_SLACK_MARGIN = 40
 # needed 44 to 48 GB (runs/hold-1.rst). full-6 routed in 23.5 GB, and its
 # routed hold missed by 15.8 ps at FF. The router's first iteration still
 # rips up the whole die, so this stage takes about as long as the detailed
-# route. The buffers' own nets are timed without parasitics, so the margin
-# is 5 ps.
+# route. The buffers' own nets are timed without parasitics, so the hold
+# margin is 5 ps, and the hold pass keeps 10 ps of setup slack, because
+# those nets took 21 ps of setup in full-8. Once they are routed and
+# extracted, setup and hold are mended by Vt swaps alone. Hold is then
+# judged with the fast corner alone, to 2 ps, and a cell is slowed only
+# where its output keeps 10 ps of setup slack at SS.
 export PRE_FILLCELL_TCL = flow/route_eco.tcl
 export ECO_HOLD_BUFFERS = 1
 export ECO_HOLD_MARGIN  = 5
+export ECO_HOLD_SETUP_MARGIN = 10
+export ECO_HOLD_FINAL_MARGIN = 2
+export ECO_HOLD_SWAP_SETUP_BOUND = 10
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl

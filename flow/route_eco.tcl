@@ -4,8 +4,13 @@ set report_dir $::env(REPORTS_DIR)
 # The resizer deleted the wires of every net around the cells that it
 # swapped (8,231 nets on full-2), so it runs on the routed database in a
 # process of its own, and only its swaps come back to this one.
-exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-  [file dirname [info script]]/route_eco_repair.tcl >@ stdout 2>@ stderr
+set ::eco_dir [file dirname [info script]]
+proc run_child {script db} {
+  set ::env(ECO_REPAIR_DB) $db
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::eco_dir/$script >@ stdout 2>@ stderr
+}
+run_child route_eco_repair.tcl 5_2_route
 
 # The resizer times every net that it changes, even one that it changes
 # back, with estimated wires, which read slower than the routed ones. Each
@@ -30,19 +35,25 @@ foreach net [$block getNets] {
 global_route -start_incremental
 global_route -end_incremental
 
-set channel [open $::env(RESULTS_DIR)/5_2_route_vt_swaps.txt]
-set count 0
-while {[gets $channel line] >= 0} {
-  lassign $line name master_name
-  set inst [$block findInst $name]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
-    error "the ECO cannot swap $name to $master_name"
+# Each swap keeps the cell's width, so its wires stay as routed.
+proc apply_vt_swaps {file_name} {
+  set block [ord::get_db_block]
+  set channel [open $file_name]
+  set swapped {}
+  while {[gets $channel line] >= 0} {
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
+      error "the ECO cannot swap $name to $master_name"
+    }
+    lappend swapped $inst [$inst getMaster]
+    $inst swapMaster $master
   }
-  $inst swapMaster $master
-  incr count
+  close $channel
+  return $swapped
 }
-close $channel
+set count [expr {[llength [apply_vt_swaps $::env(RESULTS_DIR)/5_2_route_vt_swaps.txt]] / 2}]
 
 set unrouted 0
 foreach net $routed {
@@ -83,7 +94,7 @@ if {$::env(ECO_HOLD_BUFFERS)} {
   # release_tag[2] still read -4.8 ps on the routed parasitics.
   read_routed_parasitics
   set margin $::env(ECO_HOLD_MARGIN)
-  repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+  repair_timing -hold -hold_margin $margin -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -verbose
   read_routed_parasitics
   utl::info FLW 940 "Hold on the routed parasitics after the hold pass: [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
 
@@ -215,7 +226,62 @@ if {$::env(ECO_HOLD_BUFFERS)} {
   if {![design_is_routed]} {
     error "the ECO left unrouted nets"
   }
-  utl::info FLW 937 "Timing after the hold buffers, their nets without parasitics: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
+
+  # ROUTED TIMING BY THRESHOLD VOLTAGE
+  # Only now are the new nets routed and extracted. Setup is mended by Vt
+  # swaps in a process of its own, as before the buffers, and hold at FF by
+  # slower Vt in a session with the fast corner alone.
+  set routed_db 5_3_eco_routed
+  write_db $::env(RESULTS_DIR)/$routed_db.odb
+  run_child route_eco_repair.tcl $routed_db
+  set ::routed_spef $::env(RESULTS_DIR)/$routed_db.spef
+  read_routed_parasitics
+  utl::info FLW 945 "Routed timing after the hold buffers: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps."
+  set count [expr {[llength [apply_vt_swaps $::env(RESULTS_DIR)/${routed_db}_vt_swaps.txt]] / 2}]
+  set setup_before [sta::worst_slack_cmd max]
+  utl::info FLW 946 "$count cells swapped to a faster Vt. Setup [format %.1f [expr {$setup_before * 1e12}]] ps."
+
+  # A slower Vt adds up to about 10 ps at SS to a cell of this kit, so a
+  # cell whose output has less setup slack than the bound stays as it is.
+  set bound [expr {$::env(ECO_HOLD_SWAP_SETUP_BOUND) * 1e-12}]
+  proc cells_under {slack_bound} {
+    set names [dict create]
+    foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+      if {[get_property $pin slack_max] < $slack_bound} {
+        dict set names [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+      }
+    }
+    return $names
+  }
+  set channel [open $::env(RESULTS_DIR)/${routed_db}_setup_critical.txt w]
+  foreach name [dict keys [cells_under $bound]] {
+    puts $channel $name
+  }
+  close $channel
+  write_db $::env(RESULTS_DIR)/$routed_db.odb
+  set ::env(ECO_HOLD_CHECK_ONLY) 0
+  run_child route_eco_hold.tcl $routed_db
+  set swaps [apply_vt_swaps $::env(RESULTS_DIR)/${routed_db}_hold_swaps.txt]
+
+  # Two slower cells on one path can still take its setup slack.
+  set reverted 0
+  if {[sta::worst_slack_cmd max] < min(0.0, $setup_before)} {
+    set failing [cells_under 0.0]
+    set originals [dict create]
+    foreach {inst master} $swaps {
+      if {![dict exists $originals $inst]} { dict set originals $inst $master }
+    }
+    dict for {inst master} $originals {
+      if {[dict exists $failing [$inst getName]]} {
+        $inst swapMaster $master
+        incr reverted
+      }
+    }
+  }
+  utl::info FLW 947 "[expr {[llength $swaps] / 2}] swaps to a slower Vt for hold, $reverted of them back for setup. Setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps."
+  write_db $::env(RESULTS_DIR)/$routed_db.odb
+  set ::env(ECO_HOLD_CHECK_ONLY) 1
+  run_child route_eco_hold.tcl $routed_db
 }
 
 report_tns -digits 1

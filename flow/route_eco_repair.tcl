@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design $::env(ECO_REPAIR_DB).odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ROUTED PARASITICS
@@ -14,7 +14,7 @@ foreach line [split [read $rc_file] \n] {
 close $rc_file
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_route.spef
+set spef $::env(RESULTS_DIR)/$::env(ECO_REPAIR_DB).spef
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
@@ -30,11 +30,14 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 global_route -end_incremental
-repair_timing -setup -sequence vt_swap -setup_margin 0 -verbose
+
+# This extraction read full-8's routed setup exactly as the sign-off did
+# (-15.5 ps), so 2 ps over zero is enough.
+repair_timing -setup -sequence vt_swap -setup_margin 2 -verbose
 
 # Only a cell of the same width keeps its routes, so larger cells and pin
 # swaps are left out of the list.
-set channel [open $::env(RESULTS_DIR)/5_2_route_vt_swaps.txt w]
+set channel [open $::env(RESULTS_DIR)/$::env(ECO_REPAIR_DB)_vt_swaps.txt w]
 set count 0
 foreach inst [$block getInsts] {
   set before [dict get $masters [$inst getName]]
