@@ -243,7 +243,8 @@ if {$::env(ECO_HOLD_BUFFERS)} {
 
   # A slower Vt adds up to about 10 ps at SS to a cell of this kit, so a
   # cell whose output has less setup slack than the bound stays as it is.
-  set bound [expr {$::env(ECO_HOLD_SWAP_SETUP_BOUND) * 1e-12}]
+  # Pin slacks are in the SDC's unit (ps).
+  set bound $::env(ECO_HOLD_SWAP_SETUP_BOUND)
   proc cells_under {slack_bound} {
     set names [dict create]
     foreach pin [get_pins -hierarchical -filter "direction == output" *] {

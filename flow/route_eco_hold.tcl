@@ -8,7 +8,8 @@ read_spef $::env(RESULTS_DIR)/$::env(ECO_REPAIR_DB).spef
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-set margin [expr {$::env(ECO_HOLD_FINAL_MARGIN) * 1e-12}]
+# Slacks from find_timing_paths and get_property are in the SDC's unit (ps).
+set margin $::env(ECO_HOLD_FINAL_MARGIN)
 utl::info FLW 943 "Hold at FF alone on the routed parasitics: [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
 if {$::env(ECO_HOLD_CHECK_ONLY)} {
   report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $::env(REPORTS_DIR)/5_3_eco_hold_fast.rpt
@@ -41,16 +42,12 @@ if {$::env(ECO_HOLD_CHECK_ONLY)} {
   # SLVT goes to LVT and LVT to RVT, the nearest cell to the endpoint first
   # and the launching register last.
   # The cells keep their width, so their wires stay as routed.
-  # The slack property of a macro's data pin read 2 ps above its path.
-  proc endpoint_hold {pin} {
-    return [get_property [find_timing_paths -path_delay min -to $pin] slack]
-  }
   set channel [open $::env(RESULTS_DIR)/$::env(ECO_REPAIR_DB)_hold_swaps.txt w]
   set swapped 0
   set left 0
   foreach {endpoint cells} $misses {
     foreach inst $cells {
-      if {[endpoint_hold $endpoint] >= $margin} break
+      if {[get_property $endpoint slack_min] >= $margin} break
       if {[dict exists $critical [$inst getName]]} continue
       set master_name [[$inst getMaster] getName]
       if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master_name -> base flavour]} continue
@@ -60,8 +57,8 @@ if {$::env(ECO_HOLD_CHECK_ONLY)} {
       puts $channel [list [$inst getName] [$slower getName]]
       incr swapped
     }
-    if {[endpoint_hold $endpoint] < $margin} { incr left }
+    if {[get_property $endpoint slack_min] < $margin} { incr left }
   }
   close $channel
-  utl::info FLW 944 "[expr {[llength $misses] / 2}] hold endpoints under [format %.1f [expr {$margin * 1e12}]] ps at FF, $swapped cells to a slower Vt, $left endpoints left under it. Hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
+  utl::info FLW 944 "[expr {[llength $misses] / 2}] hold endpoints under $margin ps at FF, $swapped cells to a slower Vt, $left endpoints left under it. Hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
 }
