@@ -46,9 +46,10 @@ final: route
 
 # CHECKS
 # CI stops at global placement. Its cells are legalised there, without the
-# resizer's repair, so that the early run judges every cell's tap and the
-# floorplan check the keep-outs. Outside CI the floorplan check reads the
-# placed database.
+# resizer's repair, and its chains stitched, so that the early run judges
+# every cell's tap and the scan ports' exceptions, and the floorplan check
+# the keep-outs and chains. Outside CI the floorplan check reads the placed
+# database.
 CI_ODB = build/ci/3_3_place_gp_legal.odb
 FLOORPLAN_ODB ?= build/results/asap7/bellowsfish/base/3_place.odb
 

@@ -3,6 +3,12 @@ set output $::env(LEGAL_ODB)
 
 read_db $database
 
+# SCAN CHAINS
+# The flow stitches the chains by location before the tree and orders them
+# by clock leaf after it. They are stitched here as well, so that the early
+# run traces the scan ports and judges their false paths.
+source [file join [file dirname [info script]] .. flow scan_stitch.tcl]
+
 # LEGALISATION
 # Global placement leaves cells in the macros' keep-outs and off the rows.
 # They are legalised as the flow's detailed placement does, but without the
