@@ -303,3 +303,12 @@ it.
      - 0
      - detailed route and ECO route 0 markers
      - as full-7, with 276 ECO buffers (20.1 um2)
+   * - `eco-5 <eco-5.rst>`_
+     - full-8's ECO database, flow of c94d7c1
+     - routed part of the ECO (extraction, Vt swaps), and ``signoff run --only slack``
+     - -15.5 before, +3.4 after 17 swaps to faster Vt (func SS, sign-off)
+     - 0
+     - -0.2 before, +3.0 after 4 swaps to slower Vt (FF, sign-off)
+     - not read
+     - not run
+     - no cell added
