@@ -825,6 +825,20 @@ after the hold pass and before each round of endpoint buffers, and every
 endpoint still under the margin gets a buffer at its pin. Slew repair to a
 5% margin comes first (runs/eco-4.rst).
 
+The nets that the ECO creates are not in that SPEF, so until they are
+routed they carry no parasitics, and setup through them reads too well.
+In full-8 the hold pass thus spent 21 ps of setup on the descriptor's
+west-tap paths. The hold pass now keeps 10 ps of setup slack. Once the
+ECO's nets are routed, the database is extracted again and setup is
+mended by Vt swaps to a 2 ps margin, as before the buffers. Hold is then
+timed in a process with the fast corner alone, because with both corners
+loaded the flow read one path 5.8 ps slower at FF than the sign-off did.
+Every endpoint under 2 ps gets slower Vt on its path (SLVT to LVT, LVT to
+RVT), from the endpoint back to the launching register, on cells whose
+outputs keep 10 ps of setup slack at SS. On full-8's database these
+steps read setup +3.4 ps and hold +3.0 ps, and the sign-off read the same
+(runs/eco-5.rst).
+
 Timing plan at the slow corner
 ------------------------------
 
