@@ -1,5 +1,4 @@
 set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_3_place_gp.odb"}]
-set output $::env(LEGAL_ODB)
 
 read_db $database
 
@@ -19,6 +18,7 @@ set_placement_padding -global \
 detailed_placement
 check_placement -verbose
 
+set output $::env(LEGAL_ODB)
 file mkdir [file dirname $output]
 write_db $output
 puts "wrote $output"
