@@ -189,11 +189,17 @@ This runs the reference model's checks, `signoff run signoff/bellowsfish.toml`
 for lock, design, bench, coverage and mutants, the unit benches, the flow
 through global placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
-supply), `signoff run --early` on a legalised copy of the global placement,
-and the floorplan and scan check with its planted fault, on the same copy.
-A clean clone of c87990f with an empty HOME passed it in 61 minutes on
-3 threads at low priority, beside a release run (4231ccd: 59 minutes); global placement is the largest step, its
-timing-driven repair most of it.
+supply), `signoff run --early` on a legalised copy of the global placement
+with its scan chains stitched, and the floorplan and scan check with its
+planted fault, on the same copy. A clean clone of c87990f with an empty
+HOME passed it in 61 minutes on 3 threads at low priority, beside a
+release run (4231ccd: 59 minutes); global placement is the largest step,
+its timing-driven repair most of it. On the stitched copy the early run
+also matches the scan ports' false paths, which the unstitched one could
+not. The stitching came in two commits: a CI dry run of the first passed
+every step up to the early run, which found no database because the
+stitching script overwrote its path (65 minutes), and the early run and
+the floorplan checks with their planted faults then passed on b4d93b5.
 
 `make signoff` rebuilds the flow to GDS from a clean checkout, writes the
 hand-off views (`make handoff`), then runs `signoff run
