@@ -312,3 +312,12 @@ it.
      - not read
      - not run
      - no cell added
+   * - `full-9 <full-9.rst>`_
+     - acbb0c8 (RTL of rtl-5), flow of c94d7c1 (routed steps of eco-5)
+     - GDS and hand-off views; no whole ``signoff run``
+     - as full-8 to the routed database; -17.0 after the ECO's route, +3.8 after 18 Vt swaps (flow extraction, func SS)
+     - not read
+     - -0.5 after the ECO's route, +2.9 after 2 Vt swaps (flow, FF alone)
+     - 0
+     - detailed route and ECO route 0 markers
+     - as full-8, with 275 ECO buffers (20.0 um2)

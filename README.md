@@ -12,7 +12,12 @@ to memory over AXI4. It is hardened flat in ASAP7 as the level
 
 The routed block (run full-8): registers coloured by unit, other cells and fill light grey, macros grey with their pin edge in black.
 
-The design is not signed off. Run full-8 built the current RTL and flow
+The design is not signed off. Run full-9 (runs/full-9.rst) built the
+flow with the routed Vt steps of eco-5 to GDS and hand-off views, and its
+flow reads setup +3.8 ps at SS and hold +2.9 ps at FF alone; no whole
+`signoff run` has judged it yet, so the figures below are full-8's.
+
+Run full-8 built the current RTL and flow
 to GDS from a clean clone (`make signoff`), with the routed ECO that now
 makes its hold decisions on the routed parasitics. Its whole `signoff
 run`, and the recording run on the same build, fail on slack, on both
