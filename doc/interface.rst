@@ -548,6 +548,13 @@ A transfer with ``ahb_hsize`` other than 2 gets an ERROR response. Other
 transfers get OKAY with no wait state. Reads of unlisted addresses return 0
 and writes to them are ignored.
 
+``ahb_hreadyout`` is low while ``hclk_rst_n`` is asserted and until its
+synchronised release, so a transfer presented right after the pin rises
+waits instead of being lost. This differs from the AHB-Lite rule that a
+slave drives HREADYOUT high during reset. An interconnect that selects
+this slave's HREADYOUT during the slice's reset will see wait states until
+the reset has passed the synchroniser.
+
 .. list-table:: Registers
    :header-rows: 1
 
