@@ -83,13 +83,13 @@ model-check:
 
 # SIGN-OFF OF FUNCTION
 bench:
-	signoff run signoff/bellowsfish.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/bellowsfish.toml $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run signoff/bellowsfish.toml --only mutants --out build/signoff/mutants
+	signoff run signoff/bellowsfish.toml $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
 
 coverage:
-	signoff run signoff/bellowsfish.toml --only coverage --out build/signoff/coverage
+	signoff run signoff/bellowsfish.toml $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
 
 early: $(CI_ODB)
 	signoff run signoff/bellowsfish.toml --early $(CI_ODB) --out build/signoff/early
@@ -104,9 +104,22 @@ unit-bench:
 
 # CI
 # The flow stops at global placement. On two threads the resizer and
-# detailed placement after it took 17 of the 112 minutes of a CI run.
-ci: FLOORPLAN_ODB = $(CI_ODB)
-ci: model-check bench coverage mutants early check-floorplan check-floorplan-fault unit-bench
+# detailed placement after it took 17 of the 112 minutes of a CI run. The
+# function checks and the flow run side by side, on 6 and 8 cores, because
+# global placement and the mutants each took about a quarter of an hour.
+.PHONY: ci-function ci-flow
+
+ci-function: model-check bench coverage mutants unit-bench
+
+ci-flow: FLOORPLAN_ODB = $(CI_ODB)
+ci-flow: early check-floorplan check-floorplan-fault
+
+ci:
+	$(MAKE) ci-function SIGNOFF_CORES="-j 6" & function=$$!; \
+	status=0; \
+	$(MAKE) ci-flow NUM_CORES=8 || status=1; \
+	wait $$function || status=1; \
+	exit $$status
 
 # LAYOUT PICTURE
 # rsvg-convert comes from the Debian package librsvg2-bin.
