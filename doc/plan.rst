@@ -896,25 +896,25 @@ egress read             FIFO read into the W data flops, outputs from flops
   arrival. Hold-buffer area is reported by cause (cross-domain, macro,
   scan, port, and same domain for the rest).
 
-Hold buffers of the release run full-8 (``make hold-buffers`` on its
+Hold buffers of the release run full-9 (``make hold-buffers`` on its
 final database, both modes' repair constraints, extracted parasitics),
-against 19,336.1 um2 of standard cells:
+against 19,336.0 um2 of standard cells:
 
 ============  =======  =========  =========
 cause         buffers  area um2   of cells
 ============  =======  =========  =========
 port          4,864    354.7      1.83%
-macro         3,061    223.1      1.15%
+macro         3,060    223.1      1.15%
 same domain   1,015    74.0       0.38%
 scan          128      9.3        0.05%
 cross-domain  24       1.7        0.01%
-total         9,092    662.9      3.43%
+total         9,091    662.8      3.43%
 ============  =======  =========  =========
 
-A buffer that serves paths of more than one cause (437 of them) is
+A buffer that serves paths of more than one cause (438 of them) is
 counted under the first of its causes in the order scan, macro, port,
-cross-domain, same domain. Hold still misses by 0.2 ps at FF on one
-endpoint in full-8.
+cross-domain, same domain. Hold is met at SS and FF in both modes in
+full-9's whole sign-off run.
 
 Verification plan
 -----------------
@@ -1059,11 +1059,11 @@ bench line and branch coverage      90%              ``signoff run``, coverage  
 mutants caught                      26 of 30,        ``signoff run``, mutants          29 of 30,
                                     14 of 20                                           18 of 20
 ``rsp_credit`` setup slack at SS    0 or more        full-6, after the tree            +33.6 ps
-``core_clk`` insertion at SS        about 240 ps     full-6, routed                    343.0 ps mean,
-                                                                                       384.0 ps latest
-insertion, skew (every domain)      350 ps, 80 ps    full-6, ``make clock-report``     ``core_clk`` and
+``core_clk`` insertion at SS        about 240 ps     full-9, routed                    341.5 ps mean,
+                                                                                       383.7 ps latest
+insertion, skew (every domain)      350 ps, 80 ps    full-9, ``make clock-report``     ``core_clk`` and
                                                                                        ``scan_clk`` miss
                                                                                        insertion at SS
-hold-buffer area                    under 10%        full-6, ``make hold-buffers``     3.43%
+hold-buffer area                    under 10%        full-9, ``make hold-buffers``     3.43%
 core utilization                    54%              full-1, synthesis                 54.03%
 ==================================  ===============  ================================  ====================
