@@ -2,17 +2,17 @@ name,figure,value
 bellowsfish,bench_blocks_per_14_cycles,3.004
 bellowsfish,bench_window_end_ns,10546
 bellowsfish,bench_window_start_ns,2722
-bellowsfish,cell_area_um2,19336.1
+bellowsfish,cell_area_um2,19336
 bellowsfish,core_area_um2,66213.6
 bellowsfish,die_area_um2,67436.9
 bellowsfish,die_aspect,1.2
 bellowsfish,excepted_endpoints,106
 bellowsfish,exceptions,20
-bellowsfish,hold_slack_ns,-0.000248
+bellowsfish,hold_slack_ns,0.002912
 bellowsfish,max_delays_ns,15.538
 bellowsfish,period_ns,0.941
-bellowsfish,power_mw,183.167
-bellowsfish,setup_slack_ns,-0.015457
+bellowsfish,power_mw,183.158
+bellowsfish,setup_slack_ns,0.003813
 bellowsfish,synth_cells,118245
 bellowsfish,timed_endpoints,90218
-bellowsfish,wire_length_um,1.08081e+06
+bellowsfish,wire_length_um,1.08078e+06
