@@ -175,9 +175,9 @@ its M8 and M9 supply pins. The drop of the chip's grid down to those pins
 adds to it and must be budgeted at chip level. The sign-off assumes 48 mW
 for the slice's macros. With the activity of the workload run
 (``test=workload``) on the final netlist, annotated on 100% of the pins,
-the slice draws 183.2 mW at TT (run full-7). The activity comes from a
+the slice draws 183.2 mW at TT (run full-9). The activity comes from a
 simulation without cell delays, so glitch power is not included. The
-static IR drop of full-7 is 2.05% on VDD and 2.13% on VSS.
+static IR drop of full-9 is 2.05% on VDD and 2.13% on VSS.
 
 Hand-off views
 --------------
@@ -187,7 +187,7 @@ Hand-off views
 command. The LEF, Liberty, SDC and pin order files are also committed in
 ``handoff/``, and every whole sign-off run compares them with the ones it
 has just written. The committed copies come from the final database of
-run full-7.
+run full-9.
 
 ==============================  ==========================================  =========
 file                            contents                                    committed
@@ -227,7 +227,7 @@ kit has one set of extraction rules, so the one SPEF serves both corners.
 - The func SDC is the block's own. In the shift SDC the tester timeplate
   is written in numbers counted from the ``scan_clk`` pin. The 5 ns of the
   timeplate count from the mean arrival of ``scan_clk`` at the registers,
-  which is 319.2 ps at SS and 222.0 ps at FF in full-8. An input's latest
+  which is 319.2 ps at SS and 221.9 ps at FF in full-9. An input's latest
   change takes the later arrival and its earliest change the earlier one,
   and outputs take the reverse, so one file serves both corners. Neither
   file sources anything.
@@ -259,19 +259,14 @@ What the slice does not check
 Items not signed off
 --------------------
 
-The items below are open in the sign-off's pending list (run full-8).
-Every other check of the sign-off passes.
+The whole sign-off run of full-9 (release 1.0) passes every group of the
+sign-off command. Two of the project's own checks stay open in the
+pending list, and one item is left to the chip:
 
-- Setup at SS misses by 15.5 ps on 26 endpoints inside the block. 21 of
-  them start at one register of the descriptor and pass hold buffers of
-  the routed ECO, and the others are in the gather and in round unit 2.
-  No port path is among them.
-- Hold at FF misses by 0.2 ps on one endpoint inside the block
-  (``table_line_count[2]``).
-- ``core_clk`` insertion delay at SS is 384.5 ps at its latest register
-  (341.5 ps mean) against 350 ps, and ``scan_clk`` in shift mode 389.1 ps,
-  because it follows the ``core_clk`` tree. Skew meets 80 ps (74.4 ps at
-  SS, 62.2 ps at FF). The Liberty models carry these arrivals in their
+- ``core_clk`` insertion delay at SS is 383.7 ps at its latest register
+  (341.5 ps mean) against 350 ps, and ``scan_clk`` in shift mode 388.3 ps,
+  because it follows the ``core_clk`` tree. Skew meets 80 ps (73.6 ps at
+  SS, 60.5 ps at FF). The Liberty models carry these arrivals in their
   arcs from the clock pins.
 - The response bus shortfall of twelve slices, described under Response
   bus.

@@ -8,8 +8,8 @@ judged before the tree. Overflow is the routability estimate of global
 placement until a global route exists.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
-written by ``signoff run signoff/bellowsfish.toml --record`` (run full-8,
-its recording run). The record check of the next whole run compares with
+written by ``signoff run signoff/bellowsfish.toml --record`` (run full-9,
+its second whole run, SIGNOFF PASS). The record check of the next whole run compares with
 it.
 
 .. list-table::
@@ -314,10 +314,10 @@ it.
      - no cell added
    * - `full-9 <full-9.rst>`_
      - acbb0c8 (RTL of rtl-5), flow of c94d7c1 (routed steps of eco-5)
-     - GDS and hand-off views; no whole ``signoff run``
-     - as full-8 to the routed database; -17.0 after the ECO's route, +3.8 after 18 Vt swaps (flow extraction, func SS)
-     - not read
-     - -0.5 after the ECO's route, +2.9 after 2 Vt swaps (flow, FF alone)
+     - GDS, hand-off views and two whole ``signoff run`` with ``make signoff``; SIGNOFF PASS at a10a51f (release 1.0)
+     - as full-8 to the routed database; -17.0 after the ECO's route, +3.8 after 18 Vt swaps (func SS, flow and sign-off)
+     - 0 (sign-off)
+     - -0.5 after the ECO's route, +2.9 after 2 Vt swaps (FF, both modes, flow and sign-off)
      - 0
      - detailed route and ECO route 0 markers
      - as full-8, with 275 ECO buffers (20.0 um2)

@@ -8,76 +8,62 @@ encrypts them with XTS-AES-256 (IEEE Std 1619, with ciphertext stealing for
 to memory over AXI4. It is hardened flat in ASAP7 as the level
 `bellowsfish`, at 1.0625 GHz, with 18 SRAM macros.
 
-![routed layout](runs/full-8.png)
+![routed layout](runs/full-9.png)
 
-The routed block (run full-8): registers coloured by unit, other cells and fill light grey, macros grey with their pin edge in black.
+The routed block of release 1.0 (run full-9): registers coloured by unit, other cells and fill light grey, macros grey with their pin edge in black.
 
-The design is not signed off. Run full-9 (runs/full-9.rst) built the
-flow with the routed Vt steps of eco-5 to GDS and hand-off views, and its
-flow reads setup +3.8 ps at SS and hold +2.9 ps at FF alone; no whole
-`signoff run` has judged it yet, so the figures below are full-8's.
+Release 1.0 is commit a10a51f. The block is signed off: `make signoff`
+on the build of run full-9 (runs/full-9.rst) ended in SIGNOFF PASS, with
+29 groups passing and 5 not applicable, and wrote `runs/signoff.csv`.
+`signoff` is the tool that judges the block. The RTL, constraints and flow
+of a10a51f are those that built full-9, whose later commits changed only
+CI, documents and this record.
 
-Run full-8 built the current RTL and flow
-to GDS from a clean clone (`make signoff`), with the routed ECO that now
-makes its hold decisions on the routed parasitics. Its whole `signoff
-run`, and the recording run on the same build, fail on slack, on both
-sides:
+Two of the project's own checks stay open, after four attempts, and stand
+in `signoff/pending`:
 
-- Setup misses by 15.5 ps at SS on 26 endpoints. The ECO's hold buffers
-  were timed without their wires and spent setup slack on the west-tap
-  paths of the descriptor (full-7 met setup at +1.1 ps). This row was put
-  on the pending list after the runs.
-- Hold misses by 0.2 ps at FF on one endpoint, where the flow's timer
-  with both corners loaded reads 5.4 ps of slack (full-7: -5.9 ps on two
-  endpoints).
+- `core_clk` insertion delay at SS is 383.7 ps at its latest register
+  (341.5 ps mean) against 350 ps. Each of about nine tree levels costs 22
+  to 30 ps at SS over this core.
+- `scan_clk` insertion in shift mode is 388.3 ps at SS, because it
+  follows the `core_clk` tree.
 
-In the recording run one gate-level run (test=registers on the final
-netlist) also got no verdict within its 20 minutes, while two whole runs
-and the own checks shared the machine; alone in full-7 it took 848 s.
-The recording run ends in SIGNOFF FAIL with 27 groups passing, the data
-pin slew among them, and failures in slack and gatesim only. It wrote
-`runs/signoff.csv`. The own
-checks pass except the `core_clk` and `scan_clk` insertion delays (384.5
-and 389.1 ps against 350 ps, after four attempts). `signoff` is the tool
-that judges the block, and open items stand in `signoff/pending` and
-below. Release 1.0 waits for a run without the timing rows.
+Skew meets 80 ps in every domain and mode, and every insertion delay at FF
+meets 350 ps. Every other own check passes on the same build.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 3.0 blocks per 14 cycles | 3.004 | `make bench`, test=workload, 8da9823 |
-| bench runs | all pass | 18 of 18 items (12 runs), and 24 extra runs in the coverage and mutant stages | full-8 whole `signoff run`, 1a3f479 |
+| throughput | 3.0 blocks per 14 cycles | 3.004 | full-9 whole `signoff run` (test=workload), a10a51f |
+| bench runs | all pass | 18 of 18 items (12 runs) | full-9 whole `signoff run`, a10a51f |
 | unit benches | all pass | 5 of 5, each failing on its planted faults | `make unit-bench` in a CI dry run, c87990f |
-| line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone; 99.2% and 99.3% with the extra runs | `signoff run --only coverage`, 3f8c846 |
-| mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 100, 107 | `signoff run --only mutants` in a CI dry run, c87990f |
+| line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone; 99.2% and 99.3% with the extra runs (3f8c846) | full-9 whole `signoff run`, a10a51f |
+| mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 100, 107 | full-9 whole `signoff run`, a10a51f |
 | protocol models | no error, under 5 minutes | pass (2.5 million states each, under 1 minute) | `make model` |
-| cells | about 50,000 (estimate) | 135,194 routed | full-8, `make vt-share` |
+| cells | about 50,000 (estimate) | 135,193 routed | full-9, `make vt-share` |
 | core outline | 1.2 x wide as tall, 54% at start | 281.88 x 234.90 um, 54.03% from the frozen netlist; die 284.472 x 237.06 um (67,436.9 um2) | full-1 |
-| setup at SS after the tree, placement parasitics | met | -0.73 ps, TNS -2.05 ps | full-8 (as full-7) |
-| hold at SS and FF after the tree, placement parasitics | met | +4.20 ps | full-8 (as full-7) |
-| setup and hold at SS and FF, both modes, routed | met | setup -15.5 ps (func, SS, 26 endpoints, `hold_data[25]` into `admit_select[48]` through three ECO hold buffers); hold -0.2 ps at FF in both modes on 1 endpoint (`hold_data[22]` into `table_line_count[2]`), +17.3 ps at SS in func, +21.8 ps at SS in shift; full-7: setup +1.1 ps, hold -5.9 ps | full-8 whole `signoff run` |
-| insertion delay | 350 ps | routed at SS: core_clk 384.5 ps, hclk 314.7 ps, noc_clk 204.2 ps, scan_clk 389.1 ps in shift; at FF all within 350 ps (full-4: core_clk 453.4 ps, scan_clk 627.3 ps) | full-8, `make clock-report` |
-| skew | 80 ps | routed at SS: core_clk 74.4 ps, hclk 10.7 ps, noc_clk 46.8 ps, scan_clk 74.4 ps in shift; at FF 62.2 ps and less | full-8, `make clock-report` |
-| clock pin slew | 60 ps at TT (sign-off) | clocks group passes in full-8; worst 49.0 ps in full-7 (`u_front.u_gather.buffer[559]`), 24 pins over in full-6 | full-8 recording run, full-7 |
-| clock pin slew at SS and FF | reported (no limit) | sink clock pins 66.5 ps at SS (12 over 60 ps) and 54.5 ps at FF for core_clk, 74.0 and 61.7 ps for noc_clk; 124.7 ps at SS at gate clones' clock inputs | full-8, `make clock-report` |
-| data pin slew | 0.32 ns at SS (sign-off) | met, worst 0.287 ns (full-7: 1 pin at 0.3205 ns) | full-8 whole `signoff run` |
-| rsp_credit output at SS, routed | met | +21.9 ps in full-7; among the 33 slack items that pass in full-8 | full-7, full-8 whole `signoff run` |
-| hold buffers | under 10% of cell area | 3.43% of 19,336.1 um2 routed, 9,092 buffers: port 354.7 um2 (4,864), macro 223.1 (3,061), same domain 74.0 (1,015), scan 9.3 (128), cross-domain 1.7 (24) | full-8, `make hold-buffers` |
-| SLVT share | at most 25% of cells | 11.61% of 135,194 cells routed (15,692 SLVT) | full-8, `make vt-share` |
-| power | reported | 183.2 mW at TT on the workload run (power group passes) | full-8 recording run |
-| static IR drop | 3% per rail | worst 14.4 mV on VDD and 14.9 mV on VSS, about 2.06% and 2.13% of 0.7 V (full-7: 2.05%, 2.13%) | full-8 recording run |
-| DRC and LVS | clean | pass (sign-off deck on 140 of 696 windows, and trace) | full-8 recording run |
-| gate-level simulation | all pass | 23 of 24 items; test=registers on the final netlist got no verdict within 20 minutes while two whole runs and the own checks shared the machine (848 s alone in full-7) | full-8 recording run |
-| four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, full-8 final netlist |
-| scan shift through every chain | every chain shifts | pass, 10 chains, 20,601 flops, chains in tree order | `make scan-shift`, full-8 |
+| setup and hold at SS and FF, both modes, routed | met | setup +3.8 ps (func, SS, round unit 2's `issue_valid` into `state_a[101]`); hold +2.9 ps at FF in both modes (key loader into round unit 1's key memory), +17.0 ps at SS in func, +20.0 ps at SS in shift | full-9 whole `signoff run`, a10a51f |
+| insertion delay | 350 ps | routed at SS: core_clk 383.7 ps, hclk 314.7 ps, noc_clk 203.7 ps, scan_clk 388.3 ps in shift; at FF all within 350 ps (core_clk 275.5 ps) | full-9, `make clock-report` |
+| skew | 80 ps | routed at SS: core_clk 73.6 ps, hclk 10.6 ps, noc_clk 46.1 ps, scan_clk 73.6 ps in shift; at FF 60.5 ps and less | full-9, `make clock-report` |
+| clock pin slew | 60 ps at TT (sign-off) | clocks group passes; worst 48.9 ps at a register's clock pin (`u_front.u_ingress.ev_data_parity`), read from the sign-off's TT timing table | full-9 whole `signoff run` |
+| clock pin slew at SS and FF | reported (no limit) | sink clock pins 64.5 ps at SS (20 over 60 ps, the worst at a register file's `wclk`) and 52.3 ps at FF for core_clk, 73.9 and 61.7 ps for noc_clk; 127.1 ps at SS at gate clones' clock inputs | full-9, `make clock-report` |
+| data pin slew | 0.32 ns at SS (sign-off) | met, worst 0.295 ns | full-9 whole `signoff run` |
+| hold buffers | under 10% of cell area | 3.43% of 19,336.0 um2 routed, 9,091 buffers: port 354.7 um2 (4,864), macro 223.1 (3,060), same domain 74.0 (1,015), scan 9.3 (128), cross-domain 1.7 (24) | full-9, `make hold-buffers` |
+| SLVT share | at most 25% of cells | 11.63% of 135,193 cells routed (15,719 SLVT) | full-9, `make vt-share` |
+| power | reported | 183.2 mW at TT on the workload run (power group passes) | full-9 whole `signoff run` |
+| static IR drop | 3% per rail | worst 14.4 mV on VDD and 14.9 mV on VSS, 2.05% and 2.13% | full-9 whole `signoff run` |
+| DRC and LVS | clean | pass (sign-off deck on 140 of 696 windows, and trace) | full-9 whole `signoff run` |
+| gate-level simulation | all pass | 24 of 24 items | full-9 whole `signoff run` |
+| four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, full-9 final netlist |
+| scan shift through every chain | every chain shifts | pass, 10 chains, 20,601 flops, chains in tree order | `make scan-shift`, full-9 |
 
-Tree-stage figures are read with placement parasitics, routed ones with
-the extraction of the whole `signoff run` or of the own checks on the
-final database. full-8 was built from a clean clone of acbb0c8, with
-later commits pulled in before the stages that read them, so that its
-flow is that of 1a3f479. It is recorded in runs/full-8.rst, and the
-figures marked full-7 come from the run before it (runs/full-7.rst).
+Routed figures are read with the extraction of the whole `signoff run` or
+of the own checks on the final database. full-9 was built from a clean
+clone of 4fba714, with the routed ECO of c94d7c1 pulled in before the
+route stage, which is the first stage that reads it. Its whole sign-off
+ran with `make signoff` at a10a51f, whose RTL, constraints and flow equal
+c94d7c1's.
 
 ## RTL freeze
 
@@ -110,38 +96,30 @@ Closed: the specification and interface, the reference model and both
 protocol models, the RTL of every unit at full size (`N_ROUND_UNITS` = 3),
 the testbench with its twelve runs and the extra runs, five unit benches,
 mutants and coverage in CI, the constraints of both modes, the flow to
-GDS from a clean clone with the routed hold ECO (full-8), the own checks
-(each seen to fail on a planted fault), the hand-off views (`make
-handoff`), and RTL freeze. The closure work since full-4 is recorded in
-runs/rtl-2.rst to rtl-5.rst, cts-6.rst (tree), cts-7.rst (`scan_clk`),
-cts-8.rst (port branch slews), hold-1.rst (chain order), ir-1.rst (grid),
-full-5.rst, grt-1.rst (global route), full-6.rst, eco-3.rst (routed hold
-ECO), full-7.rst, eco-4.rst (hold on routed parasitics) and full-8.rst.
+GDS from a clean clone with the routed ECO (full-9), routed setup and
+hold, the own checks (each seen to fail on a planted fault), the hand-off
+views (`make handoff`), RTL freeze and release 1.0. The closure work since
+full-4 is recorded in runs/rtl-2.rst to rtl-5.rst, cts-6.rst (tree),
+cts-7.rst (`scan_clk`), cts-8.rst (port branch slews), hold-1.rst (chain
+order), ir-1.rst (grid), full-5.rst, grt-1.rst (global route), full-6.rst,
+eco-3.rst (routed hold ECO), full-7.rst, eco-4.rst (hold on routed
+parasitics), full-8.rst, eco-5.rst (routed Vt steps) and full-9.rst.
 
 Open:
 
-- Routed setup (full-8): -15.5 ps at SS on 26 endpoints, from registers
-  of the descriptor on the west tap through hold buffers of the routed
-  ECO. The ECO reads the routed parasitics again around its hold pass
-  (eco-4), which leaves its own new nets without wires, and the pass
-  spent setup slack on them. Timing those nets on estimated wires, or a
-  setup margin in the hold pass, was not run.
-- Routed hold (full-8): -0.2 ps at FF in both modes on one endpoint,
-  `hold_data[22]` into `table_line_count[2]`. The flow's timer with both
-  corners loaded reads this path 5.6 ps slower than a session with the
-  fast corner alone, as the sign-off runs it, through one `XNOR2x2` arc.
-  full-7 missed by 5.9 ps on two endpoints, which eco-4 traced to nets
-  that the resizer had left on estimated wires.
-- `core_clk` insertion is 384.5 ps at SS routed (full-8), against 350 ps,
+- `core_clk` insertion is 383.7 ps at SS routed (full-9), against 350 ps,
   after four different attempts (three in cts-1 and cts-2, the fourth in
   cts-6). Each of about nine levels costs 22 to 30 ps at SS over this
-  core. Its skew meets 80 ps (74.4 ps). `scan_clk` in shift follows the
-  `core_clk` tree at 389.1 ps, and its 294 um branch to the `noc_clk` mux
+  core. Its skew meets 80 ps (73.6 ps). `scan_clk` in shift follows the
+  `core_clk` tree at 388.3 ps, and its 294 um branch to the `noc_clk` mux
   will bind once `core_clk` meets 350 ps (cts-7).
 - Gate clones at the far end of long upper-level nets see clock slews up
-  to 124.7 ps at SS and 130.8 ps at FF at their clock inputs (268 tree
-  pins over 60 ps at SS). The sign-off judges register clock pins at TT,
-  and these meet it.
+  to 127.1 ps at SS and 131.6 ps at FF at their clock inputs (269 tree
+  pins of `core_clk` over 60 ps at SS). The sign-off judges register clock
+  pins at TT, and these meet it.
+- Routed timing margins are thin: setup +3.8 ps and hold +2.9 ps. The
+  routed ECO's hold pass cost 17.0 ps of setup before its Vt steps mended
+  it (eco-5, full-9), and its 10 ps setup margin did not prevent that.
 - The routed ECO's detailed route rips up the whole die in its first
   iteration, so it costs about as much as the first detailed route
   (eco-3), and one scan enable pin of round unit 0 always needs the
@@ -151,7 +129,12 @@ Open:
   tried. The own global-route probe read -34.7 ps where the repair's last
   line read +3.1 ps (full-7); the step that loses it was not found.
 - Three mutants survive (9, 100 and 107), each with a written argument in
-  doc/verification.rst; no formal proof was run.
+  doc/verification.rst.
+- `ahb_hreadyout` is low while the synchronised `hclk_rst_n` is asserted,
+  where AHB-Lite asks a slave to drive HREADYOUT high in reset (see the
+  integration notes).
+- The ECO's log message numbers FLW-0940 and FLW-0941 are also used by the
+  tree stage.
 - The placed netlist has far more cells than the estimate of 50,000,
   because the per-tag state of the 64 commands is held in flops (see the
   sizing section of the specification).
@@ -209,11 +192,14 @@ the floorplan checks with their planted faults then passed on b4d93b5.
 `make signoff` rebuilds the flow to GDS from a clean checkout, writes the
 hand-off views (`make handoff`), then runs `signoff run
 signoff/bellowsfish.toml` with the own checks (`make own-checks`) beside
-it, and fails where any of them fails. For full-7 it took 3 hours 52
-minutes with the own checks after the sign-off run (232 minutes, 16:37 to
-20:29 on this machine's 15 cores). For full-8 the build to GDS and the
-views took 4 hours 17 minutes (22:52 to 03:09) with probes and a CI dry
-run beside it. Each own check
+it, and fails where any of them fails. For full-9 the build to GDS took
+5 hours 20 minutes with probes and a CI dry run beside it, and `make
+signoff` on the finished build 45 minutes (views 6 minutes, then the
+sign-off run of 40 minutes with the own checks beside it), so a clean
+`make signoff` takes about 6 hours on this machine's 15 cores, measured
+in these two parts. On
+release 1.0 it exits with an error, because the two open insertion checks
+fail in `make own-checks` while the sign-off run passes. Each own check
 has a `-fault` twin that must fail on a planted fault.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
