@@ -260,8 +260,9 @@ Items not signed off
 --------------------
 
 The whole sign-off run of full-9 (release 1.0) passes every group of the
-sign-off command. Two of the project's own checks stay open in the
-pending list, and one item is left to the chip:
+sign-off command. The block is still not signed off, because two of the
+project's own checks stay open in the pending list. One further item is
+left to the chip:
 
 - ``core_clk`` insertion delay at SS is 383.7 ps at its latest register
   (341.5 ps mean) against 350 ps, and ``scan_clk`` in shift mode 388.3 ps,

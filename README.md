@@ -12,15 +12,17 @@ to memory over AXI4. It is hardened flat in ASAP7 as the level
 
 The routed block of release 1.0 (run full-9): registers coloured by unit, other cells and fill light grey, macros grey with their pin edge in black.
 
-Release 1.0 is commit a10a51f. The block is signed off: `make signoff`
-on the build of run full-9 (runs/full-9.rst) ended in SIGNOFF PASS, with
-29 groups passing and 5 not applicable, and wrote `runs/signoff.csv`.
-`signoff` is the tool that judges the block. The RTL, constraints and flow
-of a10a51f are those that built full-9, whose later commits changed only
-CI, documents and this record.
+Release 1.0 is commit a10a51f. The block is not signed off, because two
+of the project's own checks miss their target. The sign-off command
+itself passes: `make signoff` on the build of run full-9
+(runs/full-9.rst) ended in SIGNOFF PASS, with 29 groups passing and 5 not
+applicable, and wrote `runs/signoff.csv`. `signoff` is the tool that
+judges the block. The RTL, constraints and flow of a10a51f are those that
+built full-9, whose later commits changed only CI, documents and this
+record.
 
-Two of the project's own checks stay open, after four attempts, and stand
-in `signoff/pending`:
+The two own checks stay open after four attempts, and stand in
+`signoff/pending`:
 
 - `core_clk` insertion delay at SS is 383.7 ps at its latest register
   (341.5 ps mean) against 350 ps. Each of about nine tree levels costs 22
@@ -29,7 +31,8 @@ in `signoff/pending`:
   follows the `core_clk` tree.
 
 Skew meets 80 ps in every domain and mode, and every insertion delay at FF
-meets 350 ps. Every other own check passes on the same build.
+meets 350 ps. Every other own check passes on the same build. The hand-off
+views and the release come from this best routed database.
 
 ## Targets and results
 
@@ -179,15 +182,15 @@ through global placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on a legalised copy of the global placement
 with its scan chains stitched, and the floorplan and scan check with its
-planted fault, on the same copy. A clean clone of c87990f with an empty
-HOME passed it in 61 minutes on 3 threads at low priority, beside a
-release run (4231ccd: 59 minutes); global placement is the largest step,
-its timing-driven repair most of it. On the stitched copy the early run
-also matches the scan ports' false paths, which the unstitched one could
-not. The stitching came in two commits: a CI dry run of the first passed
-every step up to the early run, which found no database because the
-stitching script overwrote its path (65 minutes), and the early run and
-the floorplan checks with their planted faults then passed on b4d93b5.
+planted fault, on the same copy. The function checks and the flow run
+side by side, on 6 and 8 cores. A clean clone of 2f16b1e with an empty
+HOME passed it in 40.5 minutes (2,429 s) on an otherwise idle machine,
+against the aim of 20 minutes. The function checks took about 20 minutes
+(mutants 838 s), and global placement alone took 29 minutes, most of it
+in its timing-driven passes, which run on one thread. CI keeps the
+flow's own placement settings, so that the early run and the floorplan
+check judge the placement that the release flow makes. On the stitched
+copy the early run also matches the scan ports' false paths.
 
 `make signoff` rebuilds the flow to GDS from a clean checkout, writes the
 hand-off views (`make handoff`), then runs `signoff run
