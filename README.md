@@ -187,7 +187,8 @@ side by side, on 6 and 8 cores. A clean clone of 2f16b1e with an empty
 HOME passed it in 40.5 minutes (2,429 s) on an otherwise idle machine,
 against the aim of 20 minutes. The function checks took about 20 minutes
 (mutants 838 s), and global placement alone took 29 minutes, most of it
-in its timing-driven passes, which run on one thread. CI keeps the
+in its timing-driven passes, and used under two cores on average (169%
+CPU). CI keeps the
 flow's own placement settings, so that the early run and the floorplan
 check judge the placement that the release flow makes. On the stitched
 copy the early run also matches the scan ports' false paths.
