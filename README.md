@@ -44,22 +44,22 @@ views and the release come from this best routed database.
 | line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone; 99.2% and 99.3% with the extra runs (3f8c846) | full-9 whole `signoff run`, a10a51f |
 | mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 100, 107 | full-9 whole `signoff run`, a10a51f |
 | protocol models | no error, under 5 minutes | pass (2.5 million states each, under 1 minute) | `make model` |
-| cells | about 50,000 (estimate) | 135,193 routed | full-9, `make vt-share` |
+| cells | about 50,000 (estimate) | 135,193 routed | full-9, `make vt-share`, a10a51f |
 | core outline | 1.2 x wide as tall, 54% at start | 281.88 x 234.90 um, 54.03% from the frozen netlist; die 284.472 x 237.06 um (67,436.9 um2) | full-1 |
 | setup and hold at SS and FF, both modes, routed | met | setup +3.8 ps (func, SS, round unit 2's `issue_valid` into `state_a[101]`); hold +2.9 ps at FF in both modes (key loader into round unit 1's key memory), +17.0 ps at SS in func, +20.0 ps at SS in shift | full-9 whole `signoff run`, a10a51f |
-| insertion delay | 350 ps | routed at SS: core_clk 383.7 ps, hclk 314.7 ps, noc_clk 203.7 ps, scan_clk 388.3 ps in shift; at FF all within 350 ps (core_clk 275.5 ps) | full-9, `make clock-report` |
-| skew | 80 ps | routed at SS: core_clk 73.6 ps, hclk 10.6 ps, noc_clk 46.1 ps, scan_clk 73.6 ps in shift; at FF 60.5 ps and less | full-9, `make clock-report` |
-| clock pin slew | 60 ps at TT (sign-off) | clocks group passes; worst 48.9 ps at a register's clock pin (`u_front.u_ingress.ev_data_parity`), read from the sign-off's TT timing table | full-9 whole `signoff run` |
-| clock pin slew at SS and FF | reported (no limit) | sink clock pins 64.5 ps at SS (20 over 60 ps, the worst at a register file's `wclk`) and 52.3 ps at FF for core_clk, 73.9 and 61.7 ps for noc_clk; 127.1 ps at SS at gate clones' clock inputs | full-9, `make clock-report` |
-| data pin slew | 0.32 ns at SS (sign-off) | met, worst 0.295 ns | full-9 whole `signoff run` |
-| hold buffers | under 10% of cell area | 3.43% of 19,336.0 um2 routed, 9,091 buffers: port 354.7 um2 (4,864), macro 223.1 (3,060), same domain 74.0 (1,015), scan 9.3 (128), cross-domain 1.7 (24) | full-9, `make hold-buffers` |
-| SLVT share | at most 25% of cells | 11.63% of 135,193 cells routed (15,719 SLVT) | full-9, `make vt-share` |
-| power | reported | 183.2 mW at TT on the workload run (power group passes) | full-9 whole `signoff run` |
-| static IR drop | 3% per rail | worst 14.4 mV on VDD and 14.9 mV on VSS, 2.05% and 2.13% | full-9 whole `signoff run` |
-| DRC and LVS | clean | pass (sign-off deck on 140 of 696 windows, and trace) | full-9 whole `signoff run` |
-| gate-level simulation | all pass | 24 of 24 items | full-9 whole `signoff run` |
-| four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, full-9 final netlist |
-| scan shift through every chain | every chain shifts | pass, 10 chains, 20,601 flops, chains in tree order | `make scan-shift`, full-9 |
+| insertion delay | 350 ps | routed at SS: core_clk 383.7 ps, hclk 314.7 ps, noc_clk 203.7 ps, scan_clk 388.3 ps in shift; at FF all within 350 ps (core_clk 275.5 ps) | full-9, `make clock-report`, a10a51f |
+| skew | 80 ps | routed at SS: core_clk 73.6 ps, hclk 10.6 ps, noc_clk 46.1 ps, scan_clk 73.6 ps in shift; at FF 60.5 ps and less | full-9, `make clock-report`, a10a51f |
+| clock pin slew | 60 ps at TT (sign-off) | clocks group passes; worst 48.9 ps at a register's clock pin (`u_front.u_ingress.ev_data_parity`), read from the sign-off's TT timing table | full-9 whole `signoff run`, a10a51f |
+| clock pin slew at SS and FF | reported (no limit) | sink clock pins 64.5 ps at SS (20 over 60 ps, the worst at a register file's `wclk`) and 52.3 ps at FF for core_clk, 73.9 and 61.7 ps for noc_clk; 127.1 ps at SS at gate clones' clock inputs | full-9, `make clock-report`, a10a51f |
+| data pin slew | 0.32 ns at SS (sign-off) | met, worst 0.295 ns | full-9 whole `signoff run`, a10a51f |
+| hold buffers | under 10% of cell area | 3.43% of 19,336.0 um2 routed, 9,091 buffers: port 354.7 um2 (4,864), macro 223.1 (3,060), same domain 74.0 (1,015), scan 9.3 (128), cross-domain 1.7 (24) | full-9, `make hold-buffers`, a10a51f |
+| SLVT share | at most 25% of cells | 11.63% of 135,193 cells routed (15,719 SLVT) | full-9, `make vt-share`, a10a51f |
+| power | reported | 183.2 mW at TT on the workload run (power group passes) | full-9 whole `signoff run`, a10a51f |
+| static IR drop | 3% per rail | worst 14.4 mV on VDD and 14.9 mV on VSS, 2.05% and 2.13% | full-9 whole `signoff run`, a10a51f |
+| DRC and LVS | clean | pass (sign-off deck on 140 of 696 windows, and trace) | full-9 whole `signoff run`, a10a51f |
+| gate-level simulation | all pass | 24 of 24 items | full-9 whole `signoff run`, a10a51f |
+| four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, full-9 final netlist, a10a51f |
+| scan shift through every chain | every chain shifts | pass, 10 chains, 20,601 flops, chains in tree order | `make scan-shift`, full-9, a10a51f |
 
 Routed figures are read with the extraction of the whole `signoff run` or
 of the own checks on the final database. full-9 was built from a clean
