@@ -1,0 +1,55 @@
+#!/bin/sh
+# Usage: mutant.sh NUMBER RTL_DIR OUT_DIR
+# Writes OUT_DIR/<unit>_mutant.sv, a copy of one unit with the change of
+# sign-off mutant NUMBER and the module renamed to <unit>_mutant.
+set -eu
+
+number=$1
+rtl=$2
+out=$3
+mkdir -p "$out"
+
+case $number in
+  4)
+    # sector_request stuck at 1 in the write pointer update
+    unit=tweak_sequencer
+    script='s/+ 2'"'"'(admit_valid) + 2'"'"'(sector_request);/+ 2'"'"'(admit_valid) + 2'"'"'(1'"'"'b1);/'
+    ;;
+  9)
+    # clock inverted at pin CLK of the clock gate of request queue entry 0
+    unit=tweak_sequencer
+    script='/g_request$/,/gated_clk(entry_clock)/ s/\.clk      (clk),/.clk      ((entry == 0) ? !clk : clk),/'
+    ;;
+  100)
+    # reset value of active[0] is 1
+    unit=gather
+    script='s/^        active\[t\] <= 1'"'"'b0;$/        active[t] <= 1'"'"'(t == 0);/'
+    ;;
+  107)
+    # register output of sector_start[40] inverted, its hold path included
+    unit=gather
+    script='s/^  logic \[63:0\]       sector_start;$/  logic [63:0]       sector_start;\n  logic [63:0]       sector_start_register;\n  assign sector_start = sector_start_register ^ (64'"'"'d1 << 40);/
+s/^        sector_start\[t\] <= 1'"'"'b1;$/        sector_start_register[t] <= 1'"'"'b1;/
+s/^        sector_start\[t\] <= sector_first;$/        sector_start_register[t] <= sector_first;\n      end else begin\n        sector_start_register[t] <= sector_start[t];/'
+    ;;
+  *)
+    echo "mutant.sh: no recipe for mutant $number" >&2
+    exit 1
+    ;;
+esac
+
+copy=$out/${unit}_mutant.sv
+sed -e "$script" -e "s/^module $unit (/module ${unit}_mutant (/" "$rtl/$unit.sv" > "$copy"
+
+# Exactly the intended lines differ, besides the module name.
+changed=$(diff "$rtl/$unit.sv" "$copy" | grep -c '^>' || true)
+case $number in
+  4|9|100) expected=2 ;;
+  107) expected=7 ;;
+esac
+if [ "$changed" -ne "$expected" ]; then
+  echo "mutant.sh: mutant $number changed $changed lines of $unit.sv, expected $expected" >&2
+  diff "$rtl/$unit.sv" "$copy" >&2 || true
+  exit 1
+fi
+echo "$copy"
