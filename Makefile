@@ -102,6 +102,15 @@ early: $(CI_ODB)
 unit-bench:
 	sh tb/unit/run.sh rtl build/unit
 
+# PROOFS OF SURVIVING MUTANTS
+# Outside CI. Mutants 9 and 100 are proved equivalent against copies made
+# in build/formal, and mutants 4 and 107 must give a counterexample on the
+# same miters. Each sby run takes two threads.
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	sh tests/formal/run_proofs.sh
+
 # CI
 # The flow stops at global placement. On two threads the resizer and
 # detailed placement after it took 17 of the 112 minutes of a CI run.

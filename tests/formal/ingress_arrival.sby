@@ -1,6 +1,10 @@
+[tasks]
+rtl
+fault
+
 [options]
 mode prove
-depth 6
+depth 14
 multiclock on
 
 [engines]
@@ -22,4 +26,5 @@ cells.sv
 formal_top.v
 ingress_arrival.sv
 ../../rtl/clock_gate.sv
-../../rtl/ingress.sv
+rtl: ../../rtl/ingress.sv
+fault: ingress.sv ../../build/formal/mingress_fault/ingress_mutant.sv

@@ -1,7 +1,8 @@
 #!/bin/sh
 # Usage: mutant.sh NUMBER RTL_DIR OUT_DIR
 # Writes OUT_DIR/<unit>_mutant.sv, a copy of one unit with the change of
-# sign-off mutant NUMBER and the module renamed to <unit>_mutant.
+# sign-off mutant NUMBER and the module renamed to <unit>_mutant. The two
+# planted faults of the environment proofs keep the module name.
 set -eu
 
 number=$1
@@ -32,6 +33,16 @@ case $number in
 s/^        sector_start\[t\] <= 1'"'"'b1;$/        sector_start_register[t] <= 1'"'"'b1;/
 s/^        sector_start\[t\] <= sector_first;$/        sector_start_register[t] <= sector_first;\n      end else begin\n        sector_start_register[t] <= sector_start[t];/'
     ;;
+  ingress_fault)
+    # beats of tags that are not admitted accepted
+    unit=ingress
+    script='s/^  assign tag_ok = admitted\[port_tag\] | pending_hit;$/  assign tag_ok = 1'"'"'b1;/'
+    ;;
+  descriptor_fault)
+    # desc_ready without tweak_queue_room
+    unit=descriptor
+    script='s/ & admit_enable & tweak_queue_room & / \& admit_enable \& /'
+    ;;
   *)
     echo "mutant.sh: no recipe for mutant $number" >&2
     exit 1
@@ -39,11 +50,16 @@ s/^        sector_start\[t\] <= sector_first;$/        sector_start_register[t] 
 esac
 
 copy=$out/${unit}_mutant.sv
-sed -e "$script" -e "s/^module $unit (/module ${unit}_mutant (/" "$rtl/$unit.sv" > "$copy"
+case $number in
+  *_fault) rename= ;;
+  *) rename="s/^module $unit (/module ${unit}_mutant (/" ;;
+esac
+sed -e "$script" -e "$rename" "$rtl/$unit.sv" > "$copy"
 
 # Exactly the intended lines differ, besides the module name.
 changed=$(diff "$rtl/$unit.sv" "$copy" | grep -c '^>' || true)
 case $number in
+  *_fault) expected=1 ;;
   4|9|100) expected=2 ;;
   107) expected=7 ;;
 esac
