@@ -1030,80 +1030,239 @@ Surviving mutants
 
 ``signoff run signoff/bellowsfish.toml --only mutants`` on the RTL and
 benches of commit e55cec5 caught 29 of 30 mutants and 17 of 20 in control
-logic, in 1,488 s on two cores, with the same survivors as on e87becd.
-Three of the four survivors break
-no rule of the specification that can be checked at the pins. They change
-no port value in any cycle (9 and 100), or only the cycles in which blocks
-leave, for which the specification states no latency (107). We built
-each into a copy of the RTL by hand and ran the unit benches on it. The
-fourth, 109, is the reset term of the descriptor register's clock gate
-inverted. The rejection rounds of ``errors`` now catch it (see the
-paragraph on mutant 109 above), and the group on this bench leaves 9, 100
-and 107.
+logic, in 1,488 s on two cores, with the same survivors as on e87becd. The
+fourth survivor of that run, 109, is the reset term of the descriptor
+register's clock gate inverted, and the rejection rounds of ``errors`` now
+catch it (see the paragraph on mutant 109 above). The group on this bench
+leaves 9, 100 and 107. The sign-off's own equivalence proof does not decide
+them at the size of this design, so its figures still count all three as
+survivors.
+
+We proved 9 and 100 equivalent with formal miters of the units that hold
+them. Mutant 107 is not equivalent, and only a unit bench sees it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 40 30 22
+   :widths: 8 34 36 22
 
    * - mutant
      - change
      - outcome
      - unit bench on a copy
    * - 9
-     - clock inverted at the clock gate of entry 0 of the tweak request
-       queue
-     - equivalent at the cycle level
+     - clock inverted at pin ``CLK`` of the clock gate of entry 0 of the
+       tweak request queue
+     - proved equivalent by k-induction in functional mode
+       (``crypto_9.sby``, task ``m9``)
      - ``tweak_switch_tb`` passes
    * - 100
      - reset value of the gather's ``active[0]`` is 1
-     - equivalent
+     - proved equivalent by k-induction (``gather_100.sby``, task ``m100``)
      - ``gather_pick_tb`` passes
    * - 107
-     - register output of the gather's ``sector_start[40]`` inverted
-     - delays tag 40
+     - register output of the gather's ``sector_start[40]`` inverted,
+       its own hold path included
+     - not equivalent, tag 40 can be picked a cycle late, or at a sector
+       start before its tweak is ready
      - ``gather_pick_tb`` fails
 
-Mutant 9. The entry's registers (tag, slot and LBA of a tweak request)
-load at the falling edge inside the cycle of their enable instead of at the
-rising edge that ends it. Their data and enable come from registers, so
-the value is the same and appears half a cycle earlier. The entry drives
-only the queue's read mux, read by the dispatcher's request register while
-``request_valid`` is high, so the early value is seen only if a push
-writes the valid head, that is, if the queue overflows. It never does:
+Equivalence proofs
+~~~~~~~~~~~~~~~~~~
 
-- A sector push needs ``sequencer_ready``, so the queue then holds at most
-  one request.
-- An admission comes two cycles after its handshake. ``desc_ready`` is a
-  register that needs ``tweak_queue_room`` (at most two requests) in the
-  cycle before the handshake, and is low in the cycle after a handshake
-  and while the holding register is full, so admissions are at least three
-  cycles apart.
-- Up to the admission at most one earlier admission and some sector pushes
-  land, and a sector push raises the count only from one to two. The count
-  is therefore at most three at the admission, and at most four entries
-  are in use with its push.
+``make mutant-proofs`` runs ``tests/formal/run_proofs.sh``. The script
+writes each mutated unit into ``build/formal`` with
+``tests/formal/mutant.sh``, which makes the change that the sign-off's
+``mutants.csv`` names by a sed edit of the committed RTL, renames the
+module and fails unless exactly the expected lines differ. No mutated RTL
+is committed. The script then runs every proof below with SymbiYosys and
+fails on a proof that fails, errors or runs past its time limit (two hours
+each), and on a run that must fail but gives no counterexample from reset.
 
-Only the timing of the entry's path changes, which static timing covers.
-``tweak_switch_tb`` passes on the copy. With its inputs changed at the
-falling edge instead it fails, because the entry then takes the next
-cycle's request, which no register in the design presents.
+Each miter holds the original unit and the mutated copy side by side on the
+same inputs:
 
-Mutant 100. ``active[0]`` is read only in the pick, together with
-``next_present[0]``, which resets to 0. That bit is set only by an arrival
-of tag 0 or when tag 0 is parked, which needs it picked first. The ingress
-gives an arrival only for an admitted tag, and admits tag 0 in the cycle
-in which the gather sees ``admit_valid`` for it and sets ``active[0]`` in
-both designs. The arrival comes at least two cycles later. Until that
-admission tag 0 can't be picked in either design, and from it on both hold
-the same state.
+- Every input of these units comes from a ``core_clk`` register of the
+  slice, so the miter registers free values at the rising edge and feeds
+  them to both copies. ``scan_en`` is held at 0.
+- The proofs run with ``multiclock on`` and one clock edge a step, and step
+  0 is the first half of a cycle. The clock gate is modelled as the kit's
+  cell model describes it, a latch that is open while ``CLK`` is low and an
+  AND gate. With ``CLK`` inverted the gate opens on the falling edge, so
+  the entry of mutant 9 loads at the falling edge inside the cycle of its
+  enable, as the sign-off's simulation of that mutant does. A single-clock
+  model could not show this, because it would load both copies at the same
+  step.
+- Both copies start from one arbitrary state, every register and gate latch
+  equal in both, with the reset asserted in the first cycle. After that the
+  reset is a free input.
+- The 64 x 256 memories are cut. Their read data is free in every step and
+  assumed equal in both copies, and their pins are asserted equal in every
+  step, so the result holds for any memory contents.
+- Every output and every memory pin must match in every step. So must every
+  register, except those that the mutant changes, for which the miter
+  states the relation that holds instead. ``tests/formal/register_pairs.py``
+  lists the registers from the unit's netlist and fails if a register bit
+  has no name. These register assertions make the property inductive, and
+  they are proved along with the outputs.
+- The units' own assertions are removed from the miters, because they
+  assume the slice around the unit.
+- The engine is smtbmc with Yices. No sum in these units is wider than 48
+  bits.
 
-Mutant 107. The inverted register output feeds its own hold path, so the
-stored bit toggles in every cycle in which it is not written. Parked in
-mid-sector, tag 40 is picked at most a cycle late. At a sector start it
-can be picked before its tweak is ready, and the gather then waits on it,
-because a sector's first block still needs the ready bit. Data, order,
-addresses and completions are unchanged, and the specification states no
-latency for blocks, so no port check can fail. The rule that it breaks is
-the gather's own (Bellowsfish-ICE design specification, section Gather),
-and ``gather_pick_tb`` fails on it with "switch to tag 40 at a sector
-start without its tweak".
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 34 22
+
+   * - proof
+     - scope
+     - assumptions
+     - engine, result
+   * - ``gather_100.sby``, ``m100``
+     - gather and its mutated copy
+     - an arrival of tag 0 only after an admission of tag 0 since the last
+       reset (proved by ``ingress_arrival.sby``)
+     - k-induction at depth 3, passed in 916 s
+   * - ``crypto_9.sby``, ``m9``
+     - tweak sequencer and dispatcher, and their copy with the mutated
+       sequencer
+     - an admission only if ``tweak_queue_room`` was high in a cycle at
+       least three cycles earlier, with no admission since (proved by
+       ``descriptor_admission.sby``)
+     - k-induction at depth 3, passed in 298 s
+   * - ``ingress_arrival.sby``, ``rtl``
+     - ingress, every input free
+     - none
+     - k-induction at depth 14, passed in 3 s
+   * - ``descriptor_admission.sby``, ``rtl``
+     - descriptor, every input free
+     - none
+     - k-induction at depth 6, passed in 8 s
+
+Depth counts steps, two to a cycle. The times are those of a clean ``make
+mutant-proofs`` on two threads at commit f635048, which passed all eight
+runs in 28 minutes 33 seconds. An earlier run of the gather miter at depth
+6 took 21 minutes.
+
+Mutant 100. The two copies differ in ``active[0]`` from a reset until the
+first admission of tag 0, and the miter asserts that in this interval tag 0
+is not present (``next_present[0]``), not picked and not current in the
+original. ``active[0]`` is read only together with ``next_present[0]``, so
+every other register and every output match. The interval needs one rule
+of the environment, that the ingress reports no line of tag 0 before tag 0
+is admitted. ``ingress_arrival.sby`` proves this on the ingress with every
+input free, where the admission is the tag table write. The descriptor
+drives ``table_write`` and ``table_tag`` from ``admit_valid`` and
+``admit_tag`` by two assignments, which we read and did not prove. The
+gather's other inputs are free, so the proof covers any bitmap grant,
+staging data, tweak ready bit, stealing hold and ``blk_ready``.
+
+Mutant 9. At the tweak sequencer's own ports the mutant is not equivalent.
+In the second half of a cycle that writes entry 0 while the read pointer is
+0, ``request_tag``, ``request_slot`` and ``request_lba`` already show the
+new request. Out of reset the queue is then empty and ``request_valid`` is
+low, but in a reset cycle the dispatcher's request register loads anyway,
+because its gate opens on ``request_valid`` or the reset. It uses that copy
+only with ``request_staged``, which the reset clears. The miter therefore
+holds the dispatcher as well, wired as in the crypto group, and asserts in
+place of equality that
+
+- entry 0 of the request queue matches from each rising edge to the next
+  falling edge,
+- the request that the dispatcher reads matches while ``request_valid`` is
+  high out of reset,
+- the dispatcher's staged copy matches while ``request_staged`` is high,
+- the queue holds at most four requests, its count equals the pointer
+  difference, it holds at most three while an admission is allowed, and it
+  is not empty while a request is staged.
+
+The last rule needs the admission rule of the descriptor, which
+``descriptor_admission.sby`` proves on the descriptor with every input
+free. A sector push needs ``sequencer_ready`` through the dispatcher's
+``blk_ready``, which is inside the miter. Gather blocks and switches,
+round-unit results, key-loader writes and egress space are free, so the
+proof also covers tweak results that no request asked for.
+
+Runs that must fail
+~~~~~~~~~~~~~~~~~~~
+
+The same scripts were run on caught mutants and on planted faults. Each
+gave a counterexample from reset in the base case. The first assertion to
+fail is a register of the miter, the earliest place where the copies part,
+and we did not run on to the step where an output differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - run
+     - change
+     - result
+   * - ``gather_100.sby``, ``m107``
+     - sign-off mutant 107 (fails ``gather_pick_tb``)
+     - counterexample at step 2, ``sector_start`` differs after the first
+       rising edge, 53 s
+   * - ``crypto_9.sby``, ``m4``
+     - sign-off mutant 4, ``sector_request`` stuck at 1 in the write pointer
+       update (caught by ``key_reload``), at depth 6
+     - counterexample at step 4, ``request_write_pointer`` differs after
+       the first edge out of reset, 423 s
+   * - ``ingress_arrival.sby``, ``fault``
+     - ``tag_ok`` forced to 1
+     - counterexample at step 6, a beat of tag 0 in the beat buffer
+       without an admission, 1 s
+   * - ``descriptor_admission.sby``, ``fault``
+     - ``tweak_queue_room`` left out of ``desc_ready``
+     - counterexample at step 4, ``desc_ready`` high without room,
+       9 s
+
+Mutant 107
+~~~~~~~~~~
+
+The inverted register output feeds its own hold path, so the stored bit
+toggles in every cycle in which it is not written. Parked in mid-sector,
+tag 40 is picked at most a cycle late. At a sector start it can be picked
+before its tweak is ready, and the gather then waits on it, because a
+sector's first block still needs the ready bit. Data, order, addresses and
+completions are unchanged. The rule that it breaks is the gather's own
+(Bellowsfish-ICE design specification, section Gather), and
+``gather_pick_tb`` fails on it with "switch to tag 40 at a sector start
+without its tweak".
+
+We looked for a bound of the specification that a top-level run could check
+cycle by cycle and that this mutant breaks, and found none:
+
+- The credit bound of 5 cycles (section Ingress and credits) holds for any
+  gather behaviour. The ingress gives the gather at most one bitmap cycle
+  in four, and a staging read of the gather delays a beat only by a bank
+  conflict, which the bound excludes.
+- The tweak step of one register stage (section Tweak sequencer) is made
+  inside the tweak sequencer for whatever block it is given, and the
+  mutant changes only which block comes when.
+- The throughput of 3 blocks per 14 cycles (section Throughput) is the one
+  stated figure that the wait can lower. While the gather waits on tag 40
+  for its tweak encryption it sends no block, and the dispatcher's queue of
+  four blocks runs dry after about 19 cycles at the full rate. The
+  ``workload`` run measures the figure and fails under 3.0, and it passed
+  on this mutant in the sign-off run. A run that provokes the wait often
+  enough would need tag 40 admitted again and again with its first lines
+  present before its tweak encryption has finished. The specification
+  states the rate for the sustained workload of the testbench and not for
+  such traffic, so a top-level check there would test a bound that is not
+  stated. No such run exists, and we did not measure the loss.
+
+The unit bench's catch therefore stays the record for 107.
+
+What the proofs leave out:
+
+- Shift mode. ``scan_en`` is held at 0. In shift mode the gate of mutant 9
+  would clock entry 0's scan flops at the falling edge of ``scan_clk``,
+  which neither these proofs nor the sign-off's mutant stage judge.
+- The memory models. The miters cut every 64 x 256 memory, so the proofs
+  hold for any contents but say nothing of the memories themselves.
+- The input registers of the miters rest on every input of these units
+  changing only at a rising edge of ``core_clk``. We read this from the
+  RTL and did not prove it.
+- The link between the gather's ``admit_valid`` and the ingress table
+  write is read from the descriptor's two assignments, not proved.
+- The sign-off still counts 9 and 100 as survivors, and its mutant figures
+  (29 of 30, 18 of 20) do not change with these proofs.
