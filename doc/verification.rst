@@ -1034,8 +1034,8 @@ logic, in 1,488 s on two cores, with the same survivors as on e87becd. The
 fourth survivor of that run, 109, is the reset term of the descriptor
 register's clock gate inverted, and the rejection rounds of ``errors`` now
 catch it (see the paragraph on mutant 109 above). The group on this bench
-leaves 9, 100 and 107. The sign-off's own equivalence proof does not decide
-them at the size of this design, so its figures still count all three as
+leaves 9, 100 and 107. The sign-off's own equivalence proof decides none of
+them at the size of this design, and its figures still count all three as
 survivors.
 
 We proved 9 and 100 equivalent with formal miters of the units that hold

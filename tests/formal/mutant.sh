@@ -1,9 +1,10 @@
 #!/bin/sh
-# Usage: mutant.sh NUMBER RTL_DIR OUT_DIR
-# Writes OUT_DIR/<unit>_mutant.sv, a copy of one unit with the change of
-# sign-off mutant NUMBER and the module renamed to <unit>_mutant. The two
-# planted faults of the environment proofs keep the module name.
 set -eu
+
+if [ $# -ne 3 ]; then
+  echo "usage: mutant.sh NUMBER RTL_DIR OUT_DIR" >&2
+  exit 1
+fi
 
 number=$1
 rtl=$2
@@ -49,6 +50,8 @@ s/^        sector_start\[t\] <= sector_first;$/        sector_start_register[t] 
     ;;
 esac
 
+# The copy of a sign-off mutant gets its own module name, so that it can
+# stand beside the original. The planted faults replace the unit.
 copy=$out/${unit}_mutant.sv
 case $number in
   *_fault) rename= ;;

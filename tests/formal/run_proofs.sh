@@ -1,9 +1,4 @@
 #!/bin/sh
-# Proves sign-off mutants 9 and 100 equivalent and their environment
-# assumptions on the neighbouring units. The same miters on the caught
-# mutants 4 and 107, and the environment proofs on a unit with a planted
-# fault, must each give a counterexample from reset. Fails on any proof
-# that fails, errors or runs out of time.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -65,6 +60,8 @@ refute() {
   fi
 }
 
+# The runs on caught mutants and planted faults must give a counterexample
+# from reset, not only a failed induction step.
 cd "$here" || exit 1
 prove ingress_arrival ingress_arrival.sby rtl
 prove descriptor_admission descriptor_admission.sby rtl
