@@ -1264,5 +1264,11 @@ What the proofs leave out:
   RTL and did not prove it.
 - The link between the gather's ``admit_valid`` and the ingress table
   write is read from the descriptor's two assignments, not proved.
+- No run shows the mutant 9 miter failing on mutant 9 itself. A scratch
+  copy of the miter without the admission rule should fail once five
+  admissions overflow the queue, about 11 steps from reset. Its bounded
+  check reached step 8 and was stopped after 45 minutes, undecided.
+- Yices alone decided the proofs. The induction step of the mutant 9 miter
+  on z3, run as a cross-check, was stopped undecided after 18 minutes.
 - The sign-off still counts 9 and 100 as survivors, and its mutant figures
   (29 of 30, 18 of 20) do not change with these proofs.
