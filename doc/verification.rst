@@ -1140,8 +1140,11 @@ same inputs:
 
 Depth counts steps, two to a cycle. The times are those of a clean ``make
 mutant-proofs`` on two threads at commit f635048, which passed all eight
-runs in 28 minutes 33 seconds. An earlier run of the gather miter at depth
-6 took 21 minutes.
+runs in 28 minutes 33 seconds. The same target on an export of commit
+395aa64 into an empty folder passed all eight in 34 minutes 31 seconds,
+with 1,143 s for the gather miter and 411 s for the mutant 9 miter, while
+other jobs shared the machine. An earlier version of the gather miter, at
+depth 6, took 21 minutes.
 
 Mutant 100. The two copies differ in ``active[0]`` from a reset until the
 first admission of tag 0, and the miter asserts that in this interval tag 0
