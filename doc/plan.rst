@@ -1046,7 +1046,8 @@ Figures and where they are measured
 
 The bench figures come from ``signoff run signoff/bellowsfish.toml --only
 lock,design,bench``, in which all 12 bench runs passed. The three
-surviving mutants are listed in the README. The layout figures come from
+surviving mutants are listed in the README, and two of them are proved
+equivalent by ``make mutant-proofs``. The layout figures come from
 run full-1, read after the clock tree with placement parasitics.
 
 ==================================  ===============  ================================  ====================
