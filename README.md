@@ -42,7 +42,7 @@ views and the release come from this best routed database.
 | bench runs | all pass | 18 of 18 items (12 runs) | full-9 whole `signoff run`, a10a51f |
 | unit benches | all pass | 5 of 5, each failing on its planted faults | `make unit-bench` in a CI dry run, c87990f |
 | line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone; 99.2% and 99.3% with the extra runs (3f8c846) | full-9 whole `signoff run`, a10a51f |
-| mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 100, 107, of which 9 and 100 are proved equivalent by `make mutant-proofs` (34.5 minutes, 395aa64) | full-9 whole `signoff run`, a10a51f |
+| mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 100, 107, of which 9 and 100 are proved equivalent by `make mutant-proofs` (28 minutes in a clean clone of 0fc464f) | full-9 whole `signoff run`, a10a51f |
 | protocol models | no error, under 5 minutes | pass (2.5 million states each, under 1 minute) | `make model` |
 | cells | about 50,000 (estimate) | 135,193 routed | full-9, `make vt-share`, a10a51f |
 | core outline | 1.2 x wide as tall, 54% at start | 281.88 x 234.90 um, 54.03% from the frozen netlist; die 284.472 x 237.06 um (67,436.9 um2) | full-1 |
