@@ -189,7 +189,8 @@ with its scan chains stitched, and the floorplan and scan check with its
 planted fault, on the same copy. The function checks and the flow run
 side by side, on 6 and 8 cores. A clean clone of 2f16b1e with an empty
 HOME passed it in 40.5 minutes (2,429 s) on an otherwise idle machine,
-against the aim of 20 minutes. The function checks took about 20 minutes
+against the aim of 20 minutes, and a clone of 0fc464f in 35.3 minutes
+beside a two-thread proof run. The function checks took about 20 minutes
 (mutants 838 s), and global placement alone took 29 minutes, most of it
 in its timing-driven passes, and used under two cores on average (169%
 CPU). CI keeps the
