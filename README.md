@@ -18,8 +18,8 @@ itself passes: `make signoff` on the build of run full-9
 (runs/full-9.rst) ended in SIGNOFF PASS, with 29 groups passing and 5 not
 applicable, and wrote `runs/signoff.csv`. `signoff` is the tool that
 judges the block. The RTL, constraints and flow of a10a51f are those that
-built full-9, whose later commits changed only CI, documents and this
-record.
+built full-9. Later commits change only CI, the mutant proofs, documents
+and this record.
 
 The two own checks stay open after four attempts, and stand in
 `signoff/pending`:
