@@ -192,6 +192,18 @@ hold-buffers:
 vt-share:
 	$(ORFS) run RUN_SCRIPT=scripts/vt_share.tcl RUN_LOG_NAME_STEM=own_vt_share
 
+# ARRIVAL MAP
+# Every clock sink's arrival at SS by location, with the stages of its path,
+# in both modes (build/clock_map_*.tsv, *_tail.txt and *.png). It reads
+# CHECK_ODB like the checks above and judges nothing.
+.PHONY: clock-map
+
+clock-map:
+	$(ORFS) MAP_PREFIX=$(abspath build/clock_map_func) CLOCK_MODE=func run RUN_SCRIPT=scripts/clock_map.tcl RUN_LOG_NAME_STEM=clock_map_func
+	$(ORFS) MAP_PREFIX=$(abspath build/clock_map_shift) CLOCK_MODE=shift run RUN_SCRIPT=scripts/clock_map.tcl RUN_LOG_NAME_STEM=clock_map_shift
+	rsvg-convert -w 640 build/clock_map_func.svg -o build/clock_map_func.png
+	rsvg-convert -w 640 build/clock_map_shift.svg -o build/clock_map_shift.png
+
 # Each check must fail on a copy of the database with a planted fault: a
 # big leaf driven weakly from the far corner, hold buffers over 10% of the
 # cell area, and every RVT cell swapped to SLVT.

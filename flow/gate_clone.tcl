@@ -125,4 +125,4 @@ foreach gate $gates {
 }
 global_connect
 utl::info FLW 916 "Clock gates: [llength $gates] from the RTL, $clones clones added."
-utl::info FLW 924 "Largest clock gate load: [format %.1f [lindex $largest 0]] fF estimated ([lindex $largest 1])."
+utl::info FLW 918 "Largest clock gate load: [format %.1f [lindex $largest 0]] fF estimated ([lindex $largest 1])."

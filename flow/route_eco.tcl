@@ -96,7 +96,7 @@ if {$::env(ECO_HOLD_BUFFERS)} {
   set margin $::env(ECO_HOLD_MARGIN)
   repair_timing -hold -hold_margin $margin -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -verbose
   read_routed_parasitics
-  utl::info FLW 940 "Hold on the routed parasitics after the hold pass: [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
+  utl::info FLW 960 "Hold on the routed parasitics after the hold pass: [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
 
   # repair_timing can leave a few hold misses (RSZ-0064). Each one left gets
   # buffers in front of its endpoint pin alone, while the pin's own setup
@@ -117,12 +117,12 @@ if {$::env(ECO_HOLD_BUFFERS)} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold -net_name hold_net
       incr inserted
     }
-    utl::info FLW 942 "[expr {[llength $misses] / 2}] hold endpoints under the margin, $inserted of them buffered."
+    utl::info FLW 962 "[expr {[llength $misses] / 2}] hold endpoints under the margin, $inserted of them buffered."
     if {!$inserted} break
     incr rounds
   }
   read_routed_parasitics
-  utl::info FLW 941 "Hold on the routed parasitics after $rounds rounds of endpoint buffers: [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
+  utl::info FLW 961 "Hold on the routed parasitics after $rounds rounds of endpoint buffers: [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps."
 
   set added {}
   set resized {}
@@ -239,7 +239,7 @@ if {$::env(ECO_HOLD_BUFFERS)} {
   utl::info FLW 945 "Routed timing after the hold buffers: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps."
   set count [expr {[llength [apply_vt_swaps $::env(RESULTS_DIR)/${routed_db}_vt_swaps.txt]] / 2}]
   set setup_before [sta::worst_slack_cmd max]
-  utl::info FLW 946 "$count cells swapped to a faster Vt. Setup [format %.1f [expr {$setup_before * 1e12}]] ps."
+  utl::info FLW 966 "$count cells swapped to a faster Vt. Setup [format %.1f [expr {$setup_before * 1e12}]] ps."
 
   # A slower Vt adds up to about 10 ps at SS to a cell of this kit, so a
   # cell whose output has less setup slack than the bound stays as it is.
@@ -279,7 +279,7 @@ if {$::env(ECO_HOLD_BUFFERS)} {
       }
     }
   }
-  utl::info FLW 947 "[expr {[llength $swaps] / 2}] swaps to a slower Vt for hold, $reverted of them back for setup. Setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps."
+  utl::info FLW 967 "[expr {[llength $swaps] / 2}] swaps to a slower Vt for hold, $reverted of them back for setup. Setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps."
   write_db $::env(RESULTS_DIR)/$routed_db.odb
   set ::env(ECO_HOLD_CHECK_ONLY) 1
   run_child route_eco_hold.tcl $routed_db

@@ -54,6 +54,6 @@ switch $::env(SCAN_FAULT) {
 }
 $pin disconnect
 $pin connect $net
-utl::info FLW 912 "[[$pin getMTerm] getName] of [$flop getName], flop 1000 of chain 3, now on net [$net getName]."
+utl::info FLW 972 "[[$pin getMTerm] getName] of [$flop getName], flop 1000 of chain 3, now on net [$net getName]."
 
 write_verilog $::env(SCAN_FAULT_NETLIST)

@@ -11,4 +11,4 @@ if {[env_var_equals SCAN_STITCH 1]} {
 
 # Fill, tap and other physical-only cells have no function
 write_verilog -remove_cells [find_physical_only_masters] $::env(SCAN_NETLIST)
-utl::info FLW 911 "Wrote $::env(SCAN_NETLIST) from $::env(SCAN_ODB)."
+utl::info FLW 971 "Wrote $::env(SCAN_NETLIST) from $::env(SCAN_ODB)."

@@ -1,0 +1,282 @@
+set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/6_final.odb"}]
+set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
+set prefix $::env(MAP_PREFIX)
+set tail_bound [expr {[info exists ::env(MAP_TAIL)] ? $::env(MAP_TAIL) : 330.0}]
+set clocks [dict get {func {core_clk hclk noc_clk} shift scan_clk} $mode]
+
+foreach input [list $database constraints/$mode.sdc] {
+  if {![file exists $input]} {
+    puts "clock_map: $input is missing"
+    exit 1
+  }
+}
+
+# DESIGN AT SS
+# The slow corner alone is loaded, so every arrival read below is an SS one.
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty $library
+}
+read_db $database
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+set stem [file rootname $database]
+set spef ""
+foreach candidate [list ${stem}_slow.spef $stem.spef] {
+  if {[file exists $candidate]} {
+    set spef $candidate
+    break
+  }
+}
+if {$spef ne ""} {
+  read_spef $spef
+  set parasitics "SPEF $spef"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layers {M4 M5 M6 M7}
+  estimate_parasitics -placement
+  set parasitics "estimated from placement, clock wires on M4 to M7"
+}
+sta::worst_slack_cmd max
+set block [ord::get_db_block]
+
+proc microns {dbu} {
+  return [format %.1f [ord::dbu_to_microns $dbu]]
+}
+
+proc pin_location {pin} {
+  set object [sta::sta_to_db_pin $pin]
+  if {$object eq "NULL"} {
+    set object [[ord::get_db_block] findBTerm [get_full_name $pin]]
+  }
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_span {pin} {
+  set net [sta::sta_to_db_net [$pin net]]
+  if {$net eq "NULL"} { return 0.0 }
+  set box [$net getTermBBox]
+  return [microns [expr {[$box dx] + [$box dy]}]]
+}
+
+# SINKS
+# Register clock pins, and the macros' clock pins by name, since the timer
+# counts a write clock pin with only setup and hold checks as no register
+# clock pin.
+set sinks [all_registers -clock $clocks -clock_pins]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name {clk wclk rclk} {
+    set pin [get_pins -quiet [get_full_name [sta::find_instance [$inst getName]]]/$name]
+    if {[llength $pin]} { lappend sinks $pin }
+  }
+}
+
+# PATH OF EACH SINK
+# The sink's latest rising arrival path gives its pins. The edge at each is
+# found by walking back from the sink through the inverters. A stage is a
+# cell from its input to its output pin, and its wire is the net from that
+# output to the next cell's input.
+proc pin_arrival {pin edge} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge max]
+  if {$path eq "NULL"} {
+    error "no $edge arrival at [get_full_name $pin]"
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+set rows {}
+set unread 0
+foreach sink [lsort -unique $sinks] {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$sink vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    incr unread
+    continue
+  }
+  # The timer lists the pins from the sink back to the clock port
+  set pins [lreverse [$path pins]]
+  set edges {}
+  set edge rise
+  foreach pin [$path pins] {
+    if {[get_property $pin direction] eq "input" && [$pin instance] ne "NULL"} {
+      if {[string match INV* [get_property [$pin instance] ref_name]]} {
+        set edge [dict get {rise fall fall rise} $edge]
+      }
+    }
+    set edges [linsert $edges 0 $edge]
+  }
+  set stages {}
+  set domain ""
+  set gate 0
+  set previous_arrival ""
+  set wire 0.0
+  foreach pin $pins edge $edges {
+    set arrival [pin_arrival $pin $edge]
+    if {$previous_arrival ne ""} {
+      set step [expr {$arrival - $previous_arrival}]
+      if {[get_property $pin direction] eq "input"} {
+        set wire $step
+      } else {
+        set cell [$pin instance]
+        set master [get_property $cell ref_name]
+        if {[regexp {^u_(core|hclk|noc)_clock_mux} [get_full_name $cell] -> found]} { set domain $found }
+        if {[string match ICG* $master]} { incr gate }
+        lappend stages [list $master [format %.1f $wire] [format %.1f $step] [net_span $pin] [get_full_name $cell]]
+      }
+    }
+    set previous_arrival $arrival
+  }
+  if {$domain eq ""} {
+    error "no root clock mux on the path of [get_full_name $sink]"
+  }
+  lassign [pin_location $sink] x y
+  set arrival [expr {[$path arrival] * 1e12}]
+  set kind [expr {[[[[sta::sta_to_db_pin $sink] getInst] getMaster] isBlock] ? "macro" : "register"}]
+  lappend rows [list [get_full_name $sink] $domain $kind [microns $x] [microns $y] [format %.1f $arrival] [format %.1f $wire] $gate $stages]
+}
+if {![llength $rows] || $unread} {
+  puts "clock_map: [llength $rows] sinks with an arrival, $unread without"
+  exit 1
+}
+
+# TABLE OF SINKS
+set channel [open $prefix.tsv w]
+puts $channel "# clock arrival map, generated by scripts/clock_map.tcl from $database, $mode mode, SS, parasitics $parasitics"
+puts $channel [join {sink domain kind x_um y_um arrival_ps last_wire_ps gates stages} \t]
+foreach row $rows {
+  lassign $row name domain kind x y arrival wire gate stages
+  set text [join [lmap stage $stages { join $stage : }] " "]
+  puts $channel [join [list $name $domain $kind $x $y $arrival $wire $gate $text] \t]
+}
+close $channel
+
+# SUMMARY AND TAIL
+# The core is cut into a grid of 6 by 5 regions of about 47 um. Each region
+# with a sink over the bound lists its count and the latest sink's path.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set columns 6
+set lines 5
+set region_width [expr {[$core dx] / double($columns)}]
+set region_height [expr {[$core dy] / double($lines)}]
+proc region {x y} {
+  global core region_width region_height columns lines
+  set column [expr {min($columns - 1, int(([ord::microns_to_dbu $x] - [$core xMin]) / $region_width))}]
+  set line [expr {min($lines - 1, int(([ord::microns_to_dbu $y] - [$core yMin]) / $region_height))}]
+  return "[string index ABCDEF $column][expr {$line + 1}]"
+}
+
+set channel [open ${prefix}_tail.txt w]
+puts $channel "Clock arrival map of $database, $mode mode, SS"
+puts $channel "Parasitics: $parasitics"
+puts $channel "Regions: columns A to F from west to east, lines 1 to 5 from south to north, [microns [expr {int($region_width)}]] x [microns [expr {int($region_height)}]] um"
+puts $channel ""
+puts $channel [format "%-6s %7s %8s %8s %8s %7s %7s" domain sinks earliest mean latest skew tail]
+set domains [lsort -unique [lmap row $rows { lindex $row 1 }]]
+foreach domain $domains {
+  set times [lmap row $rows { expr {[lindex $row 1] eq $domain ? [lindex $row 5] : [continue]} }]
+  set sum 0.0
+  foreach time $times { set sum [expr {$sum + $time}] }
+  set tail [llength [lmap time $times { expr {$time > $tail_bound ? $time : [continue]} }]]
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
+  puts $channel [format "%-6s %7d %8.1f %8.1f %8.1f %7.1f %7d" $domain [llength $times] $earliest \
+    [expr {$sum / [llength $times]}] $latest [expr {$latest - $earliest}] $tail]
+}
+puts $channel ""
+puts $channel "Arrival histogram (ps, sinks), all domains"
+set histogram {}
+foreach row $rows {
+  dict incr histogram [expr {int([lindex $row 5] / 10) * 10}]
+}
+foreach bin [lsort -integer [dict keys $histogram]] {
+  puts $channel [format "  %3d-%3d %6d" $bin [expr {$bin + 9}] [dict get $histogram $bin]]
+}
+puts $channel ""
+puts $channel "Sinks over [format %.0f $tail_bound] ps by region"
+puts $channel [format "%-6s %-6s %6s %6s %8s %8s %7s %7s" region domain sinks tail mean latest stages gated]
+set regions {}
+foreach row $rows {
+  lassign $row name domain kind x y arrival wire gate stages
+  dict lappend regions "[region $x $y] $domain" $row
+}
+foreach key [lsort [dict keys $regions]] {
+  set members [dict get $regions $key]
+  set tail [lmap row $members { expr {[lindex $row 5] > $tail_bound ? $row : [continue]} }]
+  if {![llength $tail]} continue
+  set sum 0.0
+  foreach row $members { set sum [expr {$sum + [lindex $row 5]}] }
+  set latest [lindex [lsort -real -decreasing -index 5 $members] 0]
+  set gated [llength [lmap row $tail { expr {[lindex $row 7] ? $row : [continue]} }]]
+  puts $channel [format "%-6s %-6s %6d %6d %8.1f %8.1f %7d %7d" {*}$key [llength $members] [llength $tail] \
+    [expr {$sum / [llength $members]}] [lindex $latest 5] [llength [lindex $latest 8]] $gated]
+}
+puts $channel ""
+puts $channel "Path of the latest sink in each region with a tail: cell, wire into it, cell delay, span of the net it drives"
+foreach key [lsort [dict keys $regions]] {
+  set latest [lindex [lsort -real -decreasing -index 5 [dict get $regions $key]] 0]
+  if {[lindex $latest 5] <= $tail_bound} continue
+  lassign $latest name domain kind x y arrival wire gate stages
+  puts $channel "$key $name ($kind, $x $y um) $arrival ps"
+  foreach stage $stages {
+    lassign $stage master into delay span cell
+    puts $channel [format "    %-26s wire %5.1f cell %5.1f ps, drives %6.1f um  %s" $master $into $delay $span $cell]
+  }
+  puts $channel [format "    %-26s wire %5.1f ps" sink $wire]
+}
+close $channel
+
+# PICTURE
+# Sinks as dots coloured by arrival from blue (200 ps) to red (400 ps),
+# those over the 350 ps insertion limit ringed in black, over the macros
+# and the clock pins.
+set ring_bound 350.0
+set scale 3.0
+set width [expr {[ord::dbu_to_microns [$die dx]] * $scale}]
+set height [expr {[ord::dbu_to_microns [$die dy]] * $scale}]
+proc color {arrival} {
+  set level [expr {min(1.0, max(0.0, ($arrival - 200.0) / 200.0))}]
+  set red [expr {int(255 * min(1.0, 2 * $level))}]
+  set blue [expr {int(255 * min(1.0, 2 * (1 - $level)))}]
+  set green [expr {int(200 * (1 - abs(2 * $level - 1)))}]
+  return [format "#%02x%02x%02x" $red $green $blue]
+}
+set channel [open $prefix.svg w]
+puts $channel "<svg xmlns='http://www.w3.org/2000/svg' width='$width' height='[expr {$height + 60}]'>"
+puts $channel "<rect width='$width' height='[expr {$height + 60}]' fill='white'/>"
+puts $channel "<rect width='$width' height='$height' fill='white' stroke='black'/>"
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x [expr {[ord::dbu_to_microns [$box xMin]] * $scale}]
+  set y [expr {$height - [ord::dbu_to_microns [$box yMax]] * $scale}]
+  puts $channel "<rect x='$x' y='$y' width='[expr {[ord::dbu_to_microns [$box getDX]] * $scale}]' height='[expr {[ord::dbu_to_microns [$box getDY]] * $scale}]' fill='#d0d0d0' stroke='#909090'/>"
+}
+foreach row [lsort -real -index 5 $rows] {
+  lassign $row name domain kind x y arrival
+  set stroke [expr {$arrival > $ring_bound ? "stroke='black' stroke-width='0.6'" : ""}]
+  set radius [expr {$kind eq "macro" ? 4 : ($arrival > $ring_bound ? 2.2 : 1.4)}]
+  puts $channel "<circle cx='[expr {$x * $scale}]' cy='[expr {$height - $y * $scale}]' r='$radius' fill='[color $arrival]' $stroke/>"
+}
+foreach port {core_clk hclk noc_clk scan_clk} {
+  set term [$block findBTerm $port]
+  set box [$term getBBox]
+  set x [expr {[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] * $scale}]
+  set y [expr {$height - [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] * $scale}]
+  puts $channel "<rect x='[expr {$x - 5}]' y='[expr {$y - 5}]' width='10' height='10' fill='black'/>"
+  puts $channel "<text x='[expr {$x + 7}]' y='[expr {max($y, 14)}]' font-size='12' font-family='sans-serif'>$port</text>"
+}
+for {set step 0} {$step <= 10} {incr step} {
+  set arrival [expr {200 + 20 * $step}]
+  set x [expr {20 + 60 * $step}]
+  puts $channel "<rect x='$x' y='[expr {$height + 8}]' width='60' height='12' fill='[color $arrival]'/>"
+  puts $channel "<text x='$x' y='[expr {$height + 34}]' font-size='11' font-family='sans-serif'>$arrival</text>"
+}
+puts $channel "<text x='20' y='[expr {$height + 54}]' font-size='12' font-family='sans-serif'>[join $clocks {, }] arrival at SS in ps, $mode mode, ringed over [format %.0f $ring_bound] ps</text>"
+puts $channel "</svg>"
+close $channel
+puts "clock_map: [llength $rows] sinks, files $prefix.tsv, ${prefix}_tail.txt, $prefix.svg"

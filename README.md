@@ -140,8 +140,6 @@ Open:
 - `ahb_hreadyout` is low while the synchronised `hclk_rst_n` is asserted,
   where AHB-Lite asks a slave to drive HREADYOUT high in reset (see the
   integration notes).
-- The ECO's log message numbers FLW-0940 and FLW-0941 are also used by the
-  tree stage.
 - The placed netlist has far more cells than the estimate of 50,000,
   because the per-tag state of the 64 commands is held in flops (see the
   sizing section of the specification).
