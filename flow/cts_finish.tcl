@@ -180,33 +180,9 @@ foreach name [lsort -unique $emptied] {
 }
 utl::info FLW 927 "[llength $::held_gates] clock gates on the register tree, $idle leaf buffers left without registers."
 
-# MACRO CLOCK PINS ON REGISTER LEAVES
-# Each macro clock pin joins the nearest leaf of its own tree, one macro to a
-# leaf, so that the macros are clocked with the registers around them.
-set used {}
-foreach held $::held_clock_pins {
-  lassign $held kind inst_name pin net_name
-  if {$kind ne "macro"} continue
-  set iterm [[$block findInst $inst_name] findITerm $pin]
-  lassign [location $iterm] x y
-  set best ""
-  set best_distance 0
-  foreach leaf [clock_leaves [$block findNet $net_name]] {
-    if {[$leaf getName] in $used} continue
-    lassign [location [[$leaf getFirstOutput] getInst]] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf of $net_name for $inst_name/$pin"
-  }
-  $iterm connect $best
-  lappend used [$best getName]
-  utl::info FLW 911 "$inst_name/$pin on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver."
-}
+# MACRO CLOCK PINS
+source [file dirname [info script]]/clock_tree.tcl
+macro_leaf_buffers $::held_clock_pins BUFx12f_ASAP7_75t_SL
 
 # EARLY TAP FOR THE CREDIT REGISTER
 # rsp_credit has 301 ps from the clock pin to the output budget, so its
@@ -218,9 +194,30 @@ foreach held $::held_clock_pins {
   utl::info FLW 912 "$inst_name/$pin on the root net $net_name."
 }
 
+# UPPER TREES OF CORE_CLK AND NOC_CLK
+# Levels are given as group size, bound in um and buffer. Branch buffers
+# stand at most one step of wire apart and drive at most four loads.
+set ::tree_step 60
+set ::tree_branch_loads 4
+set ::tree_branch_master BUFx16f_ASAP7_75t_SL
+build_upper_tree core [$block findNet core_trunk] {
+  12 40 BUFx16f_ASAP7_75t_SL
+  8 80 BUFx24_ASAP7_75t_SL
+}
+build_upper_tree noc [$block findNet noc_trunk] {
+  12 40 BUFx16f_ASAP7_75t_SL
+}
+global_connect
+
 source [file dirname [info script]]/repair.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Level-2 subtrees whose latest sink is more than 25 ps ahead of the latest
+# subtree get delay buffers at their input. On full-9's placement this took
+# the earliest subtree from 285.5 to 303.2 ps and left the latest at
+# 337.3 ps (runs/cts-9.rst).
+balance_level core core_clk 2 25 BUFx8_ASAP7_75t_SL 4
 
 # WEST PORT REGISTERS ON EARLIER LEVELS
 # The west outputs leave 488 ps from the pin's clock edge to their budget.
@@ -598,6 +595,7 @@ repair_timing_helper
 # desc_data inputs, whose setup slack was 589 ps, so a second pass goes on
 # from there.
 repair_timing_helper -hold
+delete_cut_buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
