@@ -678,3 +678,61 @@ the RTL did for each).
      - The bound is stated for the NoC owner.
      - the bench's AXI model, which fails a run after 4 cycles
      - Passes in ``test=reset_noc`` and ``test=reset_crossing``.
+
+Review of the release 1.1 clock plan
+------------------------------------
+
+The plan for the fifth attempt at the insertion limit was read in the same
+way against the requirements and the run records, with the stage budget,
+the port budgets, hold at SS and FF, the ``core_clk`` to ``hclk``
+crossing, the early taps and shift balancing worked through. No fault was
+found in the port budgets, hold, the crossing or the early taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 22 16 23
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D1
+     - A budget of 35 ps a level and a 300 ps gate is too low. A level
+       whose buffer spans 100 um costs about 58 ps (30 ps in the cell,
+       28 ps of wire at 16 ohm/um), and there are about 2,100 leaf nets,
+       so a four-level tree of our own works out at about 330 ps at the
+       tree stage.
+     - serious
+     - Map every sink's arrival first, fix the tail where it lies, and
+       measure each candidate on one region before it goes into the flow.
+     - arrival map and tree-stage trials (runs/cts-9.rst)
+     - Done. The map shows eleven stages on every path and a tail where
+       the sinks are sparse. A four-level tree of our own gave 383.2 ps
+       (trial t1), because its top nets of 230 and 284 um cost about
+       50 ps of wire each. Two levels with short branch stages above them
+       give 336.9 ps at the tree stage (v5), so the 320 ps gate is still
+       missed.
+   * - D2
+     - ``scan_clk`` in shift misses at the ``noc_clk`` registers whatever
+       ``core_clk`` does: the 294 um branch costs about 155 ps and the
+       ``noc_clk`` tree about 204 ps routed.
+     - serious
+     - The tree-stage gate covers every domain in both modes, and the
+       ``noc_clk`` side fits on its own. No port is added.
+     - tree-stage and routed ``scan_clk`` figures per domain
+     - Partly. With the ``noc_clk`` upper tree of cts-9 the ``noc_clk``
+       sinks see ``scan_clk`` at 330.7 ps at the tree stage (375.3 ps in
+       full-9's tree stage), within 350 ps but over the 320 ps gate. Not
+       routed.
+   * - D3
+     - Double-width wires on M5 to M7 cannot be built (full-6's detailed
+       route stalled at 348 to 450 markers), and a clock layer range of M5
+       to M7 applies to every clock net and gave 108 ps of skew at global
+       route.
+     - serious
+     - Clock nets stay on M4 to M7 with double spacing on the upper nets.
+     - the full run's detailed route
+     - Kept in the flow (``flow/cts_finish.tcl``). Not yet routed in detail
+       with the new tree.

@@ -743,11 +743,23 @@ The tree stage is our own around the flow's tree builder:
   (``flow/gate_clone.tcl``), fixes each root clock mux at its clock pin in
   SLVT, and takes the 23 macro clock pins and the port registers below off
   the clock nets.
-- The builder uses SLVT buffers and a clock wire model of M5, and clusters
-  the gate clones ten to a buffer.
-- After it, ``flow/cts_finish.tcl`` puts a strong buffer beside each root
-  mux, hangs each macro clock pin on the nearest leaf of its own register
-  tree, puts the ``rsp_credit`` register at its pin on the root net, hangs
+- The builder gets the registers alone, gated ones as if ungated, with
+  SLVT buffers and the clock wire model of M4 to M7. Of its tree only the
+  leaf buffers stay, and each clock gate takes the place of the leaf
+  buffer that served most of its registers.
+- Above the leaves, ``flow/clock_tree.tcl`` builds the upper tree of
+  ``core_clk`` and ``noc_clk``. Level 1 groups the leaf buffers and gates,
+  at most 12 within 40 um, on a ``BUFx16f``. For ``core_clk``, level 2
+  groups those, at most 8 within 80 um, on a ``BUFx24``. Branch buffers
+  (``BUFx16f``) reach the top level from the root driver, at most 60 um of
+  wire apart and with at most 4 loads each. A level-2 subtree whose latest
+  register is more than 25 ps ahead of the latest subtree gets delay
+  buffers at its input. Each macro clock pin has a ``BUFx12f`` of its own.
+  The builder's upper cells are cut off at once and deleted after the tree
+  stage's repair. The map and the trials behind these sizes are in
+  runs/cts-9.rst.
+- ``flow/cts_finish.tcl`` puts a strong buffer beside each root mux, puts
+  the ``rsp_credit`` register at its pin on the root net, hangs
   the ``desc_ready`` register on the nearest tree net that sees the clock
   100 ps before the mean, and puts a chain of buffers on the functional
   input of the ``hclk`` mux until the mean ``hclk`` arrival is within
