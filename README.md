@@ -18,17 +18,27 @@ itself passes: `make signoff` on the build of run full-9
 (runs/full-9.rst) ended in SIGNOFF PASS, with 29 groups passing and 5 not
 applicable, and wrote `runs/signoff.csv`. `signoff` is the tool that
 judges the block. The RTL, constraints and flow of a10a51f are those that
-built full-9. Later commits change only CI, the mutant proofs, documents
-and this record.
+built full-9.
 
-The two own checks stay open after four attempts, and stand in
-`signoff/pending`:
+The two own checks stay open and stand in `signoff/pending`:
 
 - `core_clk` insertion delay at SS is 383.7 ps at its latest register
-  (341.5 ps mean) against 350 ps. Each of about nine tree levels costs 22
-  to 30 ps at SS over this core.
+  (341.5 ps mean) against 350 ps. The tree builder gives every register
+  eleven stages of 19 to 34 ps, starting 157 um from the clock pin.
 - `scan_clk` insertion in shift mode is 388.3 ps at SS, because it
   follows the `core_clk` tree.
+
+Main after release 1.0 carries a fifth attempt, which is not yet routed.
+An arrival map of every clock sink (`make clock-map`, runs/cts-9.rst)
+found the cause above. The flow now keeps only the builder's leaf buffers
+and builds the upper levels of `core_clk` and `noc_clk` itself. On
+full-9's placed database its tree stage reads `core_clk` at 336.9 ps
+(396.5 ps for full-9's tree stage) and `scan_clk` at 341.7 ps (401.3 ps),
+so every domain meets 350 ps at the tree stage, with skew within 65 ps.
+That is still over the 320 ps that the project asks of the tree stage
+before a full run, so no full run of this flow has been made, and no
+routed figure of it exists. Release 1.0 stays the release, and the
+figures below are its own.
 
 Skew meets 80 ps in every domain and mode, and every insertion delay at FF
 meets 350 ps. Every other own check passes on the same build. The hand-off
@@ -112,14 +122,18 @@ Open:
 
 - `core_clk` insertion is 383.7 ps at SS routed (full-9), against 350 ps,
   after four different attempts (three in cts-1 and cts-2, the fourth in
-  cts-6). Each of about nine levels costs 22 to 30 ps at SS over this
-  core. Its skew meets 80 ps (73.6 ps). `scan_clk` in shift follows the
+  cts-6). Its skew meets 80 ps (73.6 ps). `scan_clk` in shift follows the
   `core_clk` tree at 388.3 ps, and its 294 um branch to the `noc_clk` mux
-  will bind once `core_clk` meets 350 ps (cts-7).
+  costs about 149 ps before the `noc_clk` tree. The fifth attempt (cts-9)
+  reads 336.9 and 341.7 ps at the tree stage, 16.9 and 21.7 ps over the
+  tree-stage gate of 320 ps. Its latest register lies 65 um from the pin
+  but five branch stages down, because the branches split by count and
+  not by distance.
 - Gate clones at the far end of long upper-level nets see clock slews up
-  to 127.1 ps at SS and 131.6 ps at FF at their clock inputs (269 tree
-  pins of `core_clk` over 60 ps at SS). The sign-off judges register clock
-  pins at TT, and these meet it.
+  to 127.1 ps at SS and 131.6 ps at FF at their clock inputs in full-9.
+  The sign-off judges register clock pins at TT, and these meet it. The
+  tree of cts-9 reads at most 59.4 ps at SS over every `core_clk` tree pin
+  at the tree stage, not yet routed.
 - Routed timing margins are thin: setup +3.8 ps and hold +2.9 ps. The
   routed ECO's hold pass cost 17.0 ps of setup before its Vt steps mended
   it (eco-5, full-9), and its 10 ps setup margin did not prevent that.
