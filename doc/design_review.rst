@@ -736,3 +736,102 @@ found in the port budgets, hold, the crossing or the early taps.
      - the full run's detailed route
      - Kept in the flow (``flow/cts_finish.tcl``). Not yet routed in detail
        with the new tree.
+
+Review of the fifth tree
+------------------------
+
+The tree of runs/cts-9.rst was read in the same way by one reader who had
+no part in it, with the requirements, the plan, the flow scripts and the
+arrival maps and reports of the trials. It ran no tool. It worked the
+latest path, an estimate of the routed arrivals from full-9's change
+between its tree-stage and routed maps, skew, slew, the port budgets, the
+1:4 crossing and the construction. It found no fault in skew, slew, the
+port budgets of ``desc_ready``, the completion outputs and the south
+outputs, the crossing, or the construction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 22 16 23
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - The latest sink (``u_front.u_ingress.g_entry[1].data[221]``,
+       336.9 ps at the tree stage, 341.7 ps in shift) hangs on a level-2
+       buffer 74 um from the root, five branch stages down (162.1 ps),
+       while level-2 buffers 183 to 250 um away are three stages down
+       (116.7 ps). Scaled by full-9's change from tree stage to routed
+       wires, it lands at about 349 ps in shift, and at 360 ps with the
+       99th-percentile change.
+     - serious
+     - Branch by distance: a stage drives the top-level buffers within one
+       step itself and carries only the others on.
+     - tree-stage map and own clock report in both modes, then global
+       route, before the full run
+     - Open. The fix as stated was tried (cts-9, s11) and made the latest
+       subtree 358.5 ps before padding instead of 337.3 ps. The root
+       driver and the first branch stages then drive the near buffers as
+       well, which is the likely cause; the paths were not read.
+   * - E2
+     - The tree stage's ``repair_design`` crashed (signal 11) in four
+       trials (f1, f2, v1, v2), each at the same point. One clean run of
+       the submitted order (v5) does not show that the cause is gone.
+     - serious
+     - Find the stale object, or run the repair in a fresh process that
+       reads the database written after the tree.
+     - the tree stage run to its database repeatedly, free of signal 11
+     - Open. All four crashes deleted the builder's cells before repair
+       (with odb in f1, through the timer in f2, v1 and v2). The two runs
+       that kept them until after repair passed (v3 kept them for good,
+       v5 deleted them after repair), and so did the trials that built
+       the tree and repaired it in a process of their own. The cause is
+       not found.
+   * - E3
+     - The ``noc_clk`` root driver now also drives the new ``noc_clk``
+       upper tree (121.8 um instead of 41.3 um), so every south port
+       register sees the clock about 23 ps later. 252 of the 271 south
+       offset registers are behind the ``noc_clk`` mean, by up to 32.3 ps
+       at SS, which makes the offset row's reason untrue and adds hold
+       buffering on the ready and B inputs.
+     - minor
+     - Start the south branch ahead of the root driver, from a buffer of
+       its own at the root mux, and read the offset rows again.
+     - offset registers in the own clock report, the hold-buffer report
+       by cause (port, full-9 354.7 um2)
+     - Open.
+   * - E4
+     - The tree stage ends at setup -10.6 ps, hold -6.9 ps and TNS
+       -0.17 ns, where full-9 ended near zero. Each macro takes its clock
+       from the nearest level-1 buffer, so the two halves of staging bank
+       0 are 27.7 ps apart, and the worst setup path runs from the
+       ingress ``head`` register into bank 0's second half.
+     - minor
+     - Feed both macros of a bank from one buffer, chosen from the
+       subtree of the registers that write it.
+     - setup and hold of the tree stage and of global route, routed setup
+     - Open.
+   * - E5
+     - ``rsp_credit`` keeps +8.4 ps at SS after the tree stage (full-9:
+       +33.6 ps). Hold repair put three ``BUFx2`` (121.4 ps) on the part
+       of the net that the port shares with ``initial_left[0]``, which
+       holds by +0.9 ps at FF.
+     - minor
+     - Split the credit register's fanout before repair, so that hold
+       buffers for the internal loads go after the split.
+     - the tree stage's ``rsp_credit`` report, routed ``rsp_credit`` at SS
+     - Open.
+   * - E6
+     - ``core_clk``'s mean is 16.3 ps above ``hclk``'s at SS and 20.9 ps
+       at FF, where the plan keeps them within 10 ps. The count of
+       balancing buffers is rounded once from the first buffer's step.
+       No failing crossing path was found.
+     - minor
+     - Add the buffers one at a time with a new reading, toward
+       ``core_clk``'s routed mean.
+     - the own clock report's mean difference, routed hold on the
+       ``core_clk`` to ``hclk`` paths
+     - Open.

@@ -148,8 +148,10 @@ The builder's cells are cut off at once and deleted only after the
 tree stage's repair. Deleted at once, with odb or through the timer,
 ``repair_design`` crashed (signal 11) in two whole tree stages (f1, f2),
 and also with the ``noc_clk`` tree left out (v1) or the delay buffers
-left out (v2). With the cells kept (v3) it passed. ``remove_buffers``
-on them stopped at EST-0104 (v4).
+left out (v2). With the cells kept (v3) it passed, and so did a trial
+that built the tree on a database read afresh and then ran
+``repair_design``. ``remove_buffers`` on them stopped at EST-0104 (v4).
+The cause inside the tool was not found.
 
 Trials
 ------
@@ -214,6 +216,13 @@ registers as well.
      - s8 with the whole tree stage and its repair (the flow of this
        record)
      - 306.9 / 336.9
+   * - s11
+     - after review row E1: each branch stage drives the level-2 buffers
+       within one step itself and carries only the others on; up to four
+       delay buffers a round
+     - worse: the latest subtree at 358.5 ps before padding; the root
+       driver and the first branches then drive the near loads as well,
+       which is the likely cause, but the paths were not read
 
 Tree stage
 ----------

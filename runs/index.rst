@@ -321,3 +321,12 @@ it.
      - 0
      - detailed route and ECO route 0 markers
      - as full-8, with 275 ECO buffers (20.0 um2)
+   * - `cts-9 <cts-9.rst>`_
+     - acbb0c8 (RTL of rtl-5), flow of 330eb75 (upper tree of our own), on full-9's placed database
+     - tree stage with its repair, and global route without repair
+     - -10.6 after the tree stage's repair (SS)
+     - -0.17 after the tree stage's repair
+     - -6.9 after the tree stage's repair (FF)
+     - see the record
+     - not run
+     - as full-9 placed, with 3,222 cells of the builder's upper tree deleted
