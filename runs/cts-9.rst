@@ -285,12 +285,69 @@ count and not by distance.
 Global route
 ------------
 
-GLOBAL_ROUTE_FIGURES
+A session of our own loads the tree stage's database, runs the flow's
+pin access and global route with its layer settings
+(``flow/grt_layers.tcl``), and writes the global-route parasitics as SPEF
+for each corner. The repair that the flow runs after global route was left
+out, since it does not touch clock nets. The own clock report then reads
+that SPEF. The same steps on full-9's tree-stage database give the
+comparison with the routed figures. Global route left no overflow on v5's
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at SS
+     - full-9 tree stage
+     - full-9 global route
+     - full-9 routed
+     - v5 tree stage
+     - v5 global route
+   * - ``core_clk`` latest / skew
+     - 396.5 / 91.8 ps
+     - 420.2 / 94.9 ps
+     - 383.7 / 73.6 ps
+     - 336.9 / 60.9 ps
+     - 369.4 / 74.4 ps
+   * - ``scan_clk`` in shift, latest
+     - 401.3 ps
+     - 424.8 ps
+     - 388.3 ps
+     - 341.7 ps
+     - 373.9 ps
+   * - ``scan_clk`` at ``noc_clk`` sinks (map)
+     - 375.3 ps
+     - 409.4 ps
+     - 362.8 ps
+     - 330.7 ps
+     - 364.8 ps
+   * - ``noc_clk`` latest
+     - 209.6 ps
+     - 226.7 ps
+     - 203.7 ps
+     - 187.0 ps
+     - 204.4 ps
+   * - ``hclk`` latest
+     - 322.8 ps
+     - 328.5 ps
+     - 314.7 ps
+     - 300.5 ps
+     - 305.7 ps
+
+On the new tree the global-route wires add 22.0 ps to the median sink
+(12.7 to 38.8 ps from the 1st to the 99th percentile). On the latest path
+each branch net gains 3 to 5 ps, and the net into its level-2 buffer goes
+from 7.8 to 17.3 ps. Global route misses its gate of 335 ps by 34.4 ps.
+full-9's global route read 36.5 ps above its routed figure for
+``core_clk``. If the new tree kept that relation it would land near
+333 ps routed, but no route has shown it.
 
 Not run or not checked
 ----------------------
 
 - No detailed route and no full run of this tree, so no routed figure.
+  The global route was read without the repair that follows it in the
+  flow.
 - Clock pin slews were read at the tree stage only. Over every pin of
   the trees the worst is 59.4 ps at SS and 48.5 ps at FF for
   ``core_clk`` (full-9's tree stage: 95.5 and 97.6 ps at a gate clone)

@@ -323,10 +323,10 @@ it.
      - as full-8, with 275 ECO buffers (20.0 um2)
    * - `cts-9 <cts-9.rst>`_
      - acbb0c8 (RTL of rtl-5), flow of 330eb75 (upper tree of our own), on full-9's placed database
-     - tree stage with its repair, and global route without repair
+     - tree stage with its repair, and global route without repair; core_clk insertion 336.9 ps at the tree stage and 369.4 ps at global route (SS)
      - -10.6 after the tree stage's repair (SS)
      - -0.17 after the tree stage's repair
      - -6.9 after the tree stage's repair (FF)
-     - see the record
+     - 0
      - not run
      - as full-9 placed, with 3,222 cells of the builder's upper tree deleted

@@ -35,9 +35,11 @@ and builds the upper levels of `core_clk` and `noc_clk` itself. On
 full-9's placed database its tree stage reads `core_clk` at 336.9 ps
 (396.5 ps for full-9's tree stage) and `scan_clk` at 341.7 ps (401.3 ps),
 so every domain meets 350 ps at the tree stage, with skew within 65 ps.
-That is still over the 320 ps that the project asks of the tree stage
-before a full run, so no full run of this flow has been made, and no
-routed figure of it exists. Release 1.0 stays the release, and the
+At global route it reads 369.4 and 373.9 ps, where full-9 read 420.2 and
+424.8 ps before routing to 383.7 and 388.3 ps. Both are still over the
+320 ps and 335 ps that the project asks of the tree stage and global
+route before a full run, so no full run of this flow has been made, and
+no routed figure of it exists. Release 1.0 stays the release, and the
 figures below are its own.
 
 Skew meets 80 ps in every domain and mode, and every insertion delay at FF
@@ -201,8 +203,10 @@ with its scan chains stitched, and the floorplan and scan check with its
 planted fault, on the same copy. The function checks and the flow run
 side by side, on 6 and 8 cores. A clean clone of 2f16b1e with an empty
 HOME passed it in 40.5 minutes (2,429 s) on an otherwise idle machine,
-against the aim of 20 minutes, and a clone of 0fc464f in 35.3 minutes
-beside a two-thread proof run. The function checks took about 20 minutes
+against the aim of 20 minutes, a clone of 0fc464f in 35.3 minutes
+beside a two-thread proof run, and a clone of 330eb75 (the new clock tree,
+which CI does not reach) in 40.5 minutes beside tree-stage and global
+route trials. The function checks took about 20 minutes
 (mutants 838 s), and global placement alone took 29 minutes, most of it
 in its timing-driven passes, and used under two cores on average (169%
 CPU). CI keeps the
