@@ -802,7 +802,10 @@ outputs, the crossing, or the construction.
        its own at the root mux, and read the offset rows again.
      - offset registers in the own clock report, the hold-buffer report
        by cause (port, full-9 354.7 um2)
-     - Open.
+     - Partly. The branch now starts at the root mux through a buffer of
+       its own (cts-9, v7). 72 of the 271 south offset registers stay
+       behind the mean at SS, by at most 9.5 ps, and the offset reason is
+       not yet rewritten.
    * - E4
      - The tree stage ends at setup -10.6 ps, hold -6.9 ps and TNS
        -0.17 ns, where full-9 ended near zero. Each macro takes its clock
@@ -834,4 +837,6 @@ outputs, the crossing, or the construction.
        ``core_clk``'s routed mean.
      - the own clock report's mean difference, routed hold on the
        ``core_clk`` to ``hclk`` paths
-     - Open.
+     - Fixed at the tree stage: eight buffers, one at a time, leave
+       ``hclk``'s mean 6.0 ps after ``core_clk``'s at SS (cts-9, v7). Not
+       routed.

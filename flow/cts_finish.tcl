@@ -260,7 +260,7 @@ foreach held $::held_clock_pins {
 # net 170 ps before the mean, the west clock gates still saw the clock at
 # 283 ps through 80 to 140 um of wire, so each side's port registers get a
 # branch of their own from their root driver instead.
-proc port_branch {kind domain name} {
+proc port_branch {kind domain name source} {
   set block [ord::get_db_block]
   set sinks {}
   set sink_x 0
@@ -280,7 +280,13 @@ proc port_branch {kind domain name} {
   set sink_x [expr {$sink_x / [llength $sinks]}]
   set sink_y [expr {$sink_y / [llength $sinks]}]
   lassign [location [$block findInst ${domain}_root_driver]] root_x root_y
-  set branch [buffer_chain $name [$block findNet ${domain}_trunk] [list [list $root_x $root_y] [list $sink_x $root_y] [list $sink_x $sink_y]]]
+  set source [$block findNet $source]
+  if {[$source getName] ne "${domain}_trunk"} {
+    # A buffer beside the mux takes the branch, so that the mux drives no
+    # wire of it
+    set source [add_buffer ${name}_root $source ${name}_root_net $root_x $root_y]
+  }
+  set branch [buffer_chain $name $source [list [list $root_x $root_y] [list $sink_x $root_y] [list $sink_x $sink_y]]]
   set clusters [port_clusters $sinks [ord::microns_to_dbu 30] 12]
   set index 0
   foreach cluster $clusters {
@@ -342,9 +348,12 @@ proc port_clusters {insts bound count} {
   return $clusters
 }
 
-lassign [port_branch west_input core core_west] count branch groups
+lassign [port_branch west_input core core_west core_trunk] count branch groups
 utl::info FLW 923 "$count west input clock gates or registers on $branch, in $groups groups."
-lassign [port_branch south noc noc_south] count branch groups
+# The south branch starts at the root mux. From the root driver, which also
+# drives the upper tree of noc_clk, its registers saw the clock about 23 ps
+# later, behind the noc_clk mean (review row E3).
+lassign [port_branch south noc noc_south noc_root] count branch groups
 utl::info FLW 925 "$count south port clock gates or registers on $branch, in $groups groups."
 estimate_parasitics -placement
 
@@ -379,30 +388,26 @@ proc delay_hclk_input {index x y} {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# One buffer gives the step, the rest go in at once
+# Buffers go in one at a time, each with a new reading, until the means
+# are within half a step. Added at once from the first step, they left
+# hclk 14.7 ps behind where one more would have left it 7 ps ahead (cts-9).
 set insertion_limit 350.0
 set added 0
-if {$hclk_mean < $core_mean - 10} {
+set step 0.0
+while {$core_mean - $hclk_mean > max(10.0, $step / 2)} {
+  if {$added && [latest_arrival hclk] + $step > $insertion_limit} {
+    utl::warn FLW 946 "hclk takes no more than $added balancing buffers, so that its latest register stays inside [format %.0f $insertion_limit] ps."
+    break
+  }
   delay_hclk_input $added $input_x $input_y
   incr added
   estimate_parasitics -placement
-  set step [expr {[tree_mean_arrival hclk] - $hclk_mean}]
+  set mean [tree_mean_arrival hclk]
+  set step [expr {$mean - $hclk_mean}]
   if {$step < 1.0} {
     error "a balancing buffer on hclk moved its mean arrival by [format %.1f $step] ps"
   }
-  set hclk_mean [expr {$hclk_mean + $step}]
-  set count [expr {int(($core_mean - $hclk_mean) / $step + 0.5)}]
-  set room [expr {int(($insertion_limit - [latest_arrival hclk]) / $step)}]
-  if {$room < $count} {
-    utl::warn FLW 946 "hclk needs [expr {$count + 1}] balancing buffers but takes [expr {max($room, 0) + 1}], so that its latest register stays inside [format %.0f $insertion_limit] ps."
-    set count [expr {max($room, 0)}]
-  }
-  for {set index 0} {$index < $count} {incr index} {
-    delay_hclk_input $added $input_x $input_y
-    incr added
-  }
-  estimate_parasitics -placement
-  set hclk_mean [tree_mean_arrival hclk]
+  set hclk_mean $mean
 }
 utl::info FLW 914 "hclk input delayed by $added buffers ahead of its root mux, mean arrival [format %.1f $hclk_mean] ps, latest [format %.1f [latest_arrival hclk]] ps."
 

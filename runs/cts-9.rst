@@ -342,6 +342,27 @@ full-9's global route read 36.5 ps above its routed figure for
 ``core_clk``. If the new tree kept that relation it would land near
 333 ps routed, but no route has shown it.
 
+After the review
+----------------
+
+Two review rows were fixed in the flow and the tree stage was run again
+(v6, v7, eight threads, 27 minutes):
+
+- E6: the ``hclk`` balancing buffers now go in one at a time, each with a
+  new reading. Eight instead of seven, and ``hclk``'s mean is 6.0 ps after
+  ``core_clk``'s at SS instead of 16.3 ps before it. The eight readings
+  add about 8 minutes to the stage.
+- E3: the south port branch starts at the ``noc_clk`` root mux through a
+  buffer of its own. Started from the mux without that buffer (v6), the
+  mux drove 50 um of the branch and the ``noc_clk`` mean went from 154.7
+  to 174.4 ps. With the buffer (v7) the mean is 163.4 ps, the latest
+  ``noc_clk`` register 179.9 ps, and 72 of the 271 south offset registers
+  are behind the mean at SS, by at most 9.5 ps (252 in v5, by up to
+  32.3 ps). In shift the ``noc_clk`` sinks before the ``scan_clk``
+  balancing read 330.7 ps latest (342.9 ps in v5).
+- ``core_clk`` and ``scan_clk`` insertion, skew, setup and hold of the
+  tree stage are the same as in v5. Global route was not run again.
+
 Not run or not checked
 ----------------------
 
