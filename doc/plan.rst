@@ -769,7 +769,7 @@ The tree stage is our own around the flow's tree builder:
   and the completion queue's head, pointer and handshake registers, which
   take ``cpl_ready``, get a chain of buffers of their own from the
   ``core_clk`` root driver. The AW register, the W queue's head and pointer
-  and the B capture buffer get one from the ``noc_clk`` root driver in the
+  and the B capture buffer get one from the ``noc_clk`` root mux, through a buffer of its own, in the
   same way. The ready inputs have a minimum delay of 0, and each picosecond
   of hold buffering at FF costs about 3.3 at SS, so at the tree's mean
   arrival their hold buffers broke setup. The registers are found by name,
