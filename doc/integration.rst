@@ -115,12 +115,12 @@ Resets
 - ``hclk_rst_n`` alone resets the registers and discards a half-written
   key. Loaded keys and commands in flight are kept.
 - While ``test_mode`` is 1 the resets have no effect inside the slice.
-- ``ahb_hreadyout`` is low while the synchronised ``hclk_rst_n`` is
-  asserted, which ends two ``hclk`` edges after the pin rises. AHB-Lite
-  expects a slave to drive HREADYOUT high during reset. A bus that holds HTRANS at IDLE
-  during reset, as AHB-Lite requires of the master, sees no transfer
-  affected. A transfer addressed to the slice in those cycles gets wait
-  states until the register block runs.
+- ``ahb_hreadyout`` is high during an ``hclk`` reset, as AHB-Lite asks,
+  except in the data phase of a transfer that the bus took while the
+  synchronised reset was asserted. Such a transfer waits until the release,
+  two ``hclk`` edges after the pin rises, and then takes effect. At power-up
+  the bus must hold HREADY high for at least one ``hclk`` cycle while
+  ``hclk_rst_n`` is asserted.
 
 Transport engine
 ----------------

@@ -60,9 +60,11 @@ Every clock runs while its reset is asserted. Each reset is taken through a
 synchroniser of two flops in its own domain for both edges, so assertion and
 release reach the logic on a clock edge. The minimum asserted length of each
 reset is 16 cycles of its own clock. During reset the ports of that domain
-accept nothing. Because every ready comes from a flop, a ready can still be
-high in the first cycle after the synchronised reset rises, and a transfer
-taken in that cycle is completed as usual.
+accept nothing. An AHB transfer whose address phase the bus takes during
+the ``hclk`` reset waits for the reset's end (see East). Because every ready
+comes from a flop, a ready can still be high in the first cycle after the
+synchronised reset rises, and a transfer taken in that cycle is completed
+as usual.
 
 Every output comes from a flop, through buffers and inverters only. Each
 bit of ``axi_wstrb`` is one of four lane flops, one for 8 strobes. The
@@ -229,7 +231,8 @@ West: descriptors and completions (``core_clk``)
    * - ``[31:30]``
      - reserved, 0
    * - ``[79:32]``
-     - starting LBA (the data unit number of the first sector)
+     - starting LBA, the data unit number of the first sector. Sector k is
+       encrypted as data unit LBA + k, carried above bit 47
    * - ``[127:80]``
      - AXI byte address of the first ciphertext byte, 16-byte aligned
 
@@ -548,12 +551,21 @@ A transfer with ``ahb_hsize`` other than 2 gets an ERROR response. Other
 transfers get OKAY with no wait state. Reads of unlisted addresses return 0
 and writes to them are ignored.
 
-``ahb_hreadyout`` is low while ``hclk_rst_n`` is asserted and until its
-synchronised release, so a transfer presented right after the pin rises
-waits instead of being lost. This differs from the AHB-Lite rule that a
-slave drives HREADYOUT high during reset. An interconnect that selects
-this slave's HREADYOUT during the slice's reset will see wait states until
-the reset has passed the synchroniser.
+A transfer whose address phase is taken while the synchronised
+``hclk_rst_n`` is asserted waits with ``ahb_hreadyout`` low until the
+synchronised release, and is then completed as usual. A write takes
+effect on the reset values and a read returns them. The synchronised
+reset ends two ``hclk`` edges after the pin rises, so this covers a
+transfer in the cycle in which the pin rises and in the next one. In
+every other cycle of the reset ``ahb_hreadyout`` is high with OKAY, as
+AHB-Lite asks of a slave in reset, so IDLE transfers and transfers to
+other slaves never wait for the slice.
+
+The slave loads its data-phase state in every cycle in which
+``ahb_hready`` is high. At power-up the bus must therefore hold HREADY
+high for at least one ``hclk`` cycle while ``hclk_rst_n`` is asserted, as
+an AHB-Lite interconnect does in its own reset. A write whose last data
+phase cycle falls after ``hclk_rst_n`` is asserted is undone by the reset.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -700,7 +712,9 @@ What is seen when requests meet
      - not taken, ``desc_ready`` is low until the two credits have left
    * - a beat in the first cycles after ``core_rst_n`` rises
      - the engine holds no credit, so this can't happen. A beat sent anyway in cycle 0 or 1 (see North) is not taken, credited or counted, and one from cycle 2 on is dropped in ``DROP_TAG`` and credited
-   * - an AHB transfer in the first cycle after ``hclk_rst_n`` ends
+   * - an AHB transfer whose address phase is taken while ``hclk_rst_n`` is asserted, or in the two cycles after it rises
+     - waits with ``ahb_hreadyout`` low until the synchronised release, then completed as usual, a write takes effect
+   * - an AHB transfer in the first cycle after the synchronised ``hclk_rst_n`` ends
      - completed with OKAY, a write takes effect
    * - a key word in the first cycle after ``hclk_rst_n`` ends
      - taken only once ``key_ready`` is high
@@ -717,7 +731,8 @@ Resets of one domain
 
 ``hclk_rst_n`` alone
    Registers return to their reset values, a half-written key is discarded
-   and the AHB and key ports accept nothing. A key word taken in the first
+   and the key port accepts nothing. An AHB transfer taken by the bus in
+   this time waits for the release. A key word taken in the first
    cycle of the reset is passed on, so a key whose last word is taken there
    is loaded. Loaded keys and commands in flight are kept.
 

@@ -61,12 +61,22 @@ module ahb_registers #(
 
   localparam logic [31:0] ID_VALUE = {16'h4246, 8'(N_ROUND_UNITS), 8'd1};
 
+  logic        accept;
   logic        transfer;
+  logic        park;
+  logic        unpark;
+  logic        serve;
+  logic        serve_write;
+  logic [9:0]  serve_address;
+  logic        serve_size_error;
   logic        size_error;
+  logic        parked;            // data phase of a transfer taken in reset
+  logic        parked_write;
+  logic [9:0]  parked_address;
+  logic        parked_size_error;
   logic        write_pending;
   logic [9:0]  write_address;
   logic        error_first;
-  logic        error_second;
   logic        control_write;
 
   logic        control_admit;
@@ -97,37 +107,63 @@ module ahb_registers #(
   logic        admit_read_value;
 
   // ADDRESS PHASE
-  assign transfer   = ahb_hsel && ahb_htrans[1] && ahb_hready && !hclk_reset;
+  // A transfer that the bus takes while the synchronised reset holds is
+  // parked: its data phase waits with HREADYOUT low and is served in the
+  // first cycle out of reset. The park state is loaded whenever HREADY is
+  // high, so a power-up value is gone after the bus's own reset.
+  assign accept     = ahb_hsel && ahb_htrans[1] && ahb_hready;
+  assign transfer   = accept && !hclk_reset;
+  assign park       = accept && hclk_reset;
+  assign unpark     = parked && !ahb_hready && !hclk_reset;
   assign size_error = ahb_hsize != 3'd2;
 
   always_ff @(posedge hclk) begin
-    if (hclk_reset) begin
+    if (ahb_hready)
+      parked <= park;
+    else if (unpark)
+      parked <= 1'b0;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (park) begin
+      parked_write      <= ahb_hwrite;
+      parked_address    <= ahb_haddr[11:2];
+      parked_size_error <= size_error;
+    end
+  end
+
+  assign serve            = transfer || unpark;
+  assign serve_write      = unpark ? parked_write : ahb_hwrite;
+  assign serve_address    = unpark ? parked_address : ahb_haddr[11:2];
+  assign serve_size_error = unpark ? parked_size_error : size_error;
+
+  always_ff @(posedge hclk) begin
+    if (hclk_reset)
       write_pending <= 1'b0;
-      error_first   <= 1'b0;
-      error_second  <= 1'b0;
-    end else begin
-      write_pending <= transfer && ahb_hwrite && !size_error;
-      error_first   <= transfer && size_error;
-      error_second  <= error_first;
-    end
+    else
+      write_pending <= serve && serve_write && !serve_size_error;
   end
 
   always_ff @(posedge hclk) begin
-    if (transfer)
-      write_address <= ahb_haddr[11:2];
+    if (serve)
+      write_address <= serve_address;
   end
 
-  // ERROR takes two cycles, the first with HREADYOUT low
-  // HREADYOUT stays low until the synchronised reset has ended, so a transfer
-  // presented right after the pin is released waits instead of being lost.
+  // ERROR takes two cycles, the first with HREADYOUT low. A response under
+  // way when the reset comes is finished, so no transfer ends with OKAY.
   always_ff @(posedge hclk) begin
-    if (hclk_reset) begin
-      ahb_hreadyout <= 1'b0;
-      ahb_hresp     <= 1'b0;
-    end else begin
-      ahb_hreadyout <= !(transfer && size_error);
-      ahb_hresp     <= (transfer && size_error) || error_first;
-    end
+    error_first <= serve && serve_size_error;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (hclk_reset)
+      ahb_hreadyout <= !(ahb_hready ? park : parked);
+    else
+      ahb_hreadyout <= !(serve && serve_size_error);
+  end
+
+  always_ff @(posedge hclk) begin
+    ahb_hresp <= (serve && serve_size_error) || error_first;
   end
 
   // CONTROL
@@ -170,7 +206,7 @@ module ahb_registers #(
   assign admit_read_value = control_write ? ahb_hwdata[0] : control_admit;
 
   always_comb begin
-    case (ahb_haddr[11:2])
+    case (serve_address)
       ADDR_ID:             read_value = ID_VALUE;
       ADDR_CONTROL:        read_value = {31'd0, admit_read_value};
       ADDR_STATUS:         read_value = {17'd0, status_commands, 5'd0, status_egress_reset, status_key_busy, status_fatal};
@@ -195,7 +231,7 @@ module ahb_registers #(
     if (hclk_reset) begin
       read_data_31 <= 1'b0;
       read_data    <= 30'd0;
-    end else if (transfer && !ahb_hwrite && !size_error) begin
+    end else if (serve && !serve_write && !serve_size_error) begin
       read_data_31 <= read_value[31];
       read_data    <= read_value[29:0];
     end

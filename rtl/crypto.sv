@@ -19,7 +19,7 @@ module crypto #(
     input  logic         blk_sector_first,
     input  logic         blk_steal,
     input  logic         blk_tail,
-    input  logic [47:0]  blk_lba,
+    input  logic [48:0]  blk_lba,
     input  logic         blk_more_sectors,
     input  logic         switch_valid,
     input  logic [5:0]   switch_tag,
@@ -108,7 +108,7 @@ module crypto #(
     logic         request_valid;
     logic [5:0]   request_tag;
     logic [2:0]   request_slot;
-    logic [47:0]  request_lba;
+    logic [48:0]  request_lba;
     logic         request_take;
     logic         tweak_result_valid;
     logic [5:0]   tweak_result_tag;

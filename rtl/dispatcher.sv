@@ -24,7 +24,7 @@ module dispatcher #(
     input  logic                  request_valid,
     input  logic [5:0]            request_tag,
     input  logic [2:0]            request_slot,
-    input  logic [47:0]           request_lba,
+    input  logic [48:0]           request_lba,
     output logic                  request_take,
     output logic                  tweak_result_valid,
     output logic [5:0]            tweak_result_tag,
@@ -428,7 +428,7 @@ module dispatcher #(
     );
 
     always_ff @(posedge request_clock) begin
-        request_whitened <= {80'd0, request_lba} ^ whitening_key[{request_slot, 1'b1}];
+        request_whitened <= {79'd0, request_lba} ^ whitening_key[{request_slot, 1'b1}];
         request_staged_tag <= request_tag;
         request_staged_slot <= request_slot;
     end

@@ -28,7 +28,7 @@ module front (
   output logic          blk_sector_first,
   output logic          blk_steal,
   output logic          blk_tail,
-  output logic [47:0]   blk_lba,
+  output logic [48:0]   blk_lba,
   output logic          blk_more_sectors,
   output logic          switch_valid,
   output logic [5:0]    switch_tag,

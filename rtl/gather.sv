@@ -41,7 +41,7 @@ module gather (
   output logic          blk_sector_first,
   output logic          blk_steal,
   output logic          blk_tail,
-  output logic [47:0]   blk_lba,
+  output logic [48:0]   blk_lba,
   output logic          blk_more_sectors,
   output logic          switch_valid,
   output logic [5:0]    switch_tag,
@@ -63,6 +63,7 @@ module gather (
   localparam int FORMAT_LSB  = 231;
   localparam int SLOT_LSB    = 233;
   localparam int QWORDS_LSB  = 236;
+  localparam int LBA_TOP_BIT = 247;
 
   // PER-TAG STATE
   logic [63:0]       active;
@@ -83,7 +84,7 @@ module gather (
   logic [7:0]        block_index;
   logic              block_first;     // block_index is 0
   logic              block_last;      // block_index is last_block
-  logic [47:0]       current_lba;
+  logic [48:0]       current_lba;     // LBA of the sector, carried above bit 47
   logic [47:3]       current_address;
   logic [1:0]        current_format;
   logic [2:0]        current_slot;
@@ -224,7 +225,7 @@ module gather (
 
   logic [255:0] current_row;
 
-  assign current_row = {9'd0, qwords_left, current_slot, current_format, current_address, current_lba, block_index, buffer_count[1:0], buffer[1], buffer[0]};
+  assign current_row = {8'd0, current_lba[48], qwords_left, current_slot, current_format, current_address, current_lba[47:0], block_index, buffer_count[1:0], buffer[1], buffer[0]};
 
   // RESIDUE MEMORY
   // Admission rows have priority. A parked command's row waits in the
@@ -416,7 +417,7 @@ module gather (
       block_index <= load_row[BLOCK_LSB +: 8];
       block_first <= load_row[BLOCK_LSB +: 8] == 8'd0;
       block_last <= load_row[BLOCK_LSB +: 8] == (load_row[FORMAT_LSB + 1] ? 8'd255 : 8'd31);
-      current_lba <= load_row[LBA_LSB +: 48];
+      current_lba <= {load_row[LBA_TOP_BIT], load_row[LBA_LSB +: 48]};
       current_address <= load_row[ADDRESS_LSB +: 45];
       current_format <= load_row[FORMAT_LSB +: 2];
       current_slot <= load_row[SLOT_LSB +: 3];
@@ -429,13 +430,13 @@ module gather (
         block_index <= 8'd0;
         block_first <= 1'b1;
         block_last <= 1'b0;
-        current_lba <= current_lba + 48'd1;
+        current_lba <= current_lba + 49'd1;
       end else if (!at_steal) begin
         if (block_last) begin
           block_index <= 8'd0;
           block_first <= 1'b1;
           block_last <= 1'b0;
-          current_lba <= current_lba + 48'd1;
+          current_lba <= current_lba + 49'd1;
         end else begin
           block_index <= block_index + 8'd1;
           block_first <= 1'b0;

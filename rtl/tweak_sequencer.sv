@@ -12,7 +12,7 @@ module tweak_sequencer (
     input  logic [2:0]   blk_slot,
     input  logic         blk_sector_first,
     input  logic         blk_more_sectors,
-    input  logic [47:0]  blk_lba,
+    input  logic [48:0]  blk_lba,
     output logic         sequencer_ready,
     output logic [127:0] tweak_register,   // tweak of the block taken last
 
@@ -25,7 +25,7 @@ module tweak_sequencer (
     output logic         request_valid,
     output logic [5:0]   request_tag,
     output logic [2:0]   request_slot,
-    output logic [47:0]  request_lba,
+    output logic [48:0]  request_lba,
     input  logic         request_take,
     input  logic         tweak_result_valid,
     input  logic [5:0]   tweak_result_tag,
@@ -346,7 +346,7 @@ module tweak_sequencer (
     logic        sector_request;
     logic [5:0]  request_tag_store [REQUEST_DEPTH];
     logic [2:0]  request_slot_store [REQUEST_DEPTH];
-    logic [47:0] request_lba_store [REQUEST_DEPTH];
+    logic [48:0] request_lba_store [REQUEST_DEPTH];
     logic [1:0]  request_write_pointer;
     logic [1:0]  request_read_pointer;
     logic [2:0]  request_count;
@@ -362,7 +362,7 @@ module tweak_sequencer (
         logic        entry_clock;
         logic [5:0]  tag;
         logic [2:0]  slot;
-        logic [47:0] lba;
+        logic [48:0] lba;
 
         assign admit_here = admit_valid && (request_write_pointer == 2'(entry));
 
@@ -378,11 +378,11 @@ module tweak_sequencer (
             if (admit_here) begin
                 tag <= admit_tag;
                 slot <= admit_slot;
-                lba <= admit_lba;
+                lba <= {1'b0, admit_lba};
             end else begin
                 tag <= blk_tag;
                 slot <= blk_slot;
-                lba <= blk_lba + 48'd1;
+                lba <= blk_lba + 49'd1;
             end
         end
 
