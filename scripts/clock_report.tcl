@@ -158,7 +158,7 @@ proc rising_arrivals {pin clock} {
 set channel [open $report_file w]
 puts $channel "Database $database, $mode mode, parasitics $parasitics"
 puts $channel "Arrivals are late arrivals of the rising edge with the constraints' derates, in ps."
-puts $channel "Skew is the latest less the earliest, with the offset registers apart."
+puts $channel "Skew is the latest less the earliest over every sink, offset registers included."
 puts $channel [format "%-9s %-6s %7s %6s %8s %8s %8s %7s" clock corner sinks macros earliest mean latest skew]
 set means {}
 set clocked_macros {}
@@ -215,37 +215,40 @@ foreach clock $clocks {
     set earliest ""
     set latest ""
     set sum 0.0
-    foreach {name arrivals} $sinks {
+    foreach {name arrivals} [concat $sinks $offsets] {
       set time [dict get $arrivals $corner]
       set sum [expr {$sum + $time}]
       if {$earliest eq "" || $time < [lindex $earliest 1]} { set earliest [list $name $time] }
       if {$latest eq "" || $time > [lindex $latest 1]} { set latest [list $name $time] }
     }
-    set count [expr {[llength $sinks] / 2}]
+    set count [expr {([llength $sinks] + [llength $offsets]) / 2}]
     set mean [expr {$sum / $count}]
     dict set means $clock $corner $mean
     set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
-    set insertion [lindex $latest 1]
-    foreach {name arrivals} $offsets {
-      set insertion [expr {max($insertion, [dict get $arrivals $corner])}]
-    }
     puts $channel [format "%-9s %-6s %7d %6d %8.1f %8.1f %8.1f %7.1f" $clock $corner $count $macro_count \
       [lindex $earliest 1] $mean [lindex $latest 1] $skew]
     puts $channel "          earliest [lindex $earliest 0], latest [lindex $latest 0]"
-    verdict [expr {$insertion <= $insertion_limit}] ${clock}_insertion_$corner \
-      [format "%.1f ps (mean %.1f), limit %.0f ps" $insertion $mean $insertion_limit]
+    verdict [expr {[lindex $latest 1] <= $insertion_limit}] ${clock}_insertion_$corner \
+      [format "%.1f ps (mean %.1f), limit %.0f ps" [lindex $latest 1] $mean $insertion_limit]
     verdict [expr {$skew <= $skew_limit}] ${clock}_skew_$corner \
       [format "%.1f ps over %d sinks (%.1f to %.1f ps), limit %.0f ps" $skew $count [lindex $earliest 1] [lindex $latest 1] $skew_limit]
+
+    # The offset registers' own spread, and that of the rest of the tree
     set offset_times {}
     foreach {name arrivals} $offsets {
       lappend offset_times [dict get $arrivals $corner]
       puts $channel [format "          offset register %s: %.1f ps, %.1f ps ahead of the mean" \
         $name [dict get $arrivals $corner] [expr {$mean - [dict get $arrivals $corner]}]]
     }
+    set tree_times [lmap {name arrivals} $sinks { dict get $arrivals $corner }]
+    set line [format "  %s at %s: %d sinks off the offset list from %.1f to %.1f ps" $clock $corner \
+      [llength $tree_times] [tcl::mathfunc::min {*}$tree_times] [tcl::mathfunc::max {*}$tree_times]]
     if {[llength $offset_times]} {
-      puts [format "  %d offset register(s) at %s from %.1f to %.1f ps, not in the skew" [llength $offset_times] $corner \
+      append line [format ", %d offset register(s) from %.1f to %.1f ps" [llength $offset_times] \
         [tcl::mathfunc::min {*}$offset_times] [tcl::mathfunc::max {*}$offset_times]]
     }
+    puts "INFO [string trimleft $line]"
+    puts $channel $line
   }
 }
 
