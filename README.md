@@ -20,7 +20,7 @@ applicable, and wrote `runs/signoff.csv`. `signoff` is the tool that
 judges the block. The RTL, constraints and flow of a10a51f are those that
 built full-9.
 
-The two own checks stay open and stand in `signoff/pending`:
+The two own checks stay open. The locked pending list allows only rows for faults of the sign-off command, so they are listed here and under Open below, not in `signoff/pending`:
 
 - `core_clk` insertion delay at SS is 383.7 ps at its latest register
   (341.5 ps mean) against 350 ps. The tree builder gives every register
