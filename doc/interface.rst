@@ -617,7 +617,10 @@ phase cycle falls after ``hclk_rst_n`` is asserted is undone by the reset.
    * - 0x038
      - ``WRITE_ERRORS``
      - RO
-     - ``[15:0]`` results acknowledged with an error (B response other than OKAY, or FIFO parity)
+     - ``[15:0]`` write acknowledgements with an error. One counts for each burst whose B response is not
+       OKAY or which holds a result that failed its FIFO parity check, and one for each result that a
+       failed check left without a burst. A burst that holds only the first half of a split result is
+       acknowledged with the next burst, so the two count once
    * - 0x03C
      - ``DESC_REJECTS``
      - RO
