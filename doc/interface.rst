@@ -74,16 +74,16 @@ exceptions are:
    :header-rows: 1
 
    * - outputs
-     - driven by
+     - value
      - reason
    * - ``cpl_data[7:6]``, ``[15:12]``, ``[31:30]``
-     - constant 0
+     - 0 whenever ``cpl_valid`` is high, tied to 0 in the netlist
      - reserved fields
    * - ``cpl_data[10]``
-     - constant 0
+     - 0 whenever ``cpl_valid`` is high, tied to 0 in the netlist
      - no status code has bit 2 set
    * - ``axi_awaddr[4:0]``, ``axi_awlen[7:2]``
-     - constant 0
+     - 0 whenever ``axi_awvalid`` is high, tied to 0 in the netlist
      - bursts start at 32-byte addresses and have at most 4 beats
    * - ``ahb_hrdata[24]``, ``[26]`` to ``[29]``, ``[31]``
      - constant 0
