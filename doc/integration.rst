@@ -150,8 +150,11 @@ Transport engine
   previous command has been taken is admitted if that completion is taken
   before the decision, and rejected otherwise. The engine must accept
   either outcome.
-- Completions come in the order in which commands finish. A rejected
-  descriptor gets a completion with ``REJECT_FORMAT``, ``REJECT_TAG`` or
+- Completions come in the order in which commands finish, except for
+  commands that finish while the completion queue is full or while another
+  completion waits to enter it. Of those the lowest waiting tag enters
+  first, an order that the interface leaves free. A rejected descriptor
+  gets a completion with ``REJECT_FORMAT``, ``REJECT_TAG`` or
   ``REJECT_KEY`` and a byte count of 0.
 
 NoC

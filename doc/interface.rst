@@ -323,14 +323,15 @@ it unchanged. Windows are freed in admission order.
 
 Completions are presented one at a time from a queue of two entries whose
 head drives ``cpl_valid`` and ``cpl_data``. A finished command's completion
-enters the queue while the second entry is empty. Commands that finish
-while it is full wait, and they enter in an order that is free, not
-necessarily the order in which they finished. The order between them and a
-waiting rejection is free as well. A waiting completion is picked into a
-register at least one cycle before it enters, and the rejection can enter
-in the cycle after a picked completion has entered, ahead of finished
-commands that still wait. Whatever the order,
-each completion enters the queue and is presented exactly once, and the
+enters the queue while the second entry is empty, at most one every two
+cycles. Commands that finish while the queue is full, or while another
+finished command has not yet entered it, wait, and they enter in an order
+that is free, not necessarily the order in which they finished. The order
+between them and a waiting rejection is free as well. A waiting completion
+is picked into a register at least one cycle before it enters, and the
+rejection can enter in the cycle after a picked completion has entered,
+ahead of finished commands that still wait. Whatever the order, each
+completion enters the queue and is presented exactly once, and the
 rejection enters at the latest in the first cycle in which the second entry
 is empty and no finished command waits, so nothing waits for ever while
 ``cpl_ready`` keeps returning high.
@@ -703,7 +704,7 @@ What is seen when requests meet
      - results wait in the egress FIFO, then the round units are not issued new blocks, beats still arrive and credits still return
    * - ``cpl_ready`` held low
      - completions wait and tags stay in flight. ``desc_ready`` falls once staging space runs out, or at once when a descriptor is rejected while the completion queue is full
-   * - two or more completions ready while the completion queue is full
+   * - two or more commands finished while the completion queue is full or another completion waits to enter it
      - presented one after the other, order free, also against a rejection that waits
    * - a rejection's completion taken while the tag has a command in flight
      - the tag stays in flight, a next descriptor of the tag is rejected again

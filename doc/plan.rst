@@ -486,11 +486,12 @@ completions. It has no memory macro.
   The register carries the rejection flag (status bit 3) with the tag, and
   a taken rejection releases nothing.
 - Finished commands wait in the command table while the queue's second
-  entry is full. A registered pick then takes the lowest tag among them, so
-  waiting completions leave in tag order, not finish order, and the
-  interface leaves that order free. A pick in the register goes ahead of a
-  rejection in the holding register, which keeps ``desc_ready`` low until
-  it is queued.
+  entry is full. A registered pick takes the lowest tag among them and
+  makes no new pick in the cycle in which it enters the queue, so at most
+  one completion enters every two cycles. Waiting completions leave in tag
+  order, not finish order, and the interface leaves that order free. A
+  pick in the register goes ahead of a rejection in the holding register,
+  which keeps ``desc_ready`` low until it is queued.
 - A window of ``ceil(length / 32)`` lines is allocated at the ring head, the
   tag's bitmap row is marked stale (see Ingress) and the first sector's
   tweak is requested. Windows are freed in admission order once their
