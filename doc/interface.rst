@@ -153,15 +153,19 @@ of these cycles one later.
 
 A beat is dropped, counted and its credit returned when:
 
-- its header parity is wrong (counted in ``HEADER_PARITY``, and the slice
-  enters the fatal state, below),
+- its header parity is wrong (``HEADER_PARITY``, and the slice enters the
+  fatal state below),
 - its tag is not admitted (``DROP_TAG``),
 - its line is at or beyond the command's line count (``DROP_WINDOW``),
 - its line is already present (``DROP_DUPLICATE``).
 
+The fatal state lasts until ``core_rst_n`` and only holds ``desc_ready``
+low. Beats are still taken and credited, and commands in flight complete.
+
 A beat with a data parity error or poison is written as usual, counted
 (``DATA_PARITY``, ``POISON``) and marks its command, which completes with
-status ``DATA_ERROR``.
+status ``DATA_ERROR``. A dropped beat counts only in its drop counter, and
+its poison or data parity error is neither counted nor marks a command.
 
 Interface rules for the transport engine:
 
