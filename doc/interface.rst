@@ -294,6 +294,10 @@ descriptor holding register is empty, at least 256 staging lines are free,
 the tweak request queue has room, no key load is in progress (see Key port
 below), ``CONTROL.ADMIT`` is 1, the slice is not in the fatal state and
 the core domain is out of reset. It is low in the cycle after every handshake.
+A write to ``CONTROL.ADMIT`` acts on ``desc_ready`` from cycle 2, counting
+the core cycle that starts at the edge ending the write's data phase as
+cycle 0, so a descriptor taken in cycle 0 or 1 of a write that clears it
+is still admitted or rejected as usual.
 
 A descriptor taken by the handshake waits in a holding register. It is
 admitted in the next cycle unless it is rejected, so a beat in the cycle
@@ -559,11 +563,11 @@ and writes to them are ignored.
 A transfer whose address phase is taken while the synchronised
 ``hclk_rst_n`` is asserted waits with ``ahb_hreadyout`` low until the
 synchronised release, and is then completed as usual. A write takes
-effect on the reset values and a read returns them. The synchronised
-reset ends two ``hclk`` edges after the pin rises, so this covers a
-transfer in the cycle in which the pin rises and in the next one. In
-every other cycle of the reset ``ahb_hreadyout`` is high with OKAY, as
-AHB-Lite asks of a slave in reset, so IDLE transfers and transfers to
+effect on the reset values and a read returns the values at the release.
+The synchronised reset ends two ``hclk`` edges after the pin rises, so
+this covers a transfer in the cycle in which the pin rises and in the next
+one. In every other cycle of the reset ``ahb_hreadyout`` is high with OKAY,
+as AHB-Lite asks of a slave in reset, so IDLE transfers and transfers to
 other slaves never wait for the slice.
 
 The slave loads its data-phase state in every cycle in which
@@ -641,10 +645,11 @@ phase cycle falls after ``hclk_rst_n`` is asserted is undone by the reset.
 
 Counters saturate at 0xFFFF and are cleared by ``core_rst_n`` and by
 ``CONTROL.CLEAR_COUNTERS``. Counters and status are kept in ``core_clk``
-and copied into ``hclk`` flops every ``hclk`` cycle, so a read returns a
-value at most two ``hclk`` cycles old. Every core event is counted exactly
-once. No register reads key material, and there is no read path to the key
-registers or key-schedule memories.
+and copied into ``hclk`` flops at every ``hclk`` edge. A read returns the
+copy taken at the edge that starts its address phase, or at the release
+for a transfer that waited for the ``hclk`` reset to end. Every core event
+is counted exactly once. No register reads key material, and there is no
+read path to the key registers or key-schedule memories.
 
 Key port. A 256-bit key is four words, ``key_word`` 0 to 3 in order, all
 with the same ``key_slot`` and ``key_select``. Word 0 always starts a new
