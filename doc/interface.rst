@@ -598,7 +598,7 @@ phase cycle falls after ``hclk_rst_n`` is asserted is undone by the reset.
    * - 0x00C
      - ``KEY_STATE``
      - RO
-     - ``[7:0]`` data key loaded, ``[15:8]`` tweak key loaded, ``[23:16]`` slot has commands in flight
+     - ``[7:0]`` data key loaded, ``[15:8]`` tweak key loaded, ``[23:16]`` slot held by a descriptor whose completion has not entered the completion queue
    * - 0x020
      - ``DROP_TAG``
      - RO
@@ -653,10 +653,13 @@ read path to the key registers or key-schedule memories.
 
 Key port. A 256-bit key is four words, ``key_word`` 0 to 3 in order, all
 with the same ``key_slot`` and ``key_select``. Word 0 always starts a new
-key. A word out of sequence is discarded with the key so far, and counted
-in ``KEY_ERRORS``. After word 3 the key is expanded and written into the
-slot, and ``key_ready`` stays low until that has finished. A slot is
-written only when none of its commands is in flight.
+key, and a key so far is then discarded without a count. Any other word
+out of sequence is discarded with the key so far, and counted in
+``KEY_ERRORS``. After word 3 the key is expanded and written into the
+slot, and ``key_ready`` stays low until that has finished. A descriptor
+holds its slot from the cycle after its handshake until its completion
+enters the completion queue, which can be before the completion is taken.
+A slot is written only while no descriptor holds it.
 
 Word 3 is taken at an ``hclk`` edge, which is also a ``core_clk`` edge.
 Counting the core cycle that starts at that edge as cycle 0, the core
@@ -665,12 +668,12 @@ cycle 1 until the last write. ``desc_ready`` is low from cycle 2 until the
 writes have finished, and ``key_ready`` rises at the first ``hclk`` edge
 from the edge at which ``desc_ready`` rises again. The load does not lower
 ``desc_ready`` before cycle 2, so a descriptor of the slot can still be
-taken in cycle 0 or 1. It runs under the old key, and the writes wait for
-its completion. A descriptor presented from cycle 2 on is held until the
-writes have finished and runs under the new key. Every ``hclk`` edge falls
-on a ``core_clk`` edge, so these cycle numbers hold in whichever core cycle
-of an ``hclk`` period a descriptor comes. A slot becomes usable when both
-its keys are loaded.
+taken in cycle 0 or 1. It runs under the old key, and the writes wait
+until its completion has entered the completion queue. A descriptor
+presented from cycle 2 on is held until the writes have finished and runs
+under the new key. Every ``hclk`` edge falls on a ``core_clk`` edge, so
+these cycle numbers hold in whichever core cycle of an ``hclk`` period a
+descriptor comes. A slot becomes usable when both its keys are loaded.
 ``key_ready`` is low while the core domain is in reset.
 
 What is seen when requests meet
@@ -703,12 +706,12 @@ What is seen when requests meet
      - taken as the new command's line (excluded by the engine rule above)
    * - a duplicate of an old command's line, taken before the tag is admitted again and written after
      - dropped as a duplicate, the new command's row is not touched
-   * - a key load for a slot with commands in flight
-     - waits until they have completed, ``desc_ready`` is low meanwhile
+   * - a key load for a slot held by descriptors
+     - waits until their completions have entered the completion queue, ``desc_ready`` is low meanwhile
    * - a descriptor of a slot taken in cycle 0 or 1 of a key load for that slot (see Key port)
-     - runs under the old key, the writes wait for its completion. From cycle 2 on it is held and runs under the new key
+     - runs under the old key, the writes wait until its completion has entered the completion queue. From cycle 2 on it is held and runs under the new key
    * - key words for different slots interleaved
-     - the key is discarded and counted in ``KEY_ERRORS``
+     - a word 0 discards the key so far without a count. Every other word that does not continue the key so far is discarded with it and counted in ``KEY_ERRORS``
    * - ``axi_awready`` or ``axi_wready`` held low
      - results wait in the egress FIFO, then the round units are not issued new blocks, beats still arrive and credits still return
    * - ``cpl_ready`` held low

@@ -498,9 +498,9 @@ completions. It has no memory macro.
   commands have completed.
 - A tag is free again once its completion has been taken, all its lines
   have arrived or been abandoned and none of its AXI writes is outstanding.
-  Slots with commands in flight are counted for the key loader, together
-  with the slot of a descriptor in the holding register or the admission
-  register.
+  For the key loader a command holds its slot until its completion enters
+  the completion queue, and so does a descriptor in the holding register
+  or the admission register.
 - The header has no generation field, so a tag's next descriptor must come
   only when the transport engine can send no further beat of the tag's
   previous command, duplicates included. The slice cannot tell a late
@@ -571,8 +571,9 @@ encryptions first, then a stolen block, then the queue.
 - Each data block is XORed with its tweak and with round key 0 of its slot
   and key as it enters the queue. The stealing hold keeps the tail's tweak
   already XORed with round key 0, and a tweak request is whitened a cycle
-  ahead into a staging register. A key slot is reloaded only once none of
-  its commands is in flight, so no queued block sees its key change.
+  ahead into a staging register. A key slot is reloaded only once every
+  command of the slot has queued its completion, so no queued block sees
+  its key change.
 - Each round unit has its own issue register (valid, whitened data, slot
   and key), loaded by the dispatcher's decision, so stage A starts from a
   local flop through one 2:1 mux into the S-boxes.
@@ -606,8 +607,8 @@ Key loader
 ~~~~~~~~~~
 
 The ``key_`` port registers and the key assembly are in ``hclk``, the
-expansion in ``core_clk``. After word 3 the loader waits until the slot has
-no command in flight (``key_load_waiting`` holds ``desc_ready`` low), then
+expansion in ``core_clk``. After word 3 the loader waits until no command
+holds the slot (``key_load_waiting`` holds ``desc_ready`` low), then
 writes round key 0 to the dispatcher and keys 1 to 14 to every unit.
 ``key_load_waiting`` stays high until the last write, so no descriptor is
 taken during the writes. ``key_ready`` stays low until the writes have
