@@ -740,17 +740,20 @@ Resets of one domain
 
 ``core_rst_n`` alone
    Every command in flight is dropped without a completion. Key slots read
-   as empty, counters are cleared, the beat buffer and bitmap state are
-   cleared. ``desc_ready``, ``rsp_credit``, ``cpl_valid`` and ``key_ready``
+   as empty, a half-written key on the key port is discarded, counters are
+   cleared, the beat buffer and bitmap state are cleared. ``desc_ready``,
+   ``rsp_credit``, ``cpl_valid`` and ``key_ready``
    are low. The egress FIFO is emptied by the handshake below. The AXI
    master finishes the bursts whose AW was accepted with zero strobes.
 
 ``hclk_rst_n`` alone
-   Registers return to their reset values, a half-written key is discarded
-   and the key port accepts nothing. An AHB transfer taken by the bus in
-   this time waits for the release. A key word taken in the first
-   cycle of the reset is passed on, so a key whose last word is taken there
-   is loaded. Loaded keys and commands in flight are kept.
+   Registers return to their reset values and a half-written key is
+   discarded. An AHB transfer taken by the bus in this time waits for the
+   release. ``key_ready`` falls at the third ``hclk`` edge after the pin
+   falls (the fourth when the fall misses the setup window of the first
+   synchroniser flop), and every key word taken up to that edge is passed
+   on, so a key whose last word is taken there is loaded. Loaded keys and
+   commands in flight are kept.
 
 ``noc_rst_n`` alone
    The AXI port and the read side of the egress FIFO are reset and the FIFO

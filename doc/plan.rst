@@ -606,7 +606,7 @@ to the macro happens only when the unit is empty.
 Key loader
 ~~~~~~~~~~
 
-The ``key_`` port registers and the key assembly are in ``hclk``, the
+The ``key_`` port registers are in ``hclk``, the key assembly and the
 expansion in ``core_clk``. After word 3 the loader waits until no command
 holds the slot (``key_load_waiting`` holds ``desc_ready`` low), then
 writes round key 0 to the dispatcher and keys 1 to 14 to every unit.
