@@ -476,7 +476,10 @@ burst (or forms a one-beat burst when it cannot join), and its second half
 opens the next burst, which counts the result. A result that fails its
 metadata parity closes the open burst. A burst waits to be issued while the
 previous AW has not been accepted, while 4 issued bursts have not started
-their W beats or while 8 have no B response yet.
+their W beats or while 8 have no B response yet. The count of bursts that
+have not started their W beats is kept inside the slice, where a burst
+starts when the W side takes its record, before its first beat reaches
+the pins.
 
 Every egress FIFO entry holds an even parity bit for each ciphertext byte
 and one over its address, tag and half flag, and a result that fails either
