@@ -58,9 +58,24 @@ A round unit has a two-stage round and holds two blocks, so a block takes
 14 x 2 = 28 cycles and the unit finishes one block every 14 cycles. With
 ``N_ROUND_UNITS`` = N (planned 3, accepted 2 to 4) the slice finishes N
 blocks per 14 cycles, tweak encryptions included. At N = 3 this is
-3/14 x 16 bytes x 1.0625 GHz = 3.64 GB/s, or 29.1 Gb/s. The workload run
-of the testbench measures it, and the goal is 3.0 blocks per 14 cycles or
-more.
+3/14 x 16 bytes x 1.0625 GHz = 3.64 GB/s, or 29.1 Gb/s, and the goal of
+3.0 blocks per 14 cycles is also the ceiling.
+
+The workload run of the testbench measures the rate and fails under 3.0.
+Its window opens 200 core cycles after the first ciphertext byte is
+written on the AXI port. It ends with the last whole 14-cycle period
+before the point at which the last command has been admitted and at most
+4,096 bytes of the commands in flight remain unwritten. Each byte written
+in the window counts as its format's slots per byte (33/512 with 512-byte
+sectors, for example). The count follows the bytes on the AXI port and
+not the units' own finishing times, so the figure can lie slightly above
+3.0.
+
+A directed simulation outside the testbench, of 30 back-to-back 8,192-byte
+commands of one format (two at a time, lines in order, every ready high),
+measured 2.99 to 3.00 over the middle three quarters of the run, because
+the round units drain whenever the windows of the two commands finish
+together.
 
 Every sector costs one tweak encryption, and a 520 or 4,104-byte sector
 costs one more slot for its tail, so the plaintext rate depends on the
@@ -1067,7 +1082,7 @@ run full-1, read after the clock tree with placement parasitics.
 ==================================  ===============  ================================  ====================
 figure                              target           run                               result
 ==================================  ===============  ================================  ====================
-blocks per 14 cycles                3.0 or more      ``test=workload``                 3.004
+blocks per 14 cycles                3.0              ``test=workload``                 3.004
 credit latency                      5 cycles         ``credit_within_five_cycles``,    not fired
                                                      all 12 bench runs
 bench line and branch coverage      90%              ``signoff run``, coverage         98.9%, 98.8%

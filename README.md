@@ -50,7 +50,7 @@ views and the release come from this best routed database.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 3.0 blocks per 14 cycles | 3.004 | full-9 whole `signoff run` (test=workload), a10a51f |
+| throughput | 3.0 blocks per 14 cycles, the ceiling of three round units | 3.004, counted from the bytes written on the AXI port, which can lie slightly above the ceiling (design specification, section Throughput) | full-9 whole `signoff run` (test=workload), a10a51f |
 | bench runs | all pass | 18 of 18 items (12 runs) | full-9 whole `signoff run`, a10a51f |
 | unit benches | all pass | 5 of 5, each failing on its planted faults | `make unit-bench` in a CI dry run, c87990f |
 | line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone; 99.2% and 99.3% with the extra runs (3f8c846) | full-9 whole `signoff run`, a10a51f |
