@@ -74,16 +74,16 @@ exceptions are:
    :header-rows: 1
 
    * - outputs
-     - driven by
+     - value
      - reason
    * - ``cpl_data[7:6]``, ``[15:12]``, ``[31:30]``
-     - constant 0
+     - 0 whenever ``cpl_valid`` is high, tied to 0 in the netlist
      - reserved fields
    * - ``cpl_data[10]``
-     - constant 0
+     - 0 whenever ``cpl_valid`` is high, tied to 0 in the netlist
      - no status code has bit 2 set
    * - ``axi_awaddr[4:0]``, ``axi_awlen[7:2]``
-     - constant 0
+     - 0 whenever ``axi_awvalid`` is high, tied to 0 in the netlist
      - bursts start at 32-byte addresses and have at most 4 beats
    * - ``ahb_hrdata[24]``, ``[26]`` to ``[29]``, ``[31]``
      - constant 0
@@ -153,15 +153,19 @@ of these cycles one later.
 
 A beat is dropped, counted and its credit returned when:
 
-- its header parity is wrong (counted in ``HEADER_PARITY``, and the slice
-  enters the fatal state, below),
+- its header parity is wrong (``HEADER_PARITY``, and the slice enters the
+  fatal state below),
 - its tag is not admitted (``DROP_TAG``),
 - its line is at or beyond the command's line count (``DROP_WINDOW``),
 - its line is already present (``DROP_DUPLICATE``).
 
+The fatal state lasts until ``core_rst_n`` and only holds ``desc_ready``
+low. Beats are still taken and credited, and commands in flight complete.
+
 A beat with a data parity error or poison is written as usual, counted
 (``DATA_PARITY``, ``POISON``) and marks its command, which completes with
-status ``DATA_ERROR``.
+status ``DATA_ERROR``. A dropped beat counts only in its drop counter, and
+its poison or data parity error is neither counted nor marks a command.
 
 Interface rules for the transport engine:
 
@@ -290,6 +294,10 @@ descriptor holding register is empty, at least 256 staging lines are free,
 the tweak request queue has room, no key load is in progress (see Key port
 below), ``CONTROL.ADMIT`` is 1, the slice is not in the fatal state and
 the core domain is out of reset. It is low in the cycle after every handshake.
+A write to ``CONTROL.ADMIT`` acts on ``desc_ready`` from cycle 2, counting
+the core cycle that starts at the edge ending the write's data phase as
+cycle 0, so a descriptor taken in cycle 0 or 1 of a write that clears it
+is still admitted or rejected as usual.
 
 A descriptor taken by the handshake waits in a holding register. It is
 admitted in the next cycle unless it is rejected, so a beat in the cycle
@@ -323,14 +331,15 @@ it unchanged. Windows are freed in admission order.
 
 Completions are presented one at a time from a queue of two entries whose
 head drives ``cpl_valid`` and ``cpl_data``. A finished command's completion
-enters the queue while the second entry is empty. Commands that finish
-while it is full wait, and they enter in an order that is free, not
-necessarily the order in which they finished. The order between them and a
-waiting rejection is free as well. A waiting completion is picked into a
-register at least one cycle before it enters, and the rejection can enter
-in the cycle after a picked completion has entered, ahead of finished
-commands that still wait. Whatever the order,
-each completion enters the queue and is presented exactly once, and the
+enters the queue while the second entry is empty, at most one every two
+cycles. Commands that finish while the queue is full, or while another
+finished command has not yet entered it, wait, and they enter in an order
+that is free, not necessarily the order in which they finished. The order
+between them and a waiting rejection is free as well. A waiting completion
+is picked into a register at least one cycle before it enters, and the
+rejection can enter in the cycle after a picked completion has entered,
+ahead of finished commands that still wait. Whatever the order, each
+completion enters the queue and is presented exactly once, and the
 rejection enters at the latest in the first cycle in which the second entry
 is empty and no finished command waits, so nothing waits for ever while
 ``cpl_ready`` keeps returning high.
@@ -467,7 +476,10 @@ burst (or forms a one-beat burst when it cannot join), and its second half
 opens the next burst, which counts the result. A result that fails its
 metadata parity closes the open burst. A burst waits to be issued while the
 previous AW has not been accepted, while 4 issued bursts have not started
-their W beats or while 8 have no B response yet.
+their W beats or while 8 have no B response yet. The count of bursts that
+have not started their W beats is kept inside the slice, where a burst
+starts when the W side takes its record, before its first beat reaches
+the pins.
 
 Every egress FIFO entry holds an even parity bit for each ciphertext byte
 and one over its address, tag and half flag, and a result that fails either
@@ -554,11 +566,11 @@ and writes to them are ignored.
 A transfer whose address phase is taken while the synchronised
 ``hclk_rst_n`` is asserted waits with ``ahb_hreadyout`` low until the
 synchronised release, and is then completed as usual. A write takes
-effect on the reset values and a read returns them. The synchronised
-reset ends two ``hclk`` edges after the pin rises, so this covers a
-transfer in the cycle in which the pin rises and in the next one. In
-every other cycle of the reset ``ahb_hreadyout`` is high with OKAY, as
-AHB-Lite asks of a slave in reset, so IDLE transfers and transfers to
+effect on the reset values and a read returns the values at the release.
+The synchronised reset ends two ``hclk`` edges after the pin rises, so
+this covers a transfer in the cycle in which the pin rises and in the next
+one. In every other cycle of the reset ``ahb_hreadyout`` is high with OKAY,
+as AHB-Lite asks of a slave in reset, so IDLE transfers and transfers to
 other slaves never wait for the slice.
 
 The slave loads its data-phase state in every cycle in which
@@ -589,7 +601,7 @@ phase cycle falls after ``hclk_rst_n`` is asserted is undone by the reset.
    * - 0x00C
      - ``KEY_STATE``
      - RO
-     - ``[7:0]`` data key loaded, ``[15:8]`` tweak key loaded, ``[23:16]`` slot has commands in flight
+     - ``[7:0]`` data key loaded, ``[15:8]`` tweak key loaded, ``[23:16]`` slot held by a descriptor whose completion has not entered the completion queue
    * - 0x020
      - ``DROP_TAG``
      - RO
@@ -617,7 +629,10 @@ phase cycle falls after ``hclk_rst_n`` is asserted is undone by the reset.
    * - 0x038
      - ``WRITE_ERRORS``
      - RO
-     - ``[15:0]`` results acknowledged with an error (B response other than OKAY, or FIFO parity)
+     - ``[15:0]`` write acknowledgements with an error. One counts for each burst whose B response is not
+       OKAY or which holds a result that failed its FIFO parity check, and one for each result that a
+       failed check left without a burst. A burst that holds only the first half of a split result is
+       acknowledged with the next burst, so the two count once
    * - 0x03C
      - ``DESC_REJECTS``
      - RO
@@ -633,17 +648,21 @@ phase cycle falls after ``hclk_rst_n`` is asserted is undone by the reset.
 
 Counters saturate at 0xFFFF and are cleared by ``core_rst_n`` and by
 ``CONTROL.CLEAR_COUNTERS``. Counters and status are kept in ``core_clk``
-and copied into ``hclk`` flops every ``hclk`` cycle, so a read returns a
-value at most two ``hclk`` cycles old. Every core event is counted exactly
-once. No register reads key material, and there is no read path to the key
-registers or key-schedule memories.
+and copied into ``hclk`` flops at every ``hclk`` edge. A read returns the
+copy taken at the edge that starts its address phase, or at the release
+for a transfer that waited for the ``hclk`` reset to end. Every core event
+is counted exactly once. No register reads key material, and there is no
+read path to the key registers or key-schedule memories.
 
 Key port. A 256-bit key is four words, ``key_word`` 0 to 3 in order, all
 with the same ``key_slot`` and ``key_select``. Word 0 always starts a new
-key. A word out of sequence is discarded with the key so far, and counted
-in ``KEY_ERRORS``. After word 3 the key is expanded and written into the
-slot, and ``key_ready`` stays low until that has finished. A slot is
-written only when none of its commands is in flight.
+key, and a key so far is then discarded without a count. Any other word
+out of sequence is discarded with the key so far, and counted in
+``KEY_ERRORS``. After word 3 the key is expanded and written into the
+slot, and ``key_ready`` stays low until that has finished. A descriptor
+holds its slot from the cycle after its handshake until its completion
+enters the completion queue, which can be before the completion is taken.
+A slot is written only while no descriptor holds it.
 
 Word 3 is taken at an ``hclk`` edge, which is also a ``core_clk`` edge.
 Counting the core cycle that starts at that edge as cycle 0, the core
@@ -652,12 +671,12 @@ cycle 1 until the last write. ``desc_ready`` is low from cycle 2 until the
 writes have finished, and ``key_ready`` rises at the first ``hclk`` edge
 from the edge at which ``desc_ready`` rises again. The load does not lower
 ``desc_ready`` before cycle 2, so a descriptor of the slot can still be
-taken in cycle 0 or 1. It runs under the old key, and the writes wait for
-its completion. A descriptor presented from cycle 2 on is held until the
-writes have finished and runs under the new key. Every ``hclk`` edge falls
-on a ``core_clk`` edge, so these cycle numbers hold in whichever core cycle
-of an ``hclk`` period a descriptor comes. A slot becomes usable when both
-its keys are loaded.
+taken in cycle 0 or 1. It runs under the old key, and the writes wait
+until its completion has entered the completion queue. A descriptor
+presented from cycle 2 on is held until the writes have finished and runs
+under the new key. Every ``hclk`` edge falls on a ``core_clk`` edge, so
+these cycle numbers hold in whichever core cycle of an ``hclk`` period a
+descriptor comes. A slot becomes usable when both its keys are loaded.
 ``key_ready`` is low while the core domain is in reset.
 
 What is seen when requests meet
@@ -690,17 +709,17 @@ What is seen when requests meet
      - taken as the new command's line (excluded by the engine rule above)
    * - a duplicate of an old command's line, taken before the tag is admitted again and written after
      - dropped as a duplicate, the new command's row is not touched
-   * - a key load for a slot with commands in flight
-     - waits until they have completed, ``desc_ready`` is low meanwhile
+   * - a key load for a slot held by descriptors
+     - waits until their completions have entered the completion queue, ``desc_ready`` is low meanwhile
    * - a descriptor of a slot taken in cycle 0 or 1 of a key load for that slot (see Key port)
-     - runs under the old key, the writes wait for its completion. From cycle 2 on it is held and runs under the new key
+     - runs under the old key, the writes wait until its completion has entered the completion queue. From cycle 2 on it is held and runs under the new key
    * - key words for different slots interleaved
-     - the key is discarded and counted in ``KEY_ERRORS``
+     - a word 0 discards the key so far without a count. Every other word that does not continue the key so far is discarded with it and counted in ``KEY_ERRORS``
    * - ``axi_awready`` or ``axi_wready`` held low
      - results wait in the egress FIFO, then the round units are not issued new blocks, beats still arrive and credits still return
    * - ``cpl_ready`` held low
      - completions wait and tags stay in flight. ``desc_ready`` falls once staging space runs out, or at once when a descriptor is rejected while the completion queue is full
-   * - two or more completions ready while the completion queue is full
+   * - two or more commands finished while the completion queue is full or another completion waits to enter it
      - presented one after the other, order free, also against a rejection that waits
    * - a rejection's completion taken while the tag has a command in flight
      - the tag stays in flight, a next descriptor of the tag is rejected again
@@ -724,17 +743,20 @@ Resets of one domain
 
 ``core_rst_n`` alone
    Every command in flight is dropped without a completion. Key slots read
-   as empty, counters are cleared, the beat buffer and bitmap state are
-   cleared. ``desc_ready``, ``rsp_credit``, ``cpl_valid`` and ``key_ready``
+   as empty, a half-written key on the key port is discarded, counters are
+   cleared, the beat buffer and bitmap state are cleared. ``desc_ready``,
+   ``rsp_credit``, ``cpl_valid`` and ``key_ready``
    are low. The egress FIFO is emptied by the handshake below. The AXI
    master finishes the bursts whose AW was accepted with zero strobes.
 
 ``hclk_rst_n`` alone
-   Registers return to their reset values, a half-written key is discarded
-   and the key port accepts nothing. An AHB transfer taken by the bus in
-   this time waits for the release. A key word taken in the first
-   cycle of the reset is passed on, so a key whose last word is taken there
-   is loaded. Loaded keys and commands in flight are kept.
+   Registers return to their reset values and a half-written key is
+   discarded. An AHB transfer taken by the bus in this time waits for the
+   release. ``key_ready`` falls at the third ``hclk`` edge after the pin
+   falls (the fourth when the fall misses the setup window of the first
+   synchroniser flop), and every key word taken up to that edge is passed
+   on, so a key whose last word is taken there is loaded. Loaded keys and
+   commands in flight are kept.
 
 ``noc_rst_n`` alone
    The AXI port and the read side of the egress FIFO are reset and the FIFO

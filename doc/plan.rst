@@ -58,9 +58,24 @@ A round unit has a two-stage round and holds two blocks, so a block takes
 14 x 2 = 28 cycles and the unit finishes one block every 14 cycles. With
 ``N_ROUND_UNITS`` = N (planned 3, accepted 2 to 4) the slice finishes N
 blocks per 14 cycles, tweak encryptions included. At N = 3 this is
-3/14 x 16 bytes x 1.0625 GHz = 3.64 GB/s, or 29.1 Gb/s. The workload run
-of the testbench measures it, and the goal is 3.0 blocks per 14 cycles or
-more.
+3/14 x 16 bytes x 1.0625 GHz = 3.64 GB/s, or 29.1 Gb/s, and the goal of
+3.0 blocks per 14 cycles is also the ceiling.
+
+The workload run of the testbench measures the rate and fails under 3.0.
+Its window opens 200 core cycles after the first ciphertext byte is
+written on the AXI port. It ends with the last whole 14-cycle period
+before the point at which the last command has been admitted and at most
+4,096 bytes of the commands in flight remain unwritten. Each byte written
+in the window counts as its format's slots per byte (33/512 with 512-byte
+sectors, for example). The count follows the bytes on the AXI port and
+not the units' own finishing times, so the figure can lie slightly above
+3.0.
+
+A directed simulation outside the testbench, of 30 back-to-back 8,192-byte
+commands of one format (two at a time, lines in order, every ready high),
+measured 2.99 to 3.00 over the middle three quarters of the run, because
+the round units drain whenever the windows of the two commands finish
+together.
 
 Every sector costs one tweak encryption, and a 520 or 4,104-byte sector
 costs one more slot for its tail, so the plaintext rate depends on the
@@ -486,20 +501,21 @@ completions. It has no memory macro.
   The register carries the rejection flag (status bit 3) with the tag, and
   a taken rejection releases nothing.
 - Finished commands wait in the command table while the queue's second
-  entry is full. A registered pick then takes the lowest tag among them, so
-  waiting completions leave in tag order, not finish order, and the
-  interface leaves that order free. A pick in the register goes ahead of a
-  rejection in the holding register, which keeps ``desc_ready`` low until
-  it is queued.
+  entry is full. A registered pick takes the lowest tag among them and
+  makes no new pick in the cycle in which it enters the queue, so at most
+  one completion enters every two cycles. Waiting completions leave in tag
+  order, not finish order, and the interface leaves that order free. A
+  pick in the register goes ahead of a rejection in the holding register,
+  which keeps ``desc_ready`` low until it is queued.
 - A window of ``ceil(length / 32)`` lines is allocated at the ring head, the
   tag's bitmap row is marked stale (see Ingress) and the first sector's
   tweak is requested. Windows are freed in admission order once their
   commands have completed.
 - A tag is free again once its completion has been taken, all its lines
   have arrived or been abandoned and none of its AXI writes is outstanding.
-  Slots with commands in flight are counted for the key loader, together
-  with the slot of a descriptor in the holding register or the admission
-  register.
+  For the key loader a command holds its slot until its completion enters
+  the completion queue, and so does a descriptor in the holding register
+  or the admission register.
 - The header has no generation field, so a tag's next descriptor must come
   only when the transport engine can send no further beat of the tag's
   previous command, duplicates included. The slice cannot tell a late
@@ -570,8 +586,9 @@ encryptions first, then a stolen block, then the queue.
 - Each data block is XORed with its tweak and with round key 0 of its slot
   and key as it enters the queue. The stealing hold keeps the tail's tweak
   already XORed with round key 0, and a tweak request is whitened a cycle
-  ahead into a staging register. A key slot is reloaded only once none of
-  its commands is in flight, so no queued block sees its key change.
+  ahead into a staging register. A key slot is reloaded only once every
+  command of the slot has queued its completion, so no queued block sees
+  its key change.
 - Each round unit has its own issue register (valid, whitened data, slot
   and key), loaded by the dispatcher's decision, so stage A starts from a
   local flop through one 2:1 mux into the S-boxes.
@@ -604,9 +621,9 @@ to the macro happens only when the unit is empty.
 Key loader
 ~~~~~~~~~~
 
-The ``key_`` port registers and the key assembly are in ``hclk``, the
-expansion in ``core_clk``. After word 3 the loader waits until the slot has
-no command in flight (``key_load_waiting`` holds ``desc_ready`` low), then
+The ``key_`` port registers are in ``hclk``, the key assembly and the
+expansion in ``core_clk``. After word 3 the loader waits until no command
+holds the slot (``key_load_waiting`` holds ``desc_ready`` low), then
 writes round key 0 to the dispatcher and keys 1 to 14 to every unit.
 ``key_load_waiting`` stays high until the last write, so no descriptor is
 taken during the writes. ``key_ready`` stays low until the writes have
@@ -1065,7 +1082,7 @@ run full-1, read after the clock tree with placement parasitics.
 ==================================  ===============  ================================  ====================
 figure                              target           run                               result
 ==================================  ===============  ================================  ====================
-blocks per 14 cycles                3.0 or more      ``test=workload``                 3.004
+blocks per 14 cycles                3.0              ``test=workload``                 3.004
 credit latency                      5 cycles         ``credit_within_five_cycles``,    not fired
                                                      all 12 bench runs
 bench line and branch coverage      90%              ``signoff run``, coverage         98.9%, 98.8%
