@@ -81,6 +81,10 @@ plusargs = [
   "+test=beat_after_reset",
   "+test=completion_waits",
   "+test=key_load_sweep",
+  "+test=ahb_reset_edges",
+  "+test=hclk_reset_idle",
+  "+test=lba_crossing",
+  "+test=stream",
 ]
 
 # CROSSINGS

@@ -29,7 +29,7 @@ GROUPS = [
     "backlog", "hclk_sweep", "model_cases", "helpers", "test_mode", "ready_drops",
     "ring_full", "tails", "key_transfer", "saturation", "random_start",
     "b_capture", "reject_waiting", "aw_order", "reset_sweeps", "key_load_sweep",
-    "line_counters", "tail_rounds",
+    "line_counters", "tail_rounds", "lba_crossing", "stream",
 ]
 
 PAGE_BYTES = 4096
@@ -47,6 +47,8 @@ KEY_CORE_OFFSETS = 20
 KEY_LOAD_COMMANDS = 52
 STREAM_COMMANDS = 7
 STEP_COMMANDS = 8
+FULL_SIZE_COMMANDS = 8
+LBA_TOP = (1 << LBA_BITS) - 1
 
 
 class Cases:
@@ -108,11 +110,13 @@ class Cases:
                 self.buffers.append((address, address + length))
                 return address
 
-    def add_command(self, group, fmt, sectors, slot, generation=0, page_offset=None, tweak_generation=None):
+    def add_command(self, group, fmt, sectors, slot, generation=0, page_offset=None, tweak_generation=None, lba=None):
         sector_bytes = SECTOR_BYTES[fmt]
         length = sector_bytes * sectors
         assert 0 < length <= MAX_BYTES
-        lba = self.pick_lba(sectors)
+        if lba is None:
+            lba = self.pick_lba(sectors)
+        assert 0 <= lba <= LBA_TOP
         if page_offset is None:
             address = self.pick_address(length)
         else:
@@ -376,6 +380,20 @@ def build(cases):
     for formats in [[1] * 47, [3] * 7, mixed + [1]]:
         for fmt in formats:
             cases.add_command(group, fmt, 1, cases.random.choice(all_slots))
+
+    # lba_crossing: commands on slot 0 whose sectors run past data unit 2^48 - 1.
+    # The model numbers data units at full width, so sector k is unit LBA + k.
+    # A 4,104-byte sector fits only once in 8,192 bytes, so that format gets
+    # the top LBA alone.
+    group = cases.begin_group("lba_crossing")
+    for fmt, sectors, lba in [(0, 4, LBA_TOP - 1), (1, 4, LBA_TOP - 1), (2, 2, LBA_TOP), (3, 1, LBA_TOP)]:
+        cases.add_command(group, fmt, sectors, 0, lba=lba)
+
+    # stream: 8,192-byte commands on slots 0 and 1, of 512 and 4,096-byte sectors in turn
+    group = cases.begin_group("stream")
+    for index in range(FULL_SIZE_COMMANDS):
+        fmt = 0 if index % 2 == 0 else 2
+        cases.add_command(group, fmt, MAX_BYTES // SECTOR_BYTES[fmt], index % 2)
 
 
 def write_hex(name, width_bits, values):
