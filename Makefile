@@ -102,6 +102,14 @@ early: $(CI_ODB)
 unit-bench:
 	sh tb/unit/run.sh rtl build/unit
 
+# THROUGHPUT AT OTHER SIZES
+# The workload and stream runs with 2 and 4 round units, each of which must
+# reach one block per round unit and 14 cycles.
+.PHONY: bench-sizes
+
+bench-sizes:
+	sh tb/bench_sizes.sh build/bench_sizes
+
 # PROOFS OF SURVIVING MUTANTS
 # Outside CI. Mutants 9 and 100 are proved equivalent against copies made
 # in build/formal, and mutants 4 and 107 must give a counterexample on the
