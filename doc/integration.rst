@@ -263,15 +263,25 @@ Items not signed off
 --------------------
 
 The whole sign-off run of full-9 (release 1.0) passes every group of the
-sign-off command. The block is still not signed off, because two of the
-project's own checks stay open in the pending list. One further item is
-left to the chip:
+sign-off command. The block is still not signed off, because some of the
+project's own checks miss. The hand-off views in the repository are those
+of release 1.0, whose RTL is older than the AHB, LBA and egress repairs
+described in these notes. The repaired RTL has not yet been laid out and
+signed off. One further item is left to the chip:
 
 - ``core_clk`` insertion delay at SS is 383.7 ps at its latest register
-  (341.5 ps mean) against 350 ps, and ``scan_clk`` in shift mode 388.3 ps,
-  because it follows the ``core_clk`` tree. Skew meets 80 ps (73.6 ps at
-  SS, 60.5 ps at FF). The Liberty models carry these arrivals in their
-  arcs from the clock pins.
+  (341.5 ps mean) against 350 ps in release 1.0, and ``scan_clk`` in shift
+  mode 388.3 ps, because it follows the ``core_clk`` tree. The Liberty
+  models carry these arrivals in their arcs from the clock pins.
+- Skew is judged over every sink of a domain, the early taps of the port
+  registers included, and misses 80 ps. The ``rsp_credit`` register hangs
+  on the root net so that the credit output meets its 612 ps budget, while
+  the latest registers arrive about 320 ps later. On the tree stage of
+  run full-10 (the repaired RTL, not yet routed) ``core_clk`` skew over
+  every sink is 319.5 ps at SS and 222.6 ps at FF, and ``noc_clk`` 92.4 ps
+  at SS, where the south port registers sit on their own early branch.
+  The sinks off the early taps span 76.0 ps (``core_clk``) and 55.0 ps
+  (``noc_clk``) at SS.
 - The response bus shortfall of twelve slices, described under Response
   bus.
 

@@ -71,11 +71,14 @@ sectors, for example). The count follows the bytes on the AXI port and
 not the units' own finishing times, so the figure can lie slightly above
 3.0.
 
-A directed simulation outside the testbench, of 30 back-to-back 8,192-byte
-commands of one format (two at a time, lines in order, every ready high),
-measured 2.99 to 3.00 over the middle three quarters of the run, because
-the round units drain whenever the windows of the two commands finish
-together.
+The stream run of the testbench feeds 8,192-byte commands of 512 and
+4,096-byte sectors two at a time, lines in order, with every ready high
+and B responses within 2 cycles. It judges the same window with an
+allowance of one burst of four results at each edge (8.25 blocks), because
+the round units drain for a few cycles whenever the windows of the two
+commands finish together, and at N = 3 it reads 3.000. ``make
+bench-sizes`` runs the workload and stream runs with 2 and 4 round units,
+each against N blocks per 14 cycles.
 
 Every sector costs one tweak encryption, and a 520 or 4,104-byte sector
 costs one more slot for its tail, so the plaintext rate depends on the
@@ -739,7 +742,9 @@ tree            sinks (place-2 database)              root
 ==============  ====================================  ===================================
 
 - Each domain has one tree, with insertion delay within 350 ps and skew
-  within 80 ps. We budgeted ``core_clk`` at about 240 ps at SS, root mux
+  within 80 ps. Both are judged over every sink of the domain, the early
+  taps of the port registers included, so the skew limit also bounds how
+  early those taps can be against the latest sink. We budgeted ``core_clk`` at about 240 ps at SS, root mux
   included (see Port budgets). The tree as built is described below, and
   its trials are in runs/cts-1.rst.
 - ``hclk`` is balanced to ``core_clk`` because every register path between
@@ -1094,6 +1099,8 @@ mutants caught                      26 of 30,        ``signoff run``, mutants   
 insertion, skew (every domain)      350 ps, 80 ps    full-9, ``make clock-report``     ``core_clk`` and
                                                                                        ``scan_clk`` miss
                                                                                        insertion at SS
+skew over every sink                80 ps            full-10 tree stage,               319.5 ps
+                                                     ``make clock-report``             (``core_clk``, SS)
 hold-buffer area                    under 10%        full-9, ``make hold-buffers``     3.43%
 core utilization                    54%              full-1, synthesis                 54.03%
 ==================================  ===============  ================================  ====================
