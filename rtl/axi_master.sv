@@ -45,8 +45,15 @@ module axi_master (
   localparam int DATA_PARITY_LSB = 192;
   localparam int META_PARITY_BIT = 208;
 
+  // FIFO read port
   logic [7:0]   scan_pointer;
-  logic [7:0]   data_pointer;
+  logic [7:0]   scan_pointer_next;
+  logic         scan_available;     // the scan pointer is behind the written pointer
+  logic [7:0]   fetch_pointer;      // next entry the data pass reads
+  logic [7:0]   data_pointer;       // oldest entry not yet placed
+  logic         scan_request;
+  logic         data_request;
+  logic         scan_first;
   logic         scan_read;
   logic         data_read;
   logic         scan_in_flight;
@@ -57,7 +64,14 @@ module axi_master (
   logic         read_data_error;
   logic         read_meta_error;
 
-  // scanned entry
+  // scanned entries, two slots
+  logic [1:0]   held_count;
+  logic         held_write_slot;
+  logic         held_read_slot;
+  logic [1:0][44:0] held_slot_addr;
+  logic [1:0][5:0]  held_slot_tag;
+  logic [1:0]   held_slot_half;
+  logic [1:0]   held_slot_meta_error;
   logic         held_valid;
   logic [47:3]  held_addr;
   logic [5:0]   held_tag;
@@ -96,6 +110,15 @@ module axi_master (
   logic [2:0]   w_queue_count;
   logic         w_head_skip;
 
+  // data fetch
+  logic [1:0]   fetch_head;
+  logic [2:0]   fetch_waiting;      // records queued and not yet fetched
+  logic [2:0]   fetch_ahead;        // records fetched and not yet placed
+  logic         fetch_start;
+  logic         fetch_head_skip;
+  logic [2:0]   fetch_left;
+  logic         fetch_split_last;
+
   // B record queue
   logic [8:0]   b_queue [B_DEPTH];
   logic [2:0]   b_queue_head;
@@ -125,26 +148,32 @@ module axi_master (
   logic [2:0]   w_b_index;
   logic [1:0]   w_beat;
 
+  // fetched entries, two slots
+  logic [1:0]   entry_count;
+  logic         entry_write_slot;
+  logic         entry_read_slot;
+  logic [127:0] entry_slot_data [2];
+  logic [4:0]   entry_slot_addr_low [2];
+  logic         entry_slot_half [2];
+  logic         entry_slot_bad [2];
+
   // entry being placed
   logic         entry_valid;
   logic [127:0] entry_data;
   logic [7:3]   entry_addr_low;
   logic         entry_half;
-  logic         entry_data_error;
-  logic         entry_meta_error;
   logic         entry_bad;
-  logic         entry_piece;
-  logic [4:0]   piece_word;
-  logic [2:0]   piece_beat;
-  logic [1:0]   piece_lane;
-  logic [63:0]  piece_data;
-  logic         piece_skip;
-  logic         piece_merge;
-  logic         piece_next_beat;
-  logic         piece_done;
+  logic         entry_here;
+  logic         entry_first_placed; // the first piece is already in the beat
   logic         entry_done;
-  logic         entry_clk;
-  logic         beat_clk;
+  logic [1:0][4:0] piece_word;
+  logic [1:0][2:0] piece_beat;
+  logic [1:0][1:0] piece_lane;
+  logic [1:0]   piece_live;         // still to be placed in this burst
+  logic [1:0]   piece_place;
+  logic [1:0]   next_beat;
+  logic         beat_ahead;
+  logic [3:0]   lane_place;
   logic [255:0] beat_data;          // beat being assembled
   logic [3:0]   beat_strobe;
   logic         beat_present;
@@ -163,31 +192,58 @@ module axi_master (
   logic         w_second_last;
   logic [3:0]   w_push_strobe;
 
-  // SCAN AND DATA READS
+  // FIFO READ PORT
   // The FIFO is read twice: the scan reads the header fields to form a burst
-  // before its AW leaves, the data pass reads the entries again for W.
-  assign data_read = read_run && w_active && w_entries_left != 3'd0 && !data_in_flight && !entry_valid;
-  assign scan_read = read_run && !data_read && !scan_in_flight && !held_valid && scan_pointer != written_pointer;
+  // before its AW leaves, the data pass reads the entries again for W. They
+  // take turns when both ask in the same cycle. Each side has two slots, and
+  // a read is issued only if its slot is certain to be free on arrival.
+  assign scan_request = read_run && scan_available && (scan_in_flight ? held_count == 2'd0 : held_count != 2'd2);
+  assign data_request = read_run && fetch_left != 3'd0 && (data_in_flight ? entry_count == 2'd0 : entry_count != 2'd2);
+  assign data_read    = data_request && !(scan_request && scan_first);
+  assign scan_read    = scan_request && !data_read;
 
   assign read_enable  = scan_read || data_read;
-  assign read_address = data_read ? data_pointer[6:0] : scan_pointer[6:0];
+  assign read_address = data_read ? fetch_pointer[6:0] : scan_pointer[6:0];
   assign read_pointer = data_pointer;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       scan_in_flight <= 1'b0;
       data_in_flight <= 1'b0;
+      scan_first     <= 1'b0;
     end else begin
       scan_in_flight <= scan_read;
       data_in_flight <= data_read;
+      scan_first     <= data_read;
     end
   end
+
+  assign scan_pointer_next = scan_pointer + {7'd0, scan_read};
 
   always_ff @(posedge clk) begin
     if (pointer_clear)
       scan_pointer <= 8'd0;
-    else if (scan_read)
-      scan_pointer <= scan_pointer + 8'd1;
+    else
+      scan_pointer <= scan_pointer_next;
+  end
+
+  // The written pointer is compared a cycle late, which keeps its Gray decode
+  // off the read enable. It only grows while the read side runs, so the
+  // late value never shows an entry that is not there.
+  always_ff @(posedge clk) begin
+    if (pointer_clear)
+      scan_available <= 1'b0;
+    else
+      scan_available <= scan_pointer_next != written_pointer;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pointer_clear)
+      fetch_pointer <= 8'd0;
+    else if (data_read && !(fetch_left == 3'd1 && fetch_split_last))
+      fetch_pointer <= fetch_pointer + 8'd1;
+    else if (fetch_start && fetch_head_skip && read_run)
+      fetch_pointer <= fetch_pointer + 8'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -209,24 +265,35 @@ module axi_master (
   assign read_data_error = |read_byte_error;
   assign read_meta_error = ^{read_data[META_PARITY_BIT], read_data[HALF_BIT:ADDR_LSB]};
 
-  // SCANNED ENTRY
+  // SCANNED ENTRIES
   always_ff @(posedge clk) begin
-    if (reset || !read_run)
-      held_valid <= 1'b0;
-    else if (scan_in_flight)
-      held_valid <= 1'b1;
-    else if (held_release)
-      held_valid <= 1'b0;
+    if (reset || !read_run) begin
+      held_count      <= 2'd0;
+      held_write_slot <= 1'b0;
+      held_read_slot  <= 1'b0;
+    end else begin
+      if (scan_in_flight)
+        held_write_slot <= !held_write_slot;
+      if (held_release)
+        held_read_slot <= !held_read_slot;
+      held_count <= held_count + {1'b0, scan_in_flight} - {1'b0, held_release};
+    end
   end
 
   always_ff @(posedge clk) begin
     if (scan_in_flight) begin
-      held_addr       <= read_data[ADDR_LSB +: 45];
-      held_tag        <= read_data[TAG_LSB +: 6];
-      held_half       <= read_data[HALF_BIT];
-      held_meta_error <= read_meta_error;
+      held_slot_addr[held_write_slot]       <= read_data[ADDR_LSB +: 45];
+      held_slot_tag[held_write_slot]        <= read_data[TAG_LSB +: 6];
+      held_slot_half[held_write_slot]       <= read_data[HALF_BIT];
+      held_slot_meta_error[held_write_slot] <= read_meta_error;
     end
   end
+
+  assign held_valid      = held_count != 2'd0;
+  assign held_addr       = held_slot_addr[held_read_slot];
+  assign held_tag        = held_slot_tag[held_read_slot];
+  assign held_half       = held_slot_half[held_read_slot];
+  assign held_meta_error = held_slot_meta_error[held_read_slot];
 
   // A full result in the last word of a 4 KB page is split over two bursts
   assign held_next      = held_addr + (held_half ? 45'd1 : 45'd2);
@@ -447,17 +514,106 @@ module axi_master (
       carried_error <= (ack_push_count == 3'd0) && ack_push_error;
   end
 
+  // DATA FETCH
+  // The data pass reads the entries of queued bursts in order, ahead of
+  // their placement. A record stays in the W queue, and counts against its
+  // depth, until placement takes it. A skipped record only steps the fetch
+  // pointer over its entry.
+  assign fetch_start     = fetch_waiting != 3'd0 && fetch_left == 3'd0;
+  assign fetch_head_skip = w_queue[fetch_head][12];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_head    <= 2'd0;
+      fetch_waiting <= 3'd0;
+      fetch_ahead   <= 3'd0;
+    end else begin
+      if (fetch_start)
+        fetch_head <= fetch_head + 2'd1;
+      fetch_waiting <= fetch_waiting + {2'd0, push} - {2'd0, fetch_start};
+      fetch_ahead   <= fetch_ahead + {2'd0, fetch_start} - {2'd0, w_start};
+    end
+  end
+
+  // During a clear every record is taken at once and nothing is read
+  always_ff @(posedge clk) begin
+    if (reset || !read_run)
+      fetch_left <= 3'd0;
+    else if (fetch_start && !fetch_head_skip)
+      fetch_left <= w_queue[fetch_head][3:1];
+    else if (data_read)
+      fetch_left <= fetch_left - 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_start)
+      fetch_split_last <= w_queue[fetch_head][0];
+  end
+
+  // FETCHED ENTRIES
+  for (genvar slot = 0; slot < 2; slot++) begin : g_entry_slot
+    logic         entry_clk;
+    logic [127:0] data;
+    logic [4:0]   addr_low;
+    logic         half;
+    logic         data_error;
+    logic         meta_error;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (data_in_flight && entry_write_slot == 1'(slot)),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data       <= read_data[127:0];
+      addr_low   <= read_data[ADDR_LSB +: 5];
+      half       <= read_data[HALF_BIT];
+      data_error <= read_data_error;
+      meta_error <= read_meta_error;
+    end
+
+    assign entry_slot_data[slot]     = data;
+    assign entry_slot_addr_low[slot] = addr_low;
+    assign entry_slot_half[slot]     = half;
+    assign entry_slot_bad[slot]      = data_error || meta_error;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !read_run) begin
+      entry_count      <= 2'd0;
+      entry_write_slot <= 1'b0;
+      entry_read_slot  <= 1'b0;
+    end else begin
+      if (data_in_flight)
+        entry_write_slot <= !entry_write_slot;
+      if (entry_done)
+        entry_read_slot <= !entry_read_slot;
+      entry_count <= entry_count + {1'b0, data_in_flight} - {1'b0, entry_done};
+    end
+  end
+
+  assign entry_valid    = entry_count != 2'd0;
+  assign entry_data     = entry_slot_data[entry_read_slot];
+  assign entry_addr_low = entry_slot_addr_low[entry_read_slot];
+  assign entry_half     = entry_slot_half[entry_read_slot];
+
+  // A bad entry is passed over with its strobes low
+  assign entry_bad = entry_slot_bad[entry_read_slot];
+
   // W BURST
   // A burst's beats start once its record is queued, whether or not its AW
   // has been accepted, because a slave may wait for WVALID before it raises
-  // AWREADY. A skipped record only steps the data pointer over its entry.
-  assign w_start = !w_active && w_queue_count != 3'd0;
+  // AWREADY. The next record is taken with the last beat of a burst.
+  assign w_start = (!w_active || (beat_present && beat_last)) && fetch_ahead != 3'd0;
 
   always_ff @(posedge clk) begin
     if (reset)
       w_active <= 1'b0;
-    else if (w_start && !w_head_skip)
-      w_active <= 1'b1;
+    else if (w_start)
+      w_active <= !w_head_skip;
     else if (beat_present && beat_last)
       w_active <= 1'b0;
   end
@@ -475,84 +631,82 @@ module axi_master (
   end
 
   // ENTRY PLACEMENT
-  clock_gate u_entry_gate (
-    .clk       (clk),
-    .enable    (data_in_flight),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (entry_clk)
-  );
-
-  always_ff @(posedge entry_clk) begin
-    entry_data       <= read_data[127:0];
-    entry_addr_low   <= read_data[ADDR_LSB +: 5];
-    entry_half       <= read_data[HALF_BIT];
-    entry_data_error <= read_data_error;
-    entry_meta_error <= read_meta_error;
-  end
-
-  // A bad entry is passed over with its strobes low
-  assign entry_bad = entry_data_error || entry_meta_error;
-
-  always_ff @(posedge clk) begin
-    if (reset || !read_run)
-      entry_valid <= 1'b0;
-    else if (data_in_flight)
-      entry_valid <= 1'b1;
-    else if (entry_done)
-      entry_valid <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (data_in_flight)
-      entry_piece <= 1'b0;
-    else if (piece_done)
-      entry_piece <= 1'b1;
-  end
-
   // Each 8-byte piece lands in one lane of one beat of the burst. A piece
   // before the first beat or after the last belongs to the neighbouring
-  // burst of a split result and is skipped.
-  assign piece_word      = entry_addr_low + {4'd0, entry_piece};
-  assign piece_beat      = piece_word[4:2] - w_first_low;
-  assign piece_lane      = piece_word[1:0];
-  assign piece_data      = entry_piece ? entry_data[127:64] : entry_data[63:0];
-  assign piece_skip      = piece_beat == 3'd7 || piece_beat > {1'b0, w_beats};
-  assign piece_merge     = entry_valid && read_run && !entry_bad && !piece_skip && piece_beat[1:0] == w_beat;
-  assign piece_next_beat = entry_valid && read_run && !entry_bad && !piece_skip && piece_beat[1:0] != w_beat;
-  assign piece_done      = entry_valid && read_run && (entry_bad || piece_skip || piece_merge);
-  assign entry_done      = piece_done && (entry_piece || entry_half || entry_bad);
+  // burst of a split result and is skipped. The entries at the head of the
+  // slots belong to the burst being written while it has entries left.
+  assign entry_here = entry_valid && w_active && w_entries_left != 3'd0 && read_run;
+
+  always_comb begin
+    for (int piece = 0; piece < 2; piece++) begin
+      piece_word[piece] = entry_addr_low + 5'(piece);
+      piece_beat[piece] = piece_word[piece][4:2] - w_first_low;
+      piece_lane[piece] = piece_word[piece][1:0];
+    end
+  end
+
+  assign piece_live[0] = entry_here && !entry_bad && !entry_first_placed && piece_beat[0] != 3'd7 && piece_beat[0] <= {1'b0, w_beats};
+  assign piece_live[1] = entry_here && !entry_bad && !entry_half && piece_beat[1] != 3'd7 && piece_beat[1] <= {1'b0, w_beats};
+
+  // The beat is pushed when the next piece lies beyond it, and a piece of
+  // the following beat is placed in the same cycle.
+  assign beat_ahead = piece_live[0] ? piece_beat[0][1:0] != w_beat : piece_live[1] && piece_beat[1][1:0] != w_beat;
+  assign next_beat  = w_beat + 2'd1;
+
+  always_comb begin
+    for (int piece = 0; piece < 2; piece++)
+      piece_place[piece] = piece_live[piece] && (piece_beat[piece][1:0] == w_beat || (beat_present && piece_beat[piece][1:0] == next_beat));
+  end
+
+  assign entry_done = entry_here && (!piece_live[0] || piece_place[0]) && (!piece_live[1] || piece_place[1]);
+
+  always_ff @(posedge clk) begin
+    if (reset || !read_run || entry_done)
+      entry_first_placed <= 1'b0;
+    else if (piece_place[0])
+      entry_first_placed <= 1'b1;
+  end
 
   // BEAT ASSEMBLY
   // A beat is pushed into the W queue while its second entry is empty.
   // During a clear the remaining beats of committed bursts go out with zero
   // strobes.
   assign zero_beat    = !read_run && w_active;
-  assign beat_present = !w_second_valid && w_active && (zero_beat || piece_next_beat || (w_entries_left == 3'd0 && !entry_valid));
+  assign beat_present = !w_second_valid && w_active && (zero_beat || beat_ahead || w_entries_left == 3'd0);
   assign beat_last    = w_beat == w_beats;
 
-  always_ff @(posedge clk) begin
-    if (reset || beat_present) begin
-      beat_strobe <= 4'd0;
-    end else if (piece_merge) begin
-      for (int lane = 0; lane < 4; lane++)
-        if (piece_lane == 2'(lane))
-          beat_strobe[lane] <= 1'b1;
-    end
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++)
+      lane_place[lane] = (piece_place[0] && piece_lane[0] == 2'(lane)) || (piece_place[1] && piece_lane[1] == 2'(lane));
   end
 
-  clock_gate u_beat_gate (
-    .clk       (clk),
-    .enable    (piece_merge),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (beat_clk)
-  );
+  always_ff @(posedge clk) begin
+    if (reset)
+      beat_strobe <= 4'd0;
+    else if (beat_present)
+      beat_strobe <= lane_place;
+    else
+      beat_strobe <= beat_strobe | lane_place;
+  end
 
-  always_ff @(posedge beat_clk) begin
-    for (int lane = 0; lane < 4; lane++)
-      if (piece_lane == 2'(lane))
-        beat_data[64*lane +: 64] <= piece_data;
+  // The two pieces of an entry are in neighbouring lanes
+  for (genvar lane = 0; lane < 4; lane++) begin : g_beat_lane
+    logic        lane_clk;
+    logic [63:0] lane_data;
+
+    clock_gate u_lane_gate (
+      .clk       (clk),
+      .enable    (lane_place[lane]),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      lane_data <= piece_lane[0] == 2'(lane) ? entry_data[63:0] : entry_data[127:64];
+    end
+
+    assign beat_data[64*lane +: 64] = lane_data;
   end
 
   assign w_push_strobe = zero_beat ? 4'd0 : beat_strobe;
