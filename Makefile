@@ -126,7 +126,7 @@ mutant-proofs:
 # global placement and the mutants each took about a quarter of an hour.
 .PHONY: ci-function ci-flow
 
-ci-function: model-check bench coverage mutants unit-bench
+ci-function: model-check bench coverage mutants unit-bench bench-sizes
 
 ci-flow: FLOORPLAN_ODB = $(CI_ODB)
 ci-flow: early check-floorplan check-floorplan-fault
