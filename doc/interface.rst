@@ -479,7 +479,8 @@ previous AW has not been accepted, while 4 issued bursts have not started
 their W beats or while 8 have no B response yet. The count of bursts that
 have not started their W beats is kept inside the slice, where a burst
 starts when the W side takes its record, before its first beat reaches
-the pins.
+the pins. Up to 5 AWs (the burst being written and 4 queued) can
+therefore be presented at the pins ahead of their first W beat.
 
 Every egress FIFO entry holds an even parity bit for each ciphertext byte
 and one over its address, tag and half flag, and a result that fails either

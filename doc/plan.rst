@@ -649,12 +649,21 @@ cross no 4 KB boundary. A 16-byte result at an address of 24 modulo 32
 spans two beats. The FIFO pointers cross in Gray code. B responses return to the core as
 acknowledgements (``ack_count`` results, ``ack_error``).
 
+The FIFO has one read port, shared by the burst scan, which reads an
+entry's header to form its burst, and the data fetch, which reads it again
+for W. Each side keeps two slots and issues a read only when a slot will be
+free on arrival, and the two take turns when both ask. The fetch runs ahead
+of placement, and both 8-byte pieces of a result are placed in one cycle
+when they share a beat, so the master drains up to 0.44 results a
+``noc_clk`` cycle. Four round units need 0.245.
+
 The AXI master's port registers are these:
 
 - AW is one register, because a burst is formed only once the previous AW
   has been accepted. ``axi_awready`` reaches only ``axi_awvalid``.
-- The W side starts a burst as soon as its record is queued, which is the
-  cycle after its AW is presented, and does not wait for the AW handshake.
+- The W side takes a burst's record once the previous burst has its last
+  beat, at the earliest in the cycle after its AW is presented, and does
+  not wait for the AW handshake.
   A slave may wait for WVALID before it raises AWREADY (AMBA AXI and ACE
   Protocol Specification, section Dependencies between channel handshake
   signals), and W beats that waited for AW would then hang the port.
