@@ -12,45 +12,67 @@ to memory over AXI4. It is hardened flat in ASAP7 as the level
 
 The routed block of release 1.0 (run full-9): registers coloured by unit, other cells and fill light grey, macros grey with their pin edge in black.
 
-Release 1.0 is commit a10a51f. The block is not signed off, because two
-of the project's own checks miss their target. The sign-off command
+Release 1.0 is commit a10a51f. The block is not signed off, because
+some of the project's own checks miss their target. The sign-off command
 itself passes: `make signoff` on the build of run full-9
 (runs/full-9.rst) ended in SIGNOFF PASS, with 29 groups passing and 5 not
 applicable, and wrote `runs/signoff.csv`. `signoff` is the tool that
 judges the block. The RTL, constraints and flow of a10a51f are those that
-built full-9.
+built full-9, and the hand-off views in `handoff/` are full-9's.
 
-The two own checks stay open. The locked pending list allows only rows for faults of the sign-off command, so they are listed here and under Open below, not in `signoff/pending`:
+Main after release 1.0 carries three repairs of the RTL (runs/rtl-6.rst),
+each with a bench run that fails without it:
+
+- An AHB transfer whose address phase the bus takes while the synchronised
+  `hclk_rst_n` holds now waits and then takes effect. Before, one taken in
+  the cycle in which the pin rises, or the next, was answered OKAY and
+  lost. `ahb_hreadyout` is now high in an `hclk` reset unless such a
+  transfer is in its data phase, as AHB-Lite asks.
+- A command whose sectors cross LBA 2^48 is encrypted with data units
+  2^48 and on. Before, they wrapped to 0.
+- The AXI master drains the egress FIFO fast enough for four round units
+  (4.005 blocks per 14 cycles, 3.330 before).
+
+The repaired RTL has not been routed or signed off, so release 1.0 stays
+the release, and the figures in the table below are its own unless a row
+says otherwise. Run full-10 lays out the AHB and LBA repairs without the
+egress change, and place-3 takes the whole repaired RTL to the tree stage.
+
+The own checks that miss are these:
 
 - `core_clk` insertion delay at SS is 383.7 ps at its latest register
-  (341.5 ps mean) against 350 ps. The tree builder gives every register
-  eleven stages of 19 to 34 ps, starting 157 um from the clock pin.
+  (341.5 ps mean) against 350 ps in full-9, after four attempts. The tree
+  builder gives every register eleven stages of 19 to 34 ps, starting
+  157 um from the clock pin.
 - `scan_clk` insertion in shift mode is 388.3 ps at SS, because it
   follows the `core_clk` tree.
+- Skew is now judged over every sink of a domain, the early taps of the
+  port registers included. The `rsp_credit` register hangs on the root
+  net so that the credit output meets its budget, and the latest registers
+  arrive about 320 ps after it, so `core_clk` skew over every sink is
+  319.5 ps at SS on full-10's tree stage against 80 ps. Full-9's report
+  left the early taps out of the skew (73.6 ps over the rest).
 
-Main after release 1.0 carries a fifth attempt, which is not yet routed.
-An arrival map of every clock sink (`make clock-map`, runs/cts-9.rst)
-found the cause above. The flow now keeps only the builder's leaf buffers
-and builds the upper levels of `core_clk` and `noc_clk` itself. On
-full-9's placed database its tree stage reads `core_clk` at 336.9 ps
-(396.5 ps for full-9's tree stage) and `scan_clk` at 341.7 ps (401.3 ps),
-so every domain meets 350 ps at the tree stage, with skew within 65 ps.
-At global route it reads 369.4 and 373.9 ps, where full-9 read 420.2 and
-424.8 ps before routing to 383.7 and 388.3 ps. Both are still over the
-320 ps and 335 ps that the project asks of the tree stage and global
-route before a full run, so no full run of this flow has been made, and
-no routed figure of it exists. Release 1.0 stays the release, and the
-figures below are its own.
+The locked pending list admits only rows for faults of the sign-off
+command, so these misses are listed here and in the integration notes,
+not in `signoff/pending`.
 
-Skew meets 80 ps in every domain and mode, and every insertion delay at FF
-meets 350 ps. Every other own check passes on the same build. The hand-off
-views and the release come from this best routed database.
+Main also carries a fifth attempt at the insertion limit, an upper clock
+tree of our own above the builder's leaf buffers (runs/cts-9.rst). On
+full-9's placed database its tree stage read `core_clk` at 336.9 ps
+(396.5 ps for full-9's) and `scan_clk` at 341.7 ps, and global route
+369.4 and 373.9 ps, where full-9 read 420.2 and 424.8 ps before routing
+to 383.7 and 388.3 ps. On the RTL of full-10 its tree stage reads
+349.2 ps for `core_clk` and 354.0 ps for `scan_clk`.
+
+Every insertion delay at FF meets 350 ps. Every other own check passes on
+full-9.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 3.0 blocks per 14 cycles, the ceiling of three round units | 3.004, counted from the bytes written on the AXI port, which can lie slightly above the ceiling (design specification, section Throughput) | full-9 whole `signoff run` (test=workload), a10a51f |
+| throughput | N blocks per 14 cycles with N round units, 3.0 at the built N = 3, which is also its ceiling | 3.004 at N = 3, counted from the bytes written on the AXI port, which can lie slightly above the ceiling (design specification, section Throughput); 3.000 in test=stream; 2.001 at N = 2 and 4.005 at N = 4 | full-9 whole `signoff run` (test=workload), a10a51f; `make bench-sizes` on the repaired RTL (rtl-6) |
 | bench runs | all pass | 18 of 18 items (12 runs) | full-9 whole `signoff run`, a10a51f |
 | unit benches | all pass | 5 of 5, each failing on its planted faults | `make unit-bench` in a CI dry run, c87990f |
 | line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone; 99.2% and 99.3% with the extra runs (3f8c846) | full-9 whole `signoff run`, a10a51f |
@@ -60,7 +82,7 @@ views and the release come from this best routed database.
 | core outline | 1.2 x wide as tall, 54% at start | 281.88 x 234.90 um, 54.03% from the frozen netlist; die 284.472 x 237.06 um (67,436.9 um2) | full-1 |
 | setup and hold at SS and FF, both modes, routed | met | setup +3.8 ps (func, SS, round unit 2's `issue_valid` into `state_a[101]`); hold +2.9 ps at FF in both modes (key loader into round unit 1's key memory), +17.0 ps at SS in func, +20.0 ps at SS in shift | full-9 whole `signoff run`, a10a51f |
 | insertion delay | 350 ps | routed at SS: core_clk 383.7 ps, hclk 314.7 ps, noc_clk 203.7 ps, scan_clk 388.3 ps in shift; at FF all within 350 ps (core_clk 275.5 ps) | full-9, `make clock-report`, a10a51f |
-| skew | 80 ps | routed at SS: core_clk 73.6 ps, hclk 10.6 ps, noc_clk 46.1 ps, scan_clk 73.6 ps in shift; at FF 60.5 ps and less | full-9, `make clock-report`, a10a51f |
+| skew | 80 ps over every sink | tree stage at SS: core_clk 319.5 ps, hclk 12.2 ps, noc_clk 92.4 ps, scan_clk 319.5 ps in shift; at FF core_clk 222.6 ps. Routed full-9 without the early taps: core_clk 73.6 ps, noc_clk 46.1 ps | full-10 tree stage and full-9, `make clock-report` |
 | clock pin slew | 60 ps at TT (sign-off) | clocks group passes; worst 48.9 ps at a register's clock pin (`u_front.u_ingress.ev_data_parity`), read from the sign-off's TT timing table | full-9 whole `signoff run`, a10a51f |
 | clock pin slew at SS and FF | reported (no limit) | sink clock pins 64.5 ps at SS (20 over 60 ps, the worst at a register file's `wclk`) and 52.3 ps at FF for core_clk, 73.9 and 61.7 ps for noc_clk; 127.1 ps at SS at gate clones' clock inputs | full-9, `make clock-report`, a10a51f |
 | data pin slew | 0.32 ns at SS (sign-off) | met, worst 0.295 ns | full-9 whole `signoff run`, a10a51f |
@@ -153,9 +175,12 @@ Open:
   mutant-proofs`). Mutant 107 only delays tag 40's blocks, which no
   stated bound at the pins limits, and only the unit bench
   `gather_pick_tb` catches it. Shift mode is not covered by the proofs.
-- `ahb_hreadyout` is low while the synchronised `hclk_rst_n` is asserted,
-  where AHB-Lite asks a slave to drive HREADYOUT high in reset (see the
-  integration notes).
+- The repaired RTL of rtl-6 has no routed layout and no whole sign-off.
+- Skew over every sink misses 80 ps in `core_clk` and `noc_clk`, because
+  the port registers sit on early taps (above).
+- `test=backpressure` fails at four round units on the bench's own count
+  of results in a burst that starts with the second half of a split
+  result. It is not part of `make bench-sizes`.
 - The placed netlist has far more cells than the estimate of 50,000,
   because the per-tag state of the 64 commands is held in flops (see the
   sizing section of the specification).
@@ -195,7 +220,8 @@ make ci
 ```
 
 This runs the reference model's checks, `signoff run signoff/bellowsfish.toml`
-for lock, design, bench, coverage and mutants, the unit benches, the flow
+for lock, design, bench, coverage and mutants, the unit benches, the
+workload and stream runs at 2 and 4 round units (`make bench-sizes`), the flow
 through global placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), `signoff run --early` on a legalised copy of the global placement
@@ -224,11 +250,12 @@ sign-off run of 40 minutes with the own checks beside it), so a clean
 `make signoff` takes about 6 hours on this machine's 15 cores, measured
 in these two parts. On
 release 1.0 it exits with an error, because the two open insertion checks
-fail in `make own-checks` while the sign-off run passes. Each own check
+fail in `make own-checks` while the sign-off run passes. The own clock
+report of main also fails on skew over every sink. Each own check
 has a `-fault` twin that must fail on a planted fault.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make model`, `make bench`, `make coverage`,
 `make mutants`, `make early`, `make check-floorplan`, `make clock-report`,
 `make hold-buffers`, `make vt-share`, `make scan-shift`,
-`make reset-xcheck`, `make mutant-proofs`, `make picture`.
+`make reset-xcheck`, `make mutant-proofs`, `make bench-sizes`, `make picture`.
