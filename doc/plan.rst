@@ -1066,7 +1066,8 @@ review of the closure changes run as extra runs in the coverage and mutant
 stages (``ready_drops``, ``ring_full``, ``tails``, ``key_transfer``,
 ``counter_saturation``, ``random_start``, ``b_capture``, ``reset_sweeps``,
 ``abort_readmit``, ``reject_in_flight``, ``core_reset_aw``,
-``beat_after_reset``, ``completion_waits``, ``key_load_sweep``, and
+``beat_after_reset``, ``completion_waits``, ``key_load_sweep``,
+``ahb_reset_edges``, ``hclk_reset_idle``, ``lba_crossing``, ``stream``, and
 ``backpressure`` and ``workload`` under both AXI order modes), and
 doc/verification.rst lists them with the requirement each covers. The
 last three failed against earlier statements of the interface, and the

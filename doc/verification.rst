@@ -211,6 +211,29 @@ and a release does not count them.
        the writes or not under the new key, ``key_ready`` rising more than
        3 core cycles after ``desc_ready``, word 3 not taken at the edge
        the bench expects
+   * - ``ahb_reset_edges``
+     - a write of 0 to ``CONTROL`` and a read of ``ID`` presented in each
+       of ``hclk`` cycles 0 to 3 after ``hclk_rst_n`` rises, with HREADY
+       from another slave during the reset and from the slice, and
+       transfers presented while the pin is low
+     - a response other than OKAY, a wait state outside the data phase of
+       a transfer taken in the reset, a write without effect (``CONTROL``
+       and ``desc_ready``), a read that does not return ``ID``
+   * - ``hclk_reset_idle``
+     - IDLE with ``ahb_hsel`` high through ``hclk`` resets of 16 to 64
+       cycles, the interconnect taking HREADY from the slice
+     - ``ahb_hreadyout`` low or ``ahb_hresp`` high in any cycle of the
+       reset, or a wait state on the IDLE
+   * - ``lba_crossing``
+     - commands of the four formats on slot 0 whose sectors run past data
+       unit 2^48 - 1, every line sent once, AXI always ready
+     - a byte that differs from the reference model, which numbers data
+       units at full width
+   * - ``stream``
+     - 8,192-byte commands of 512 and 4,096-byte sectors, two at a time,
+       lines in order, every ready high, B responses within 2 cycles
+     - fewer than one block per round unit and 14 cycles over the window,
+       less one burst of four results at each edge
 
 With the seven runs added after ``reset_sweeps``, ``signoff run --only
 coverage`` reached 99.0% of lines and 99.0% of branches, as before. Those
