@@ -76,7 +76,7 @@ full-9.
 | bench runs | all pass | 18 of 18 items (12 runs) | full-9 whole `signoff run`, a10a51f |
 | unit benches | all pass | 5 of 5, each failing on its planted faults | `make unit-bench` in a CI dry run, c87990f |
 | line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone; 99.2% and 99.3% with the extra runs (3f8c846) | full-9 whole `signoff run`, a10a51f |
-| mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 100, 107, of which 9 and 100 are proved equivalent by `make mutant-proofs` (28 minutes in a clean clone of 0fc464f). On the repaired RTL 28 of 30 and 18 of 20, with a new survivor 16 (`scan_clk` inverted at the `hclk` root mux) | full-9 whole `signoff run`, a10a51f; `signoff run --only coverage,mutants` on 6517d60 |
+| mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 100, 107, of which 9 and 100 are proved equivalent by `make mutant-proofs` (28 minutes in a clean clone of 0fc464f). On the repaired RTL 28 of 30 and 18 of 20, with a new survivor 16 (`scan_clk` inverted at the `hclk` root mux), since answered by a test in `test=reset_all` | full-9 whole `signoff run`, a10a51f; `signoff run --only coverage,mutants` on 6517d60 |
 | protocol models | no error, under 5 minutes | pass (2.5 million states each, under 1 minute) | `make model` |
 | cells | about 50,000 (estimate) | 135,193 routed | full-9, `make vt-share`, a10a51f |
 | core outline | 1.2 x wide as tall, 54% at start | 281.88 x 234.90 um, 54.03% from the frozen netlist; die 284.472 x 237.06 um (67,436.9 um2) | full-1 |
@@ -169,10 +169,10 @@ Open:
   of its key memory, and no placement that keeps each unit on one side was
   tried. The own global-route probe read -34.7 ps where the repair's last
   line read +3.1 ps (full-7); the step that loses it was not found.
-- Mutant 16 of the repaired RTL's draw survives: `scan_clk` inverted at
-  the `hclk` root mux acts only in test mode, where no bench run watches
-  the `hclk` domain's outputs against the edges of `scan_clk`, as
-  `scan_mode_drain` does for the AXI outputs. No test for it was written.
+- Mutant 16 of the repaired RTL's draw (`scan_clk` inverted at the
+  `hclk` root mux) acts only in test mode. `test=reset_all` now reads two
+  registers on `scan_clk` and checks that the data appear at the rising
+  edge, which fails on a planted copy of the mutant.
 - Three mutants survive in the sign-off's count of release 1.0 (9, 100 and 107). 9 and
   100 are proved equivalent by formal miters of their units under two
   environment rules, each proved on the neighbouring unit (`make
