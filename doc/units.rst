@@ -145,7 +145,7 @@ back to front: write acknowledgements
 -------------------------------------
 
 ``ack_valid``, ``ack_tag[5:0]``, ``ack_count[2:0]`` (results covered, 1 to
-4), ``ack_error`` (the B response was not OKAY), one per cycle at most.
+4), ``ack_error`` (a B response other than OKAY, a result that failed its FIFO parity check, or an error carried from the first burst of a split result), one per cycle at most.
 Every result taken by the egress is acknowledged once. ``noc_abort``
 (back out): one-cycle pulse when the egress FIFO clear that a ``noc_rst_n``
 started has finished. Results taken before it and not acknowledged are
