@@ -236,7 +236,10 @@ HOME passed it in 40.5 minutes (2,429 s) on an otherwise idle machine,
 against the aim of 20 minutes, a clone of 0fc464f in 35.3 minutes
 beside a two-thread proof run, and a clone of 330eb75 (the new clock tree,
 which CI does not reach) in 40.5 minutes beside tree-stage and global
-route trials. The function checks took about 20 minutes
+route trials. A clone of 0beb9e0 (the repaired RTL with `make
+bench-sizes`) passed in 54.2 minutes (3,251 s) beside the detailed route
+of full-10 on 14 threads and the placement of place-3. On the idle
+machine the function checks took about 20 minutes
 (mutants 838 s), and global placement alone took 29 minutes, most of it
 in its timing-driven passes, and used under two cores on average (169%
 CPU). CI keeps the
