@@ -95,3 +95,56 @@ their own early branch (117.4 ps) ahead of a tree whose latest sink is
 At the tree stage ``core_clk`` reads 349.2 ps, 12.3 ps later than the same
 tree on full-9's placement (cts-9, 336.9 ps). The balancing window of the
 level-2 subtrees started at 321.6 ps here (FLW-0953).
+
+The same report on the detailed route, before the routed ECO, with
+parasitics extracted from that database by ``extract_parasitics`` and the
+flow's ASAP7 rules (a probe script outside the flow, read back through the
+report's SPEF beside the database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - latest at SS (mean)
+     - skew over every sink at SS
+     - at FF
+   * - ``core_clk``, func
+     - 346.1 ps (310.7)
+     - 316.6 ps
+     - 243.5 ps latest, 225.7 ps skew
+   * - ``hclk``, func
+     - 321.5 ps (316.6)
+     - 11.1 ps
+     - 211.1 ps, 10.4 ps
+   * - ``noc_clk``, func
+     - 207.4 ps (175.3)
+     - 94.4 ps
+     - 137.0 ps, 67.2 ps
+   * - ``scan_clk``, shift
+     - 350.6 ps (314.9)
+     - 316.6 ps
+     - 245.3 ps, 225.7 ps
+
+::
+
+  PASS core_clk_insertion_slow: 346.1 ps (mean 310.7), limit 350 ps
+  FAIL scan_clk_insertion_slow: 350.6 ps (mean 314.9), limit 350 ps
+  FAIL core_clk_skew_slow: 316.6 ps over 18868 sinks (29.5 to 346.1 ps), limit 80 ps
+
+This is the first routed figure of the fifth tree. ``core_clk`` meets
+350 ps at SS, 37.6 ps earlier than full-9 (383.7 ps), and ``scan_clk`` in
+shift misses by 0.6 ps (388.3 ps in full-9). The routed latest
+``core_clk`` sink is 3.1 ps earlier than the tree stage's estimate. The sinks off the
+offset list span 80.1 ps (266.0 to 346.1 ps) at SS.
+
+Not done
+--------
+
+- The routed ECO (hold on routed parasitics, Vt steps) was still running
+  when the session's runs had to stop: its detailed route met DRT-1231 on
+  ``u_front.u_ingress.window_start_table[215]$_DFFE_PP_/SI`` and started
+  again, as in eco-3. No final database, GDS or whole ``signoff run``
+  exists for this run.
+- Setup and hold of the routed database were not read apart from the
+  ECO's own lines: hold on the routed parasitics was +5.0 ps after its
+  hold pass (FLW-0960), with no endpoint under the margin.
