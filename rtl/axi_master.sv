@@ -51,6 +51,7 @@ module axi_master (
   logic         scan_available;     // the scan pointer is behind the written pointer
   logic [7:0]   fetch_pointer;      // next entry the data pass reads
   logic [7:0]   data_pointer;       // oldest entry not yet placed
+  logic         data_step;
   logic         scan_request;
   logic         data_request;
   logic         scan_first;
@@ -64,14 +65,18 @@ module axi_master (
   logic         read_data_error;
   logic         read_meta_error;
 
-  // scanned entries, two slots
-  logic [1:0]   held_count;
-  logic         held_write_slot;
-  logic         held_read_slot;
-  logic [1:0][44:0] held_slot_addr;
-  logic [1:0][5:0]  held_slot_tag;
-  logic [1:0]   held_slot_half;
-  logic [1:0]   held_slot_meta_error;
+  // scanned entries, head and second
+  logic         held_second_valid;
+  logic [47:3]  held_second_addr;
+  logic [5:0]   held_second_tag;
+  logic         held_second_half;
+  logic         held_second_meta_error;
+  logic         held_head_read;
+  logic         held_head_load;
+  logic         held_second_load;
+  logic         held_second_clock;
+  logic         held_head_clk;
+  logic         held_second_clk;
   logic         held_valid;
   logic [47:3]  held_addr;
   logic [5:0]   held_tag;
@@ -148,20 +153,27 @@ module axi_master (
   logic [2:0]   w_b_index;
   logic [1:0]   w_beat;
 
-  // fetched entries, two slots
-  logic [1:0]   entry_count;
-  logic         entry_write_slot;
-  logic         entry_read_slot;
-  logic [127:0] entry_slot_data [2];
-  logic [4:0]   entry_slot_addr_low [2];
-  logic         entry_slot_half [2];
-  logic         entry_slot_bad [2];
+  // fetched entries, head and second
+  logic         entry_second_valid;
+  logic [127:0] entry_second_data;
+  logic [7:3]   entry_second_addr_low;
+  logic         entry_second_half;
+  logic         entry_second_data_error;
+  logic         entry_second_meta_error;
+  logic         entry_head_read;
+  logic         entry_head_load;
+  logic         entry_second_load;
+  logic         entry_second_clock;
+  logic         entry_head_clk;
+  logic         entry_second_clk;
 
   // entry being placed
   logic         entry_valid;
   logic [127:0] entry_data;
   logic [7:3]   entry_addr_low;
   logic         entry_half;
+  logic         entry_data_error;
+  logic         entry_meta_error;
   logic         entry_bad;
   logic         entry_here;
   logic         entry_first_placed; // the first piece is already in the beat
@@ -195,10 +207,10 @@ module axi_master (
   // FIFO READ PORT
   // The FIFO is read twice: the scan reads the header fields to form a burst
   // before its AW leaves, the data pass reads the entries again for W. They
-  // take turns when both ask in the same cycle. Each side has two slots, and
-  // a read is issued only if its slot is certain to be free on arrival.
-  assign scan_request = read_run && scan_available && (scan_in_flight ? held_count == 2'd0 : held_count != 2'd2);
-  assign data_request = read_run && fetch_left != 3'd0 && (data_in_flight ? entry_count == 2'd0 : entry_count != 2'd2);
+  // take turns when both ask in the same cycle. Each side holds two entries,
+  // and a read is issued only if its place is certain to be free on arrival.
+  assign scan_request = read_run && scan_available && (scan_in_flight ? !held_valid : !held_second_valid);
+  assign data_request = read_run && fetch_left != 3'd0 && (data_in_flight ? !entry_valid : !entry_second_valid);
   assign data_read    = data_request && !(scan_request && scan_first);
   assign scan_read    = scan_request && !data_read;
 
@@ -246,12 +258,20 @@ module axi_master (
       fetch_pointer <= fetch_pointer + 8'd1;
   end
 
+  // The data pointer steps a cycle after the entry is placed, which keeps the
+  // placement decision off its adder. The write side then sees the space a
+  // cycle later, and never too early.
+  always_ff @(posedge clk) begin
+    if (reset || pointer_clear)
+      data_step <= 1'b0;
+    else
+      data_step <= (entry_done && !(w_entries_left == 3'd1 && w_split_last)) || (w_start && w_head_skip && read_run);
+  end
+
   always_ff @(posedge clk) begin
     if (pointer_clear)
       data_pointer <= 8'd0;
-    else if (entry_done && !(w_entries_left == 3'd1 && w_split_last))
-      data_pointer <= data_pointer + 8'd1;
-    else if (w_start && w_head_skip && read_run)
+    else if (data_step)
       data_pointer <= data_pointer + 8'd1;
   end
 
@@ -266,34 +286,55 @@ module axi_master (
   assign read_meta_error = ^{read_data[META_PARITY_BIT], read_data[HALF_BIT:ADDR_LSB]};
 
   // SCANNED ENTRIES
+  // The head register feeds burst forming straight from its flops. It loads
+  // from the second register when that is full, otherwise from the read. The
+  // second register copies every read, which keeps the release decision off
+  // its clock gate, and its valid bit says whether the copy is kept.
+  assign held_head_read    = !held_second_valid && scan_in_flight && (!held_valid || held_release);
+  assign held_head_load    = held_head_read || (held_second_valid && held_release);
+  assign held_second_load  = scan_in_flight && !held_head_read;
+  assign held_second_clock = scan_in_flight;
+
   always_ff @(posedge clk) begin
     if (reset || !read_run) begin
-      held_count      <= 2'd0;
-      held_write_slot <= 1'b0;
-      held_read_slot  <= 1'b0;
+      held_valid        <= 1'b0;
+      held_second_valid <= 1'b0;
     end else begin
-      if (scan_in_flight)
-        held_write_slot <= !held_write_slot;
-      if (held_release)
-        held_read_slot <= !held_read_slot;
-      held_count <= held_count + {1'b0, scan_in_flight} - {1'b0, held_release};
+      held_valid        <= held_second_valid || scan_in_flight || (held_valid && !held_release);
+      held_second_valid <= held_second_load || (held_second_valid && !held_release);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (scan_in_flight) begin
-      held_slot_addr[held_write_slot]       <= read_data[ADDR_LSB +: 45];
-      held_slot_tag[held_write_slot]        <= read_data[TAG_LSB +: 6];
-      held_slot_half[held_write_slot]       <= read_data[HALF_BIT];
-      held_slot_meta_error[held_write_slot] <= read_meta_error;
-    end
+  // Gated clocks keep a load enable mux off the macro output
+  clock_gate u_held_head_gate (
+    .clk       (clk),
+    .enable    (held_head_load),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (held_head_clk)
+  );
+
+  always_ff @(posedge held_head_clk) begin
+    held_addr       <= held_second_valid ? held_second_addr : read_data[ADDR_LSB +: 45];
+    held_tag        <= held_second_valid ? held_second_tag : read_data[TAG_LSB +: 6];
+    held_half       <= held_second_valid ? held_second_half : read_data[HALF_BIT];
+    held_meta_error <= held_second_valid ? held_second_meta_error : read_meta_error;
   end
 
-  assign held_valid      = held_count != 2'd0;
-  assign held_addr       = held_slot_addr[held_read_slot];
-  assign held_tag        = held_slot_tag[held_read_slot];
-  assign held_half       = held_slot_half[held_read_slot];
-  assign held_meta_error = held_slot_meta_error[held_read_slot];
+  clock_gate u_held_second_gate (
+    .clk       (clk),
+    .enable    (held_second_clock),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (held_second_clk)
+  );
+
+  always_ff @(posedge held_second_clk) begin
+    held_second_addr       <= read_data[ADDR_LSB +: 45];
+    held_second_tag        <= read_data[TAG_LSB +: 6];
+    held_second_half       <= read_data[HALF_BIT];
+    held_second_meta_error <= read_meta_error;
+  end
 
   // A full result in the last word of a 4 KB page is split over two bursts
   assign held_next      = held_addr + (held_half ? 45'd1 : 45'd2);
@@ -551,57 +592,57 @@ module axi_master (
   end
 
   // FETCHED ENTRIES
-  for (genvar slot = 0; slot < 2; slot++) begin : g_entry_slot
-    logic         entry_clk;
-    logic [127:0] data;
-    logic [4:0]   addr_low;
-    logic         half;
-    logic         data_error;
-    logic         meta_error;
-
-    clock_gate u_entry_gate (
-      .clk       (clk),
-      .enable    (data_in_flight && entry_write_slot == 1'(slot)),
-      .reset     (reset),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      data       <= read_data[127:0];
-      addr_low   <= read_data[ADDR_LSB +: 5];
-      half       <= read_data[HALF_BIT];
-      data_error <= read_data_error;
-      meta_error <= read_meta_error;
-    end
-
-    assign entry_slot_data[slot]     = data;
-    assign entry_slot_addr_low[slot] = addr_low;
-    assign entry_slot_half[slot]     = half;
-    assign entry_slot_bad[slot]      = data_error || meta_error;
-  end
+  // Placement works from the head register, loaded as the scanned entries
+  // are, so that no slot select lies ahead of the piece and beat decisions.
+  assign entry_head_read    = !entry_second_valid && data_in_flight && (!entry_valid || entry_done);
+  assign entry_head_load    = entry_head_read || (entry_second_valid && entry_done);
+  assign entry_second_load  = data_in_flight && !entry_head_read;
+  assign entry_second_clock = data_in_flight;
 
   always_ff @(posedge clk) begin
     if (reset || !read_run) begin
-      entry_count      <= 2'd0;
-      entry_write_slot <= 1'b0;
-      entry_read_slot  <= 1'b0;
+      entry_valid        <= 1'b0;
+      entry_second_valid <= 1'b0;
     end else begin
-      if (data_in_flight)
-        entry_write_slot <= !entry_write_slot;
-      if (entry_done)
-        entry_read_slot <= !entry_read_slot;
-      entry_count <= entry_count + {1'b0, data_in_flight} - {1'b0, entry_done};
+      entry_valid        <= entry_second_valid || data_in_flight || (entry_valid && !entry_done);
+      entry_second_valid <= entry_second_load || (entry_second_valid && !entry_done);
     end
   end
 
-  assign entry_valid    = entry_count != 2'd0;
-  assign entry_data     = entry_slot_data[entry_read_slot];
-  assign entry_addr_low = entry_slot_addr_low[entry_read_slot];
-  assign entry_half     = entry_slot_half[entry_read_slot];
+  clock_gate u_entry_head_gate (
+    .clk       (clk),
+    .enable    (entry_head_load),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (entry_head_clk)
+  );
+
+  always_ff @(posedge entry_head_clk) begin
+    entry_data       <= entry_second_valid ? entry_second_data : read_data[127:0];
+    entry_addr_low   <= entry_second_valid ? entry_second_addr_low : read_data[ADDR_LSB +: 5];
+    entry_half       <= entry_second_valid ? entry_second_half : read_data[HALF_BIT];
+    entry_data_error <= entry_second_valid ? entry_second_data_error : read_data_error;
+    entry_meta_error <= entry_second_valid ? entry_second_meta_error : read_meta_error;
+  end
+
+  clock_gate u_entry_second_gate (
+    .clk       (clk),
+    .enable    (entry_second_clock),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (entry_second_clk)
+  );
+
+  always_ff @(posedge entry_second_clk) begin
+    entry_second_data       <= read_data[127:0];
+    entry_second_addr_low   <= read_data[ADDR_LSB +: 5];
+    entry_second_half       <= read_data[HALF_BIT];
+    entry_second_data_error <= read_data_error;
+    entry_second_meta_error <= read_meta_error;
+  end
 
   // A bad entry is passed over with its strobes low
-  assign entry_bad = entry_slot_bad[entry_read_slot];
+  assign entry_bad = entry_data_error || entry_meta_error;
 
   // W BURST
   // A burst's beats start once its record is queued, whether or not its AW
