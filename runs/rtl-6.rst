@@ -87,6 +87,18 @@ because the top bench cannot inject FIFO parity errors.
 Generic synthesis of the module grows from about 1,327 to 1,542 flops and
 from 3,157 to 3,954 cells.
 
+Placement of this version (place-3) read the AXI master's worst setup
+endpoint at -1.4 ps (``read_pointer[6]``, ideal clocks at SS), with
+``b_marked`` at +0.8 ps, in a ``noc_clk`` domain whose tree is about
+200 ps. A second step therefore shortens its paths without changing its
+rate: the scanned and fetched entries sit in a head register and a second
+register on gated clocks instead of a two-slot ring behind a read mux, so
+burst forming and placement start from flops, and the data pointer steps
+one cycle after placement through a flop, which keeps the placement
+decision off its adder. The write side sees freed space one cycle later.
+Workload and stream figures are unchanged at N = 2, 3 and 4. This step is
+not yet placed.
+
 Tests
 -----
 
