@@ -654,7 +654,7 @@ entry's header to form its burst, and the data fetch, which reads it again
 for W. Each side keeps two slots and issues a read only when a slot will be
 free on arrival, and the two take turns when both ask. The fetch runs ahead
 of placement, and both 8-byte pieces of a result are placed in one cycle
-when they share a beat, so the master drains up to 0.44 results a
+when they share a beat, so the master drains over 0.4 results a
 ``noc_clk`` cycle behind a backlog (rtl-6). Four round units need 0.245.
 
 The AXI master's port registers are these:
