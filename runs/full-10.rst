@@ -9,6 +9,11 @@ upper clock tree of our own (cts-9) from synthesis on, and the first whose
 own clock report judges skew over every sink. Trials, a CI dry run and
 helper simulations shared the machine, so the stage times are long.
 
+.. image:: full-10.png
+
+The detailed route before the routed ECO: registers coloured by unit,
+other cells light grey, macros grey with their pin edge in black.
+
 Stages
 ------
 

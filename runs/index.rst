@@ -330,3 +330,12 @@ it.
      - 0
      - not run
      - as full-9 placed, with 3,222 cells of the builder's upper tree deleted
+   * - `full-10 <full-10.rst>`_
+     - 7e0a8c8 (AHB and LBA repairs of rtl-6, without the egress change), flow of 7e0a8c8 (fifth tree)
+     - detailed route; the routed ECO did not finish. core_clk 346.1 ps and scan_clk 350.6 ps at SS routed (before the ECO)
+     - -23.9 after the tree stage's repair (SS); routed not read
+     - not read
+     - -10.3 after the tree stage (FF); +5.0 in the ECO's hold pass on routed parasitics
+     - 0
+     - detailed route 0 violations
+     - 38,745 um2 at 59% after detailed placement
