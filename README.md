@@ -62,8 +62,11 @@ tree of our own above the builder's leaf buffers (runs/cts-9.rst). On
 full-9's placed database its tree stage read `core_clk` at 336.9 ps
 (396.5 ps for full-9's) and `scan_clk` at 341.7 ps, and global route
 369.4 and 373.9 ps, where full-9 read 420.2 and 424.8 ps before routing
-to 383.7 and 388.3 ps. On the RTL of full-10 its tree stage reads
-349.2 ps for `core_clk` and 354.0 ps for `scan_clk`.
+to 383.7 and 388.3 ps. Run full-10 gives its first routed figures:
+after detailed route, before the routed ECO, `core_clk` reads 346.1 ps
+at SS and meets 350 ps, and `scan_clk` in shift reads 350.6 ps, 0.6 ps
+over. full-10's routed ECO did not finish, so neither figure comes from a
+final database or a whole sign-off (runs/full-10.rst).
 
 Every insertion delay at FF meets 350 ps. Every other own check passes on
 full-9.
