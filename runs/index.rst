@@ -341,20 +341,20 @@ it.
      - 38,745 um2 at 59% after detailed placement
    * - `rtl-6 <rtl-6.rst>`_
      - 7e0a8c8 (AHB, LBA), 50bffcd and 483db20 (egress)
-     - RTL repairs with bench runs that fail without them; no layout of its own
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - RTL repairs with bench runs that fail without them; bench, coverage and mutants; no layout of its own
+     - not read
+     - not read
+     - not judged
+     - not placed
+     - not run
+     - not synthesised alone
    * - `place-3 <place-3.rst>`_
      - 0beb9e0 (rtl-6 with the first egress step), flow of 0beb9e0 (fifth tree)
      - tree stage; core_clk 333.3 ps, scan_clk 344.2 ps at SS
      - -21.8 after placement repair; -10.3 after the tree stage's repair (SS)
      - not read
      - +2.4 after the tree stage
-     - 0 (placement estimate)
+     - not read
      - not run
      - 38,943 um2 at 59% after detailed placement
 
