@@ -1,5 +1,5 @@
 full-10: the AHB and LBA repairs with the fifth clock tree
-=========================================================
+==========================================================
 
 A clean clone of 7e0a8c8, built with ``make final`` (``NUM_CORES`` = 8,
 detailed route on 14 threads). Its RTL has the AHB and LBA repairs of

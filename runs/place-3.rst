@@ -1,5 +1,5 @@
 place-3: the whole repaired RTL to the tree stage
-================================================
+=================================================
 
 A clean clone of 0beb9e0, built with ``make cts`` (``NUM_CORES`` = 6)
 beside full-10's detailed route. Its RTL has all three repairs of rtl-6
