@@ -146,4 +146,5 @@ Not checked
   ``make bench-sizes``.
 - No layout of the whole repaired RTL has been routed. Run full-10 lays out
   the AHB and LBA repairs without the egress change, and run place-3 takes
-  the whole repaired RTL through the tree stage (see their records).
+  the RTL with the first egress step through the tree stage (see their
+  records). The second egress step is not placed.

@@ -36,7 +36,11 @@ each with a bench run that fails without it:
 The repaired RTL has not been routed or signed off, so release 1.0 stays
 the release, and the figures in the table below are its own unless a row
 says otherwise. Run full-10 lays out the AHB and LBA repairs without the
-egress change, and place-3 takes the whole repaired RTL to the tree stage.
+egress change, and place-3 takes the repaired RTL with the first of the
+two egress steps to the tree stage, where every domain meets 350 ps
+(`core_clk` 333.3 ps, `scan_clk` 344.2 ps at SS). The second egress step,
+which shortens the AXI master's paths that place-3 read at -1.6 ps, is not
+placed yet.
 
 The own checks that miss are these:
 
