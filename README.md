@@ -82,8 +82,8 @@ full-9.
 | throughput | N blocks per 14 cycles with N round units, 3.0 at the built N = 3, which is also its ceiling | 3.004 at N = 3, counted from the bytes written on the AXI port, which can lie slightly above the ceiling (design specification, section Throughput); 3.000 in test=stream; 2.001 at N = 2 and 4.005 at N = 4 | full-9 whole `signoff run` (test=workload), a10a51f; `make bench-sizes` on the repaired RTL (rtl-6) |
 | bench runs | all pass | 18 of 18 items (12 runs) | full-9 whole `signoff run`, a10a51f |
 | unit benches | all pass | 5 of 5, each failing on its planted faults | `make unit-bench` in a CI dry run, c87990f |
-| line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone; 99.2% and 99.3% with the extra runs (3f8c846). Repaired RTL: 99.2% and 99.4% with the extra runs | full-9 whole `signoff run`, a10a51f; `signoff run --only coverage` on 751e9ea |
-| mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 100, 107, of which 9 and 100 are proved equivalent by `make mutant-proofs` (28 minutes in a clean clone of 0fc464f). On the repaired RTL 29 of 30 and 18 of 20, with the same three survivors, numbered 9, 102 and 109 in its draw, after a test in `test=reset_all` caught mutant 16 (`scan_clk` inverted at the `hclk` root mux), which had survived the draw of 6517d60 | full-9 whole `signoff run`, a10a51f; `signoff run --only lock,design,bench,coverage,mutants` on 751e9ea |
+| line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone; 99.2% and 99.3% with the extra runs (3f8c846). Repaired RTL: 99.2% and 99.4% with the extra runs | full-9 whole `signoff run`, a10a51f; `signoff run --only coverage` on 11d8f6e |
+| mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 100, 107, of which 9 and 100 are proved equivalent by `make mutant-proofs` (28 minutes in a clean clone of 0fc464f). On the repaired RTL 29 of 30 and 18 of 20, with the same three survivors, numbered 9, 102 and 109 in its draw, after a test in `test=reset_all` caught mutant 16 (`scan_clk` inverted at the `hclk` root mux), which had survived the draw of 6517d60 | full-9 whole `signoff run`, a10a51f; `signoff run --only lock,design,bench,coverage,mutants` on 11d8f6e |
 | protocol models | no error, under 5 minutes | pass (2.5 million states each, under 1 minute) | `make model` |
 | cells | about 50,000 (estimate) | 135,193 routed | full-9, `make vt-share`, a10a51f |
 | core outline | 1.2 x wide as tall, 54% at start | 281.88 x 234.90 um, 54.03% from the frozen netlist; die 284.472 x 237.06 um (67,436.9 um2) | full-1 |
