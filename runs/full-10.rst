@@ -145,11 +145,14 @@ offset list span 80.1 ps (266.0 to 346.1 ps) at SS.
 Not done
 --------
 
-- The routed ECO (hold on routed parasitics, Vt steps) was still running
-  when the session's runs had to stop: its detailed route met DRT-1231 on
+- The routed ECO (hold on routed parasitics, Vt steps) did not finish.
+  Its detailed route met DRT-1231 on
   ``u_front.u_ingress.window_start_table[215]$_DFFE_PP_/SI`` and started
-  again, as in eco-3. No final database, GDS or whole ``signoff run``
-  exists for this run.
+  again, as in eco-3. The restarted route fell to 366 violations by its
+  fourth iteration and then stayed at 366 through the 64th, so it was not
+  converging when the runs had to stop. No final database, GDS or whole
+  ``signoff run`` exists for this run, and the cause of the stall was not
+  traced.
 - Setup and hold of the routed database were not read apart from the
   ECO's own lines: hold on the routed parasitics was +5.0 ps after its
   hold pass (FLW-0960), with no endpoint under the margin.
