@@ -149,8 +149,8 @@ Not done
   Its detailed route met DRT-1231 on
   ``u_front.u_ingress.window_start_table[215]$_DFFE_PP_/SI`` and started
   again, as in eco-3. The restarted route fell to 366 violations by its
-  sixth iteration and then stayed at 366 through the 64th, so it was not
-  converging when the runs had to stop. No final database, GDS or whole
+  sixth iteration and then stayed at 366 through the 64th. The run was
+  stopped there, because it was not converging. No final database, GDS or whole
   ``signoff run`` exists for this run, and the cause of the stall was not
   traced.
 - Setup and hold of the routed database were not read apart from the
