@@ -245,7 +245,9 @@ beside a two-thread proof run, and a clone of 330eb75 (the new clock tree,
 which CI does not reach) in 40.5 minutes beside tree-stage and global
 route trials. A clone of 0beb9e0 (the repaired RTL with `make
 bench-sizes`) passed in 54.2 minutes (3,251 s) beside the detailed route
-of full-10 on 14 threads and the placement of place-3. On the idle
+of full-10 on 14 threads and the placement of place-3, and a clone of
+751e9ea (the final repaired RTL and bench) in 37.0 minutes (2,220 s)
+beside full-10's routed ECO until it was stopped. On the idle
 machine the function checks took about 20 minutes
 (mutants 838 s), and global placement alone took 29 minutes, most of it
 in its timing-driven passes, and used under two cores on average (169%
