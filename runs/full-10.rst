@@ -7,7 +7,7 @@ rtl-6 but not the egress change, which came later, so this is not the
 layout of the whole repaired RTL. It is the first run of the flow with the
 upper clock tree of our own (cts-9) from synthesis on, and the first whose
 own clock report judges skew over every sink. Trials, a CI dry run and
-helper simulations shared the machine, so the stage times are long.
+bench simulations shared the machine, so the stage times are long.
 
 .. image:: full-10.png
 

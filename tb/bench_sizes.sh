@@ -12,7 +12,7 @@ sizes=${*:-"2 4"}
 threads=${BENCH_THREADS:-4}
 period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-helpers="tb/transport_engine.sv tb/axi_write_slave.sv tb/ahb_master.sv tb/key_port_driver.sv"
+bench_models="tb/transport_engine.sv tb/axi_write_slave.sv tb/ahb_master.sv tb/key_port_driver.sv"
 status=0
 
 for size in $sizes; do
@@ -26,7 +26,7 @@ for size in $sizes; do
   fi
   if ! verilator --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style \
       -j "$threads" --top-module bellowsfish_tb -Mdir "$dir/obj" \
-      tb/sequential_cells.sv tb/clock_mux_cells.sv models/*.sv $rtl $helpers "$dir/bellowsfish_tb.sv" \
+      tb/sequential_cells.sv tb/clock_mux_cells.sv models/*.sv $rtl $bench_models "$dir/bellowsfish_tb.sv" \
       > "$dir/build.log" 2>&1; then
     echo "FAIL n$size: build, see $dir/build.log"
     status=1
