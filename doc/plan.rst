@@ -854,8 +854,12 @@ the same stage the resizer then sizes and buffers for setup to a 5 ps
 margin and adds hold buffers to a 5 ps margin at SS and FF. New and
 resized cells are legalised with every other cell locked. Their nets,
 and the nets of every cell within 1 um of them, lose their wires and are
-routed again by a detailed route, which restarts with that pin's net
-opened when a pin has no access point (DRT-1231). The router's first
+routed again by a detailed route. When a pin has no access point
+(DRT-1231), the route starts again with that pin's net opened as well.
+Each attempt runs in a process of its own from the placed database, and
+the routed wires are then copied back into the stage's database, because
+in full-10 a second attempt in the same process started from the
+stopped route's markers and never cleared them. The router's first
 iteration rips up the whole die even so, and the stage costs about as
 much as the first detailed route (runs/eco-3.rst).
 

@@ -206,23 +206,64 @@ if {$::env(ECO_HOLD_BUFFERS)} {
   }
   utl::info FLW 936 "[llength $added] hold buffers ([format %.1f $area] um2), [dict size $touched] nets to route again, $neighbours of them for neighbouring cells."
 
-  # A pin left without an access point stops the router (DRT-1231). Its net
-  # loses its wire and the route starts again.
+  # ROUTE
+  # A pin left without an access point stops the router (DRT-1231). In
+  # full-10 that stop came in the second iteration, and a second
+  # detailed_route in the same process began at the stopped route's 366
+  # markers and never cleared them. Every attempt therefore runs in a process
+  # of its own from the placed database, with the named pins' nets unrouted,
+  # and the wires of the routed database are then copied into this one.
+  set placed_db 5_3_eco_placed
+  set routed_db 5_3_eco_routed
+  write_db $::env(RESULTS_DIR)/$placed_db.odb
+  set ::env(ECO_ROUTE_DB) $placed_db
+  set ::env(ECO_ROUTED_DB) $routed_db
+  set names {}
   set attempts 0
   while {1} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set log [utl::teeStringEnd]
+    set channel [open $::env(RESULTS_DIR)/${placed_db}_nets.txt w]
+    puts $channel $names
+    close $channel
+    set log_file $::env(LOG_DIR)/5_3_eco_route_[incr attempts].log
+    set failed [catch {
+      exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        $::eco_dir/route_eco_route.tcl |& tee $log_file >@ stdout
+    }]
     if {!$failed} break
-    if {[incr attempts] > 8 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
-      error $message
+    set channel [open $log_file]
+    set log [read $channel]
+    close $channel
+    if {$attempts >= 8 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
+      error "the ECO route failed, see $log_file"
     }
     set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
     utl::info FLW 939 "No access point on $inst_name/$pin_name: [$net getName] is routed again."
-    global_route -start_incremental
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    global_route -end_incremental
+    lappend names [$net getName]
   }
+
+  # Both databases hold the same nets and vias in the same order, so each
+  # wire is copied as it stands.
+  set routed_db_object [odb::dbDatabase_create]
+  odb::read_db $routed_db_object $::env(RESULTS_DIR)/$routed_db.odb
+  set routed_block [[$routed_db_object getChip] getBlock]
+  if {[llength [$routed_block getVias]] != [llength [$block getVias]]} {
+    error "the ECO route added vias to the block"
+  }
+  set copied 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set routed_wire [[$routed_block findNet [$net getName]] getWire]
+    if {$routed_wire eq "NULL"} continue
+    set wire [odb::dbWire_create $net]
+    $wire append $routed_wire
+    if {[$wire length] != [$routed_wire length]} {
+      error "the wire of [$net getName] was not copied whole"
+    }
+    incr copied
+  }
+  odb::dbDatabase_destroy $routed_db_object
+  utl::info FLW 937 "$copied routed nets copied from $attempts attempts at the ECO route."
   if {![design_is_routed]} {
     error "the ECO left unrouted nets"
   }
@@ -231,7 +272,6 @@ if {$::env(ECO_HOLD_BUFFERS)} {
   # Only now are the new nets routed and extracted. Setup is mended by Vt
   # swaps in a process of its own, as before the buffers, and hold at FF by
   # slower Vt in a session with the fast corner alone.
-  set routed_db 5_3_eco_routed
   write_db $::env(RESULTS_DIR)/$routed_db.odb
   run_child route_eco_repair.tcl $routed_db
   set ::routed_spef $::env(RESULTS_DIR)/$routed_db.spef
