@@ -1,18 +1,18 @@
 name,figure,value
 bellowsfish,bench_blocks_per_14_cycles,3.004
-bellowsfish,bench_window_end_ns,10546
-bellowsfish,bench_window_start_ns,2722
-bellowsfish,cell_area_um2,19336
+bellowsfish,bench_window_end_ns,10542
+bellowsfish,bench_window_start_ns,2718
+bellowsfish,cell_area_um2,19043.4
 bellowsfish,core_area_um2,66213.6
 bellowsfish,die_area_um2,67436.9
 bellowsfish,die_aspect,1.2
 bellowsfish,excepted_endpoints,106
 bellowsfish,exceptions,20
-bellowsfish,hold_slack_ns,0.002912
+bellowsfish,hold_slack_ns,0.004084
 bellowsfish,max_delays_ns,15.538
 bellowsfish,period_ns,0.941
-bellowsfish,power_mw,183.158
-bellowsfish,setup_slack_ns,0.003813
-bellowsfish,synth_cells,118245
-bellowsfish,timed_endpoints,90218
-bellowsfish,wire_length_um,1.08078e+06
+bellowsfish,power_mw,166.637
+bellowsfish,setup_slack_ns,0.002471
+bellowsfish,synth_cells,118328
+bellowsfish,timed_endpoints,91383
+bellowsfish,wire_length_um,1.09331e+06
