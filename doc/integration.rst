@@ -112,7 +112,7 @@ Resets
   the NoC's side of this port, so both sides drop the outstanding
   transactions (AMBA AXI and ACE Protocol Specification, section Reset).
   Commands in flight complete with ``ABORTED``.
-- ``hclk_rst_n`` alone resets the registers and discards a half-written
+- ``hclk_rst_n`` alone resets ``CONTROL`` and discards a half-written
   key. Loaded keys and commands in flight are kept.
 - While ``test_mode`` is 1 the resets have no effect inside the slice.
 - ``ahb_hreadyout`` is high during an ``hclk`` reset, as AHB-Lite asks,

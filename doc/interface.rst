@@ -60,8 +60,8 @@ Every clock runs while its reset is asserted. Each reset is taken through a
 synchroniser of two flops in its own domain for both edges, so assertion and
 release reach the logic on a clock edge. The minimum asserted length of each
 reset is 16 cycles of its own clock. During reset the ports of that domain
-accept nothing. An AHB transfer whose address phase the bus takes during
-the ``hclk`` reset waits for the reset's end (see East). Because every ready
+accept nothing. An AHB transfer whose address phase the bus takes while
+the synchronised ``hclk`` reset is asserted waits for the reset's end (see East). Because every ready
 comes from a flop, a ready can still be high in the first cycle after the
 synchronised reset rises, and a transfer taken in that cycle is completed
 as usual.
@@ -479,7 +479,8 @@ previous AW has not been accepted, while 4 issued bursts have not started
 their W beats or while 8 have no B response yet. The count of bursts that
 have not started their W beats is kept inside the slice, where a burst
 starts when the W side takes its record, before its first beat reaches
-the pins. Up to 5 AWs (the burst being written and 4 queued) can
+the pins. Up to 6 AWs (a burst whose only beat waits in the W queue
+behind the beat on the pins, the burst being written and 4 queued) can
 therefore be presented at the pins ahead of their first W beat.
 
 Every egress FIFO entry holds an even parity bit for each ciphertext byte
@@ -577,8 +578,13 @@ other slaves never wait for the slice.
 The slave loads its data-phase state in every cycle in which
 ``ahb_hready`` is high. At power-up the bus must therefore hold HREADY
 high for at least one ``hclk`` cycle while ``hclk_rst_n`` is asserted, as
-an AHB-Lite interconnect does in its own reset. A write whose last data
-phase cycle falls after ``hclk_rst_n`` is asserted is undone by the reset.
+an AHB-Lite interconnect does in its own reset. Counting the ``hclk``
+cycle in which ``hclk_rst_n`` falls as cycle 0, a write whose data phase
+ends in cycle 1 at the latest (cycle 2 when the fall misses the setup
+window of the first synchroniser flop) is carried out before the
+synchronised reset returns ``CONTROL`` to its reset value, so its
+``CLEAR_COUNTERS`` clears the counters. A write whose data phase ends one
+cycle later has no effect.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -732,7 +738,7 @@ What is seen when requests meet
      - not taken, ``desc_ready`` is low until the two credits have left
    * - a beat in the first cycles after ``core_rst_n`` rises
      - the engine holds no credit, so this can't happen. A beat sent anyway in cycle 0 or 1 (see North) is not taken, credited or counted, and one from cycle 2 on is dropped in ``DROP_TAG`` and credited
-   * - an AHB transfer whose address phase is taken while ``hclk_rst_n`` is asserted, or in the two cycles after it rises
+   * - an AHB transfer whose address phase is taken from cycle 2 after ``hclk_rst_n`` falls (cycle 3 when the fall misses the setup window of the first synchroniser flop) until two cycles after it rises
      - waits with ``ahb_hreadyout`` low until the synchronised release, then completed as usual, a write takes effect
    * - an AHB transfer in the first cycle after the synchronised ``hclk_rst_n`` ends
      - completed with OKAY, a write takes effect
@@ -751,13 +757,13 @@ Resets of one domain
    master finishes the bursts whose AW was accepted with zero strobes.
 
 ``hclk_rst_n`` alone
-   Registers return to their reset values and a half-written key is
-   discarded. An AHB transfer taken by the bus in this time waits for the
-   release. ``key_ready`` falls at the third ``hclk`` edge after the pin
+   ``CONTROL`` returns to its reset value and a half-written key is
+   discarded. An AHB transfer taken by the bus while the synchronised
+   reset is asserted waits for the release. ``key_ready`` falls at the third ``hclk`` edge after the pin
    falls (the fourth when the fall misses the setup window of the first
    synchroniser flop), and every key word taken up to that edge is passed
-   on, so a key whose last word is taken there is loaded. Loaded keys and
-   commands in flight are kept.
+   on, so a key whose last word is taken there is loaded. Loaded keys,
+   counters and commands in flight are kept.
 
 ``noc_rst_n`` alone
    The AXI port and the read side of the egress FIFO are reset and the FIFO

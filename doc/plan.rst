@@ -367,7 +367,7 @@ Resets of one domain. Inside the block we keep these rules:
   handshake and its B response. It issues no new AW until the FIFO clear
   has finished, and B responses of bursts issued before the clear give no
   acknowledgement to the core.
-- ``hclk_rst_n`` alone resets the registers and the key port's assembly
+- ``hclk_rst_n`` alone resets ``CONTROL`` and the key port's assembly
   of a half-written key. Loaded keys and commands in flight are kept.
 - A command aborted by ``noc_rst_n`` completes with ``ABORTED`` only after
   its last line has arrived, the gather has sent its last block and

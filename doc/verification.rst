@@ -763,8 +763,9 @@ What is missing or partly done:
   four core cycles, and the reset act from 3 edges before that edge to 2
   after it. The bench itself judges only the ports. The ``CONTROL`` write
   that set ``ADMIT`` to 0 ends 4 ``hclk`` cycles or more before the pin
-  falls. A write whose data phase the reset cuts has no stated outcome and
-  is not run.
+  falls. The outcome of a write whose data phase ends in the first cycles
+  of the reset is given in the East section of the interface, and the
+  bench does not run it.
 - ``axi_bready`` low for a full capture buffer is not reached from the
   pins, only by the unit bench ``b_capture_tb``, which also runs the resets
   that meet it against its own model of the egress read side (see B
