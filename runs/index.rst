@@ -8,9 +8,9 @@ judged before the tree. Overflow is the routability estimate of global
 placement until a global route exists.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
-written by ``signoff run signoff/bellowsfish.toml --record`` (run full-9,
-its second whole run, SIGNOFF PASS). The record check of the next whole run compares with
-it.
+written by ``signoff run signoff/bellowsfish.toml --record`` in the two
+whole runs of full-11. The second, SIGNOFF PASS, wrote the same figures
+as the first. The record check of the next whole run compares with it.
 
 .. list-table::
    :header-rows: 1
@@ -358,3 +358,12 @@ it.
      - not run
      - 38,943 um2 at 59% after detailed placement
 
+   * - `full-11 <full-11.rst>`_
+     - db3e2b1 (RTL of rtl-6 with every repair), flow of 8b95f3b (ECO route in processes of its own)
+     - GDS, hand-off views and two whole ``signoff run`` with ``make signoff``; SIGNOFF PASS at 3717331 (release 1.1). core_clk 346.4 ps and scan_clk 351.0 ps at SS routed
+     - -1.8 after the tree stage (SS); -24.4 routed, +2.5 after 45 Vt swaps (func SS, flow and sign-off)
+     - 0 (sign-off)
+     - +1.8 after the tree stage (FF); -6.1 routed, +4.1 after 141 ECO buffers (FF, both modes, flow and sign-off)
+     - 0
+     - detailed route and ECO route 0 violations, sign-off DRC passes
+     - 38,889 um2 at 59% after detailed placement; 19,043 um2 routed
