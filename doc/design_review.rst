@@ -724,8 +724,8 @@ found in the port budgets, hold, the crossing or the early taps.
      - tree-stage and routed ``scan_clk`` figures per domain
      - Partly. With the ``noc_clk`` upper tree of cts-9 the ``noc_clk``
        sinks see ``scan_clk`` at 330.7 ps at the tree stage (375.3 ps in
-       full-9's tree stage), within 350 ps but over the 320 ps gate. Not
-       routed.
+       full-9's tree stage), within 350 ps but over the 320 ps gate.
+       On the final database of full-11 a timing probe reads 333.5 ps at SS.
    * - D3
      - Double-width wires on M5 to M7 cannot be built (full-6's detailed
        route stalled at 348 to 450 markers), and a clock layer range of M5
@@ -734,8 +734,8 @@ found in the port budgets, hold, the crossing or the early taps.
      - serious
      - Clock nets stay on M4 to M7 with double spacing on the upper nets.
      - the full run's detailed route
-     - Kept in the flow (``flow/cts_finish.tcl``). Not yet routed in detail
-       with the new tree.
+     - Kept in the flow (``flow/cts_finish.tcl``). The detailed route of
+       full-11 with the new tree ended with 0 violations.
 
 Review of the fifth tree
 ------------------------

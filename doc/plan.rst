@@ -859,9 +859,10 @@ routed again by a detailed route. When a pin has no access point
 Each attempt runs in a process of its own from the placed database, and
 the routed wires are then copied back into the stage's database, because
 in full-10 a second attempt in the same process started from the
-stopped route's markers and never cleared them. The router's first
-iteration rips up the whole die even so, and the stage costs about as
-much as the first detailed route (runs/eco-3.rst).
+stopped route's markers and never cleared them. In eco-3 the router's
+first iteration covered the whole die (runs/eco-3.rst). In full-11 the
+one attempt took 16 minutes, against 43 minutes for the first detailed
+route.
 
 A net that the resizer changes, even one that it changes back, is timed on
 estimated wires from then on, and these read slower than the routed ones.
@@ -943,25 +944,25 @@ egress read             FIFO read into the W data flops, outputs from flops
   arrival. Hold-buffer area is reported by cause (cross-domain, macro,
   scan, port, and same domain for the rest).
 
-Hold buffers of the release run full-9 (``make hold-buffers`` on its
+Hold buffers of the release run full-11 (``make hold-buffers`` on its
 final database, both modes' repair constraints, extracted parasitics),
-against 19,336.0 um2 of standard cells:
+against 19,043.4 um2 of standard cells:
 
 ============  =======  =========  =========
 cause         buffers  area um2   of cells
 ============  =======  =========  =========
-port          4,864    354.7      1.83%
-macro         3,060    223.1      1.15%
-same domain   1,015    74.0       0.38%
-scan          128      9.3        0.05%
-cross-domain  24       1.7        0.01%
-total         9,091    662.8      3.43%
+port          4,431    323.1      1.70%
+macro         1,786    130.2      0.68%
+same domain   678      49.4       0.26%
+cross-domain  325      23.7       0.12%
+scan          94       6.9        0.04%
+total         7,314    533.3      2.80%
 ============  =======  =========  =========
 
-A buffer that serves paths of more than one cause (438 of them) is
+A buffer that serves paths of more than one cause (412 of them) is
 counted under the first of its causes in the order scan, macro, port,
 cross-domain, same domain. Hold is met at SS and FF in both modes in
-full-9's whole sign-off run.
+full-11's whole sign-off run.
 
 Verification plan
 -----------------
@@ -1108,13 +1109,13 @@ bench line and branch coverage      90%              ``signoff run``, coverage  
 mutants caught                      26 of 30,        ``signoff run``, mutants          29 of 30,
                                     14 of 20                                           18 of 20
 ``rsp_credit`` setup slack at SS    0 or more        full-6, after the tree            +33.6 ps
-``core_clk`` insertion at SS        about 240 ps     full-9, routed                    341.5 ps mean,
-                                                                                       383.7 ps latest
-insertion, skew (every domain)      350 ps, 80 ps    full-9, ``make clock-report``     ``core_clk`` and
-                                                                                       ``scan_clk`` miss
+``core_clk`` insertion at SS        about 240 ps     full-11, routed                   309.1 ps mean,
+                                                                                       346.4 ps latest
+insertion, skew (every domain)      350 ps, 80 ps    full-11, ``make clock-report``    ``scan_clk`` misses
                                                                                        insertion at SS
-skew over every sink                80 ps            full-10 tree stage,               319.5 ps
-                                                     ``make clock-report``             (``core_clk``, SS)
-hold-buffer area                    under 10%        full-9, ``make hold-buffers``     3.43%
+                                                                                       (351.0 ps)
+skew over every sink                80 ps            full-11, ``make clock-report``    316.9 ps
+                                                                                       (``core_clk``, SS)
+hold-buffer area                    under 10%        full-11, ``make hold-buffers``    2.80%
 core utilization                    54%              full-1, synthesis                 54.03%
 ==================================  ===============  ================================  ====================
