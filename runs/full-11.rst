@@ -150,7 +150,7 @@ each domain in shift mode at SS:
      - 351.0 ps
      - 318.9 ps
      - 333.5 ps
-     - +4.9 ps
+     - +4.1 ps
    * - BUFx8
      - 347.2 ps
      - 327.4 ps
@@ -167,15 +167,18 @@ each domain in shift mode at SS:
      - 350.6 ps
      - not read
 
-The probe reads the flow's final SPEF, so its hold figure for the block
-as built is +4.9 ps where the sign-off's own extraction gives +4.1 ps. A
-smaller root buffer meets 350 ps, but it moves the ``hclk`` registers
+The probe reads the flow's final SPEF. As built it gives the sign-off's
+worst hold in shift (+4.1 ps, into the residue memory) and the own
+report's 351.0 ps. A smaller root buffer meets 350 ps, but it moves the ``hclk`` registers
 later against the ``core_clk`` ones in shift mode, and the status copies
 from ``core_clk`` into ``hclk`` (``u_ahb_registers.status_data_keys[4]``)
 then miss hold by 0.3 ps. The routed ECO times func mode only, so this
 swap was not made on the routed database. It belongs in the tree stage,
 where the ``scan_clk`` branches are balanced against the ``core_clk``
-mean.
+mean. The probe scripts are ``full-11-scan-root-arrivals.tcl`` (run
+with ``CLOCK_MODE=func``) and ``full-11-scan-root-hold.tcl``
+(``CLOCK_MODE=shift``), each run through the flow's ``run`` target in
+the build folder of full-11.
 
 The worst clock pin slew at SS is 64.5 ps at a register
 (``u_front.u_descriptor.admit_lba[14]``, 40 sink pins over 60 ps) and

@@ -219,7 +219,9 @@ route trials. A clone of 0beb9e0 (the repaired RTL with `make
 bench-sizes`) passed in 54.2 minutes (3,251 s) beside the detailed route
 of full-10 on 14 threads and the placement of place-3, and a clone of
 751e9ea (the final repaired RTL and bench) in 37.0 minutes (2,220 s)
-beside full-10's routed ECO until it was stopped. On the idle
+beside full-10's routed ECO until it was stopped. A clone of 7e8a457
+(release 1.1's hand-off views, pending rows and documents) passed in 39.3
+minutes (2,356 s) beside a one-thread timing probe. On the idle
 machine the function checks took about 20 minutes
 (mutants 838 s), and global placement alone took 29 minutes, most of it
 in its timing-driven passes, and used under two cores on average (169%
