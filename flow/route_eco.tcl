@@ -78,6 +78,18 @@ if {$::env(ECO_HOLD_BUFFERS)} {
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
 
+  # SCAN CLOCK ROOT
+  # The scan_clk port's driving cell sees the root mux and this buffer, and
+  # with a BUFx12f scan_clk read 351.0 ps in full-11. A BUFx8 loads the port
+  # less but makes the hclk and noc_clk branches later in shift, so it goes
+  # in ahead of the hold pass, which times both modes. The narrower cell
+  # keeps its origin, and only its own two nets are routed again.
+  set scan_root [$block findInst scan_root]
+  replace_cell [get_cells scan_root] BUFx8_ASAP7_75t_SL
+  dict set masters scan_root [$scan_root getMaster]
+  set scan_root_nets [list [[$scan_root findITerm A] getNet] [[$scan_root findITerm Y] getNet]]
+  utl::info FLW 968 "scan_clk root buffer is [[$scan_root getMaster] getName]."
+
   # One data pin was 0.5 ps over the slew limit at SS in full-7. After the
   # setup repair's buffers this stops on RSZ-0074, so it comes first.
   repair_design -slew_margin 5 -verbose
@@ -163,6 +175,9 @@ if {$::env(ECO_HOLD_BUFFERS)} {
   }
   foreach net $routed {
     if {[$net getWire] eq "NULL"} { dict set touched [$net getName] $net }
+  }
+  foreach net $scan_root_nets {
+    dict set touched [$net getName] $net
   }
 
   # The router stopped with DRT-1231 on a scan enable pin beside a new buffer

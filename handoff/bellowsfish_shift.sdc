@@ -33,15 +33,15 @@ set_load 5 [all_outputs]
 # the early credit register and the first flop of each chain have half a
 # period of hold margin. The functional ports' flops still have timing
 # checks on D, so they get the scan ports' budget.
-# The mean arrival of scan_clk at the registers is 290.4 ps at SS and
-# 199.9 ps at FF on this layout, and the delays below are counted from the pin.
+# The mean arrival of scan_clk at the registers is 288.1 ps at SS and
+# 198.6 ps at FF on this layout, and the delays below are counted from the pin.
 
 set tester_inputs [get_ports {scan_in[*] rsp_valid rsp_hdr[*] rsp_data[*] desc_valid desc_data[*] cpl_ready axi_awready axi_wready axi_bvalid axi_bresp[*] ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready key_valid key_data[*] key_slot[*] key_select key_word[*]}]
 set tester_outputs [get_ports {scan_out[*] rsp_credit desc_ready cpl_valid cpl_data[*] axi_awvalid axi_awaddr[*] axi_awlen[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_bready ahb_hreadyout ahb_hrdata[*] ahb_hresp key_ready}]
-set_input_delay -clock scan_clk -max 5290.4 $tester_inputs
-set_input_delay -clock scan_clk -min 5199.9 $tester_inputs
-set_output_delay -clock scan_clk -max 4800.1 $tester_outputs
-set_output_delay -clock scan_clk -min 4709.6 $tester_outputs
+set_input_delay -clock scan_clk -max 5288.1 $tester_inputs
+set_input_delay -clock scan_clk -min 5198.6 $tester_inputs
+set_output_delay -clock scan_clk -max 4801.4 $tester_outputs
+set_output_delay -clock scan_clk -min 4711.9 $tester_outputs
 
 # RESETS
 # The synchronisers still sample the raw pins in this mode, and test_mode
