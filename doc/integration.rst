@@ -178,9 +178,9 @@ its M8 and M9 supply pins. The drop of the chip's grid down to those pins
 adds to it and must be budgeted at chip level. The sign-off assumes 48 mW
 for the slice's macros. With the activity of the workload run
 (``test=workload``) on the final netlist, annotated on 100% of the pins,
-the slice draws 166.6 mW at TT (run full-11). The activity comes from a
+the slice draws 166.6 mW at TT (run full-12). The activity comes from a
 simulation without cell delays, so glitch power is not included. The
-static IR drop of full-11 is 1.93% on VDD and 2.27% on VSS.
+static IR drop of full-12 is 1.93% on VDD and 2.27% on VSS.
 
 Hand-off views
 --------------
@@ -190,7 +190,7 @@ Hand-off views
 command. The LEF, Liberty, SDC and pin order files are also committed in
 ``handoff/``, and every whole sign-off run compares them with the ones it
 has just written. The committed copies come from the final database of
-run full-11 (release 1.1).
+run full-12 (release 1.1).
 
 ==============================  ==========================================  =========
 file                            contents                                    committed
@@ -230,7 +230,7 @@ kit has one set of extraction rules, so the one SPEF serves both corners.
 - The func SDC is the block's own. In the shift SDC the tester timeplate
   is written in numbers counted from the ``scan_clk`` pin. The 5 ns of the
   timeplate count from the mean arrival of ``scan_clk`` at the registers,
-  which is 290.4 ps at SS and 199.9 ps at FF in full-11. An input's latest
+  which is 288.1 ps at SS and 198.6 ps at FF in full-12. An input's latest
   change takes the later arrival and its earliest change the earlier one,
   and outputs take the reverse, so one file serves both corners. Neither
   file sources anything.
@@ -262,24 +262,22 @@ What the slice does not check
 Items not signed off
 --------------------
 
-The whole sign-off run of full-11 (release 1.1) passes every group of
-the sign-off command. The block is still not signed off, because some of
-the project's own clock checks miss. The hand-off views in the repository
-are those of release 1.1, whose RTL carries the AHB, LBA and egress
-repairs described in these notes. These items are left to the chip:
+The whole sign-off run of full-12 (release 1.1) passes every group of
+the sign-off command. The block is still not signed off, because the
+project's own clock report misses skew over every sink. The hand-off
+views in the repository are those of release 1.1, whose RTL carries the
+AHB, LBA and egress repairs described in these notes. Every insertion
+delay meets 350 ps (``core_clk`` 346.3 ps and ``scan_clk`` in shift
+347.0 ps at SS, latest). These items are left to the chip:
 
-- ``scan_clk`` insertion delay in shift mode at SS is 351.0 ps at its
-  latest register (313.6 ps mean) against 350 ps. ``core_clk`` meets
-  350 ps (346.4 ps latest, 309.1 ps mean). The Liberty models carry these
-  arrivals in their arcs from the clock pins.
 - Skew is judged over every sink of a domain, the early taps of the port
   registers included, and misses 80 ps. The ``rsp_credit`` register hangs
   on the root net so that the credit output meets its 612 ps budget, while
-  the latest registers arrive about 317 ps later. In full-11 ``core_clk``
-  skew over every sink is 316.9 ps at SS and 226.0 ps at FF, ``noc_clk``
+  the latest registers arrive about 317 ps later. In full-12 ``core_clk``
+  skew over every sink is 316.8 ps at SS and 226.0 ps at FF, ``noc_clk``
   82.7 ps at SS and 59.6 ps at FF, where the south port registers sit on
   their own early branch, and ``scan_clk`` in shift follows ``core_clk``.
-  The sinks off the early taps span 77.6 ps (``core_clk``) and 38.1 ps
+  The sinks off the early taps span 77.5 ps (``core_clk``) and 38.1 ps
   (``noc_clk``) at SS.
 - The response bus shortfall of twelve slices, described under Response
   bus.

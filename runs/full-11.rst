@@ -172,10 +172,10 @@ worst hold in shift (+4.1 ps, into the residue memory) and the own
 report's 351.0 ps. A smaller root buffer meets 350 ps, but it moves the ``hclk`` registers
 later against the ``core_clk`` ones in shift mode, and the status copies
 from ``core_clk`` into ``hclk`` (``u_ahb_registers.status_data_keys[4]``)
-then miss hold by 0.3 ps. The routed ECO times func mode only, so this
-swap was not made on the routed database. It belongs in the tree stage,
-where the ``scan_clk`` branches are balanced against the ``core_clk``
-mean. The probe scripts are ``full-11-scan-root-arrivals.tcl`` (run
+then miss hold by 0.3 ps. The routed ECO's hold pass times the shift
+paths as well, because the repair constraints of the routed database
+carry ``scan_clk`` on every tree, so full-12 makes the swap there, ahead
+of that pass. The probe scripts are ``full-11-scan-root-arrivals.tcl`` (run
 with ``CLOCK_MODE=func``) and ``full-11-scan-root-hold.tcl``
 (``CLOCK_MODE=shift``), each run through the flow's ``run`` target in
 the build folder of full-11.

@@ -8,9 +8,9 @@ judged before the tree. Overflow is the routability estimate of global
 placement until a global route exists.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
-written by ``signoff run signoff/bellowsfish.toml --record`` in the two
-whole runs of full-11. The second, SIGNOFF PASS, wrote the same figures
-as the first. The record check of the next whole run compares with it.
+written by ``signoff run signoff/bellowsfish.toml --record`` in the whole
+run of full-12 (SIGNOFF PASS). The record check of the next whole run
+compares with it.
 
 .. list-table::
    :header-rows: 1
@@ -367,3 +367,12 @@ as the first. The record check of the next whole run compares with it.
      - 0
      - detailed route and ECO route 0 violations, sign-off DRC passes
      - 38,889 um2 at 59% after detailed placement; 19,043 um2 routed
+   * - `full-12 <full-12.rst>`_
+     - db3e2b1 (RTL of rtl-6), flow of ba38cb7 (BUFx8 ``scan_root`` in the routed ECO), on full-11's detailed route
+     - routed ECO, GDS, hand-off views and a whole ``signoff run``; SIGNOFF PASS at ba38cb7 (release 1.1). scan_clk 347.0 ps at SS routed
+     - +2.5 after 45 Vt swaps (func SS, flow and sign-off)
+     - 0 (sign-off)
+     - +4.1 after 263 ECO buffers (FF, both modes, sign-off; +3.6 in the flow's reading)
+     - 0
+     - ECO route 0 violations, sign-off DRC passes
+     - 19,052 um2 routed

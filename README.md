@@ -8,17 +8,19 @@ encrypts them with XTS-AES-256 (IEEE Std 1619, with ciphertext stealing for
 to memory over AXI4. It is hardened flat in ASAP7 as the level
 `bellowsfish`, at 1.0625 GHz, with 18 SRAM macros.
 
-![routed layout](runs/full-11.png)
+![routed layout](runs/full-12.png)
 
-The routed block of release 1.1 (run full-11): registers coloured by unit, other cells and fill light grey, macros grey with their pin edge in black.
+The routed block of release 1.1 (run full-12): registers coloured by unit, other cells and fill light grey, macros grey with their pin edge in black.
 
-Release 1.1 is commit 3717331. The block is not signed off, because some
-of the project's own clock checks miss their target. The sign-off command
-itself passes: `make signoff` on the build of run full-11
-(runs/full-11.rst) ended in SIGNOFF PASS, with 29 groups passing and 5
+Release 1.1 is commit ba38cb7. The block is not signed off, because the
+project's own clock report misses skew over every sink. The sign-off
+command itself passes: `make signoff` on the build of run full-12
+(runs/full-12.rst) ended in SIGNOFF PASS, with 29 groups passing and 5
 not applicable, and wrote `runs/signoff.csv`. `signoff` is the tool that
-judges the block. The RTL, constraints and flow of 3717331 are those that
-built full-11, and the hand-off views in `handoff/` are full-11's.
+judges the block. The RTL, constraints and flow of ba38cb7 are those that
+built full-12, and the hand-off views in `handoff/` are full-12's.
+full-12 is full-11 (runs/full-11.rst) with the routed ECO run again and a
+smaller `scan_clk` root buffer in it.
 
 Release 1.1 carries three repairs of the RTL against release 1.0
 (runs/rtl-6.rst), each with a bench run that fails without it:
@@ -35,54 +37,50 @@ Release 1.1 carries three repairs of the RTL against release 1.0
 The repairs went into a new layout from synthesis on, so no ECO or metal
 patch of release 1.0 exists for them.
 
-The own checks that miss are these, each with a row in `tb/pending`:
+The own check that misses is skew over every sink, with rows in
+`tb/pending`. It misses 80 ps in `core_clk` (316.8 ps at SS, 226.0 ps at
+FF), `noc_clk` (82.7 ps at SS) and `scan_clk` (316.8 and 226.0 ps). The
+`rsp_credit` register hangs on the root net (29.5 ps) and the other port
+registers of the offset list sit on early taps, so that the port outputs
+meet their budgets. The sinks off the offset list span 77.5 ps in
+`core_clk` and 38.1 ps in `noc_clk`.
 
-- `scan_clk` insertion in shift mode is 351.0 ps at SS (mean 313.6 ps)
-  against 350 ps. It enters through the root clock mux and then follows
-  the `core_clk` tree, whose latest register reads 346.4 ps in func mode.
-- Skew over every sink misses 80 ps: `core_clk` 316.9 ps at SS and
-  226.0 ps at FF, `noc_clk` 82.7 ps at SS, `scan_clk` 316.9 and 226.0 ps.
-  The `rsp_credit` register hangs on the root net (29.5 ps) and the other
-  port registers of the offset list sit on early taps, so that the port
-  outputs meet their budgets. The sinks off the offset list span 77.6 ps
-  in `core_clk` and 38.1 ps in `noc_clk`.
-
-Every other own check passes on full-11, `core_clk` insertion at SS
-(346.4 ps) included.
+Every other own check passes on full-12, the insertion delays included
+(`core_clk` 346.3 ps and `scan_clk` 347.0 ps at SS).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | N blocks per 14 cycles with N round units, 3.0 at the built N = 3, which is also its ceiling | 3.004 at N = 3, counted from the bytes written on the AXI port, which can lie slightly above the ceiling (design specification, section Throughput); 3.000 in test=stream; 2.001 at N = 2 and 4.005 at N = 4 | full-11 whole `signoff run` (test=workload), 3717331; `make bench-sizes` on the repaired RTL (rtl-6) |
-| bench runs | all pass | 18 of 18 items (12 runs) | full-11 whole `signoff run`, 3717331 |
+| throughput | N blocks per 14 cycles with N round units, 3.0 at the built N = 3, which is also its ceiling | 3.004 at N = 3, counted from the bytes written on the AXI port, which can lie slightly above the ceiling (design specification, section Throughput); 3.000 in test=stream; 2.001 at N = 2 and 4.005 at N = 4 | full-12 whole `signoff run` (test=workload), ba38cb7; `make bench-sizes` on the repaired RTL (rtl-6) |
+| bench runs | all pass | 18 of 18 items (12 runs) | full-12 whole `signoff run`, ba38cb7 |
 | unit benches | all pass | 5 of 5, each failing on its planted faults | `make unit-bench` in a CI dry run, c87990f |
-| line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone, 99.2% and 99.4% with the extra runs | full-11 whole `signoff run`, 3717331 |
-| mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 102 and 109, of which 9 and 102 are proved equivalent by `make mutant-proofs` (its mutants 9 and 100), run on the RTL of 3717331 | full-11 whole `signoff run`, 3717331 |
+| line and branch coverage | 90% | 98.9% and 98.8% by the twelve bench runs alone, 99.2% and 99.4% with the extra runs | full-12 whole `signoff run`, ba38cb7 |
+| mutants caught | 26 of 30, 14 of 20 in control logic (sign-off bar) | 29 of 30 (96.7%), 18 of 20 (90.0%); survivors 9, 102 and 109, of which 9 and 102 are proved equivalent by `make mutant-proofs` (its mutants 9 and 100), run on the RTL of ba38cb7 | full-12 whole `signoff run`, ba38cb7 |
 | protocol models | no error, under 5 minutes | pass (2.5 million states each, under 1 minute) | `make model` |
-| cells | about 50,000 (estimate) | 132,512 routed | full-11, `make vt-share`, 3717331 |
+| cells | about 50,000 (estimate) | 132,634 routed | full-12, `make vt-share`, ba38cb7 |
 | core outline | 1.2 x wide as tall, 54% at start | 281.88 x 234.90 um, 54.03% from the frozen netlist; die 284.472 x 237.06 um (67,436.9 um2) | full-1 |
-| setup and hold at SS and FF, both modes, routed | met | setup +2.5 ps (func, SS, the AXI master's `held_addr[7]` into `open_first_beat[47]`); hold +4.1 ps at FF in both modes (the descriptor unit's `admit_address[46]` into the residue memory), +19.9 ps at SS in both modes | full-11 whole `signoff run`, 3717331 |
-| insertion delay | 350 ps | routed at SS: `core_clk` 346.4 ps, `hclk` 313.4 ps, `noc_clk` 196.3 ps, `scan_clk` 351.0 ps in shift (missed); at FF all within 350 ps (`scan_clk` 245.6 ps) | full-11, own checks of `make signoff`, 3717331 |
-| skew | 80 ps over every sink | routed at SS: `core_clk` 316.9 ps, `hclk` 9.4 ps, `noc_clk` 82.7 ps, `scan_clk` 316.9 ps in shift; at FF 226.0, 9.7, 59.6 and 226.0 ps. Missed in `core_clk`, `noc_clk` at SS and `scan_clk` | full-11, own checks of `make signoff`, 3717331 |
-| clock pin slew | 60 ps at TT (sign-off) | clocks group passes; worst 48.3 ps at a register's clock pin (`u_front.u_ingress.retry_row[27]`), read from the sign-off's TT timing table | full-11 whole `signoff run`, 3717331 |
-| clock pin slew at SS and FF | reported (no limit) | `core_clk` sink clock pins 64.5 ps at SS (40 over 60 ps, the worst at `u_front.u_descriptor.admit_lba[14]`) and 43.2 ps at FF, `noc_clk` 58.2 and 32.2 ps; 67.2 ps at SS over every `core_clk` tree pin | full-11, own checks of `make signoff`, 3717331 |
-| data pin slew | 0.32 ns at SS (sign-off) | met, worst 0.289 ns | full-11 whole `signoff run`, 3717331 |
-| hold buffers | under 10% of cell area | 2.80% of 19,043.4 um2 routed, 7,314 buffers: port 323.1 um2 (4,431), macro 130.2 (1,786), same domain 49.4 (678), cross-domain 23.7 (325), scan 6.9 (94) | full-11, `make hold-buffers`, 3717331 |
-| SLVT share | at most 25% of cells | 9.35% of 132,512 cells routed (12,396 SLVT) | full-11, `make vt-share`, 3717331 |
-| power | reported | 166.6 mW at TT on the workload run (power group passes) | full-11 whole `signoff run`, 3717331 |
-| static IR drop | 3% per rail | worst 13.5 mV on VDD and 15.9 mV on VSS, 1.93% and 2.27% | full-11 whole `signoff run`, 3717331 |
-| DRC and LVS | clean | pass (sign-off deck on 140 of 696 windows, and trace) | full-11 whole `signoff run`, 3717331 |
-| gate-level simulation | all pass | 24 of 24 items | full-11 whole `signoff run`, 3717331 |
-| four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, full-11 final netlist, 3717331 |
-| scan shift through every chain | every chain shifts | pass, 10 chains, 20,833 flops, chains in tree order | `make scan-shift`, full-11, 3717331 |
+| setup and hold at SS and FF, both modes, routed | met | setup +2.5 ps (func, SS, the AXI master's `held_addr[7]` into `open_first_beat[47]`); hold +4.1 ps at FF in both modes (the descriptor unit's `admit_address[46]` into the residue memory), +19.9 ps at SS in both modes | full-12 whole `signoff run`, ba38cb7 |
+| insertion delay | 350 ps | routed at SS: `core_clk` 346.3 ps, `hclk` 313.6 ps, `noc_clk` 196.3 ps, `scan_clk` 347.0 ps in shift; at FF all within 350 ps (`core_clk` 243.8 ps) | full-12, own checks of `make signoff`, ba38cb7 |
+| skew | 80 ps over every sink | routed at SS: `core_clk` 316.8 ps, `hclk` 9.6 ps, `noc_clk` 82.7 ps, `scan_clk` 316.8 ps in shift; at FF 226.0, 9.7, 59.6 and 226.0 ps. Missed in `core_clk`, `noc_clk` at SS and `scan_clk` | full-12, own checks of `make signoff`, ba38cb7 |
+| clock pin slew | 60 ps at TT (sign-off) | clocks group passes; worst 48.3 ps at a register's clock pin (`u_front.u_ingress.retry_row[27]`), read from the sign-off's TT timing table | full-12 whole `signoff run`, ba38cb7 |
+| clock pin slew at SS and FF | reported (no limit) | `core_clk` sink clock pins 64.5 ps at SS (36 over 60 ps, the worst at `u_front.u_descriptor.admit_lba[14]`) and 43.2 ps at FF, `noc_clk` 58.2 and 32.2 ps; 67.2 ps at SS over every `core_clk` tree pin | full-12, own checks of `make signoff`, ba38cb7 |
+| data pin slew | 0.32 ns at SS (sign-off) | met, worst 0.289 ns | full-12 whole `signoff run`, ba38cb7 |
+| hold buffers | under 10% of cell area | 2.85% of 19,052.2 um2 routed, 7,436 buffers: port 323.1 um2 (4,431), macro 130.2 (1,786), same domain 49.5 (679), cross-domain 32.2 (442), scan 7.1 (98) | full-12, `make hold-buffers`, ba38cb7 |
+| SLVT share | at most 25% of cells | 9.35% of 132,634 cells routed (12,396 SLVT) | full-12, `make vt-share`, ba38cb7 |
+| power | reported | 166.6 mW at TT on the workload run (power group passes) | full-12 whole `signoff run`, ba38cb7 |
+| static IR drop | 3% per rail | worst 13.5 mV on VDD and 15.9 mV on VSS, 1.93% and 2.27% | full-12 whole `signoff run`, ba38cb7 |
+| DRC and LVS | clean | pass (sign-off deck on 140 of 696 windows, and trace) | full-12 whole `signoff run`, ba38cb7 |
+| gate-level simulation | all pass | 24 of 24 items | full-12 whole `signoff run`, ba38cb7 |
+| four-state reset simulation | no control output unknown | pass, 11 outputs | `make reset-xcheck`, full-12 final netlist, ba38cb7 |
+| scan shift through every chain | every chain shifts | pass, 10 chains, 20,833 flops, chains in tree order | `make scan-shift`, full-12, ba38cb7 |
 
 Routed figures are read with the extraction of the whole `signoff run` or
 of the own checks on the final database. full-11 was built from a clean
 clone of db3e2b1, with the routed ECO of 8b95f3b pulled in during
-placement, before the ECO stage that first reads it. Its whole sign-off
-ran with `make signoff` at 3717331, whose RTL, constraints and flow equal
-8b95f3b's.
+placement, before the ECO stage that first reads it. full-12 is a copy of
+that build whose routed ECO ran again with the flow of ba38cb7, and its
+whole sign-off ran with `make signoff` at ba38cb7.
 
 ## RTL freeze
 
@@ -119,37 +117,31 @@ protocol models, the RTL of every unit at full size (`N_ROUND_UNITS` = 3)
 with the repairs of rtl-6, the testbench with its twelve runs and the
 extra runs, five unit benches, mutants and coverage in CI, the constraints
 of both modes, the flow to GDS from a clean clone with the routed ECO
-(full-11), routed setup and hold, `core_clk` insertion delay, the own
+(full-12), routed setup and hold, insertion delay, the own
 checks (each seen to fail on a planted fault), the hand-off views (`make
 handoff`), RTL freeze and releases 1.0 and 1.1. The closure work since
 full-4 is recorded in runs/rtl-2.rst to rtl-6.rst, cts-6.rst to
 cts-9.rst (tree, `scan_clk`, port branch slews, own upper tree),
 hold-1.rst (chain order), ir-1.rst (grid), grt-1.rst (global route),
-eco-3.rst to eco-5.rst (routed ECO), and full-5.rst to full-11.rst.
+eco-3.rst to eco-5.rst (routed ECO), and full-5.rst to full-12.rst.
 
 Open:
 
-- `scan_clk` insertion in shift is 351.0 ps at SS routed (full-11),
-  against 350 ps. The port's driving cell sees the root mux and the
-  BUFx12f root of the `hclk` and `noc_clk` branches, which costs 5.6 ps
-  more than the `core_clk` port. A smaller root reads 347.2 ps in a probe
-  but misses shift-mode hold by 0.3 ps on the status copies from
-  `core_clk` into `hclk`, so it needs the tree stage's branch balance
-  (runs/full-11.rst).
-- Skew over every sink misses 80 ps in `core_clk` (316.9 ps at SS),
+- Skew over every sink misses 80 ps in `core_clk` (316.8 ps at SS),
   `noc_clk` (82.7 ps at SS) and `scan_clk`, because the port registers of
   the offset list sit on early taps for their output budgets, and
-  `rsp_credit` on the root net. The other sinks span 77.6 ps and 38.1 ps.
+  `rsp_credit` on the root net. The other sinks span 77.5 ps and 38.1 ps.
   With the latest `core_clk` register beyond about 241 ps, no tree of this
   block meets 80 ps over every sink (full-10).
-- Clock slews at SS reach 67.2 ps over the `core_clk` tree pins (49 over
-  60 ps) and 64.5 ps at register clock pins (40 over) in full-11. The
+- Clock slews at SS reach 67.2 ps over the `core_clk` tree pins (44 over
+  60 ps) and 64.5 ps at register clock pins (36 over) in full-12. The
   sign-off judges register clock pins at TT, and these meet it.
-- Routed timing margins are thin: setup +2.5 ps and hold +4.1 ps.
+- Routed timing margins are thin: setup +2.5 ps and hold +4.1 ps. The
+  smaller `scan_clk` root of full-12 cost 122 more hold buffers.
 - The routed ECO runs each detailed route in a process of its own and adds
-  a pin's net after DRT-1231. In full-11 one attempt routed the 2,748
-  reopened nets in 16 minutes, so the retry after DRT-1231 has not yet run
-  on a real build.
+  a pin's net after DRT-1231. In full-11 and full-12 one attempt routed
+  the reopened nets in 16 and 17 minutes, so the retry after DRT-1231 has
+  not yet run on a real build.
 - Global route (grt-1): round unit 1's registers still stand on both sides
   of its key memory, and no placement that keeps each unit on one side was
   tried. The own global-route probe read -34.7 ps where the repair's last
@@ -237,8 +229,8 @@ it, and fails where any of them fails. A clean `make signoff` of full-11
 took 4 hours 8 minutes on this machine's 15 cores:
 3 hours 24 minutes to GDS, 6 minutes of views and 38 minutes of the
 sign-off run with the own checks beside it. On release 1.1 it exits with
-an error, because `make own-checks` fails on `scan_clk` insertion and on
-skew over every sink while the sign-off run passes. Each own check
+an error, because `make own-checks` fails on skew over every sink while
+the sign-off run passes. Each own check
 has a `-fault` twin that must fail on a planted fault.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
